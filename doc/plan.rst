@@ -64,6 +64,41 @@ Units
 
 Each macro stands behind a wrapper: ``dcmp_sram_256x128``, ``dcmp_sram_2048x39`` and ``lane_sram_256x64``. The kit's simulation models OR a write into the old word, so the bench uses models of its own with the same ports (``tb/macros``). A macro reads in the cycle after its address is latched (``rd_out`` changes on the rising edge), a write replaces the word, and a read of a word written on the same edge returns the old word.
 
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.066667 ns (937.5 MHz)
+     - Every lane and all top logic but the register block
+   * - ``lite_clk``
+     - 2.133333 ns (468.75 MHz)
+     - AXI4-Lite and the register block
+
+``lite_clk`` comes from the chip synchronous to ``clk``, with each rising edge aligned with every second ``clk`` rising edge at the ports. Paths between the two are timed as synchronous paths, and the top balances the ``lite_clk`` tree to the ``clk`` tree at the registers that cross. Counters count in the ``clk`` domain and the register block reads them directly. A strobe from the register block (a counter clear, an ECC injection) flips a ``lite_clk`` toggle register, and the ``clk`` domain makes one pulse when its registered copy of the toggle differs, so no strobe is missed or acts twice.
+
+Each of ``rst_n`` and ``lite_rst_n`` passes a two-stage synchronizer (``dcmp_sync_cell``) in its own domain and is then distributed as a registered synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The lanes get ``rst`` from a register at the top. Synchronous reset acts within four edges of the reset's fall. The minimum lengths of the Interface document (16 ``clk`` cycles for ``rst_n``, 8 ``lite_clk`` cycles for ``lite_rst_n``) cover the synchronizer, the distribution registers, the lane's port registers and at least four cycles of reset at every register, with margin. No memory is cleared: the staging rings and the window are read only where they have been written since the reset, and the tables only after the parser has written them.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 1.066667 ns, ``lite_clk`` 2.133333 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``clk`` and ``lite_clk`` 10 ns
+     - ``scan_en`` = 1
+
+Scan is mux-D, with SDFH flip-flops swapped in after the floorplan and chains stitched by location after global placement. Each lane has four chains, and the top has four of its own, three on ``clk`` and one on ``lite_clk``. Chains never mix clocks and never end on a synchronizer's first stage.
+
 Status and encodings
 --------------------
 
