@@ -54,7 +54,7 @@ Units
      - ``lane_cmd_fifo``
      -
    * - lane
-     - Copy engine with the 64-byte history
+     - Copy engine with the 128-byte history
      - ``lane_copy_engine``
      -
    * - lane
@@ -290,9 +290,11 @@ The lane starts with 16 credits, spends one for each ``out_valid`` and gets one 
 Window reads
 ~~~~~~~~~~~~
 
-The bay alternates read and write cycles on its two macros. The lane sends at most one read in any two consecutive cycles. A read registered at ``win_rd_valid`` in cycle n is latched by both macros at the end of cycle n (read slot) or n + 1 (write slot). The bay corrects the word pair in the following cycle, and the lane's ``win_`` input register captures it at the end of cycle n + 1 or n + 2. Counted from the copy engine's decision to read, in the cycle before the ``win_rd_valid`` register, the data is in the lane 3 or 4 cycles later, and in the copy engine 4 or 5 cycles later, against the limit of 6.
+The bay alternates read and write cycles on its two macros. The lane sends at most one read in any two consecutive cycles. A read registered at ``win_rd_valid`` in cycle n is latched by both macros at the end of cycle n (read slot) or n + 1 (write slot). The bay corrects the word pair in the following cycle, and the lane's ``win_`` input register captures it at the end of cycle n + 1 or n + 2. 
 
-The bay writes every output byte of the lane to the window at the lane's output position, which it counts from 0 at each object's start. It writes only whole 8-byte word pairs. The copy engine serves every copy of distance 64 or less from its history, and reads the window only for larger distances.
+The bay writes every output byte of the lane to the window at the lane's output position, which it counts from 0 at each object's start. It writes only whole 8-byte word pairs. The copy engine keeps the last 128 output bytes in flops and serves every copy of distance 124 or less from them. It reads the window only for distances of 125 or more, and a read covers only bytes more than 64 positions behind the engine's output position, counted in bytes sent on ``out_``. The bay's write lag (8 bytes in the lane's and the top's output registers, up to 7 in the packer's open pair and at most two queued pairs of 16, 31 bytes in all) is therefore always behind the oldest byte that a read may cover, so a read never meets a byte still on its way to the window. A history of only 64 bytes would not do, because the word pair that holds the source of a copy at distance 65 to 71 also holds bytes that the read rule excludes. The four history entries ahead of the output are rewritten every cycle, which is why the reach is 124 and not 128.
+
+The copy engine uses a returned word pair in the cycle that the lane's input register presents it, unless the pair is flagged uncorrectable. Counted from the engine's decision to read, the data is back in 3 or 4 cycles, within the limit of 6, and an assertion in the copy engine checks every read against 6 cycles.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -375,6 +377,68 @@ The decoder tracks the two last output bytes for the literal context. After a co
 On a dictionary reference the decoder sends the request to the dictionary port (``dreq_valid``, ``dreq_data`` as at the top; only while ``dreq_busy`` is low), waits for ``drsp_done`` with the byte count, and then queues a dictionary command. The count gives the output position and the meta-block's remaining length. The copy engine reads the response from the port's buffer (``dbuf_index``, six words of 8 bytes) and frees it with ``dbuf_release``.
 
 When the copy engine receives an uncorrectable window word, it drops the object's bytes from there on, raises ``ecc_abort`` with the object's parity, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. ``ecc_abort`` falls when the copy engine takes that End.
+
+Rate
+----
+
+Each lane retires at most one prefix symbol a cycle. The cycles a lane needs for an object follow from the model's counts (``python3 -m model.report``) as
+
+   cycles = symbols + second-level lookups + 7 x context waits + 20 x dictionary round trips + 40 x block switches
+
+A context wait is a literal after a copy or a dictionary word whose block type has unequal context-map entries. Without an early fetch of the copy's last two bytes, it costs the copy engine's drain, measured on the unit at 6 to 9 cycles for a window copy of 4 to 16 bytes and 2 to 5 for a copy from the history; 7 is used here. A dictionary round trip takes about 20 cycles through the port registers, dispatch and the unit. A block switch takes about 40 cycles for the bit-serial type and count codes and the reload of the context-map entries.
+
+.. list-table:: Derivation for the workload (model counts of the committed vectors)
+   :header-rows: 1
+
+   * - Object
+     - Quality
+     - Symbols
+     - Second-level
+     - Context waits
+     - Dictionary
+     - Switches
+     - Bytes a cycle, with waits
+     - Bytes a cycle, waits hidden
+   * - workload0
+     - 5
+     - 48,058
+     - 3,362
+     - 0
+     - 0
+     - 1
+     - 1.91
+     - 1.91
+   * - workload1
+     - 5
+     - 48,090
+     - 3,291
+     - 0
+     - 257
+     - 2
+     - 1.74
+     - 1.74
+   * - workload2
+     - 11
+     - 49,765
+     - 2,494
+     - 4,802
+     - 552
+     - 35
+     - 1.00
+     - 1.52
+   * - workload3
+     - 11
+     - 49,452
+     - 2,757
+     - 4,705
+     - 530
+     - 51
+     - 1.01
+     - 1.52
+
+With all four lanes decoding, the sum is 5.66 bytes a cycle when every context wait drains the copy engine, and 6.69 when the waits are hidden. The target of 6 therefore needs the copy's last two bytes before the copy engine reaches them, which the plan's early fetch gives only where both bytes have already been produced (design review S1). The first RTL waits for the drain, so the workload figure is expected near 5.7 until the early fetch is added. It stands as an open item.
+
+The parser's share is the header work: about 3,500 cycles a quality-5 object and 10,000 a quality-11 object at two code lengths a cycle and one table write in two cycles, against 50,000 to 65,000 cycles of decoding, so one parser serves four lanes.
 
 Table format and accepted streams
 ---------------------------------
