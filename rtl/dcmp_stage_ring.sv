@@ -1,0 +1,199 @@
+module dcmp_stage_ring (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         wr_valid,
+  input  logic [127:0] wr_data,
+  input  logic         wr_last,
+  output logic         wr_ready,
+
+  input  logic         lane_req_valid,
+  input  logic [7:0]   lane_req_addr,
+  input  logic         lane_done,
+  output logic         lane_rsp_valid,
+  output logic         lane_rsp_last,
+
+  input  logic         parser_req_valid,
+  input  logic [7:0]   parser_req_addr,
+  output logic         parser_req_grant,
+  output logic         parser_rsp_valid,
+  output logic         parser_rsp_dry,
+  output logic         parser_rsp_last,
+
+  output logic [127:0] rsp_data,
+
+  input  logic         base_step,
+  input  logic         base_set,
+  input  logic [7:0]   base_word,
+  output logic [7:0]   base,
+  output logic         base_last,
+  output logic         words_available,
+  output logic         full,
+  output logic         last_ahead,
+  output logic         word_written
+);
+
+  logic [8:0]   write_pointer;
+  logic [8:0]   base_pointer;
+  logic [8:0]   fill;
+  logic [255:0] last_flag;
+  logic [8:0]   last_count;
+  logic         reached_end;
+  logic         lane_pending;
+  logic [8:0]   lane_word;
+  logic         write_starved;
+  logic         lane_rsp_pending;
+  logic         parser_rsp_pending;
+  logic         parser_dry_q;
+  logic [7:0]   rsp_addr;
+
+  logic         lane_at_base;
+  logic         lane_wraps;
+  logic [8:0]   lane_abs;
+  logic [7:0]   lane_addr_before;
+  logic         lane_frees;
+  logic [8:0]   lane_free_base;
+  logic         set_wraps;
+  logic [8:0]   set_base;
+  logic [7:0]   parser_offset;
+  logic         passed_last;
+  logic [8:0]   last_count_up;
+  logic [8:0]   last_count_down;
+  logic         parser_dry;
+  logic         write_request;
+  logic         lane_read;
+  logic         write_grant;
+  logic         lane_grant;
+  logic         mem_ce;
+  logic         mem_we;
+  logic [7:0]   mem_addr;
+
+  // pointers carry a wrap bit, so a full ring and an empty one differ
+  assign fill = write_pointer - base_pointer;
+  assign full = (write_pointer[7:0] == base_pointer[7:0]) && (write_pointer[8] != base_pointer[8]);
+  assign words_available = (write_pointer != base_pointer);
+  assign last_ahead = (last_count != 9'd0);
+  assign last_count_up = last_count + 9'd1;
+  assign last_count_down = last_count - 9'd1;
+  assign passed_last = base_step && base_last;
+  assign base = base_pointer[7:0];
+  assign base_last = last_flag[base_pointer[7:0]];
+
+  // A word at the base's own address means base + 256 once the parser has read the whole ring.
+  // New bases are built from the word address, which keeps adders out of the base loop.
+  assign lane_at_base = (lane_req_addr == base_pointer[7:0]);
+  assign lane_wraps = (lane_req_addr < base_pointer[7:0]) || (lane_at_base && reached_end);
+  assign lane_abs = {base_pointer[8] ^ lane_wraps, lane_req_addr};
+  assign lane_addr_before = lane_req_addr - 8'd1;
+  assign lane_frees = lane_req_valid && !(lane_at_base && !reached_end) && (lane_addr_before != base_pointer[7:0]);
+  assign lane_free_base = {lane_abs[8] ^ (lane_req_addr == 8'd0), lane_addr_before};
+  assign set_wraps = (base_word < base_pointer[7:0]) || ((base_word == base_pointer[7:0]) && reached_end);
+  assign set_base = {base_pointer[8] ^ set_wraps, base_word};
+  assign parser_offset = parser_req_addr - base_pointer[7:0];
+  assign parser_dry = ({1'b0, parser_offset} >= fill);
+
+  // reads go first, but a write that lost once takes the next cycle
+  assign write_request = wr_valid && !full;
+  assign lane_read = lane_pending && (lane_word != write_pointer);
+  assign write_grant = write_request && (write_starved || (!lane_read && !parser_req_valid));
+  assign lane_grant = lane_read && !write_grant;
+  assign parser_req_grant = parser_req_valid && !write_grant && !lane_read;
+  assign wr_ready = write_grant;
+  assign word_written = write_grant;
+
+  always_comb begin
+    mem_addr = parser_req_addr;
+    if (write_grant) begin
+      mem_addr = write_pointer[7:0];
+    end else if (lane_grant) begin
+      mem_addr = lane_word[7:0];
+    end
+  end
+
+  assign mem_ce = write_grant || lane_grant || (parser_req_grant && !parser_dry);
+  assign mem_we = write_grant;
+
+  dcmp_sram_256x128 u_sram (
+    .clk     (clk),
+    .ce_in   (mem_ce),
+    .we_in   (mem_we),
+    .addr_in (mem_addr),
+    .wd_in   (wr_data),
+    .rd_out  (rsp_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 9'd0;
+      base_pointer <= 9'd0;
+      last_count <= 9'd0;
+      reached_end <= 1'b0;
+      lane_pending <= 1'b0;
+      write_starved <= 1'b0;
+      lane_rsp_pending <= 1'b0;
+      parser_rsp_pending <= 1'b0;
+    end else begin
+      write_starved <= write_request && !write_grant;
+
+      if (write_grant) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+
+      // the base passes a last-flagged word only while discarding, one step at a time
+      if ((write_grant && wr_last) && !passed_last) begin
+        last_count <= last_count_up;
+      end else if (!(write_grant && wr_last) && passed_last) begin
+        last_count <= last_count_down;
+      end
+
+      if (base_set) begin
+        base_pointer <= set_base;
+      end else if (base_step) begin
+        base_pointer <= base_pointer + 9'd1;
+      end else if (lane_frees) begin
+        base_pointer <= lane_free_base;
+      end
+
+      if (base_set || base_step || lane_frees) begin
+        reached_end <= 1'b0;
+      end else if (parser_req_grant && !parser_dry && parser_offset == 8'd255) begin
+        reached_end <= 1'b1;
+      end
+
+      if (lane_done) begin
+        lane_pending <= 1'b0;
+      end else if (lane_req_valid) begin
+        lane_pending <= 1'b1;
+      end else if (lane_grant) begin
+        lane_pending <= 1'b0;
+      end
+
+      lane_rsp_pending <= lane_grant && !lane_done;
+      parser_rsp_pending <= parser_req_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_grant) begin
+      last_flag[write_pointer[7:0]] <= wr_last;
+    end
+    if (lane_req_valid) begin
+      lane_word <= lane_abs;
+    end
+    parser_dry_q <= parser_dry;
+    rsp_addr <= mem_addr;
+  end
+
+  assign lane_rsp_valid = lane_rsp_pending && !lane_done;
+  assign lane_rsp_last = last_flag[rsp_addr];
+  assign parser_rsp_valid = parser_rsp_pending;
+  assign parser_rsp_dry = parser_dry_q;
+  assign parser_rsp_last = last_flag[rsp_addr];
+
+  // protocol checks
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) base_step |-> words_available);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) base_set |-> ((set_base - base_pointer) <= fill));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_req_valid |-> ((lane_abs - base_pointer) <= fill));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_req_valid |-> !lane_pending || lane_done);
+
+endmodule
