@@ -1,0 +1,19 @@
+.PHONY: all synth-lane synth-top place-lane ci-flow equivalence-lane
+
+all: place-lane
+
+include tools/flow.mk
+-include tools/top.mk
+
+# synthesis of the lane and of the top with the lane as a hardened block
+synth-lane: build/lane/synth.v
+synth-top: build/top/synth.v
+
+# the lane through detailed placement with timing repair, its DEF, timing, counts and picture
+place-lane: lane-place
+
+# the lane through global placement with its constraint, macro, supply and floorplan checks
+ci-flow: lane-ci
+
+# the netlist of ci-flow proved equal to the RTL
+equivalence-lane: lane-equivalence

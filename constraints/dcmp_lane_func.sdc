@@ -1,0 +1,60 @@
+# clock
+create_clock -name clk -period 1066.667 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the table SRAM has a typical view only, so it takes twice the margin of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# mode
+# scan_en is held low in functional mode, so the scan muxes pass functional data only
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set port_load 3.0
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load $port_load [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set boundary [at_mean_arrival clk]
+
+# port budgets in ps, outside share and what is left inside the lane after 32 ps of uncertainty
+#   ports                      outside  inside  outside path
+#   stg_ tbl_ mb_ dict_ out_   700      334.7   top register and spine wire, or the reverse
+#   win_rd_                    850      184.7   bay address mux to the window SRAM pins
+#   win_rsp_                   850      184.7   window SRAM output and SEC-DED corrector
+#   rst                        500      534.7   top reset register, with the fan-out tree inside
+set registered_in [get_ports -filter "direction == input" {stg_* tbl_* mb_* dict_* out_*}]
+set registered_out [get_ports -filter "direction == output" {stg_* mb_* dict_* out_*}]
+
+# registered buses
+set_input_delay {*}$boundary -max 700 $registered_in
+set_input_delay {*}$boundary -min 0 $registered_in
+set_output_delay {*}$boundary -max 700 $registered_out
+set_output_delay {*}$boundary -min 0 $registered_out
+
+# window port
+set_output_delay {*}$boundary -max 850 [get_ports win_rd_*]
+set_output_delay {*}$boundary -min 0 [get_ports win_rd_*]
+set_input_delay {*}$boundary -max 850 [get_ports win_rsp_*]
+set_input_delay {*}$boundary -min 0 [get_ports win_rsp_*]
+
+# reset
+set_input_delay {*}$boundary -max 500 [get_ports rst]
+set_input_delay {*}$boundary -min 0 [get_ports rst]
+
+# scan
+# scan_in is timed like the registered buses, because a false path from it would leave the first
+# register of every chain as an unconstrained endpoint
+set_input_delay {*}$boundary -max 700 [get_ports scan_in*]
+set_input_delay {*}$boundary -min 0 [get_ports scan_in*]
+set_output_delay {*}$boundary -max 700 [get_ports scan_out*]
+set_output_delay {*}$boundary -min 0 [get_ports scan_out*]
+# the chain ends carry no data in functional mode while scan_en is low
+set_false_path -to [get_ports scan_out*]
