@@ -1,0 +1,1282 @@
+`timescale 1ns/1ps
+
+module dcmp_tb;
+
+  localparam int MAX_CASES = 64;
+  localparam int MAX_OBJECTS = 48;
+  localparam int IN_POOL = 1 << 18;
+  localparam int OUT_POOL = 1 << 19;
+  localparam string VECTORS = "tests/cases/vectors/";
+
+  localparam int OK = 0;
+  localparam int FALLBACK = 1;
+  localparam int CORRUPT = 2;
+  localparam int ECC_ERROR = 3;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] ECC_INJECT_ADDRESS = 12'h008;
+  localparam logic [11:0] LANE_STATUS_ADDRESS = 12'h010;
+  localparam logic [11:0] OBJECTS_ADDRESS = 12'h020;
+  localparam logic [11:0] ECC_CORRECTED_ADDRESS = 12'h030;
+  localparam logic [11:0] ECC_UNCORRECTABLE_ADDRESS = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h44434D50;
+
+  // clocks and resets
+  real    period_ns;
+  real    half_ns;
+  real    quarter_ns;
+  logic   clk;
+  logic   lite_clk;
+  logic   rst_n;
+  logic   lite_rst_n;
+  logic   dict_hold;
+  logic   dict_unit_rst_n;
+  logic   armed;
+  longint cycle;
+
+  // device ports
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic [1:0]   s_axis_tid;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tkeep;
+  logic [1:0]   m_axis_tid;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [31:0]  dict_req_data;
+  logic         dict_req_valid;
+  logic         dict_req_ready;
+  logic [63:0]  dict_rsp_data;
+  logic [3:0]   dict_rsp_count;
+  logic         dict_rsp_last;
+  logic         dict_rsp_valid;
+  logic         dict_rsp_ready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic         scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  // vector cases
+  string       case_name [0:MAX_CASES-1];
+  int          case_in_base [0:MAX_CASES-1];
+  int          case_in_length [0:MAX_CASES-1];
+  int          case_out_base [0:MAX_CASES-1];
+  int          case_out_length [0:MAX_CASES-1];
+  int          case_status [0:MAX_CASES-1];
+  int          case_total;
+  int          in_top;
+  int          out_top;
+  logic [7:0]  in_pool [0:IN_POOL-1];
+  logic [7:0]  out_pool [0:OUT_POOL-1];
+  logic [31:0] info_buffer [0:7];
+
+  // objects of each TID, in the order sent
+  int object_case [0:3][0:MAX_OBJECTS-1];
+  int object_expect [0:3][0:MAX_OBJECTS-1];
+  int object_total [0:3];
+  int source_object [0:3];
+  int source_offset [0:3];
+  int source_budget [0:3];
+  int source_beats [0:3];
+  int sink_object [0:3];
+  int sink_offset [0:3];
+  int ended [0:3];
+  int last_status [0:3];
+  int last_tid;
+  logic [63:0] active_cases;
+
+  // traffic settings
+  int gap_percent;
+  int ready_percent;
+  int stall_tid;
+  int stall_after;
+  int stall_length;
+  int stall_left;
+  int hold_ready;
+
+  // results and figures
+  string  test_name;
+  bit     failed;
+  int     checked_objects;
+  longint checked_bytes;
+  int     input_beats;
+  int     output_beats;
+  bit     measuring;
+  longint first_in_cycle;
+  longint last_out_cycle;
+  longint output_bytes;
+  bit     tid_started [0:3];
+  int     started_count;
+  longint all_started_cycle;
+  longint all_started_bytes;
+  longint first_end_cycle;
+  longint first_end_bytes;
+
+  // checks
+  bit     core_in_reset;
+  int     since_release;
+  logic         last_m_valid;
+  logic         last_m_ready;
+  logic [255:0] last_m_data;
+  logic [31:0]  last_m_keep;
+  logic [1:0]   last_m_tid;
+  logic [1:0]   last_m_user;
+  logic         last_m_last;
+  logic         last_s_stalled;
+  logic [127:0] last_s_data;
+  logic [15:0]  last_s_keep;
+  logic [1:0]   last_s_tid;
+  logic         last_s_last;
+  longint cycle_limit;
+  int     idle_cycles;
+  int     hang_limit;
+  int     dict_errors;
+  int     lite_errors;
+
+  assign dict_unit_rst_n = rst_n | dict_hold;
+
+  dcmp_top dut (
+    .clk            (clk),
+    .lite_clk       (lite_clk),
+    .rst_n          (rst_n),
+    .lite_rst_n     (lite_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tid     (s_axis_tid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .dict_req_data  (dict_req_data),
+    .dict_req_valid (dict_req_valid),
+    .dict_req_ready (dict_req_ready),
+    .dict_rsp_data  (dict_rsp_data),
+    .dict_rsp_count (dict_rsp_count),
+    .dict_rsp_last  (dict_rsp_last),
+    .dict_rsp_valid (dict_rsp_valid),
+    .dict_rsp_ready (dict_rsp_ready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tb_dict_unit u_dict (
+    .clk          (clk),
+    .rst_n        (dict_unit_rst_n),
+    .active_cases (active_cases),
+    .req_data     (dict_req_data),
+    .req_valid    (dict_req_valid),
+    .req_ready    (dict_req_ready),
+    .rsp_data     (dict_rsp_data),
+    .rsp_count    (dict_rsp_count),
+    .rsp_last     (dict_rsp_last),
+    .rsp_valid    (dict_rsp_valid),
+    .rsp_ready    (dict_rsp_ready),
+    .errors       (dict_errors)
+  );
+
+  tb_lite_master u_lite (
+    .clk     (lite_clk),
+    .rst_n   (lite_rst_n),
+    .armed   (armed),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .errors  (lite_errors)
+  );
+
+  // lite_clk rises on every second rising edge of clk
+  initial begin
+    period_ns = 1.066667;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.6f ns", period_ns);
+    half_ns = period_ns / 2.0;
+    quarter_ns = period_ns / 4.0;
+    clk = 1'b0;
+    lite_clk = 1'b0;
+    forever begin
+      #(half_ns);
+      clk = 1'b1;
+      lite_clk = ~lite_clk;
+      #(half_ns);
+      clk = 1'b0;
+    end
+  end
+
+  function automatic string status_name(input int status);
+    case (status)
+      OK: return "OK";
+      FALLBACK: return "FALLBACK";
+      CORRUPT: return "CORRUPT";
+      ECC_ERROR: return "ECC_ERROR";
+      default: return "UNKNOWN";
+    endcase
+  endfunction
+
+  // $finish lets the time step run on, so only the first failure is printed
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1;
+      $display("ERROR at cycle %0d: %s", cycle, message);
+      $display("BENCH FAIL test=%s: %s", test_name, message);
+    end
+    $finish;
+  endtask
+
+  // vector loading
+  task automatic load_case(input string name, output int index);
+    string stem;
+    stem = {VECTORS, name};
+    for (int i = 0; i < 8; i++)
+      info_buffer[i] = '0;
+    $readmemh({stem, ".info.hex"}, info_buffer, 0, 4);
+    if (case_total >= MAX_CASES)
+      fail("too many cases");
+    index = case_total;
+    case_total = case_total + 1;
+    case_name[index] = name;
+    case_in_length[index] = int'(info_buffer[0]);
+    case_out_length[index] = int'(info_buffer[1]);
+    case_status[index] = int'(info_buffer[2]);
+    case_in_base[index] = in_top;
+    case_out_base[index] = out_top;
+    if (case_in_length[index] < 1 || in_top + case_in_length[index] > IN_POOL)
+      fail($sformatf("%s: input length %0d does not fit", name, case_in_length[index]));
+    if (out_top + case_out_length[index] > OUT_POOL)
+      fail($sformatf("%s: output length %0d does not fit", name, case_out_length[index]));
+    if (case_status[index] > CORRUPT)
+      fail($sformatf("%s: status %0d in its info file", name, case_status[index]));
+    $readmemh({stem, ".in.hex"}, in_pool, in_top, in_top + case_in_length[index] - 1);
+    if (case_out_length[index] > 0)
+      $readmemh({stem, ".out.hex"}, out_pool, out_top, out_top + case_out_length[index] - 1);
+    if (info_buffer[3] != 0)
+      u_dict.load(index, {stem, ".dict.hex"}, int'(info_buffer[3]));
+    in_top = in_top + case_in_length[index];
+    out_top = out_top + case_out_length[index];
+  endtask
+
+  task automatic add_object(input int tid, input int index, input int expect_status);
+    if (object_total[tid] >= MAX_OBJECTS)
+      fail("too many objects on one TID");
+    object_case[tid][object_total[tid]] = index;
+    object_expect[tid][object_total[tid]] = expect_status < 0 ? case_status[index] : expect_status;
+    object_total[tid] = object_total[tid] + 1;
+  endtask
+
+  task automatic add_named(input int tid, input string name);
+    int index;
+    index = -1;
+    for (int i = 0; i < case_total; i++)
+      if (case_name[i] == name)
+        index = i;
+    if (index < 0)
+      load_case(name, index);
+    add_object(tid, index, -1);
+  endtask
+
+  function automatic bit all_done();
+    for (int t = 0; t < 4; t++)
+      if (sink_object[t] < object_total[t] || source_object[t] < object_total[t])
+        return 0;
+    return 1;
+  endfunction
+
+  // objects not yet ended are lost and sent again
+  task automatic core_reset_actions();
+    s_axis_tvalid <= 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      source_object[t] = sink_object[t];
+      source_offset[t] = 0;
+      sink_offset[t] = 0;
+      ended[t] = 0;
+      last_status[t] = 0;
+    end
+    last_m_valid = 1'b0;
+  endtask
+
+  task automatic check_core_outputs();
+    if ($isunknown({s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready}))
+      fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
+                     s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
+    if (!rst_n || since_release < 3) begin
+      if (s_axis_tready || m_axis_tvalid || dict_req_valid || !dict_rsp_ready)
+        fail($sformatf("port active in core reset or its quiet period (%0d cycles after release): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
+                       since_release, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
+    end else begin
+      if (dict_req_valid && since_release < 64)
+        fail($sformatf("dictionary request %0d cycles after the core reset", since_release));
+      if (!dict_rsp_ready)
+        fail("dict_rsp_ready low");
+      if (last_s_stalled && (!s_axis_tvalid || s_axis_tdata !== last_s_data || s_axis_tkeep !== last_s_keep
+                             || s_axis_tid !== last_s_tid || s_axis_tlast !== last_s_last))
+        fail("bench changed an s_axis beat while valid and not ready");
+      if (((s_axis_tkeep + 16'd1) & s_axis_tkeep) != 0 || (s_axis_tvalid && !s_axis_tlast && s_axis_tkeep != 16'hFFFF))
+        fail("bench sent a beat with a bad tkeep");
+      if (last_m_valid && !last_m_ready) begin
+        if (!m_axis_tvalid || m_axis_tdata !== last_m_data || m_axis_tkeep !== last_m_keep
+            || m_axis_tid !== last_m_tid || m_axis_tuser !== last_m_user || m_axis_tlast !== last_m_last)
+          fail("m_axis beat changed while valid and not ready");
+      end
+    end
+  endtask
+
+  task automatic check_beat();
+    int t;
+    int index;
+    int count;
+    int base;
+    int position;
+    int expected_status;
+    t = int'(m_axis_tid);
+    if ($isunknown({m_axis_tid, m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
+      fail($sformatf("m_axis beat with unknown tid %b, tkeep %h, tlast %b or tuser %b", m_axis_tid, m_axis_tkeep, m_axis_tlast, m_axis_tuser));
+    if (sink_object[t] >= object_total[t]) begin
+      fail($sformatf("output beat on tid %0d, which has no object in flight", t));
+      return;
+    end
+    index = object_case[t][sink_object[t]];
+    if (((m_axis_tkeep + 32'd1) & m_axis_tkeep) != 0)
+      fail($sformatf("tid %0d object %0d: tkeep %h is not contiguous from bit 0", t, sink_object[t], m_axis_tkeep));
+    if (!m_axis_tlast && m_axis_tkeep != 32'hFFFF_FFFF)
+      fail($sformatf("tid %0d object %0d: beat without tlast has tkeep %h", t, sink_object[t], m_axis_tkeep));
+    if (!m_axis_tlast && m_axis_tuser != 0)
+      fail($sformatf("tid %0d object %0d: tuser %0d on a beat without tlast", t, sink_object[t], m_axis_tuser));
+    count = $countones(m_axis_tkeep);
+    base = case_out_base[index];
+    position = sink_offset[t];
+    if (position + count > case_out_length[index])
+      fail($sformatf("tid %0d object %0d (%s): output runs to byte %0d, expected %0d bytes",
+                     t, sink_object[t], case_name[index], position + count, case_out_length[index]));
+    for (int i = 0; i < count; i++)
+      if (m_axis_tdata[8 * i +: 8] !== out_pool[base + position + i])
+        fail($sformatf("mismatch tid %0d object %0d (%s) byte %0d: expected %02h, got %02h",
+                       t, sink_object[t], case_name[index], position + i, out_pool[base + position + i], m_axis_tdata[8 * i +: 8]));
+    sink_offset[t] = position + count;
+    output_beats = output_beats + 1;
+
+    if (measuring) begin
+      if (!tid_started[t]) begin
+        tid_started[t] = 1;
+        started_count = started_count + 1;
+        if (started_count == 4) begin
+          all_started_cycle = cycle;
+          all_started_bytes = output_bytes;
+        end
+      end
+      output_bytes = output_bytes + longint'(count);
+      last_out_cycle = cycle;
+    end
+
+    if (stall_tid == t && stall_length > 0 && sink_offset[t] >= stall_after) begin
+      stall_left = stall_length;
+      stall_length = 0;
+      $display("m_axis_tready held low for %0d cycles from tid %0d byte %0d", stall_left, t, sink_offset[t]);
+    end
+
+    if (m_axis_tlast) begin
+      expected_status = object_expect[t][sink_object[t]];
+      if (int'(m_axis_tuser) != expected_status)
+        fail($sformatf("tid %0d object %0d (%s): status %s after %0d bytes, expected %s",
+                       t, sink_object[t], case_name[index], status_name(int'(m_axis_tuser)), sink_offset[t], status_name(expected_status)));
+      if (expected_status == OK && sink_offset[t] != case_out_length[index])
+        fail($sformatf("tid %0d object %0d (%s): ended OK after %0d bytes, expected %0d",
+                       t, sink_object[t], case_name[index], sink_offset[t], case_out_length[index]));
+      $display("tid %0d object %0d %s: %0d of %0d bytes, status %s", t, sink_object[t], case_name[index],
+               sink_offset[t], case_out_length[index], status_name(expected_status));
+      if (measuring && first_end_cycle < 0) begin
+        first_end_cycle = cycle;
+        first_end_bytes = output_bytes;
+      end
+      checked_objects = checked_objects + 1;
+      checked_bytes = checked_bytes + longint'(sink_offset[t]);
+      last_status[t] = expected_status;
+      ended[t] = ended[t] + 1;
+      sink_object[t] = sink_object[t] + 1;
+      sink_offset[t] = 0;
+    end
+  endtask
+
+  function automatic bit tid_can_send(input int t);
+    return source_object[t] < object_total[t] && source_budget[t] != 0;
+  endfunction
+
+  task automatic present_beat(input int t);
+    int index;
+    int base;
+    int left;
+    logic [127:0] data;
+    index = object_case[t][source_object[t]];
+    base = case_in_base[index] + source_offset[t];
+    left = case_in_length[index] - source_offset[t];
+    data = {$urandom, $urandom, $urandom, $urandom};
+    for (int i = 0; i < 16; i++)
+      if (i < left)
+        data[8 * i +: 8] = in_pool[base + i];
+    s_axis_tdata <= data;
+    s_axis_tkeep <= left >= 16 ? 16'hFFFF : 16'((32'd1 << left) - 1);
+    s_axis_tlast <= left <= 16;
+    s_axis_tid <= 2'(t);
+    s_axis_tvalid <= 1'b1;
+  endtask
+
+  task automatic feed_input();
+    int t;
+    bit accepted;
+    bit found;
+    accepted = s_axis_tvalid && s_axis_tready === 1'b1;
+    if (accepted) begin
+      t = int'(s_axis_tid);
+      if (measuring && first_in_cycle < 0)
+        first_in_cycle = cycle;
+      input_beats = input_beats + 1;
+      source_beats[t] = source_beats[t] + 1;
+      if (source_budget[t] > 0)
+        source_budget[t] = source_budget[t] - 1;
+      if (s_axis_tlast) begin
+        source_object[t] = source_object[t] + 1;
+        source_offset[t] = 0;
+      end else begin
+        source_offset[t] = source_offset[t] + 16;
+      end
+    end
+    if (accepted || !s_axis_tvalid) begin
+      found = 0;
+      if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
+        for (int k = 1; k <= 4 && !found; k++) begin
+          t = (last_tid + k) % 4;
+          if (tid_can_send(t)) begin
+            found = 1;
+            last_tid = t;
+            present_beat(t);
+          end
+        end
+      end
+      if (!found) begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+        s_axis_tid <= 2'($urandom);
+      end
+    end
+  endtask
+
+  task automatic drive_ready();
+    if (stall_left > 0) begin
+      stall_left = stall_left - 1;
+      m_axis_tready <= 1'b0;
+    end else if (hold_ready != 0) begin
+      m_axis_tready <= 1'b0;
+    end else if (ready_percent >= 100) begin
+      m_axis_tready <= 1'b1;
+    end else begin
+      m_axis_tready <= $urandom_range(99) < ready_percent;
+    end
+  endtask
+
+  task automatic update_active();
+    logic [63:0] mask;
+    int last;
+    mask = '0;
+    for (int t = 0; t < 4; t++) begin
+      last = source_object[t] < object_total[t] ? source_object[t] : object_total[t] - 1;
+      for (int i = sink_object[t]; i <= last; i++)
+        mask[object_case[t][i]] = 1'b1;
+    end
+    active_cases = mask;
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (!rst_n) begin
+      core_in_reset = 1;
+      since_release = 0;
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      since_release = 0;
+    end else if (since_release < 1000000) begin
+      since_release = since_release + 1;
+    end
+
+    if (armed)
+      check_core_outputs();
+
+    if (!rst_n) begin
+      core_reset_actions();
+    end else begin
+      if (armed && m_axis_tvalid && m_axis_tready)
+        check_beat();
+      feed_input();
+    end
+    last_s_stalled = rst_n && s_axis_tvalid && s_axis_tready !== 1'b1;
+    last_s_data = s_axis_tdata;
+    last_s_keep = s_axis_tkeep;
+    last_s_tid = s_axis_tid;
+    last_s_last = s_axis_tlast;
+    last_m_valid = m_axis_tvalid;
+    last_m_ready = m_axis_tready;
+    last_m_data = m_axis_tdata;
+    last_m_keep = m_axis_tkeep;
+    last_m_tid = m_axis_tid;
+    last_m_user = m_axis_tuser;
+    last_m_last = m_axis_tlast;
+    if (!rst_n)
+      last_m_valid = 1'b0;
+
+    drive_ready();
+    update_active();
+
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || all_done())
+      idle_cycles = 0;
+    else
+      idle_cycles = idle_cycles + 1;
+    if (idle_cycles > hang_limit)
+      fail($sformatf("time-out: no stream transfer for %0d cycles with objects in flight", hang_limit));
+    if (cycle > cycle_limit)
+      fail($sformatf("time-out: watchdog at %0d cycles", cycle_limit));
+    if (dict_errors != 0)
+      fail("dictionary port error, see above");
+    if (lite_errors != 0)
+      fail("register port error, see above");
+  end
+
+  // timing helpers
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_done();
+    while (!all_done())
+      @(posedge clk);
+    cycles(4);
+  endtask
+
+  // phase 0 is a clk cycle that starts with a lite_clk rising edge, phase 1 the cycle after
+  task automatic at_phase(input int phase);
+    @(posedge clk);
+    #(quarter_ns);
+    if (lite_clk != (phase == 0)) begin
+      @(posedge clk);
+      #(quarter_ns);
+    end
+  endtask
+
+  task automatic core_reset(input int phase, input int length);
+    at_phase(phase);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic lite_reset(input int phase);
+    at_phase(phase);
+    lite_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(quarter_ns);
+    lite_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(input int phase);
+    at_phase(phase);
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+  endtask
+
+  // register access
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_lite.write(address, data, resp, aborted);
+    if (aborted)
+      fail($sformatf("write of %03h aborted by lite_rst_n", address));
+    if (resp !== 2'b00)
+      fail($sformatf("write of %03h answered %b", address, resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    bit aborted;
+    u_lite.read(address, data, resp, aborted);
+    if (aborted)
+      fail($sformatf("read of %03h aborted by lite_rst_n", address));
+    if (resp !== 2'b00)
+      fail($sformatf("read of %03h answered %b", address, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %s (%03h) reads %08h, expected %08h", what, address, data & mask, expected & mask));
+  endtask
+
+  task automatic check_counters(input int corrected [0:3], input int uncorrectable [0:3]);
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(OBJECTS_ADDRESS + 12'(4 * n), 32'(ended[n]), '1, $sformatf("OBJECTS[%0d]", n));
+      reg_expect(ECC_CORRECTED_ADDRESS + 12'(4 * n), 32'(corrected[n]), '1, $sformatf("ECC_CORRECTED[%0d]", n));
+      reg_expect(ECC_UNCORRECTABLE_ADDRESS + 12'(4 * n), 32'(uncorrectable[n]), '1, $sformatf("ECC_UNCORRECTABLE[%0d]", n));
+    end
+  endtask
+
+  task automatic check_objects_counters();
+    for (int n = 0; n < 4; n++)
+      reg_expect(OBJECTS_ADDRESS + 12'(4 * n), 32'(ended[n]), '1, $sformatf("OBJECTS[%0d]", n));
+  endtask
+
+  // a lane may still drop the tail of an object that ended early, so let its ring drain first
+  task automatic check_lane_status();
+    cycles(300);
+    for (int n = 0; n < 4; n++)
+      reg_expect(LANE_STATUS_ADDRESS + 12'(4 * n), 32'(last_status[n]), 32'h0000_0103, $sformatf("LANE_STATUS[%0d]", n));
+  endtask
+
+  task automatic configure_traffic(input int gaps, input int ready);
+    gap_percent = gaps;
+    ready_percent = ready;
+  endtask
+
+  task automatic start_measure();
+    measuring = 1;
+    first_in_cycle = -1;
+    last_out_cycle = -1;
+    output_bytes = 0;
+    started_count = 0;
+    for (int t = 0; t < 4; t++)
+      tid_started[t] = 0;
+    all_started_cycle = -1;
+    all_started_bytes = 0;
+    first_end_cycle = -1;
+    first_end_bytes = 0;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int index;
+    real steady;
+    real whole;
+    for (int t = 0; t < 4; t++) begin
+      load_case($sformatf("workload%0d", t), index);
+      add_object(t, index, -1);
+    end
+    u_dict.configure(16, 16, 0, 0, 100);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 400000;
+    start_measure();
+    wait_done();
+    if (all_started_cycle < 0 || first_end_cycle < all_started_cycle)
+      fail("the first object ended before every TID had output");
+    steady = real'(first_end_bytes - all_started_bytes) / real'(first_end_cycle - all_started_cycle + 1);
+    whole = real'(output_bytes) / real'(last_out_cycle - first_in_cycle + 1);
+    $display("all four TIDs out at cycle %0d, first object ended at cycle %0d, %0d bytes between",
+             all_started_cycle, first_end_cycle, first_end_bytes - all_started_bytes);
+    $display("run from cycle %0d to %0d, %0d bytes", first_in_cycle, last_out_cycle, output_bytes);
+    $display("FIGURE workload_bytes_per_cycle %0.4f", steady);
+    $display("FIGURE workload_run_bytes_per_cycle %0.4f", whole);
+    check_objects_counters();
+    check_lane_status();
+  endtask
+
+  task automatic run_directed();
+    // each status other than OK is followed by an OK object on its TID
+    add_named(0, "small_q5");
+    add_named(0, "flipped");
+    add_named(0, "repeat");
+    add_named(0, "window16");
+    add_named(0, "dict_words");
+    add_named(0, "empty");
+    add_named(1, "small_q11");
+    add_named(1, "truncated");
+    add_named(1, "far_copy");
+    add_named(1, "many_codes");
+    add_named(1, "shared_table");
+    add_named(2, "context_wait");
+    add_named(2, "small_q0");
+    add_named(2, "long_codes");
+    add_named(2, "pool_overflow");
+    add_named(2, "flat_code");
+    add_named(3, "random");
+    add_named(3, "small_q1");
+    add_named(3, "overlap_context");
+    add_named(3, "empty");
+    add_named(3, "metadata");
+    u_dict.configure(1, 40, 0, 50, 100);
+    configure_traffic(5, 100);
+    cycle_limit = cycle + 200000;
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
+  task automatic check_idle_registers_counted();
+    int zero [0:3];
+    zero = '{0, 0, 0, 0};
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+    check_counters(zero, zero);
+    check_lane_status();
+  endtask
+
+  task automatic run_backpressure();
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, t % 2 == 0 ? "small_q5" : "small_q11");
+      add_named(t, t < 2 ? "context_wait" : "far_copy");
+    end
+    add_named(1, "overlap_context");
+    add_named(3, "shared_table");
+    u_dict.configure(64, 64, 1, 50, 100);
+    configure_traffic(30, 40);
+    stall_tid = 1;
+    stall_after = 1024;
+    stall_length = 1000;
+    cycle_limit = cycle + 200000;
+    wait_done();
+    if (stall_length != 0)
+      fail("the m_axis_tready stall never started");
+    check_idle_registers_counted();
+  endtask
+
+  task automatic run_reset_core();
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, t % 2 == 0 ? "small_q11" : "context_wait");
+      add_named(t, t % 2 == 0 ? "far_copy" : "small_q5");
+    end
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(10, 90);
+    cycle_limit = cycle + 200000;
+    while (sink_offset[0] < 600 && sink_object[0] == 0)
+      @(posedge clk);
+    if (sink_object[0] != 0)
+      fail("the first object ended before the reset");
+    $display("rst_n pulse of 16 cycles at cycle %0d, tid 0 at output byte %0d", cycle, sink_offset[0]);
+    configure_traffic(0, 100);
+    core_reset(0, 16);
+    reg_expect(OBJECTS_ADDRESS, 32'h0, '1, "OBJECTS[0] in the first cycle after rst_n");
+    configure_traffic(10, 90);
+    wait_done();
+    check_idle_registers_counted();
+
+    // second pulse at the other phase, in mid-object on tid 2
+    add_named(0, "small_q5");
+    add_named(1, "shared_table");
+    add_named(2, "context_wait");
+    add_named(3, "overlap_context");
+    while (sink_offset[2] < 300)
+      @(posedge clk);
+    configure_traffic(0, 100);
+    core_reset(1, 16);
+    configure_traffic(10, 90);
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
+  task automatic run_reset_lite();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit aborted;
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, t % 2 == 0 ? "context_wait" : "small_q5");
+      add_named(t, t % 2 == 0 ? "small_q11" : "far_copy");
+      add_named(t, "overlap_context");
+    end
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(5, 95);
+    cycle_limit = cycle + 200000;
+    cycles(300);
+
+    // reset while a write waits for its response
+    u_lite.hold_bready = 40;
+    fork
+      begin
+        u_lite.write(ECC_INJECT_ADDRESS, 32'h0000_000F, resp, aborted);
+        if (!aborted)
+          fail("write to ECC_INJECT finished before lite_rst_n fell");
+      end
+      begin
+        while (u_lite.write_taken_cycle < 0)
+          @(posedge lite_clk);
+        lite_reset(0);
+      end
+    join
+    u_lite.hold_bready = 0;
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, '1, "ECC_INJECT after lite_rst_n");
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+
+    // reset at the other phase while a read waits, then a read in the first cycle after the quiet period
+    u_lite.hold_rready = 40;
+    fork
+      begin
+        u_lite.read(OBJECTS_ADDRESS, data, resp, aborted);
+        if (!aborted)
+          fail("read of OBJECTS[0] finished before lite_rst_n fell");
+      end
+      begin
+        while (u_lite.read_taken_cycle < 0)
+          @(posedge lite_clk);
+        lite_reset(1);
+      end
+    join
+    u_lite.hold_rready = 0;
+    @(posedge lite_clk);
+    @(posedge lite_clk);
+    #(quarter_ns);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID in the first cycle after the quiet period");
+
+    // a third reset with the read already waiting in the quiet period
+    fork
+      lite_reset(0);
+      begin
+        @(posedge lite_rst_n);
+        reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID presented in the quiet period");
+      end
+    join
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
+  task automatic reset_event(input int kind, input int phase);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit aborted;
+    longint mark;
+    mark = kind == 1 || phase == 0 ? u_lite.read_taken_cycle : u_lite.write_taken_cycle;
+    u_lite.hold_rready = 3;
+    u_lite.hold_bready = 3;
+    fork
+      begin
+        if (kind == 1 || phase == 0)
+          u_lite.read(OBJECTS_ADDRESS + 12'h004, data, resp, aborted);
+        else
+          u_lite.write(CONTROL_ADDRESS, 32'h1, resp, aborted);
+        if (kind == 2 && (aborted || resp != 2'b00))
+          fail("register access aborted by rst_n alone");
+      end
+      begin
+        while ((kind == 1 || phase == 0 ? u_lite.read_taken_cycle : u_lite.write_taken_cycle) == mark)
+          @(posedge clk);
+        case (kind)
+          0: both_reset(phase);
+          1: lite_reset(phase);
+          default: core_reset(phase, 16);
+        endcase
+      end
+    join
+    u_lite.hold_rready = 0;
+    u_lite.hold_bready = 0;
+  endtask
+
+  task automatic run_reset_both();
+    string names [0:3];
+    names = '{"small_q5", "context_wait", "small_q11", "shared_table"};
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(5, 95);
+    cycle_limit = cycle + 300000;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int t = 0; t < 4; t++)
+          add_named(t, names[(t + kind + phase) % 4]);
+        cycles(150 + 40 * phase);
+        $display("%s reset at phase %0d, cycle %0d", kind == 0 ? "both" : kind == 1 ? "lite" : "core", phase, cycle);
+        reset_event(kind, phase);
+        reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID right after the reset");
+        reg_expect(ECC_INJECT_ADDRESS, 32'h0, '1, "ECC_INJECT right after the reset");
+        wait_done();
+        check_idle_registers_counted();
+      end
+    end
+  endtask
+
+  task automatic run_ecc();
+    int corrected [0:3];
+    int uncorrectable [0:3];
+    int index;
+    corrected = '{0, 0, 0, 0};
+    uncorrectable = '{0, 0, 0, 0};
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 200000;
+
+    // single error in the first word pair of context_wait, whose one far copy reads it once
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_0014);
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0014, 32'h3F, "ECC_INJECT armed for lane 2");
+    add_named(2, "context_wait");
+    add_named(0, "small_q5");
+    add_named(1, "small_q11");
+    add_named(3, "far_copy");
+    wait_done();
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after lane 2 wrote its pair");
+    corrected[2] = 1;
+    check_counters(corrected, uncorrectable);
+
+    // double error in the first word pair of workload1, read once by a copy at byte 2765
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_0022);
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0022, 32'h3F, "ECC_INJECT armed for lane 1");
+    load_case("workload1", index);
+    add_object(1, index, ECC_ERROR);
+    add_named(1, "small_q5");
+    add_named(0, "context_wait");
+    add_named(0, "overlap_context");
+    add_named(2, "far_copy");
+    add_named(2, "small_q11");
+    add_named(3, "shared_table");
+    add_named(3, "context_wait");
+    wait_done();
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after lane 1 wrote its pair");
+    uncorrectable[1] = 1;
+    check_counters(corrected, uncorrectable);
+    check_lane_status();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    int zero [0:3];
+    zero = '{0, 0, 0, 0};
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 200000;
+
+    // reset values
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+    reg_expect(CONTROL_ADDRESS, 32'h0, '1, "CONTROL");
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, '1, "ECC_INJECT");
+    for (int n = 0; n < 4; n++)
+      reg_expect(LANE_STATUS_ADDRESS + 12'(4 * n), 32'h0, '1, $sformatf("LANE_STATUS[%0d]", n));
+    check_counters(zero, zero);
+    reg_expect(12'h00C, 32'h0, '1, "unlisted 00C");
+    reg_expect(12'h050, 32'h0, '1, "unlisted 050");
+    reg_expect(12'h400, 32'h0, '1, "unlisted 400");
+    reg_expect(12'hFFC, 32'h0, '1, "unlisted FFC");
+
+    // access rules
+    reg_write(ID_ADDRESS, 32'h1234_5678);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after a write");
+    reg_write(OBJECTS_ADDRESS + 12'h008, 32'h0000_0055);
+    reg_write(ECC_CORRECTED_ADDRESS, 32'h0000_0055);
+    reg_write(LANE_STATUS_ADDRESS + 12'h004, 32'h0000_0102);
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    reg_expect(12'h00C, 32'h0, '1, "unlisted 00C after a write");
+    reg_expect(12'hFFC, 32'h0, '1, "unlisted FFC after a write");
+    reg_write(CONTROL_ADDRESS, 32'h0000_0000);
+    reg_expect(CONTROL_ADDRESS, 32'h0, '1, "CONTROL after a write");
+    check_counters(zero, zero);
+    reg_expect(LANE_STATUS_ADDRESS + 12'h004, 32'h0, '1, "LANE_STATUS[1] after a write");
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_000F);
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_000F, 32'h3F, "ECC_INJECT with no error");
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_0005);
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0005, 32'h3F, "ECC_INJECT with no error");
+
+    // a write and a read started together: the write acts first when both are taken in one cycle
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0005, 32'h3F, "ECC_INJECT before the race");
+    fork
+      reg_write(ECC_INJECT_ADDRESS, 32'h0000_000A);
+      reg_read(ECC_INJECT_ADDRESS, data);
+    join
+    if (u_lite.read_taken_cycle >= u_lite.write_taken_cycle) begin
+      if (data[5:0] !== 6'h0A)
+        fail($sformatf("read taken with or after the write returned %08h, expected 0000000a", data));
+    end else if (data[5:0] !== 6'h05) begin
+      fail($sformatf("read taken before the write returned %08h, expected 00000005", data));
+    end
+    $display("write taken at lite cycle %0d, read at %0d", u_lite.write_taken_cycle, u_lite.read_taken_cycle);
+    reg_write(ECC_INJECT_ADDRESS, 32'h0);
+
+    // objects counted exactly, read twice
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "dict_words");
+      add_named(t, t < 2 ? "small_q5" : "window16");
+      add_named(t, "empty");
+    end
+    add_named(1, "flipped");
+    add_named(1, "repeat");
+    add_named(3, "truncated");
+    wait_done();
+    check_objects_counters();
+    check_objects_counters();
+    check_lane_status();
+
+    // busy while an object waits at m_axis
+    add_named(2, "context_wait");
+    while (sink_offset[2] < 512)
+      @(posedge clk);
+    hold_ready = 1;
+    cycles(50);
+    reg_expect(LANE_STATUS_ADDRESS + 12'h008, 32'h0000_0100, 32'h0000_0100, "LANE_STATUS[2] busy");
+    hold_ready = 0;
+    wait_done();
+    reg_expect(LANE_STATUS_ADDRESS + 12'h008, 32'h0000_0000, 32'h0000_0103, "LANE_STATUS[2] after context_wait");
+
+    // counters cleared through CONTROL
+    reg_write(CONTROL_ADDRESS, 32'h0000_0001);
+    for (int t = 0; t < 4; t++)
+      ended[t] = 0;
+    check_counters(zero, zero);
+    reg_expect(CONTROL_ADDRESS, 32'h0, '1, "CONTROL after a clear");
+    for (int t = 0; t < 4; t++)
+      add_named(t, t % 2 == 0 ? "dict_words" : "empty");
+    wait_done();
+    check_objects_counters();
+    check_objects_counters();
+
+    // again after rst_n pulses released at both phases of lite_clk
+    core_reset(0, 17);
+    check_counters(zero, zero);
+    for (int n = 0; n < 4; n++)
+      reg_expect(LANE_STATUS_ADDRESS + 12'(4 * n), 32'h0, '1, $sformatf("LANE_STATUS[%0d] after rst_n", n));
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "dict_words");
+      add_named(t, t % 2 == 0 ? "empty" : "dict_words");
+    end
+    add_named(0, "flipped");
+    wait_done();
+    check_objects_counters();
+    check_objects_counters();
+    check_lane_status();
+    core_reset(0, 16);
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "empty");
+      add_named(t, t % 2 == 1 ? "empty" : "dict_words");
+      add_named(t, "dict_words");
+    end
+    wait_done();
+    check_objects_counters();
+    check_objects_counters();
+    check_lane_status();
+  endtask
+
+  task automatic run_dict_reset();
+    int latency [0:2];
+    string names [0:2];
+    longint release_cycle;
+    latency = '{50, 24, 12};
+    names = '{"small_q5", "small_q11", "dict_words"};
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 200000;
+    dict_hold = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      u_dict.configure(latency[round], latency[round], 1, 0, 100);
+      add_named(0, names[round]);
+      add_named(1, names[(round + 1) % 3]);
+      add_named(2, "context_wait");
+      add_named(3, names[(round + 2) % 3]);
+      while (u_dict.queue_used == 0)
+        @(posedge clk);
+      $display("rst_n pulse with a dictionary response due in %0d cycles, at cycle %0d", latency[round], cycle);
+      core_reset(round % 2, 16);
+      release_cycle = cycle;
+      while (u_dict.queue_used != 0)
+        @(posedge clk);
+      $display("stale response ended %0d cycles after rst_n rose", cycle - release_cycle);
+      wait_done();
+      check_idle_registers_counted();
+    end
+    dict_hold = 1'b0;
+  endtask
+
+  task automatic run_ring_order();
+    u_dict.configure(4, 30, 0, 20, 100);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 200000;
+
+    // tid 1 stops 1 KiB into a long metadata block while tid 0 sends 300 beats
+    source_budget[1] = 64;
+    add_named(1, "metadata");
+    add_named(1, "small_q5");
+    while (source_beats[1] < 64)
+      @(posedge clk);
+    add_named(0, "random");
+    add_named(0, "small_q5");
+    add_named(0, "context_wait");
+    while (source_beats[0] < 300)
+      @(posedge clk);
+    $display("tid 0 sent %0d beats while tid 1 waited after %0d", source_beats[0], source_beats[1]);
+    source_budget[1] = -1;
+    wait_done();
+    check_idle_registers_counted();
+
+    // a metadata block on tid 2 while the others decode
+    add_named(2, "metadata");
+    add_named(2, "context_wait");
+    add_named(0, "small_q11");
+    add_named(0, "far_copy");
+    add_named(1, "context_wait");
+    add_named(3, "small_q5");
+    add_named(3, "metadata");
+    add_named(3, "shared_table");
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
+  // power-on and run selection
+  initial begin
+    cycle = 0;
+    failed = 0;
+    armed = 1'b0;
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    dict_hold = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tid = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    case_total = 0;
+    in_top = 0;
+    out_top = 0;
+    for (int t = 0; t < 4; t++) begin
+      object_total[t] = 0;
+      source_object[t] = 0;
+      source_offset[t] = 0;
+      source_budget[t] = -1;
+      source_beats[t] = 0;
+      sink_object[t] = 0;
+      sink_offset[t] = 0;
+      ended[t] = 0;
+      last_status[t] = 0;
+      tid_started[t] = 0;
+    end
+    last_tid = 3;
+    active_cases = '0;
+    gap_percent = 0;
+    ready_percent = 100;
+    stall_tid = -1;
+    stall_after = 0;
+    stall_length = 0;
+    stall_left = 0;
+    hold_ready = 0;
+    checked_objects = 0;
+    checked_bytes = 0;
+    input_beats = 0;
+    output_beats = 0;
+    measuring = 0;
+    first_in_cycle = -1;
+    last_out_cycle = -1;
+    output_bytes = 0;
+    started_count = 0;
+    all_started_cycle = -1;
+    all_started_bytes = 0;
+    first_end_cycle = -1;
+    first_end_bytes = 0;
+    core_in_reset = 1;
+    since_release = 0;
+    last_m_valid = 1'b0;
+    last_m_ready = 1'b0;
+    last_m_data = '0;
+    last_m_keep = '0;
+    last_m_tid = '0;
+    last_m_user = '0;
+    last_m_last = 1'b0;
+    last_s_stalled = 1'b0;
+    last_s_data = '0;
+    last_s_keep = '0;
+    last_s_tid = '0;
+    last_s_last = 1'b0;
+    cycle_limit = 100000;
+    idle_cycles = 0;
+    hang_limit = 20000;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // both resets from power-on, at least their minimum lengths
+    repeat (18) @(posedge clk);
+    armed = 1'b1;
+    repeat (2) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    cycles(8);
+
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "directed")
+      run_directed();
+    else if (test_name == "backpressure")
+      run_backpressure();
+    else if (test_name == "reset_core")
+      run_reset_core();
+    else if (test_name == "reset_lite")
+      run_reset_lite();
+    else if (test_name == "reset_both")
+      run_reset_both();
+    else if (test_name == "ecc")
+      run_ecc();
+    else if (test_name == "registers")
+      run_registers();
+    else if (test_name == "dict_reset")
+      run_dict_reset();
+    else if (test_name == "ring_order")
+      run_ring_order();
+    else
+      fail($sformatf("no run named %s", test_name));
+
+    cycles(4);
+    $display("summary: test=%s objects=%0d bytes=%0d input_beats=%0d output_beats=%0d dictionary_requests=%0d cycles=%0d",
+             test_name, checked_objects, checked_bytes, input_beats, output_beats, u_dict.requests, cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
