@@ -1,4 +1,4 @@
-.PHONY: all synth-lane synth-top place-lane ci-flow equivalence-lane
+.PHONY: all ci synth-lane synth-top place-lane ci-flow equivalence-lane
 
 all: place-lane
 
@@ -17,3 +17,7 @@ ci-flow: lane-ci
 
 # the netlist of ci-flow proved equal to the RTL
 equivalence-lane: lane-equivalence
+
+# the checks of every landing; the README's test command
+ci:
+	bash .ci/steps.sh
