@@ -12,7 +12,7 @@ TOP_LANE_FAST_LIB = $(TOP_LANE_VIEWS)/dcmp_lane_fast.lib
 
 # libraries
 # the slow corner sets the timing and the fast one is loaded for hold; the first threshold gives
-# the taps
+# the taps, and the cells kept out are those that synthesis keeps out
 TOP_VTS = LVT RVT SLVT
 TOP_MACROS = fakeram_256x128 fakeram7_2048x39
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*

@@ -50,11 +50,14 @@ set margin $::env(TOP_CORE_MARGIN)
 set arm_width [snap_up [expr {$margin + $lane_width + $bay_width + $::env(TOP_WEST_SPINE)}] $grid]
 set arm_height [snap_up [expr {$::env(TOP_SOUTH_STRIP) + $lane_height + $::env(TOP_SOUTH_SPINE)}] $grid]
 set die_height [snap_up [expr {$arm_height + 2 * $lane_height + $::env(TOP_LANE_CHANNEL_WEST) + $::env(TOP_NORTH_STRIP)}] $grid]
+# the south row takes two lanes, their channel and bay 3, and a track step for each lane's origin
 set south_row [expr {2 * $lane_width + $::env(TOP_LANE_CHANNEL_SOUTH) + $bay_width}]
 set die_width [snap_up [expr {$arm_width + $south_row + 2 * 0.048 + $margin}] $grid]
 utl::info FLW 922 [format "outline %.2f x %.2f um, notch from (%.2f, %.2f), bay %.2f um wide" \
   $die_width $die_height $arm_width $arm_height $bay_width]
 
+# the die and the core are the L itself, so that rows, grid straps, cells and routes all stay out
+# of the notch without blockages
 set die_polygon [list 0 0 $die_width 0 $die_width $arm_height $arm_width $arm_height \
   $arm_width $die_height 0 $die_height]
 set core_polygon [list $margin $margin [expr {$die_width - $margin}] $margin \
@@ -177,8 +180,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # dictionary pins
 # requests leave on the notch's west edge and responses arrive on its south edge, both from the
-# inner corner where dispatch stands; each pin reaches half a micron into the die, so that the
-# router takes it from inside and not at the die edge
+# inner corner where dispatch stands. Each pin reaches half a micron into the die: on a shorter pin
+# the router drops its via at the die edge, where the checker marks spacing to the notch.
 proc ports_matching {pattern} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -202,7 +205,7 @@ foreach port [ports_matching dict_req_*] {
   set y [expr {$y + $pitch}]
 }
 set x [expr {[snap_up [expr {$arm_width + 2.0 - $m5_origin}] $m5_pitch] + $m5_origin}]
-foreach port [concat [ports_matching dict_rsp_*]] {
+foreach port [ports_matching dict_rsp_*] {
   place_pin -pin_name $port -layer $::env(TOP_PIN_LAYER_V) -location [list $x [expr {$arm_height - $depth / 2}]] \
     -pin_size [list 0.024 $depth]
   set x [expr {$x + $pitch}]
@@ -210,15 +213,19 @@ foreach port [concat [ports_matching dict_rsp_*]] {
 
 # other pins
 # the stream ports toward the network on the west edge of the elbow, responses low beside output
-# merge; the register port, clocks, resets and scan on the south edge west of bay 2
+# merge; the register port, resets and scan on the south edge west of bay 2
 set stream_split [expr {$::env(TOP_STAGE_BOTTOM) + $stage_height}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$stream_split + 2.0}] [expr {$arm_height - 2.0}]] \
   -pin_names [ports_matching s_axis_*]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" 2.0 $stream_split] -pin_names [ports_matching m_axis_*]
 set south_end [expr {[lindex [lindex $bay_channels 2] 0] - $bank_width - 2.0}]
-set south_ports [concat [ports_matching s_axil_*] clk lite_clk rst_n lite_rst_n scan_en \
-  [ports_matching scan_in*] [ports_matching scan_out*]]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $::env(TOP_STAGE_EDGE_GAP) $south_end] -pin_names $south_ports
+set south_ports [concat [ports_matching s_axil_*] rst_n lite_rst_n scan_en [ports_matching scan_in*] \
+  [ports_matching scan_out*]]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $::env(TOP_STAGE_EDGE_GAP) [expr {$south_end - 10.0}]] \
+  -pin_names $south_ports
+
+# the clocks enter at the east end of the elbow's south edge, the point nearest to both arms
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$south_end - 10.0}] $south_end] -pin_names {clk lite_clk}
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V) -corner_avoidance 2.0
 
 # results

@@ -20,14 +20,10 @@ repair_design
 detailed_placement
 save_stage repaired
 
-# setup repair at the slow corner
-# clocks are still ideal, so hold waits for the clock tree
+# setup repair
+# the clocks are still ideal, so hold repair waits for the clock tree
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
 save_stage placed
-
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -digits 1

@@ -59,7 +59,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set rings [lmap name [instances_of fakeram_256x128 {^u_ring}] { box_of $name }]
 set stage_west [lindex [lsort -real -index 0 $rings] 0]
 set stage_east [lindex [lsort -real -index 0 $rings] end]
-set arm_width [lindex [lindex [lindex $bays 2] 1] 2]
+# the notch's inner corner is the one vertex off the bounding box
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign [lmap value $point { um $value }] x y
   if {$x > 0 && $x < [lindex $die_box 2] && $y > 0 && $y < [lindex $die_box 3]} {
