@@ -18,3 +18,32 @@ sdc = ["constraints/dcmp_lane_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# port budgets from the bus plan (plan, Lane interfaces)
+[[timing.port]]
+name = "win_*"
+modes = ["func"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0

@@ -32,3 +32,21 @@ name = "dcmp_lane"
 lef = "build/lane/views/dcmp_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/dcmp_lane_slow.lib", fast = "build/lane/views/dcmp_lane_fast.lib", typical = "build/lane/views/dcmp_lane_typical.lib" }
+
+# scan ports in func carry the stream budget; every port has a delay in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
