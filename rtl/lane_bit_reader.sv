@@ -47,8 +47,8 @@ module lane_bit_reader #(
   assign avail = (valid0 ? (9'd128 - {2'd0, offset}) : 9'd0) + (valid1 ? 9'd128 : 9'd0);
   assign position = {word_addr, offset};
 
-  // once the last word is in, no more bits will come, so a symbol may run
-  // against the end and the decoder checks each one against avail
+  // once the last word is in, a symbol may run against the end, and the decoder
+  // checks each one against avail
   assign ready = active && (last_seen || (avail >= 9'(WINDOW_BITS)));
 
   // consumption: the code, then its extra bits

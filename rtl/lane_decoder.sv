@@ -538,8 +538,8 @@ module lane_decoder
   logic        capture_position;
   logic [14:0] after_copy_position;
 
-  // literal tree: the register is formed at the end of the previous cycle from the byte just
-  // decoded, so the table data is selected straight from flops
+  // the literal tree is registered from the byte just decoded, and the next cycle selects
+  // its table entry straight from flops
   logic [5:0]  context_next;
   logic [7:0]  context_p1;
   logic [7:0]  context_p2;
@@ -575,7 +575,7 @@ module lane_decoder
 
   assign distance_tree = distance_row[4*distance_context +: 2];
 
-  // one entry for each code, so that no code's timing passes through another's
+  // one entry for each code, to keep the codes' timing apart
   logic [15:0] pool_entry;
   logic [15:0] literal_entry;
   logic [15:0] command_entry;
@@ -756,7 +756,7 @@ module lane_decoder
   logic       overrun;
   logic       lookup_fault;
 
-  // each code decides its own retire, so no code's timing runs through another's
+  // each code decides its own retire
   logic literal_go;
   logic command_go;
   logic distance_go;
@@ -1107,7 +1107,7 @@ module lane_decoder
             switch_symbol <= code_symbol;
           end
         end
-        // a type out of range halts the stage, so the registers need not wait for the check
+        // a type out of range halts the stage and needs no guard on the registers
         SW_APPLY: begin
           switch_phase <= SW_COUNT;
           case (switch_category)
@@ -1600,7 +1600,7 @@ module lane_decoder
   logic        pack_flush;
   logic [2:0]  pack_base;
 
-  // literals waiting behind a pending copy are older than it, so they go first
+  // literals held behind a pending copy are older than it and go first
   assign pack_flush = (state != ST_LITERAL) || (literal_context_wait && !pool) || command_pending;
   assign pack_emit = (pack_count == 3'd4) || ((pack_count != 3'd0) && pack_flush);
   assign pack_emit_now = pack_emit && cmd_ready;
@@ -1621,7 +1621,7 @@ module lane_decoder
     end
   end
 
-  // bytes beyond the count are zero, so a command never carries unknown bits
+  // bytes beyond the count are zero to keep unknown bits off the queue
   always_ff @(posedge clk) begin
     if (literal_retire) begin
       if (pack_base == 3'd0) begin

@@ -90,7 +90,7 @@ module lane_distance_decode (
     end
   end
 
-  // a copy's distance is at most the window, so 14 bits carry it
+  // a copy's distance is within the window and fits 14 bits
   assign distance = value[13:0];
 
   // a short code that reaches back past the start of the ring values gives 0 or less

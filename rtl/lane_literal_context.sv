@@ -31,7 +31,7 @@ module lane_literal_context (
     endcase
   endfunction
 
-  // Lut0 above 127 marks continuation and lead bytes by their low bit
+  // Lut0 above 127 follows bit 6 and the low bit
   function automatic logic [5:0] lut0(input logic [7:0] value);
     if (!value[7]) begin
       lut0 = lut0_ascii(value);
