@@ -13,4 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $swire
   }
 }
-save_image -width 1000 $::env(IMAGE_PNG)
+set width 1000
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_PNG)

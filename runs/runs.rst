@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is setup at SS unless the row says otherwise. Figures at placement use ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane-synth-1
+     - lane
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,899 cells, 4,329 um2
+     - lane-place-1
+   * - lane-place-1
+     - lane
+     - placement with repair
+     - +59.6
+     - 0
+     - +15.8
+     - not routed
+     - not routed
+     - 34,881 cells, 5,058 um2, 55.7%
+     - lane-place-1
+   * - top-synth-1
+     - top
+     - synthesis
+     - -23 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 63,656 cells
+     - top-synth-1
+   * - top-place-standin
+     - top
+     - placement with repair
+     - -74.9
+     - -143,000
+     - 
+     - 21 edges over by one track (scratch global route)
+     - not routed
+     - 74,044 cells
+     - top-place-standin
+   * - bench-1
+     - top
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - workload 3.19 bytes a cycle
+     - bench-1
