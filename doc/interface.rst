@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Register block reset, active low, asynchronous to both clocks.
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``lite_rst_n`` for at least 8 ``lite_clk`` cycles. Both clocks must run during a reset. The derivation of these lengths is in the plan (Resets).
+``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``lite_rst_n`` for at least 8 ``lite_clk`` cycles. Both clocks must run during a reset. The derivation of these lengths is in the plan (Clocks, resets and modes).
 
 Each reset passes a two-stage synchronizer in its own clock domain and then acts on the logic as a synchronous reset. From the fourth rising ``clk`` edge after ``rst_n`` falls until the third rising edge after it rises, ``s_axis_tready``, ``m_axis_tvalid`` and ``dict_req_valid`` are low and ``dict_rsp_ready`` is high. Transfers in the three cycles after ``rst_n`` falls may still be accepted, and are lost with the rest. Every object in progress is lost, and the host must send each lost object again from its first beat. The dictionary and transform unit is reset by the same ``rst_n``. After the reset, no dictionary request is sent for 64 ``clk`` cycles, and any response beat that arrives with no request outstanding is dropped.
 
@@ -72,7 +72,7 @@ An object is the bytes of one Brotli stream, sent as beats with one TID and endi
 
 Every beat of an object but the last must have all 16 TKEEP bits high. On the last beat, TKEEP must have its low N bits high (N from 1 to 16). A byte whose TKEEP bit is low is taken as zero.
 
-Each lane has a staging ring of 256 beats. A beat whose lane has a full ring holds ``s_axis_tready`` low, whatever its TID, until that ring has room. A lane frees ring space as it decodes, so the host must never wait for one object's output before sending the rest of it. The ring releases the beats of a header only when its parse ends, so a meta-block header that, with its stream header, is longer than 4,096 bytes ends the object with FALLBACK.
+Each lane has a staging ring of 256 beats. A beat whose lane has a full ring waits inside the block, and at most one further beat, of any TID, is accepted behind it before ``s_axis_tready`` falls. ``s_axis_tready`` then stays low, whatever the TID, until that ring has room. A lane frees ring space as it decodes, so the host must never wait for one object's output before sending the rest of it. The ring releases the beats of a header only when its parse ends, so a meta-block header (with the stream header, for the first) that spans more than 256 ring words, counted as whole words from the word that holds its first bit, ends the object with FALLBACK.
 
 AXI4-Stream output
 ------------------
@@ -113,7 +113,7 @@ AXI4-Stream output
      - in
      - Beat accepted when high with ``m_axis_tvalid``
 
-Every beat of an object but the last carries 32 bytes. The last beat carries 0 to 32 bytes, has TLAST high and gives the status in TUSER. Beats of one TID leave in order. Beats of different TIDs may be interleaved, and their order is free. ``m_axis_tready`` may stay low for any time: each lane then stops, and no byte is lost.
+Every beat of an object but the last carries 32 bytes. The last beat carries 0 to 32 bytes, has TLAST high and gives the status in TUSER. It is empty for an empty object, and it may also be empty, following a full beat, when the object's length is a nonzero multiple of 32. Beats of one TID leave in order. Beats of different TIDs may be interleaved, and their order is free. ``m_axis_tready`` may stay low for any time: each lane then stops, and no byte is lost.
 
 .. list-table:: Status codes in ``m_axis_tuser``
    :header-rows: 1
@@ -134,7 +134,7 @@ Every beat of an object but the last carries 32 bytes. The last beat carries 0 t
      - ECC_ERROR
      - A window word read for the object had an uncorrectable error.
 
-With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
+The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
 
 Dictionary port
 ---------------
@@ -179,7 +179,7 @@ Dictionary port
      - out
      - Held high: a response beat never waits
 
-A request names a static dictionary word and a transform, exactly as the distance code gives them (RFC 7932, section 8). The unit answers each request with the transformed word, in one or more beats. Every beat but the last holds 8 bytes. The last beat holds 0 to 8 bytes, so an empty result (a transform that omits the whole word) is one beat with ``dict_rsp_count`` of 0. A transformed word has at most 48 bytes.
+A request names a static dictionary word and a transform, exactly as the distance code gives them (RFC 7932, section 8). The unit answers each request with the transformed word, in one or more beats. Every beat but the last holds 8 bytes. The last beat holds 0 to 8 bytes, so an empty result (a transform that omits the whole word) is one beat with ``dict_rsp_count`` of 0. A transformed word has at most 48 bytes. Should a response break these rules, a ``dict_rsp_count`` above 8 counts as 8, and a lane keeps the first 48 bytes of a longer response and uses it as a word of 48 bytes.
 
 The block assumes of the unit that it answers requests in the order in which it accepted them, that it presents the last beat of a response at most 64 ``clk`` cycles after the request was accepted, and that it is reset by ``rst_n``. Each lane has at most one request outstanding. When several lanes have a request waiting, they are sent in the order in which they were made, and lanes that made theirs in the same cycle are sent from the lowest lane upward.
 
@@ -188,7 +188,7 @@ AXI4-Lite register block
 
 The register block has the five AXI4-Lite channels with 12-bit addresses and 32-bit data, on ``lite_clk``. Ports are ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wdata``, ``s_axil_wstrb``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid`` and ``s_axil_rready``.
 
-A write is taken when both its address and its data have been accepted, and it is answered with OKAY. The block takes one write and one read at a time. A write and a read that are accepted in the same cycle act as if the write came first. Accesses to addresses that are not listed below are answered with OKAY, writes are ignored and reads return 0. WSTRB is ignored: each write sets the whole register.
+A write is taken when both its address and its data have been accepted, and it is answered with OKAY. The block takes one write and one read at a time. Read data is taken on the second ``lite_clk`` edge after the read address is accepted, so a write that is accepted in the same cycle as the read address acts first. Accesses to addresses that are not listed below are answered with OKAY, writes are ignored and reads return 0. WSTRB is ignored: each write sets the whole register.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -212,12 +212,12 @@ A write is taken when both its address and its data have been accepted, and it i
      - ``ECC_INJECT``
      - RW
      - 0
-     - Bits 3:0 select lanes, bits 5:4 the error: 0 none, 1 one data bit, 2 two data bits. See below.
+     - Bits 3:0 select lanes, bits 5:4 the error: 0 none, 1 one data bit, 2 two data bits, 3 as 2. See below.
    * - 0x010 + 4n
      - ``LANE_STATUS[n]``
      - RO
      - 0
-     - Bits 1:0 status of lane n's last ended object, bit 8 lane n is busy with an object
+     - Bits 1:0 status of lane n's last ended object, bit 8 lane n is busy (see below)
    * - 0x020 + 4n
      - ``OBJECTS[n]``
      - RO
@@ -227,16 +227,18 @@ A write is taken when both its address and its data have been accepted, and it i
      - ``ECC_CORRECTED[n]``
      - RO
      - 0
-     - Window words of lane n read with one bit corrected
+     - Window reads (word pairs) of lane n with a corrected error and no uncorrectable one
    * - 0x040 + 4n
      - ``ECC_UNCORRECTABLE[n]``
      - RO
      - 0
-     - Window words of lane n read with an uncorrectable error
+     - Window reads (word pairs) of lane n with an uncorrectable error in either bank
 
 Counters are 32 bits wide, count in the ``clk`` domain and wrap. A read returns the value that the counter held at the ``clk`` edge on which the read data is taken. A clear written through ``CONTROL`` acts in exactly one ``clk`` cycle. An event in that same cycle is not counted.
 
-A write of ``ECC_INJECT`` with a nonzero error field arms each selected lane once. The next word pair that the lane's window bay writes is stored with the error in both of its banks: bit 0 of the data inverted for a single error, bits 0 and 1 for a double error. The field then reads back as 0 once every armed lane has written its pair. A second write while lanes are still armed replaces the selection.
+A write of ``ECC_INJECT`` sets both of its fields. With a nonzero error, each selected lane is armed once. The next word pair that the lane's window bay writes is stored with the error in both of its banks: bit 0 of the data inverted for a single error, bits 0 and 1 for a double error, under the check bits of the true data. The register returns to 0 once every selected lane has written its pair, and at once when no lane is selected. A write with an error of 0 arms no lane, disarms any lane still armed, and keeps its value. A second write while lanes are still armed replaces the selection. ``lite_rst_n`` and ``rst_n`` each disarm every lane.
+
+The busy bit of ``LANE_STATUS[n]`` is set from the acceptance of an object's first beat on TID n until the lane has passed the object's last bytes and status to output merge, so it can clear while the object's last beat still waits at ``m_axis_``. It stays set while further objects of the lane are queued.
 
 Scan
 ----

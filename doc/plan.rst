@@ -15,23 +15,27 @@ Units
      - Macros
    * - top
      - Ingress and staging rings
-     - ``dcmp_ingress``, ``dcmp_stage_ring``
+     - ``dcmp_ingress``, ``dcmp_stage_ring``, ``dcmp_ring_reader``
      - 4 x fakeram_256x128
    * - top
      - Header parser
      - ``dcmp_parser``
      -
    * - top
-     - Dispatch
-     - ``dcmp_dispatch``
+     - Dispatch and dictionary arbiter
+     - ``dcmp_dispatch``, ``dcmp_dict_arbiter``
+     -
+   * - top
+     - Lane port registers
+     - ``dcmp_lane_ports``
      -
    * - top
      - Window store, four bays
-     - ``dcmp_window_bay``
+     - ``dcmp_window_bay``, ``dcmp_secded_encode``, ``dcmp_secded_decode``
      - 8 x fakeram7_2048x39
    * - top
      - Output merge
-     - ``dcmp_out_merge``
+     - ``dcmp_out_merge``, ``dcmp_out_packer``
      -
    * - top
      - Register block
@@ -47,7 +51,7 @@ Units
      -
    * - lane
      - Symbol decoder with block switching, context lookup and distance ring buffer
-     - ``lane_decoder``
+     - ``lane_decoder``, ``lane_block_switch``, ``lane_literal_context``, ``lane_distance_decode``
      - 7 x fakeram_256x64 in ``lane_table``
    * - lane
      - Command queue
@@ -55,7 +59,7 @@ Units
      -
    * - lane
      - Copy engine with the 128-byte history
-     - ``lane_copy_engine``
+     - ``lane_copy_engine``, ``lane_copy_history``, ``lane_copy_window_buffer``
      -
    * - lane
      - Dictionary requests
@@ -82,7 +86,9 @@ Clocks, resets and modes
 
 ``lite_clk`` comes from the chip synchronous to ``clk``, with each rising edge aligned with every second ``clk`` rising edge at the ports. Paths between the two are timed as synchronous paths, and the top balances the ``lite_clk`` tree to the ``clk`` tree at the registers that cross. Counters count in the ``clk`` domain and the register block reads them directly. A strobe from the register block (a counter clear, an ECC injection) flips a ``lite_clk`` toggle register, and the ``clk`` domain makes one pulse when its registered copy of the toggle differs, so no strobe is missed or acts twice.
 
-Each of ``rst_n`` and ``lite_rst_n`` passes a two-stage synchronizer (``dcmp_sync_cell``) in its own domain and is then distributed as a registered synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The lanes get ``rst`` from a register at the top. Synchronous reset acts within four edges of the reset's fall. The minimum lengths of the Interface document (16 ``clk`` cycles for ``rst_n``, 8 ``lite_clk`` cycles for ``lite_rst_n``) cover the synchronizer, the distribution registers, the lane's port registers and at least four cycles of reset at every register, with margin. No memory is cleared: the staging rings and the window are read only where they have been written since the reset, and the tables only after the parser has written them.
+Each of ``rst_n`` and ``lite_rst_n`` passes a two-stage synchronizer (``dcmp_sync_cell``) in its own domain and is then distributed as a registered synchronous reset, one register for each unit, because no ASAP7 scan flop has an asynchronous reset. The lanes get ``rst`` from a register at the top. Synchronous reset acts within four edges of the reset's fall. The minimum lengths of the Interface document (16 ``clk`` cycles for ``rst_n``, 8 ``lite_clk`` cycles for ``lite_rst_n``) cover the synchronizer, the distribution registers, the lane's port registers and at least four cycles of reset at every register, with margin. No memory is cleared: the staging rings and the window are read only where they have been written since the reset, and the tables only after the parser has written them.
+
+The ready and valid outputs at the ports must not be gated by the raw ``rst_n`` or ``lite_rst_n``. Such a gate is an untimed path from an asynchronous input to an output, and it can drop a valid in the middle of a cycle. The ports are quiet from the fourth edge after the reset falls, as the Interface document states, and that edge comes from the synchronized reset.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -97,7 +103,7 @@ Each of ``rst_n`` and ``lite_rst_n`` passes a two-stage synchronizer (``dcmp_syn
      - ``clk`` and ``lite_clk`` 10 ns
      - ``scan_en`` = 1
 
-Scan is mux-D, with SDFH flip-flops swapped in after the floorplan and chains stitched by location after global placement. Each lane has four chains, and the top has four of its own, three on ``clk`` and one on ``lite_clk``. Chains never mix clocks and never end on a synchronizer's first stage.
+Scan is mux-D, with SDFH flip-flops swapped in after the floorplan and chains stitched by location after global placement. Each lane has four chains of 1,535 registers, cut by location, with both ends near the lane's south edge, where its scan pins are. The top has four chains of its own, three on ``clk`` and one on ``lite_clk``. Chains never mix clocks and never end on a synchronizer's first stage. The SDFH cell has only an inverted output, so every stage inverts the shift data, and a bit leaves a chain inverted once for each stage that it has passed.
 
 Status and encodings
 --------------------
@@ -243,11 +249,11 @@ Every lane port is registered on both sides of the boundary, except ``win_``, wh
    * - ``out_data``
      - 32
      - out
-     - Bytes, the first in bits 7:0
+     - Bytes, the first in bits 7:0. Bytes at and above ``out_count`` are zero.
    * - ``out_end``
      - 1
      - out
-     - The transfer ends the object
+     - The transfer ends the object. It carries 0 to 3 bytes.
    * - ``out_status``
      - 2
      - out
@@ -275,22 +281,24 @@ The parser gives the lane one job at a time with ``mb_valid``, and the lane answ
 - Kind 1: copy MLEN bytes from ``mb_pos``, which is byte-aligned, as literals.
 - Kind 2: end the object with ``mb_status``. ``mb_done_pos`` then equals ``mb_pos``.
 
-``mb_done_status`` is CORRUPT when the data breaks RFC 7932, and ECC_ERROR when the copy engine has met an uncorrectable window word in the object. With any status other than OK, ``mb_done_end`` is high. After ``mb_done_end`` the top discards the object's remaining input up to its beat with TLAST. The lane starts every object with an output position of 0, the distance ring buffer at 16, 15, 11, 4 (the last distance first) and both context bytes at 0.
+``mb_done_status`` is CORRUPT when the data breaks RFC 7932, and ECC_ERROR when the copy engine has met an uncorrectable window word in the object. With any status other than OK, ``mb_done_end`` is high. After ``mb_done_end`` the top discards the object's remaining input up to its beat with TLAST. The lane starts every object with an output position of 0, the distance ring buffer at 4, 11, 15, 16 (the last distance first, RFC 7932 section 4) and both context bytes at 0.
+
+After an explicit distance the decoder may read the next insert-and-copy symbol before the copy has been checked. When the distance turns out to be a dictionary word that ends the meta-block, that symbol is discarded, and ``mb_done_pos`` is the position right after the distance.
 
 Table entries
 ~~~~~~~~~~~~~
 
-A write through ``tbl_`` sets one 16-bit field of one 64-bit table word. The table wrapper reads the word, merges the field and writes it back in the next cycle, so the parser sends a lane at most one write in any two consecutive cycles. A write to table 7 sets a lane register at once.
+A write through ``tbl_`` sets one 16-bit field of one 64-bit table word. The table wrapper reads the word, merges the field and writes it back in the next cycle, so the parser sends a lane at most one write in any two consecutive cycles. A write to table 7 sets a lane register at once. The parser sends ``mb_valid`` no earlier than two cycles after its last table write to that lane.
 
 Output credits
 ~~~~~~~~~~~~~~
 
-The lane starts with 16 credits, spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 16 transfers for each lane and returns a credit when it has packed a transfer into a beat, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing.
+The lane starts with 16 credits, spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 16 transfers for each lane and returns a credit when a transfer leaves that queue for the beat assembly, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing.
 
 Window reads
 ~~~~~~~~~~~~
 
-The bay alternates read and write cycles on its two macros. The lane sends at most one read in any two consecutive cycles. A read registered at ``win_rd_valid`` in cycle n is latched by both macros at the end of cycle n (read slot) or n + 1 (write slot). The bay corrects the word pair in the following cycle, and the lane's ``win_`` input register captures it at the end of cycle n + 1 or n + 2. 
+The bay alternates read and write cycles on its two macros. The lane sends at most one read in any two consecutive cycles. A read registered at ``win_rd_valid`` in cycle n is latched by both macros at the end of cycle n (read slot) or n + 1 (write slot). The bay corrects the word pair in the following cycle, and the lane's ``win_`` input register captures it at the end of cycle n + 1 or n + 2.
 
 The bay writes every output byte of the lane to the window at the lane's output position, which it counts from 0 at each object's start. It writes only whole 8-byte word pairs. The copy engine keeps the last 128 output bytes in flops and serves every copy of distance 124 or less from them. It reads the window only for distances of 125 or more, and a read covers only bytes more than 64 positions behind the engine's output position, counted in bytes sent on ``out_``. The bay's write lag (8 bytes in the lane's and the top's output registers, up to 7 in the packer's open pair and at most two queued pairs of 16, 31 bytes in all) is therefore always behind the oldest byte that a read may cover, so a read never meets a byte still on its way to the window. A history of only 64 bytes would not do, because the word pair that holds the source of a copy at distance 65 to 71 also holds bytes that the read rule excludes. The four history entries ahead of the output are rewritten every cycle, which is why the reach is 124 and not 128.
 
@@ -344,12 +352,12 @@ Lane registers
      - Block-switch code b: symbol i in canonical order (i from 0 to 33)
      - 6
 
-The block-switch codes are numbered b = 2c + k, with category c (0 literals, 1 insert-and-copy, 2 distances) and k 0 for the block type code and 1 for the block count code. A code with a single symbol has every length count 0, its symbol at i = 0, and takes no bits. A category with one block type has no block-switch codes. The lane decodes these codes one bit a cycle, since block switches are rare.
+The block-switch codes are numbered b = 2c + k, with category c (0 literals, 1 insert-and-copy, 2 distances) and k 0 for the block type code and 1 for the block count code. A code with a single symbol has every length count 0, its symbol at i = 0, and takes no bits. A category with one block type has no block-switch codes, and its first block count is written as 16,777,216. The parser writes all 15 length counts of a block-switch code every time. The lane decodes these codes one bit a cycle, since block switches are rare.
 
 Lane pipeline
 -------------
 
-The decoder (``lane_decoder``, with the bit reader and the seven table wrappers) turns the stream into commands. The command queue (``lane_cmd_fifo``, 8 entries of 44 bits) carries them to the copy engine, which writes the object's bytes to ``out_``. Every unit output that leaves the lane passes the lane's output registers, and every input passes its input registers.
+The decoder (``lane_decoder``, with the bit reader and the seven table wrappers) turns the stream into commands. The command queue (``lane_cmd_fifo``, 8 entries of 44 bits) carries them to the copy engine, which writes the object's bytes to ``out_``. Every unit output that leaves the lane passes the lane's output registers, and every input passes its input registers. The table loop, from a table read to the next table address, closes in one cycle, at about 960 ps by the synthesis estimate (about 105 ps of slack).
 
 .. list-table:: Commands
    :header-rows: 1
@@ -372,73 +380,192 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
 
 Bit 41 of every command is the object parity, which flips after each End. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
 
-The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary command, when the literal block type's context-map entries are not all equal, it waits until the copy engine reports ``drained`` (the queue empty and every command finished) and takes the bytes from ``last_bytes`` (the last byte in bits 7:0). With equal entries the context does not matter, and decoding goes on.
+The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary command, when the literal block type's context-map entries are not all equal, it waits until the copy engine reports ``drained`` (the queue empty and every command finished) and takes the bytes from ``last_bytes`` (the last byte in bits 7:0). With equal entries the context does not matter, and decoding goes on. The decoder reads ``drained`` only when it has no command pending and pushed none in the previous cycle, because the flag does not yet reflect a command written in that cycle.
 
-On a dictionary reference the decoder sends the request to the dictionary port (``dreq_valid``, ``dreq_data`` as at the top; only while ``dreq_busy`` is low), waits for ``drsp_done`` with the byte count, and then queues a dictionary command. The count gives the output position and the meta-block's remaining length. The copy engine reads the response from the port's buffer (``dbuf_index``, six words of 8 bytes) and frees it with ``dbuf_release``.
+On a dictionary reference the decoder sends the request to the dictionary port (``dreq_valid``, ``dreq_data`` as at the top, only while ``dreq_busy`` is low), waits for ``drsp_done`` with the byte count, and then queues a dictionary command. The count gives the output position and the meta-block's remaining length. The copy engine reads the response from the port's buffer (six words of 8 bytes, ``dbuf_data`` following ``dbuf_index`` in the same cycle) and frees it with ``dbuf_release``. When the response cannot be used, because the word runs past MLEN or the object has been aborted, the decoder still queues a dictionary command, with a count of 0, so that the copy engine frees the buffer for the next request.
 
-When the copy engine receives an uncorrectable window word, it drops the object's bytes from there on, raises ``ecc_abort`` with the object's parity, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. ``ecc_abort`` falls when the copy engine takes that End.
+When the copy engine receives an uncorrectable window word, it sends no further byte of the object, raises ``ecc_abort`` with the object's parity, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read of the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
+
+Top datapath
+------------
+
+Ingress and staging rings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress holds two beats, so that ``s_axis_tready`` comes from a register. The beat at its head is written to the ring of its TID with every byte whose TKEEP bit is low set to zero. A beat for a full ring waits at the head until the ring has room.
+
+Each ring macro serves one access a cycle. Reads go first, but a write that has been refused once is served in the next cycle.
+
+Dispatch
+~~~~~~~~
+
+Dispatch grants the parser to one lane at a time, round robin among the lanes that need a header and whose ring is full or holds a word flagged last, together with the lanes that must end a corrupt object. Only when there is no such lane does it grant, round robin, any lane that needs a header and holds at least one ring word. A lane whose header was requeued waits until its ring receives a word before it can be granted again.
+
+Dispatch also sends the lanes' dictionary requests to the port. Each response beat is registered once at the port, and that register is the top-side input register of every lane's ``dict_rsp_`` port, with the valid bit set only for the lane whose request is answered.
+
+Header parser
+~~~~~~~~~~~~~
+
+The parser reads the stream header and each meta-block header of the granted lane from its ring, starting at ``grant_pos``, writes the lane's tables and registers, and then starts the job. It reads two code lengths a cycle (``CODE_LENGTHS_PER_CYCLE`` = 2).
+
+- The data runs out at the end of the word flagged last, not at its last byte with TKEEP high.
+- When the ring runs dry in mid-header, the parser requeues the lane and later restarts the header from its first bit.
+- The IMTF bit of a context map follows the map's values. The parser writes the map with the inverse move-to-front transform applied, since the stock encoder sets the bit, and when the bit is 0 it reads and writes the map a second time from its first symbol, without the transform. These reads go back to earlier words of the same header, all at or after the word of ``grant_pos``, which the ring still holds.
+- A FALLBACK for a pool overflow in one code wins over a CORRUPT or a requeue met in the next code.
+- An object whose last meta-block is empty (ISLASTEMPTY) or a metadata block is ended by a kind 2 job with status OK, whose ``mb_pos`` is the bit after that meta-block. Any other kind 2 job has the position where parsing stopped as its ``mb_pos``, or ``grant_pos`` for a lane granted to end a corrupt object.
+- Metadata bytes are skipped by dispatch, and the parser does not check that they are present.
+
+Window store
+~~~~~~~~~~~~
+
+Each bay holds two 2048 x 39 macros with one address. Word pair a holds window bytes 8a to 8a + 3 in the even bank and 8a + 4 to 8a + 7 in the odd bank, the lowest byte in bits 7:0. Bits 31:0 of a macro word are data, and bit 32 + k is check bit k of a Hsiao (39,32) code. Every data bit is under exactly three check bits.
+
+.. list-table:: SEC-DED check bits
+   :header-rows: 1
+
+   * - Check bit
+     - XOR of data bits
+   * - 0
+     - 0 to 12
+   * - 1
+     - 0, 1, 2, 13 to 22
+   * - 2
+     - 3, 4, 5, 6, 13, 14, 15, 16, 23 to 28
+   * - 3
+     - 3, 7, 8, 9, 13, 17, 18, 19, 23, 24, 25, 29, 30, 31
+   * - 4
+     - 0, 4, 7, 10, 11, 14, 17, 20, 21, 23, 26, 27, 29, 30
+   * - 5
+     - 1, 5, 8, 10, 12, 15, 18, 20, 22, 24, 26, 28, 29, 31
+   * - 6
+     - 2, 6, 9, 11, 12, 16, 19, 21, 22, 25, 27, 28, 30, 31
+
+The corrector flips the data bit whose column equals the syndrome and counts a syndrome with one bit set as a corrected check bit. Any other nonzero syndrome is uncorrectable.
+
+Output merge
+~~~~~~~~~~~~
+
+Each lane has a transfer queue and a beat assembly. Output merge sends finished beats round robin over the lanes that have one, and its output register takes a beat whenever it is empty or being accepted.
 
 Rate
 ----
 
-Each lane retires at most one prefix symbol a cycle. The cycles a lane needs for an object follow from the model's counts (``python3 -m model.report``) as
+Each lane retires at most one prefix symbol a cycle and sustains one literal a cycle while the command queue has room. The decoder's unit bench gives the cycles below, and the copy engine's drain sets the cost of a context wait.
 
-   cycles = symbols + second-level lookups + 7 x context waits + 20 x dictionary round trips + 40 x block switches
+.. list-table:: Decoder cycles
+   :header-rows: 1
 
-A context wait is a literal after a copy or a dictionary word whose block type has unequal context-map entries. Without an early fetch of the copy's last two bytes, it costs the copy engine's drain, measured on the unit at 6 to 9 cycles for a window copy of 4 to 16 bytes and 2 to 5 for a copy from the history; 7 is used here. A dictionary round trip takes about 20 cycles through the port registers, dispatch and the unit. A block switch takes about 40 cycles for the bit-serial type and count codes and the reload of the context-map entries.
+   * - Item
+     - Cycles
+   * - Literal
+     - 1, or 2 with a code longer than 7 bits
+   * - Insert-and-copy symbol with both extra-bit fields
+     - 1, or 2 with a long code
+   * - Explicit distance with its extra bits
+     - 1 more, or 2 with a long code
+   * - Implicit distance after an insert length of 0
+     - 1 idle cycle
+   * - Context wait
+     - about 6
+   * - Dictionary reference
+     - about 17
+   * - Block switch, with the reload of the context-map entries
+     - 5 to 9 (8.9 on average in the quality-11 objects)
+
+.. list-table:: Copy engine drain, from the queue write to ``drained``, in cycles
+   :header-rows: 1
+
+   * - Command
+     - 4 bytes
+     - 8 bytes
+     - 16 bytes
+   * - Literals
+     - 2
+     -
+     -
+   * - Copy from the history
+     - 2
+     - 3
+     - 5
+   * - Copy from the window
+     - 6
+     - 6 or 7
+     - 9
+
+On long copies the copy engine moves 4.0 bytes a cycle, from the history and from the window alike, start-up included. A lane is idle while the parser reads its header. The cycles a lane needs for an object therefore follow from the model's counts (``python3 -m model.report``) and the parser's header cycles as
+
+   cycles = symbols + second-level lookups + 6 x context waits + 17 x dictionary references + 9 x block switches + header cycles
+
+A context wait is a literal after a copy or a dictionary word whose block type has unequal context-map entries. The idle cycle after an implicit distance is left out, since it adds at most 265 cycles to a workload object.
+
+The workload is four objects of 96 KiB (98,304 bytes) of text from the project's generator, compressed by the stock encoder with lgwin 14, workload0 and workload1 at quality 5 and workload2 and workload3 at quality 11. Each has two meta-blocks, the first of 64 KiB. The text needs a long tail of rare words, without which the encoder at lgwin 14 does not split the object after 64 KiB. Every object fits the accepted bounds. The largest values are NTREESL 13, NBLTYPESL 2 and NBLTYPESD 3, the longest codes have 11 bits (literals), 13 (insert-and-copy) and 13 (distances), and no table uses more than 218 of its 512 pool entries.
 
 .. list-table:: Derivation for the workload (model counts of the committed vectors)
    :header-rows: 1
 
    * - Object
-     - Quality
+     - Compressed bytes
      - Symbols
      - Second-level
      - Context waits
      - Dictionary
      - Switches
-     - Bytes a cycle, with waits
+     - Header cycles
+     - Bytes a cycle
      - Bytes a cycle, waits hidden
+     - Needed for 6
    * - workload0
-     - 5
+     - 43,625
      - 48,058
      - 3,362
      - 0
      - 0
      - 1
-     - 1.91
-     - 1.91
+     - 3,901
+     - 1.78
+     - 1.78
+     - 1.44
    * - workload1
-     - 5
+     - 43,996
      - 48,090
      - 3,291
      - 0
      - 257
      - 2
-     - 1.74
-     - 1.74
+     - 4,189
+     - 1.64
+     - 1.64
+     - 1.42
    * - workload2
-     - 11
+     - 40,172
      - 49,765
      - 2,494
      - 4,802
      - 552
      - 35
-     - 1.00
-     - 1.52
+     - 11,577
+     - 0.96
+     - 1.34
+     - 1.56
    * - workload3
-     - 11
+     - 39,720
      - 49,452
      - 2,757
      - 4,705
      - 530
      - 51
-     - 1.01
-     - 1.52
+     - 12,380
+     - 0.96
+     - 1.33
+     - 1.58
 
-With all four lanes decoding, the sum is 5.66 bytes a cycle when every context wait drains the copy engine, and 6.69 when the waits are hidden. The target of 6 therefore needs the copy's last two bytes before the copy engine reaches them, which the plan's early fetch gives only where both bytes have already been produced (design review S1). The first RTL waits for the drain, so the workload figure is expected near 5.7 until the early fetch is added. It stands as an open item.
+The bench sends the beats of the four objects interleaved one by one, and a full ring holds ``s_axis_tready`` low for every TID. Every lane therefore takes in compressed bytes at the same rate, set by the lane that needs the most cycles for each input byte, and the slowest object sets the total. A lane's share of the output is in inverse proportion to its compressed size, so 6 bytes a cycle need the output rates in the last column (0.64 compressed bytes a cycle into each lane). The quality-11 lanes need the most and deliver the least. With the derived rates the total is 0.96 / 1.58 x 6 = 3.65 bytes a cycle, and 5.05 with every context wait hidden. Without the coupling, the same lanes would sum to 5.34 and 6.08.
 
-The parser's share is the header work: about 3,500 cycles a quality-5 object and 10,000 a quality-11 object at two code lengths a cycle and one table write in two cycles, against 50,000 to 65,000 cycles of decoding, so one parser serves four lanes.
+The first integrated run (bench-1) measured 3.19 bytes a cycle, and 2.81 over the whole run. Ring 3 was full in 87% of the cycles and the input was stalled in 84%. In the lane harness of that RTL the quality-11 objects decoded at 0.75 and 0.76 bytes a cycle. After the decoder's rework its unit bench decodes workload2 alone at 1.16 bytes a cycle and workload0 at 1.91.
+
+Hiding the context waits needs the copy's last two bytes before the copy engine reaches them, which an early fetch gives only where both bytes have already been produced (design review S1). The RTL waits for the drain. Even with every wait hidden, a quality-11 lane needs about 73,500 to 74,100 cycles for its object, against 62,300 to 63,000 for 6 bytes a cycle in total. The workload target therefore stands as an open item.
+
+The header work is the parser's own load. At two code lengths a cycle the parser spends 2,323 and 1,578 cycles on the two headers of workload0, 2,565 and 1,624 on workload1, 6,336 and 5,241 on workload2, and 7,015 and 5,365 on workload3. About 78% of them go to table writes at one in two cycles, so the number of code lengths a cycle barely moves the total (Sizes).
 
 Table format and accepted streams
 ---------------------------------
@@ -461,8 +588,338 @@ Each of the tables 0 to 5 is one 256 x 64 macro: words 0 to 127 hold the first-l
      - Symbol
      - Bits 8:0 pool entry P
 
-A pointer sends the lookup to pool entry P + v, where v is the K stream bits after the first 7. That entry is word 128 + (P + v) / 4, field (P + v) mod 4, and is a leaf whose L counts all the code's bits. A code of 7 bits or less decodes in one cycle, and a longer one (up to 15 bits) in two. Codes are written bit-reversed, as the stream sends them: a code of length L fills every first-level word whose low L bits are its reversed code.
+A pointer sends the lookup to pool entry P + v, where v is the K stream bits after the first 7. That entry is word 128 + (P + v) / 4, field (P + v) mod 4, and is a leaf whose L counts all the code's bits. A code of 7 bits or less decodes in one cycle, and a longer one (up to 15 bits) in two. Codes are written bit-reversed, as the stream sends them: a code of length L fills every first-level word whose low L bits are its reversed code. The parser allocates pool entries to the codes of a table in code order from entry 0. Within a code, the groups of 9- to 15-bit codes follow each other in ascending order of their 7-bit prefix from the table's running base.
 
-Literal prefix code t (0 to 15) lies in table t / 4, slot t mod 4. Insert-and-copy code t (the block type) lies in table 4, slot t. Distance code t (0 to 3) lies in table 5, slot t. The context map is table 6, with one 4-bit tree index per context. The literal entry for block type b and context id c is nibble c mod 4 of field (c / 4) mod 4 of word 4b + c / 16. The distance entry for block type b and context id c is nibble c of field b mod 4 of word 128 + b / 4.
+Literal prefix code t (0 to 15) lies in table t / 4, slot t mod 4. Insert-and-copy code t (the block type) lies in table 4, slot t. Distance code t (0 to 3) lies in table 5, slot t. The context map is table 6, with one 4-bit tree index per context, the final index after any inverse move-to-front transform. The literal entry for block type b and context id c is nibble c mod 4 of field (c / 4) mod 4 of word 4b + c / 16. The distance entry for block type b and context id c is nibble c of field b mod 4 of word 128 + b / 4.
 
-A stream is accepted when its WBITS is 14 or less and each meta-block keeps to these bounds: at most 16 literal prefix codes, 4 insert-and-copy codes and 4 distance codes, at most 32 literal block types, 4 insert-and-copy block types and 32 distance block types, and at most 512 second-level entries in each table. A legal stream beyond them ends its object with FALLBACK.
+A stream is accepted when its WBITS is 14 or less and each meta-block keeps to these bounds: at most 16 literal prefix codes, 4 insert-and-copy codes and 4 distance codes, at most 32 literal block types, 4 insert-and-copy block types and 32 distance block types, and at most 512 second-level entries in each table. A legal stream beyond them ends its object with FALLBACK. Note that the stock encoder raises WBITS to 18 at quality 0 and 1 whatever lgwin it is given, so its output at those qualities always ends with FALLBACK.
+
+A bound is checked as soon as its value is read, NBLTYPES and NTREES at their fields and a table's pool when the code that overflows it is complete. That point places the fault in stream order for the status rule of the Interface document (AXI4-Stream output). A context map whose values do not use every tree index below NTREES breaks RFC 7932 (section 7.3) and ends the object with CORRUPT.
+
+Sizes
+-----
+
+Cells are counted by unit at synthesis and again after placement with timing repair, which adds the hold and repair buffers on the macro inputs. Synthesis keeps every register's name and polarity for the equivalence checks, and the ASAP7 scan-ready flops have only an inverted output, so a register costs about two cells.
+
+.. list-table:: Lane cells (runs lane-synth-1 and lane-place-1)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Synthesis
+     - Placed with repair
+   * - Decoder, own logic
+     - ``u_decoder``
+     - 7,244
+     - 6,801
+   * - Block-switch decoder
+     - ``u_decoder.u_switch``
+     - 6,820
+     - 6,740
+   * - Bit reader
+     - ``u_decoder.u_reader``
+     - 3,357
+     - 3,230
+   * - Distance ring buffer and decode
+     - ``u_decoder.u_distance``
+     - 984
+     - 897
+   * - Literal context
+     - ``u_decoder.u_context``
+     - 140
+     - 127
+   * - Seven table wrappers
+     - ``u_decoder.g_table``
+     - 1,197
+     - 1,189
+   * - Copy engine, own logic
+     - ``u_copy_engine``
+     - 2,714
+     - 2,512
+   * - History
+     - ``u_copy_engine.u_history``
+     - 4,222
+     - 3,472
+   * - Window buffer
+     - ``u_copy_engine.u_window_buffer``
+     - 1,092
+     - 929
+   * - Command queue
+     - ``u_cmd_fifo``
+     - 1,356
+     - 1,348
+   * - Dictionary port
+     - ``u_dict_port``
+     - 1,843
+     - 1,806
+   * - Port registers, and repair buffers after placement
+     - lane level
+     - 930
+     - 5,830
+   * - Total
+     -
+     - 31,899
+     - 34,881
+
+The lane has 6,140 registers and 4,329 um2 of cells at synthesis, and 5,058 um2 after placement, beside 4,916 um2 of table macros. SLVT cells are 7.2% at synthesis and 15.6% after repair. The lane's estimate is corrected from 24,000 to 35,000 placed cells, within the specification's limit of 48,000.
+
+.. list-table:: Top cells at synthesis, lanes as hardened blocks, rounded to hundreds (run top-synth-1)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Header parser
+     - 27,600
+   * - Output merge
+     - 14,400
+   * - Staging rings
+     - 7,600
+   * - Window bays
+     - 4,600
+   * - Lane port registers
+     - 2,500
+   * - Dispatch
+     - 2,500
+   * - Register block
+     - 2,300
+   * - Ingress
+     - 1,100
+   * - Other units and top level
+     - 1,100
+   * - Total
+     - 63,656
+
+The top has 15,202 registers at synthesis and 74,044 cells after placement with repair on the stand-in lane view (run top-place-standin, an estimate). SLVT cells are 5.7% at synthesis. The parser's code-length store alone is 7,613 cells, and output merge holds a 16-transfer queue and a beat assembly for each lane. The top is far over its estimate of 17,000 and over sign-off's ceiling of 51,000 at synthesis (1.5 times the specification's limit of 34,000). The work on its size is open, and until it ends the top's estimate is its synthesized count of about 64,000 cells.
+
+.. list-table:: Header parser against ``CODE_LENGTHS_PER_CYCLE`` (parser synthesized alone)
+   :header-rows: 1
+
+   * - Code lengths a cycle
+     - Workload header cycles
+     - Parser cells
+   * - 1
+     - 33,479
+     - 22,077
+   * - 2
+     - 32,047
+     - 25,174
+   * - 4
+     - 31,614
+     - 31,059
+
+At four code lengths a cycle the parser misses timing by 584 ps. The whole design comes to about 191,000 cells at synthesis and about 214,000 placed (four lanes of 34,881 and the top's estimate of 74,044), against the first estimate of 113,000, with 40 macros.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's outline is 107.136 x 172.8 um with a core margin of 1.08 um. It is sized from the synthesized area for 54% utilization at the start (54.1% measured), and its height follows the bay's 166.6 um window macros. Both sides are whole multiples of the site, the row and the M4 to M7 pitches, so that a mirrored copy stays on its tracks.
+
+The seven tables stand in two columns at the west edge, four in the west column mirrored so that their pins face east and three in the east column facing west. Between them lies the decode channel, sized from the table-loop cells' area at 60% density and never narrower than 20 um. An inclusive region holds the table-loop cells (``u_decoder`` except ``u_decoder.u_switch``, whose block-switch code storage is off the loop) in that channel, so the loops stay beside their macros while the port registers are pulled to the window edge. The lane routes on M2 to M6.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - north
+     - M5
+     - ``stg_``, ``tbl_``, ``mb_``, ``dict_`` in that order, from the decode channel to 2 um short of the east corner
+   * - east (window edge)
+     - M4
+     - ``win_`` and ``out_``, facing the bay
+   * - south
+     - M5
+     - ``scan_en`` and ``scan_in``, ``clk`` and ``rst``, ``scan_out``, over 20 um from the middle of the edge
+
+The lane's grid has rails on M1 and M2, vertical M5 straps 0.12 um wide and horizontal M6 straps 0.288 um wide, both at a 5.4 um pitch. The M6 straps are the lane's supply pins. The table macros have M5 straps of their own over their M4 supply bars.
+
+Top
+~~~
+
+The top's die is the L itself (a DEF DIEAREA polygon), so rows, grid straps and wires end at its edges and nothing enters the notch. Every edge lies on a 2.16 um grid. The outline is derived from the lane's view:
+
+- the west arm is as wide as the core margin, a lane, a bay and a west spine of at least 28 um
+- the south arm is as high as a 6.48 um strip for the lanes' south pins, a lane and a south spine of at least 26 um
+- the die is as high as the south arm, two lanes, the 10.8 um channel between lanes 0 and 1 and a 12.96 um north strip
+- the die is as wide as the west arm, two lanes, the 5.04 um channel between lanes 2 and 3, a bay, the core margin and two 0.048 um track steps
+
+With the stand-in lane view of 95.04 x 172.8 um the bounding box is 453.60 x 576.72 um, and the notch runs from (190.08, 207.36) to (453.60, 576.72), 37.2% of the box. The spines come to 28.80 um (west) and 28.08 um (south). These figures rest on the stand-in, and the floorplan is being redone with the real lane. The same rule gives 490.32 x 576.72 um for the 107.136 um lane, with the notch from (203.04, 207.36), but that floorplan has not been run.
+
+.. list-table:: Blocks
+   :header-rows: 1
+
+   * - Block
+     - Place
+     - Orientation
+   * - ``u_lane0``
+     - west arm, directly north of the elbow, window edge east
+     - R0
+   * - ``u_lane1``
+     - west arm, above lane 0 with a 10.8 um channel
+     - R0
+   * - ``u_lane2``
+     - south arm, at the elbow's east side, window edge west
+     - MY
+   * - ``u_lane3``
+     - south arm, east of lane 2 with a 5.04 um channel (5.06 um on the stand-in, after track alignment)
+     - R0
+   * - bays 0, 1 and 3
+     - east of their lanes
+     - even bank MY, odd bank R0
+   * - bay 2
+     - in the elbow, west of lane 2
+     - even bank R0, odd bank MY
+   * - staging macros
+     - two columns at the west edge of the elbow with a 20 um ingress channel between them, rings 0 and 1 in the west column
+     - west column MY, east column R0
+
+Each bay is a 5.04 um gap at the lane's window edge, the even bank, a 19.44 um logic channel and the odd bank, 65.14 um in all. Both banks face the channel with their pins and stand 3.072 um above their lane's origin, and an inclusive region keeps the bay's cells in its channel. Lane 2's origin is set so that its M5 pins stay on the top's tracks when it is mirrored. The parser, output merge, dispatch and register block have no region and are placed freely in the elbow and the spines, since holding the parser in the elbow made its paths longer. Row pieces under 14 um (in the window gaps, between the south lanes and at the west strip) get no taps and are left as routing space.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Ports
+     - Place
+     - Layer
+   * - ``s_axis_``
+     - west edge of the elbow, beside the upper staging row
+     - M4
+   * - ``m_axis_``
+     - west edge of the elbow, beside the lower staging row and output merge
+     - M4
+   * - ``dict_req_``
+     - the notch's west edge, from 2 um above its inner corner
+     - M4
+   * - ``dict_rsp_``
+     - the notch's south edge, from 2 um east of its inner corner
+     - M5
+   * - ``s_axil_``, ``rst_n``, ``lite_rst_n``, ``scan_``
+     - south edge of the elbow, west of bay 2
+     - M5
+   * - ``clk``, ``lite_clk``
+     - east end of the elbow's south edge, the point nearest both arms
+     - M5
+
+The dictionary pins lie at a 0.48 um pitch and reach 0.5 um into the die, because on a shorter pin the router drops its via at the die edge, against the notch.
+
+The top's grid has the lane's rails and its M5 and M6 straps over its own rows, vertical M7 straps 0.544 um wide at a 10.8 um pitch over the lanes and the top's area alike, and M8 and M9 straps 1.6 um wide at a 21.6 um pitch. The M7 straps meet the lanes' M6 supply pins. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um. The bumps land on M9. The top routes signals on M2 to M7. Static IR drop is 3% per rail, shared as 2.5% for the top and 0.5% inside the lane. For the analysis a 256x64 macro draws 3 mW, a 256x128 macro 4 mW and a 2048x39 macro 5 mW.
+
+Bus plan
+--------
+
+Each lane's buses meet its own bay and the top units, and no bus crosses a partition, so no lane carries a feedthrough and the lane layout is the same in all four places. The ``win_`` and ``out_`` buses cross the bay's gap and the even bank to the logic channel, which both banks face with their pins. The north-edge buses run from the lane to a spine. Lanes 2 and 3 face the south spine, and lanes 0 and 1 reach the west spine through the channels north of them, past their bays. The buses have no register stations so far, and their repeaters are placed by timing repair. Flat timing across both levels has not been run.
+
+.. list-table:: Lane buses (signals from ``dcmp_lane``)
+   :header-rows: 1
+
+   * - Bus
+     - Out
+     - In
+     - Lane pins
+     - Lane end
+     - Top end
+   * - ``stg_``
+     - 9
+     - 130
+     - north, M5
+     - output and input registers
+     - registers in ``dcmp_lane_ports``, then the ring
+   * - ``tbl_``
+     - 0
+     - 30
+     - north, M5
+     - input registers
+     - registers in ``dcmp_lane_ports``, from the parser
+   * - ``mb_``
+     - 19
+     - 46
+     - north, M5
+     - output and input registers
+     - registers in ``dcmp_lane_ports``, to dispatch and from the parser
+   * - ``dict_``
+     - 33
+     - 70
+     - north, M5
+     - output and input registers
+     - request registers in ``dcmp_lane_ports``, and the response register at the dictionary port, shared by all four lanes
+   * - ``win_``
+     - 12
+     - 66
+     - east, M4
+     - output and input registers
+     - the macros' input latches, and no register on the return
+   * - ``out_``
+     - 39
+     - 1
+     - east, M4
+     - output and input registers
+     - registers in ``dcmp_lane_ports``, to the bay's write packer and output merge
+   * - ``clk``, ``rst``, ``scan_``
+     - 4
+     - 7
+     - south, M5
+     -
+     - clock tree, reset distribution register, scan ports
+
+A lane has 466 signal pins. The top leaves ``mb_done_status`` unconnected, since it takes each object's status from ``out_status``.
+
+Budgets
+-------
+
+A path across the lane's boundary runs from a register on one side to a register on the other within the period less the setup uncertainty, 1,066.667 - 32 = 1,034.667 ps. Each port's budget splits that into a share outside the lane and what is left inside. Budgets count from the clock tree's mean arrival at the boundary, every input is driven by a BUFx4_ASAP7_75t_R and every output drives 3 fF. The SRAMs have typical views only, so their delays take a 10% derate, twice the cells' 5%.
+
+.. list-table:: Lane port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+     - Outside path
+   * - ``stg_``, ``tbl_``, ``mb_``, ``dict_``, ``out_``, ``scan_in``
+     - 700
+     - 334.7
+     - top register and spine wire, or the reverse
+   * - ``win_rd_``
+     - 850
+     - 184.7
+     - bay address mux and wire to the macro pins, with the macro's setup
+   * - ``win_rsp_``
+     - 850
+     - 184.7
+     - macro clock-to-output (240 ps, 264 with the derate), SEC-DED corrector and wire to the lane pin
+   * - ``rst``
+     - 500
+     - 534.7
+     - top reset register, with the fan-out tree inside the lane
+
+Inside the lane a registered bus holds only its port register and the wire to the pin, so the top takes most of the period for the run along the spine. Each direction of a window read crosses the boundary within one cycle. A read leaves the lane's ``win_rd_`` register and is latched by the macros at the next edge, and the corrected pair reaches the lane's ``win_rsp_`` register one cycle after the macros latch it. At the top's synthesis, the path from bay 2's macro to ``u_lane2/win_rsp_err`` missed by 23 ps, an estimate. After placement on the stand-in lane view (run top-place-standin, an estimate) the ``win_rsp_err`` paths had 26.5 to 41.7 ps of slack, the least of the window buses.
+
+The budgets hold in all four placements because the lane's layout is the same in each, so its inside share is met once for all four. Each bay stands in the same place relative to its lane's window edge (the gap, the even bank next to the lane, the banks at the same height), and lane 2 and bay 2 are mirrored together, so every window path has the same length. The north-edge buses are of different lengths in the four places, and all of that difference falls in the top's 700 ps share.
+
+``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
+
+.. list-table:: Top port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``s_axis_``, ``m_axis_``, scan chains 0 to 2 and the lanes' chains
+     - ``clk``
+     - 535
+     - 499.7
+   * - ``dict_``
+     - ``clk``
+     - 430
+     - 604.7
+   * - ``s_axil_``, scan chain 3
+     - ``lite_clk``
+     - 960
+     - 1,141.3
+
+The outside shares are the specification's limits. ``rst_n`` and ``lite_rst_n`` reach only their synchronizers, so each is bounded to one period of its own clock regardless of clock latency, with no hold check.

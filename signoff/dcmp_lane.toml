@@ -19,7 +19,7 @@ sdc = ["constraints/dcmp_lane_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
-# port budgets from the bus plan (plan, Lane interfaces)
+# port budgets (plan, Budgets)
 [[timing.port]]
 name = "win_*"
 modes = ["func"]
