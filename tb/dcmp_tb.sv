@@ -110,6 +110,7 @@ module dcmp_tb;
   // traffic settings
   int gap_percent;
   int ready_percent;
+  int random_order;
   int stall_tid;
   int stall_after;
   int stall_length;
@@ -480,6 +481,7 @@ module dcmp_tb;
 
   task automatic feed_input();
     int t;
+    int start;
     bit accepted;
     bit found;
     accepted = s_axis_tvalid && s_axis_tready === 1'b1;
@@ -501,8 +503,9 @@ module dcmp_tb;
     if (accepted || !s_axis_tvalid) begin
       found = 0;
       if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
+        start = random_order != 0 ? int'($urandom_range(3)) : last_tid;
         for (int k = 1; k <= 4 && !found; k++) begin
-          t = (last_tid + k) % 4;
+          t = (start + k) % 4;
           if (tid_can_send(t)) begin
             found = 1;
             last_tid = t;
@@ -541,6 +544,24 @@ module dcmp_tb;
         mask[object_case[t][i]] = 1'b1;
     end
     active_cases = mask;
+  endtask
+
+  task automatic show_state();
+    int index;
+    for (int t = 0; t < 4; t++) begin
+      if (sink_object[t] < object_total[t]) begin
+        index = object_case[t][sink_object[t]];
+        $display("tid %0d: object %0d (%s) has %0d of %0d bytes out", t, sink_object[t], case_name[index],
+                 sink_offset[t], case_out_length[index]);
+      end
+      if (source_object[t] < object_total[t]) begin
+        index = object_case[t][source_object[t]];
+        $display("tid %0d: object %0d (%s) has %0d of %0d bytes in", t, source_object[t], case_name[index],
+                 source_offset[t], case_in_length[index]);
+      end
+    end
+    $display("s_axis_tvalid %b tid %0d tready %b, m_axis_tvalid %b tready %b, dictionary requests waiting %0d",
+             s_axis_tvalid, s_axis_tid, s_axis_tready, m_axis_tvalid, m_axis_tready, u_dict.queue_used);
   endtask
 
   always @(posedge clk) begin
@@ -587,10 +608,14 @@ module dcmp_tb;
       idle_cycles = 0;
     else
       idle_cycles = idle_cycles + 1;
-    if (idle_cycles > hang_limit)
+    if (idle_cycles > hang_limit) begin
+      show_state();
       fail($sformatf("time-out: no stream transfer for %0d cycles with objects in flight", hang_limit));
-    if (cycle > cycle_limit)
+    end
+    if (cycle > cycle_limit) begin
+      show_state();
       fail($sformatf("time-out: watchdog at %0d cycles", cycle_limit));
+    end
     if (dict_errors != 0)
       fail("dictionary port error, see above");
     if (lite_errors != 0)
@@ -695,6 +720,7 @@ module dcmp_tb;
   task automatic configure_traffic(input int gaps, input int ready);
     gap_percent = gaps;
     ready_percent = ready;
+    random_order = gaps > 0 ? 1 : 0;
   endtask
 
   task automatic start_measure();
@@ -720,7 +746,7 @@ module dcmp_tb;
       load_case($sformatf("workload%0d", t), index);
       add_object(t, index, -1);
     end
-    u_dict.configure(16, 16, 0, 0, 100);
+    u_dict.configure(16, 16, 0, 0, 100, 0);
     configure_traffic(0, 100);
     cycle_limit = cycle + 400000;
     start_measure();
@@ -761,7 +787,7 @@ module dcmp_tb;
     add_named(3, "overlap_context");
     add_named(3, "empty");
     add_named(3, "metadata");
-    u_dict.configure(1, 40, 0, 50, 100);
+    u_dict.configure(1, 40, 0, 50, 70, 20);
     configure_traffic(5, 100);
     cycle_limit = cycle + 200000;
     wait_done();
@@ -783,7 +809,7 @@ module dcmp_tb;
     end
     add_named(1, "overlap_context");
     add_named(3, "shared_table");
-    u_dict.configure(64, 64, 1, 50, 100);
+    u_dict.configure(64, 64, 1, 50, 100, 0);
     configure_traffic(30, 40);
     stall_tid = 1;
     stall_after = 1024;
@@ -800,7 +826,7 @@ module dcmp_tb;
       add_named(t, t % 2 == 0 ? "small_q11" : "context_wait");
       add_named(t, t % 2 == 0 ? "far_copy" : "small_q5");
     end
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(10, 90);
     cycle_limit = cycle + 200000;
     while (sink_offset[0] < 600 && sink_object[0] == 0)
@@ -838,7 +864,7 @@ module dcmp_tb;
       add_named(t, t % 2 == 0 ? "small_q11" : "far_copy");
       add_named(t, "overlap_context");
     end
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(5, 95);
     cycle_limit = cycle + 200000;
     cycles(300);
@@ -927,7 +953,7 @@ module dcmp_tb;
   task automatic run_reset_both();
     string names [0:3];
     names = '{"small_q5", "context_wait", "small_q11", "shared_table"};
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(5, 95);
     cycle_limit = cycle + 300000;
     for (int kind = 0; kind < 3; kind++) begin
@@ -951,7 +977,7 @@ module dcmp_tb;
     int index;
     corrected = '{0, 0, 0, 0};
     uncorrectable = '{0, 0, 0, 0};
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(0, 100);
     cycle_limit = cycle + 200000;
 
@@ -990,7 +1016,7 @@ module dcmp_tb;
     logic [31:0] data;
     int zero [0:3];
     zero = '{0, 0, 0, 0};
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(0, 100);
     cycle_limit = cycle + 200000;
 
@@ -1113,7 +1139,7 @@ module dcmp_tb;
     cycle_limit = cycle + 200000;
     dict_hold = 1'b1;
     for (int round = 0; round < 3; round++) begin
-      u_dict.configure(latency[round], latency[round], 1, 0, 100);
+      u_dict.configure(latency[round], latency[round], 1, 0, 100, 0);
       add_named(0, names[round]);
       add_named(1, names[(round + 1) % 3]);
       add_named(2, "context_wait");
@@ -1133,7 +1159,7 @@ module dcmp_tb;
   endtask
 
   task automatic run_ring_order();
-    u_dict.configure(4, 30, 0, 20, 100);
+    u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(0, 100);
     cycle_limit = cycle + 200000;
 
@@ -1201,6 +1227,7 @@ module dcmp_tb;
     active_cases = '0;
     gap_percent = 0;
     ready_percent = 100;
+    random_order = 0;
     stall_tid = -1;
     stall_after = 0;
     stall_length = 0;

@@ -36,6 +36,7 @@ module tb_dict_unit #(
   int one_at_a_time;
   int split_percent;
   int ready_percent;
+  int gap_percent;
 
   // accepted requests, answered in order
   int     queue_entry [0:QUEUE_DEPTH-1];
@@ -58,6 +59,7 @@ module tb_dict_unit #(
     one_at_a_time = 0;
     split_percent = 0;
     ready_percent = 100;
+    gap_percent = 0;
     queue_head = 0;
     queue_used = 0;
     beat_index = 0;
@@ -97,13 +99,30 @@ module tb_dict_unit #(
     errors = errors + 1;
   endtask
 
-  task automatic configure(input int minimum, input int maximum, input int serial, input int split, input int ready);
+  task automatic configure(input int minimum, input int maximum, input int serial, input int split, input int ready, input int gaps);
     latency_min = minimum;
     latency_max = maximum;
     one_at_a_time = serial;
     split_percent = split;
     ready_percent = ready;
+    gap_percent = gaps;
   endtask
+
+  // a gap inside a response is taken only while every queued response can still end within 64 cycles
+  function automatic bit gap_allowed();
+    longint finish;
+    int slot;
+    if (gap_percent == 0 || !answering)
+      return 0;
+    finish = cycle + 1 - longint'(beat_index);
+    for (int i = 0; i < queue_used; i++) begin
+      slot = (queue_head + i) % QUEUE_DEPTH;
+      finish = finish + longint'(queue_beats[slot]);
+      if (finish - queue_accept[slot] > 64)
+        return 0;
+    end
+    return $urandom_range(99) < gap_percent;
+  endfunction
 
   // one case's table: 7 lines an entry, word and count first
   task automatic load(input int case_index, input string file, input int count);
@@ -229,7 +248,10 @@ module tb_dict_unit #(
       if (req_valid === 1'b1 && req_ready)
         accept(req_data);
 
-      if (answering || (queue_used > 0 && queue_start[queue_head] <= cycle)) begin
+      if (gap_allowed()) begin
+        rsp_valid <= 1'b0;
+        rsp_data <= {$urandom, $urandom};
+      end else if (answering || (queue_used > 0 && queue_start[queue_head] <= cycle)) begin
         drive_beat();
       end else begin
         rsp_valid <= 1'b0;
