@@ -1,4 +1,4 @@
-.PHONY: all ci synth-lane synth-top place-lane ci-flow equivalence-lane
+.PHONY: all ci synth-lane synth-top place-lane lane-views ci-flow equivalence-lane
 
 all: place-lane
 
@@ -11,6 +11,9 @@ synth-top: build/top/synth.v
 
 # the lane through detailed placement with timing repair, its DEF, timing, counts and picture
 place-lane: lane-place
+
+# the lane's abstract and its timing views at the slow, fast and typical corners, from its placement
+lane-views: lane-view-files
 
 # the lane through global placement with its constraint, macro, supply and floorplan checks
 ci-flow: lane-ci

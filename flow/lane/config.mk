@@ -44,6 +44,7 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export LANE_BANK_LEF = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

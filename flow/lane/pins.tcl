@@ -47,7 +47,63 @@ set north_begin [expr {[$channel xMin] / double($dbu)}]
 place_interfaces $block top $north_begin [expr {$die_width - 2.0}] {stg_* tbl_* mb_* dict_*}
 
 # east edge, the window edge toward the bay
-place_interfaces $block right [expr {0.2 * $die_height}] [expr {0.8 * $die_height}] {win_* out_*}
+# the top centers each bay bank on the lane's height with its pins toward the bay channel, so every
+# window pin is placed level with the bank pin that it meets. Bit k of a bank's read data is bit k
+# of that bank's half of win_rsp_data (even bank 31:0, odd bank 63:32).
+proc macro_pin_heights {lef_file} {
+  set lef [open $lef_file]
+  set text [read $lef]
+  close $lef
+  regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> width height
+  set heights [dict create]
+  foreach {-> name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $text] {
+    if {[regexp {RECT\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+([\d.]+)} $body -> low high]} {
+      dict set heights $name [expr {($low + $high) / 2.0}]
+    }
+  }
+  list $height $heights
+}
+lassign [macro_pin_heights $::env(LANE_BANK_LEF)] bank_height bank_pins
+set bank_offset [expr {floor(($die_height - $bank_height) / 2 / 0.048) * 0.048}]
+set bank_y [dict map {name y} $bank_pins { expr {$bank_offset + $y} }]
+
+# one pin on the nearest M4 track
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set edge [list $die_width $dbu $m4_origin $m4_pitch]
+proc window_pin {edge name y} {
+  lassign $edge x dbu origin pitch
+  set track [expr {round(($y * $dbu - $origin) / double($pitch)) * $pitch + $origin}]
+  place_pin -pin_name $name -layer M4 -location [list $x [expr {$track / double($dbu)}]] \
+    -pin_size {0.084 0.024} -force_to_die_boundary
+}
+
+# read data, two pins at each bit's height
+set half_slot 0.24
+for {set bit 0} {$bit < 32} {incr bit} {
+  set y [dict get $bank_y "rd_out\[$bit\]"]
+  window_pin $edge "win_rsp_data\[$bit\]" [expr {$y - $half_slot}]
+  window_pin $edge "win_rsp_data\[[expr {$bit + 32}]\]" [expr {$y + $half_slot}]
+}
+window_pin $edge win_rsp_valid [dict get $bank_y {rd_out[34]}]
+window_pin $edge win_rsp_err [dict get $bank_y {rd_out[36]}]
+
+# read address
+for {set bit 0} {$bit < 11} {incr bit} {
+  window_pin $edge "win_rd_addr\[$bit\]" [dict get $bank_y "addr_in\[$bit\]"]
+}
+window_pin $edge win_rd_valid [dict get $bank_y ce_in]
+
+# output bytes and their controls
+set out_ports [concat [interface_ports $block out_data*] \
+  [interface_ports $block {out_valid out_count* out_end out_status* out_credit}]]
+set out_low [dict get $bank_y {wd_in[0]}]
+set out_step [expr {([dict get $bank_y {wd_in[38]}] - $out_low) / ([llength $out_ports] - 1)}]
+foreach port $out_ports {
+  window_pin $edge $port $out_low
+  set out_low [expr {$out_low + $out_step}]
+}
+utl::info FLW 912 [format "window pins level with the bank pins, banks %.3f um above the lane's origin" $bank_offset]
 
 # south edge, clock, reset and scan
 set south_begin [expr {0.5 * $die_width}]

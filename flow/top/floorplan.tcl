@@ -42,6 +42,9 @@ lassign [master_size dcmp_lane] lane_width lane_height
 lassign [master_size fakeram7_2048x39] bank_width bank_height
 lassign [master_size fakeram_256x128] stage_width stage_height
 set bay_width [expr {$::env(TOP_WINDOW_GAP) + 2 * $bank_width + $::env(TOP_BAY_CHANNEL)}]
+if {$lane_height < $bank_height} {
+  utl::error FLW 927 [format "a lane %.3f um high can't hold its bay banks of %.3f um beside it" $lane_height $bank_height]
+}
 
 # outline
 # the west arm holds lanes 0 and 1 with their bays and the spine; the south arm, as high as the
@@ -101,10 +104,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set name [instances_of dcmp_lane "^u_lane$lane\$" 1]
   place_block $name [lindex $lane_x $lane] [lindex $lane_y $lane] [lindex $lane_orient $lane]
 }
+set west_channel [expr {[lindex $lane_west_y 1] - [lindex $lane_west_y 0] - $lane_height}]
+set south_channel [expr {$lane3_x - $lane2_x - $lane_width}]
+foreach {arm channel} [list west $west_channel south $south_channel] {
+  if {$channel > $::env(TOP_LANE_CHANNEL_MAX)} {
+    utl::error FLW 925 [format "lanes of the %s arm stand %.3f um apart, over %s um" $arm $channel $::env(TOP_LANE_CHANNEL_MAX)]
+  }
+}
 
 # window bays
 # each bay's two banks face a logic channel with their pins, and a gap at the lane's window edge
-# leaves the lane's pins room to escape upward; the even bank stands next to the lane
+# leaves the lane's pins room to escape upward; the even bank stands next to the lane. The lane
+# places its window pins level with the bank pins for exactly this offset, so both must change
+# together.
 set bank_y_offset [expr {floor(($lane_height - $bank_height) / 2 / 0.048) * 0.048}]
 set bay_channels {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -134,6 +146,13 @@ set column_x [list $::env(TOP_STAGE_EDGE_GAP) [expr {$::env(TOP_STAGE_EDGE_GAP) 
 set column_x [lmap x $column_x { snap_up $x 0.048 }]
 set column_orient {MY R0}
 set stage_y [list [expr {$::env(TOP_STAGE_BOTTOM) + $stage_height + $grid}] $::env(TOP_STAGE_BOTTOM)]
+set stage_top [expr {[lindex $stage_y 0] + $stage_height + $::env(TOP_MACRO_HALO_Y)}]
+set stage_east [expr {[lindex $column_x 1] + $stage_width + $::env(TOP_MACRO_HALO_X)}]
+set bay2_west [expr {[lindex [lindex $bay_channels 2] 0] - $bank_width}]
+if {$stage_top > $arm_height - $margin || $stage_east > $bay2_west} {
+  utl::error FLW 926 [format "staging columns up to (%.2f, %.2f) leave the elbow, %.2f um high with bay 2 from x %.2f" \
+    $stage_east $stage_top $arm_height $bay2_west]
+}
 for {set ring 0} {$ring < 4} {incr ring} {
   set name [instances_of fakeram_256x128 "^u_ring$ring\\." 1]
   place_block $name [lindex $column_x [expr {$ring / 2}]] [lindex $stage_y [expr {$ring % 2}]] \
