@@ -33,11 +33,15 @@ lef = "build/lane/views/dcmp_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/dcmp_lane_slow.lib", fast = "build/lane/views/dcmp_lane_fast.lib", typical = "build/lane/views/dcmp_lane_typical.lib" }
 
-# scan ports in func carry the stream budget; every port has a delay in shift
+# scan ports in func carry no data and get nominal budgets; every port has a delay in shift
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.535]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.535]
 
 [[timing.port]]
