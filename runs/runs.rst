@@ -56,6 +56,26 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - not routed
      - 74,044 cells
      - top-place-standin
+   * - lane-place-2
+     - lane
+     - placement with repair
+     - +47.6
+     - 0
+     - +16.2
+     - not routed
+     - not routed
+     - 10,041 um2 with macros
+     - lane-place-2
+   * - top-place-1
+     - top
+     - placement with repair
+     - -25.9
+     - -139.3
+     - -16.0 (FF, before the tree)
+     - not routed
+     - not routed
+     - 61,939 cells at synthesis
+     - top-place-1
    * - bench-1
      - top
      - RTL simulation

@@ -4,23 +4,23 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Placed top](doc/images/top_placed.png)
 
-The picture is the top after placement, as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free. It was made by `make place-top` with a stand-in lane view of the planned 95 x 173 um size (run top-place-standin); the lane as placed is 107 um wide.
+The picture is the top after placement, as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make place-top` with the lane's views from its placement (run top-place-1, commit 3be2f64).
 
-The design is not signed off. It is at the trial netlist: the RTL decodes every test stream in simulation, the lane is placed, and the top is floorplanned and placed with a stand-in lane view.
+The design is not signed off. It is at the trial netlist: the RTL decodes every test stream in simulation, and both levels are placed on the designed floorplan. Nothing is routed yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane placed with setup WNS +59.6 ps; top placed with a stand-in lane view at -74.9 ps | runs: lane-place-1, top-place-standin |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | setup WNS at placement: lane +47.6 ps, top -25.9 ps (ideal clocks, estimated wires) | runs: lane-place-2, top-place-1 |
 | Workload rate | 6 output bytes a cycle | 3.19 (`FIGURE workload_bytes_per_cycle`) | bench, commit 8d2949e |
 | Window read | at most 6 cycles from every lane | 3 or 4 cycles by design; an assertion in the copy engine checks every read in simulation; flat timing not yet run | bench, commit 8d2949e |
 | Table loop | one cycle from a table read to the next address | one cycle by design, with an assertion in the decoder | bench, commit 8d2949e |
 | Lane size | about 24,000 cells | 31,899 at synthesis, 34,881 placed | runs: lane-place-1 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 63,656 at synthesis | runs: top-synth-1 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 61,939 at synthesis | runs: top-synth-1, top-place-1 |
 | SLVT share | at most 28% | lane 15.6% placed, top 5.7% at synthesis | runs: lane-place-1, top-synth-1 |
 | Partition utilization | 54% at the start | 54.1% | runs: lane-place-1 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1) | runs: top-place-standin |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | runs: top-place-1 |
 | Static IR drop | 3% per rail, 2.5% top and 0.5% lane | not yet analysed | |
 
 The open items stand in `signoff/pending` with their figures.
