@@ -15,7 +15,7 @@ The lane's window-edge pins were reordered so that each ``win_rd_`` pin stands l
    * - Hold (ps)
      - +15.8
      - +16.2
-   * - Cell area (um2)
+   * - Area of cells and macros (um2)
      - 10,052
      - 10,041
 
