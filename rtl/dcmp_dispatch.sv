@@ -131,6 +131,9 @@ module dcmp_dispatch (
         NEED_HEADER, CORRUPT: begin
           if (decide && pick == lane[1:0]) begin
             state_next[lane] = PARSING;
+            // armed at the grant, not at the requeue: the parser can find the ring dry long before it
+            // ends the header, and a word written in between must count
+            wait_gain_next[lane] = 1'b1;
           end
         end
 
@@ -142,10 +145,11 @@ module dcmp_dispatch (
             header_pos_next[lane] = mb_done_pos[lane];
           end
           if (result_valid && owner == lane[1:0]) begin
+            wait_gain_next[lane] = 1'b0;
             case (result_kind)
               RESULT_REQUEUE: begin
                 state_next[lane] = NEED_HEADER;
-                wait_gain_next[lane] = !ring_written[lane];
+                wait_gain_next[lane] = wait_gain[lane] && !ring_written[lane];
               end
               RESULT_JOB: begin
                 new_object_next[lane] = 1'b0;
@@ -289,6 +293,9 @@ module dcmp_dispatch (
     for (genvar lane = 0; lane < 4; lane++) begin : g_check
       assert property (@(posedge clk) disable iff (rst !== 1'b0)
                        mb_done[lane] |-> (state[lane] == JOB) || (state[lane] == PARSING));
+      // a lane held for a ring word must have a word still to come
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                       (state[lane] == NEED_HEADER) && wait_gain[lane] |-> !ring_last_ahead[lane] && !ring_full[lane]);
     end
   endgenerate
 
