@@ -399,7 +399,7 @@ Each ring macro serves one access a cycle. Reads go first, but a write that has 
 Dispatch
 ~~~~~~~~
 
-Dispatch grants the parser to one lane at a time, round robin among the lanes that need a header and whose ring is full or holds a word flagged last, together with the lanes that must end a corrupt object. Only when there is no such lane does it grant, round robin, any lane that needs a header and holds at least one ring word. A lane whose header was requeued waits until its ring receives a word before it can be granted again.
+Dispatch grants the parser to one lane at a time, round robin among the lanes that need a header and whose ring is full or holds a word flagged last, together with the lanes that must end a corrupt object. Only when there is no such lane does it grant, round robin, any lane that needs a header and holds at least one ring word. A lane whose header was requeued can be granted again only after its ring has received a word since the grant that ended in the requeue. The parser can find the ring dry long before it ends the header, so a word that arrives in between must count.
 
 Dispatch also sends the lanes' dictionary requests to the port. Each response beat is registered once at the port, and that register is the top-side input register of every lane's ``dict_rsp_`` port, with the valid bit set only for the lane whose request is answered.
 

@@ -131,8 +131,8 @@ module dcmp_dispatch (
         NEED_HEADER, CORRUPT: begin
           if (decide && pick == lane[1:0]) begin
             state_next[lane] = PARSING;
-            // armed at the grant, not at the requeue: the parser can find the ring dry long before it
-            // ends the header, and a word written in between must count
+            // armed at the grant, since the parser can find the ring dry long before it ends the
+            // header and a word written in between must count
             wait_gain_next[lane] = 1'b1;
           end
         end
