@@ -105,12 +105,19 @@ module dcmp_out_merge (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
+      m_axis_tlast <= load_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load) begin
       m_axis_tdata <= load_data;
       m_axis_tkeep <= load_keep;
       m_axis_tid <= pick;
       m_axis_tuser <= load_status;
-      m_axis_tlast <= load_last;
     end
   end
 

@@ -147,8 +147,9 @@ module lane_bit_reader #(
   end
 
   // invariants
-  one_outstanding: assert property (@(posedge clk) disable iff (rst) issue |-> !pending);
-  no_third_word: assert property (@(posedge clk) disable iff (rst) take |-> !valid1);
-  consume_in_window: assert property (@(posedge clk) disable iff (rst) (consume != 7'd0) |-> (active && ready));
+  one_outstanding: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> !pending);
+  no_third_word: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> !valid1);
+  consume_in_window: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (consume != 7'd0) |-> (active && ready));
 
 endmodule

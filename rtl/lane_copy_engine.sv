@@ -658,19 +658,19 @@ module lane_copy_engine
   // a read decided in cycle n must be back by cycle n + 6
   assign reads_late = (reads_due + 8'(issue_trail[5])) - (reads_back + 8'(win_rsp_valid));
 
-  window_read_latency: assert property (@(posedge clk) disable iff (rst)
+  window_read_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     reads_late[7] || (reads_late == 8'd0));
 
-  window_read_clearance: assert property (@(posedge clk) disable iff (rst)
+  window_read_clearance: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_issue |-> (read_headroom >= 0));
 
-  window_response_expected: assert property (@(posedge clk) disable iff (rst)
+  window_response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     win_rsp_valid |-> (reads_in_flight != 3'd0));
 
-  credit_spent_only_in_hand: assert property (@(posedge clk) disable iff (rst)
+  credit_spent_only_in_hand: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     emit |-> credit_ok);
 
-  credit_count_bounded: assert property (@(posedge clk) disable iff (rst)
+  credit_count_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credits <= CREDIT_LIMIT);
 
 endmodule

@@ -498,8 +498,11 @@ module lane_decoder
 
     capture_word <= literal_row_word;
     capture_field <= distance_row_type[1:0];
-    if (capture_literal) begin
-      literal_row[64*capture_word +: 64] <= table_data[6];
+    // constant slices, as in the table merge
+    for (int w = 0; w < 4; w++) begin
+      if (capture_literal && (capture_word == 2'(w))) begin
+        literal_row[64*w +: 64] <= table_data[6];
+      end
     end
     if (capture_distance) begin
       distance_row <= field_of(table_data[6], capture_field);
@@ -1627,7 +1630,11 @@ module lane_decoder
       if (pack_base == 3'd0) begin
         pack_bytes <= {24'd0, literal_byte};
       end else begin
-        pack_bytes[8*pack_base[1:0] +: 8] <= literal_byte;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (pack_base[1:0] == 2'(lane)) begin
+            pack_bytes[8*lane +: 8] <= literal_byte;
+          end
+        end
       end
     end else if (uncompressed_go) begin
       pack_bytes <= window[31:0] & (32'hFFFFFFFF >> {~uncompressed_bytes[1:0] + 2'd1, 3'd0});
@@ -1640,17 +1647,18 @@ module lane_decoder
 
   assign literal_leaf_ready = literal_can && !pool && !literal_entry[15] && !literal_fault && !insert_fault_now;
 
-  literal_loop: assert property (@(posedge clk) disable iff (rst)
+  literal_loop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     literal_leaf_ready |-> (literal_retire && (table_address == {1'b0, 7'(window >> literal_length)})));
-  literal_loop_next: assert property (@(posedge clk) disable iff (rst) literal_leaf_ready |=> table_valid);
+  literal_loop_next: assert property (@(posedge clk) disable iff (rst !== 1'b0) literal_leaf_ready |=> table_valid);
 
-  event_not_lost: assert property (@(posedge clk) disable iff (rst) ev_load |-> ev_free);
-  command_not_lost: assert property (@(posedge clk) disable iff (rst) command_create |-> (!command_pending || command_emit));
-  pack_bound: assert property (@(posedge clk) disable iff (rst) pack_count <= 3'd4);
-  request_when_free: assert property (@(posedge clk) disable iff (rst) dreq_valid |-> !dreq_busy);
-  job_when_idle: assert property (@(posedge clk) disable iff (rst) mb_valid |-> (stage == CS_IDLE));
-  tables_when_idle: assert property (@(posedge clk) disable iff (rst) tbl_valid |-> (stage == CS_IDLE));
-  literals_before_command: assert property (@(posedge clk) disable iff (rst)
+  event_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_load |-> ev_free);
+  command_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    command_create |-> (!command_pending || command_emit));
+  pack_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_count <= 3'd4);
+  request_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) dreq_valid |-> !dreq_busy);
+  job_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_valid |-> (stage == CS_IDLE));
+  tables_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) tbl_valid |-> (stage == CS_IDLE));
+  literals_before_command: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (cmd_valid && !pack_emit) |-> (pack_count == 3'd0));
 
 endmodule

@@ -21,7 +21,6 @@ module lane_dict_port (
 );
 
   localparam int WORDS = 6;
-  localparam logic [2:0] LAST_WORD = 3'd5;
   localparam logic [6:0] CAPACITY = 7'd48;
 
   logic          busy;
@@ -101,6 +100,13 @@ module lane_dict_port (
     end
   end
 
-  assign dbuf_data = (dbuf_index <= LAST_WORD) ? words[dbuf_index] : 64'd0;
+  always_comb begin
+    dbuf_data = 64'd0;
+    for (int index = 0; index < WORDS; index++) begin
+      if (dbuf_index == 3'(index)) begin
+        dbuf_data = words[index];
+      end
+    end
+  end
 
 endmodule

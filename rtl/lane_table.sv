@@ -34,9 +34,15 @@ module lane_table (
     end
   end
 
+  // the field is picked by compare, because a write to a variable slice becomes a shift
+  // whose bits out of range read as unknown
   always_comb begin
     merged = rd_data;
-    merged[16*merge_field +: 16] = merge_data;
+    for (int field = 0; field < 4; field++) begin
+      if (merge_field == 2'(field)) begin
+        merged[16*field +: 16] = merge_data;
+      end
+    end
   end
 
   // macro port
@@ -58,6 +64,6 @@ module lane_table (
   );
 
   // the parser leaves a cycle between two writes to one lane
-  write_spacing: assert property (@(posedge clk) disable iff (rst) !(wr_valid && merge));
+  write_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid && merge));
 
 endmodule
