@@ -7,7 +7,6 @@ module dcmp_reset_sync #(
 );
 
   logic rst_n_sync;
-  logic rst_stage;
 
   dcmp_sync_cell u_sync (
     .clk (clk),
@@ -17,8 +16,7 @@ module dcmp_reset_sync #(
 
   // one flop per output, so each unit gets its own reset tree
   always_ff @(posedge clk) begin
-    rst_stage <= !rst_n_sync;
-    rst <= {OUTPUTS{rst_stage}};
+    rst <= {OUTPUTS{!rst_n_sync}};
   end
 
 endmodule

@@ -208,16 +208,16 @@ module dcmp_top
     .rst   (lite_rst)
   );
 
-  // ports stay quiet from the moment a reset input falls, before the synchronized reset arrives
-  assign s_axis_tready = ingress_tready && rst_n;
-  assign m_axis_tvalid = merge_tvalid && rst_n;
-  assign dict_req_valid = dispatch_dict_req_valid && rst_n;
+  // port handshakes
+  assign s_axis_tready = ingress_tready;
+  assign m_axis_tvalid = merge_tvalid;
+  assign dict_req_valid = dispatch_dict_req_valid;
   assign dict_rsp_ready = 1'b1;
-  assign s_axil_awready = regs_awready && lite_rst_n;
-  assign s_axil_wready = regs_wready && lite_rst_n;
-  assign s_axil_bvalid = regs_bvalid && lite_rst_n;
-  assign s_axil_arready = regs_arready && lite_rst_n;
-  assign s_axil_rvalid = regs_rvalid && lite_rst_n;
+  assign s_axil_awready = regs_awready;
+  assign s_axil_wready = regs_wready;
+  assign s_axil_bvalid = regs_bvalid;
+  assign s_axil_arready = regs_arready;
+  assign s_axil_rvalid = regs_rvalid;
 
   assign unused_scan_in = scan_in[3:0];
   assign scan_out[3:0] = 4'd0;

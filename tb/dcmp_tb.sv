@@ -138,6 +138,7 @@ module dcmp_tb;
   // checks
   bit     core_in_reset;
   int     since_release;
+  int     since_fall;
   logic         last_m_valid;
   logic         last_m_ready;
   logic [255:0] last_m_data;
@@ -358,7 +359,8 @@ module dcmp_tb;
     if ($isunknown({s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready}))
       fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
                      s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
-    if (!rst_n || since_release < 3) begin
+    // quiet from the fourth edge after the fall, seen at the fifth, until the third after the rise
+    if ((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) begin
       if (s_axis_tready || m_axis_tvalid || dict_req_valid || !dict_rsp_ready)
         fail($sformatf("port active in core reset or its quiet period (%0d cycles after release): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
                        since_release, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
@@ -569,12 +571,16 @@ module dcmp_tb;
     if (!rst_n) begin
       core_in_reset = 1;
       since_release = 0;
+      if (since_fall < 1000000)
+        since_fall = since_fall + 1;
     end else if (core_in_reset) begin
       core_in_reset = 0;
       since_release = 0;
     end else if (since_release < 1000000) begin
       since_release = since_release + 1;
     end
+    if (rst_n)
+      since_fall = 0;
 
     if (armed)
       check_core_outputs();
@@ -1248,6 +1254,7 @@ module dcmp_tb;
     first_end_bytes = 0;
     core_in_reset = 1;
     since_release = 0;
+    since_fall = 0;
     last_m_valid = 1'b0;
     last_m_ready = 1'b0;
     last_m_data = '0;

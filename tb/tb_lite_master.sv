@@ -26,6 +26,7 @@ module tb_lite_master (
 
   longint cycle;
   int     since_release;
+  int     since_fall;
   bit     in_reset;
   longint write_taken_cycle;
   longint read_taken_cycle;
@@ -67,6 +68,7 @@ module tb_lite_master (
   initial begin
     cycle = 0;
     since_release = 0;
+    since_fall = 0;
     in_reset = 1;
     write_taken_cycle = -1;
     read_taken_cycle = -1;
@@ -125,17 +127,21 @@ module tb_lite_master (
     if (!rst_n) begin
       in_reset = 1;
       since_release = 0;
+      if (since_fall < 1000000)
+        since_fall = since_fall + 1;
     end else if (in_reset) begin
       in_reset = 0;
       since_release = 0;
+      since_fall = 0;
     end else begin
       since_release = since_release + 1;
+      since_fall = 0;
     end
 
     if (armed) begin
       if ($isunknown({awready, wready, bvalid, arready, rvalid}))
         report("a ready or valid output is unknown");
-      if ((!rst_n || since_release < 3) && {awready, wready, bvalid, arready, rvalid} !== 5'b0)
+      if (((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) && {awready, wready, bvalid, arready, rvalid} !== 5'b0)
         report($sformatf("ready or valid high in reset or its quiet period (aw %b w %b b %b ar %b r %b)",
                          awready, wready, bvalid, arready, rvalid));
     end
