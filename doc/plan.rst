@@ -293,7 +293,7 @@ A write through ``tbl_`` sets one 16-bit field of one 64-bit table word. The tab
 Output credits
 ~~~~~~~~~~~~~~
 
-The lane starts with 16 credits, spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 16 transfers for each lane and returns a credit when a transfer leaves that queue for the beat assembly, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing.
+The lane starts with 8 credits (``OUT_CREDITS``), spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 8 transfers for each lane and returns a credit when a transfer leaves that queue for the beat assembly, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing. A credit is back in the lane's counter six cycles after the transfer that spent it: the lane's output register, the top's port register and the queue on the way out, and the top's port register and the lane's input register on the way back. Eight credits therefore let a lane send a transfer in every cycle while its packer waits up to two cycles for the port.
 
 Window reads
 ~~~~~~~~~~~~

@@ -17,75 +17,61 @@ module dcmp_ingress (
   output logic [3:0]   object_start
 );
 
-  // two-entry input queue, so tready can come from a flop
-  logic [127:0] entry_data [2];
-  logic [15:0]  entry_keep [2];
-  logic [1:0]   entry_tid [2];
-  logic         entry_last [2];
-  logic         head;
-  logic         tail;
-  logic [1:0]   count;
-  logic [1:0]   count_next;
+  // one input register, refilled in the cycle that its ring takes it
+  logic         held;
+  logic [127:0] held_data;
+  logic [1:0]   held_tid;
+  logic         held_last;
   logic         push;
   logic         pop;
   logic [3:0]   in_object;
-  logic [127:0] head_keep_mask;
+  logic         accepting;
 
+  assign pop = held && wr_ready[held_tid];
+
+  // tready comes from flops through the ring's write arbitration only, and opens a cycle after
+  // the reset, as a register of its own rather than the reset tree
+  assign s_axis_tready = accepting && (!held || pop);
   assign push = s_axis_tvalid && s_axis_tready;
-  assign pop = |(wr_valid & wr_ready);
 
-  always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end else if (pop && !push) begin
-      count_next = count - 2'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= 1'b0;
-      tail <= 1'b0;
-      count <= 2'd0;
-      s_axis_tready <= 1'b0;
-    end else begin
-      if (push) begin
-        tail <= !tail;
-      end
-      if (pop) begin
-        head <= !head;
-      end
-      count <= count_next;
-      s_axis_tready <= (count_next != 2'd2);
+      held <= 1'b0;
+    end else if (push) begin
+      held <= 1'b1;
+    end else if (pop) begin
+      held <= 1'b0;
     end
   end
 
+  // bytes with TKEEP low are zeroed on the way in
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_data[tail] <= s_axis_tdata;
-      entry_keep[tail] <= s_axis_tkeep;
-      entry_tid[tail] <= s_axis_tid;
-      entry_last[tail] <= s_axis_tlast;
-    end
-  end
-
-  // head beat toward its ring, bytes with TKEEP low zeroed
-  always_comb begin
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      head_keep_mask[8*byte_index +: 8] = {8{entry_keep[head][byte_index]}};
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        held_data[8*byte_index +: 8] <= s_axis_tdata[8*byte_index +: 8] & {8{s_axis_tkeep[byte_index]}};
+      end
+      held_tid <= s_axis_tid;
+      held_last <= s_axis_tlast;
     end
   end
 
   always_comb begin
     wr_valid = 4'd0;
-    if (count != 2'd0) begin
-      wr_valid[entry_tid[head]] = 1'b1;
+    if (held) begin
+      wr_valid[held_tid] = 1'b1;
     end
   end
 
-  assign wr_data = entry_data[head] & head_keep_mask;
-  assign wr_last = entry_last[head];
+  assign wr_data = held_data;
+  assign wr_last = held_last;
 
   // first beat of each object, for the lane status
   always_ff @(posedge clk) begin
@@ -95,8 +81,8 @@ module dcmp_ingress (
     end else begin
       object_start <= 4'd0;
       if (pop) begin
-        in_object[entry_tid[head]] <= !entry_last[head];
-        object_start[entry_tid[head]] <= !in_object[entry_tid[head]];
+        in_object[held_tid] <= !held_last;
+        object_start[held_tid] <= !in_object[held_tid];
       end
     end
   end

@@ -20,18 +20,17 @@ module dcmp_out_merge (
 
   logic [3:0]        beat_valid;
   logic [3:0][255:0] beat_data;
-  logic [3:0][5:0]   beat_count;
+  logic [3:0][31:0]  beat_keep;
   logic [3:0]        beat_last;
   logic [3:0][1:0]   beat_status;
   logic [3:0]        beat_take;
 
-  logic [1:0]        last_pick;
+  logic [1:0]        current;
+  logic [3:0]        show_data;
+  logic [3:0]        show_side;
   logic [1:0]        pick;
-  logic              load;
-  logic [255:0]      load_data;
-  logic [31:0]       load_keep;
-  logic              load_last;
-  logic [1:0]        load_status;
+  logic              advance;
+  logic              found;
 
   generate
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -46,7 +45,7 @@ module dcmp_out_merge (
         .credit      (out_credit[lane]),
         .beat_valid  (beat_valid[lane]),
         .beat_data   (beat_data[lane]),
-        .beat_count  (beat_count[lane]),
+        .beat_keep   (beat_keep[lane]),
         .beat_last   (beat_last[lane]),
         .beat_status (beat_status[lane]),
         .beat_take   (beat_take[lane])
@@ -54,14 +53,39 @@ module dcmp_out_merge (
     end
   endgenerate
 
-  // round robin over lanes with a finished beat
+  // The port shows the finished beat of one lane straight from its packer. The lane changes
+  // only when that beat is accepted or there is none, so the beat stays put through a stall.
+  // The lane is held twice more in one-hot copies, which split the fan-out of the port muxes.
   always_comb begin
-    logic       found;
+    m_axis_tdata = 256'd0;
+    m_axis_tkeep = 32'd0;
+    m_axis_tlast = 1'b0;
+    m_axis_tuser = 2'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      m_axis_tdata = m_axis_tdata | (beat_data[lane] & {256{show_data[lane]}});
+      m_axis_tkeep = m_axis_tkeep | (beat_keep[lane] & {32{show_side[lane]}});
+      m_axis_tlast = m_axis_tlast | (beat_last[lane] & show_side[lane]);
+      m_axis_tuser = m_axis_tuser | (beat_status[lane] & {2{show_side[lane]}});
+    end
+  end
+
+  assign m_axis_tvalid = beat_valid[current];
+  assign m_axis_tid = current;
+
+  assign advance = !m_axis_tvalid || m_axis_tready;
+
+  always_comb begin
+    beat_take = 4'd0;
+    beat_take[current] = m_axis_tvalid && m_axis_tready;
+  end
+
+  // round robin over the other lanes with a finished beat
+  always_comb begin
     logic [1:0] index;
     found = 1'b0;
-    pick = 2'd0;
-    for (int step = 1; step <= 4; step++) begin
-      index = last_pick + step[1:0];
+    pick = current;
+    for (int step = 1; step < 4; step++) begin
+      index = current + step[1:0];
       if (!found && beat_valid[index]) begin
         found = 1'b1;
         pick = index;
@@ -69,58 +93,19 @@ module dcmp_out_merge (
     end
   end
 
-  // the output register takes a beat whenever it is empty or being accepted
-  assign load = (|beat_valid) && (!m_axis_tvalid || m_axis_tready);
-
-  always_comb begin
-    beat_take = 4'd0;
-    if (load) begin
-      beat_take[pick] = 1'b1;
-    end
-  end
-
-  always_comb begin
-    load_data = beat_data[pick];
-    load_last = beat_last[pick];
-    load_status = beat_status[pick];
-    for (int byte_index = 0; byte_index < 32; byte_index++) begin
-      load_keep[byte_index] = (6'(byte_index) < beat_count[pick]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_pick <= 2'd3;
-    end else if (load) begin
-      last_pick <= pick;
+      current <= 2'd0;
+      show_data <= 4'b0001;
+      show_side <= 4'b0001;
+    end else if (advance && found) begin
+      current <= pick;
+      show_data <= 4'b0001 << pick;
+      show_side <= 4'b0001 << pick;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (!m_axis_tvalid || m_axis_tready) begin
-      m_axis_tvalid <= |beat_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tlast <= 1'b0;
-    end else if (load) begin
-      m_axis_tlast <= load_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      m_axis_tdata <= load_data;
-      m_axis_tkeep <= load_keep;
-      m_axis_tid <= pick;
-      m_axis_tuser <= load_status;
-    end
-  end
-
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((show_data & ~(4'b0001 << current)) == 4'd0) && (show_side == show_data));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata)
                    && $stable(m_axis_tkeep) && $stable(m_axis_tid) && $stable(m_axis_tlast)

@@ -1,4 +1,6 @@
-module dcmp_out_packer (
+module dcmp_out_packer
+  import dcmp_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
 
@@ -11,18 +13,21 @@ module dcmp_out_packer (
 
   output logic         beat_valid,
   output logic [255:0] beat_data,
-  output logic [5:0]   beat_count,
+  output logic [31:0]  beat_keep,
   output logic         beat_last,
   output logic [1:0]   beat_status,
   input  logic         beat_take
 );
 
   // transfer queue, one entry per credit
-  logic [15:0][37:0] entry;
-  logic [3:0]        write_index;
-  logic [3:0]        read_index;
-  logic [4:0]        entry_count;
-  logic [37:0]       head;
+  localparam int DEPTH = OUT_CREDITS;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][35:0] entry;
+  logic [INDEX_BITS-1:0]  write_index;
+  logic [INDEX_BITS-1:0]  read_index;
+  logic [INDEX_BITS:0]    entry_count;
+  logic [35:0]       head;
   logic              head_valid;
   logic [2:0]        head_count;
   logic [31:0]       head_data;
@@ -45,38 +50,40 @@ module dcmp_out_packer (
   logic [31:0]       slot_word;
 
   assign head = entry[read_index];
-  assign head_valid = (entry_count != 5'd0);
+  assign head_valid = (entry_count != '0);
+  // A transfer that ends its object carries at most 3 bytes, so its status rides in the data's
+  // top byte and the queue holds 36 bits.
   assign head_count = head[34:32];
-  assign head_data = head[31:0];
   assign head_end = head[35];
-  assign head_status = head[37:36];
+  assign head_data = head_end ? {8'd0, head[23:0]} : head[31:0];
+  assign head_status = head[25:24];
 
   assign pop = head_valid && !beat_done && !flush_pending;
   assign credit = pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_index <= 4'd0;
-      read_index <= 4'd0;
-      entry_count <= 5'd0;
+      write_index <= '0;
+      read_index <= '0;
+      entry_count <= '0;
     end else begin
       if (in_valid) begin
-        write_index <= write_index + 4'd1;
+        write_index <= write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_index + 4'd1;
+        read_index <= read_index + 1'b1;
       end
       if (in_valid && !pop) begin
-        entry_count <= entry_count + 5'd1;
+        entry_count <= entry_count + 1'b1;
       end else if (pop && !in_valid) begin
-        entry_count <= entry_count - 5'd1;
+        entry_count <= entry_count - 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      entry[write_index] <= {in_status, in_end, in_count, in_data};
+      entry[write_index] <= {in_end, in_count, in_end ? {6'd0, in_status, in_data[23:0]} : in_data};
     end
   end
 
@@ -133,29 +140,46 @@ module dcmp_out_packer (
     end
   end
 
+  // byte qualifiers of the beat, the low N bits high
+  function automatic logic [31:0] keep_of(input logic [5:0] count);
+    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+      keep_of[byte_index] = (6'(byte_index) < count);
+    end
+  endfunction
+
+  // The beat's TKEEP is held as a mask, so the port sees it through the lane select alone.
   always_ff @(posedge clk) begin
     if (flush_pending && !beat_done) begin
-      beat_count <= {words, 2'd0} + {4'd0, carry_count};
-      beat_last <= 1'b1;
+      beat_keep <= keep_of({words, 2'd0} + {4'd0, carry_count});
       beat_status <= flush_status;
     end else if (pop) begin
       carry <= word_full ? combined[55:32] : combined[23:0];
       flush_status <= head_status;
       if (head_end && !(gathered > 3'd4)) begin
-        beat_count <= {words, 2'd0} + {3'd0, gathered};
-        beat_last <= 1'b1;
+        beat_keep <= keep_of({words, 2'd0} + {3'd0, gathered});
         beat_status <= head_status;
       end else begin
-        beat_count <= 6'd32;
-        beat_last <= 1'b0;
+        beat_keep <= 32'hFFFF_FFFF;
         beat_status <= 2'd0;
       end
+    end
+  end
+
+  // TLAST is shown from here whenever the lane is selected, so it is known from the reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_last <= 1'b0;
+    end else if (flush_pending && !beat_done) begin
+      beat_last <= 1'b1;
+    end else if (pop) begin
+      beat_last <= head_end && !(gathered > 3'd4);
     end
   end
 
   assign beat_valid = beat_done;
   assign beat_data = slot;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> (entry_count != 5'd16) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> (entry_count != (INDEX_BITS+1)'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (in_valid && in_end) |-> (in_count <= 3'd3));
 
 endmodule

@@ -117,7 +117,7 @@ module dcmp_parser
   logic [1:0]   skip_bytes;
   logic [24:0]  skip_length;
   logic [1:0]   category;
-  logic [8:0]   block_types [3];
+  logic [5:0]   block_types [3];
   logic [1:0]   postfix;
   logic [6:0]   direct;
   logic [5:0]   mode_index;
@@ -133,7 +133,13 @@ module dcmp_parser
   logic [3:0]   pending_length;
   logic [4:0]   pending_symbol;
   logic [15:0]  seek_position;
+  logic         seek_replay;
   logic         resume_map;
+  logic         resume_replay;
+  logic         replaying;
+  logic [15:0]  replay_position;
+  logic         build_pending;
+  logic         first_pass_done;
 
   // simple code
   logic [2:0]   simple_count;
@@ -179,12 +185,14 @@ module dcmp_parser
   logic         loop_done;
   logic         loop_error;
   logic         loop_need;
-  logic [9:0]   counts [16];
+  logic         loop_replay;
+  logic [9:0]   counts [1:15];
   logic [6:0]   rows;
-  logic         push_valid;
+  logic         row_push;
   logic [31:0]  push_row;
-  logic         store_shift;
-  logic [3:0]   tap_select;
+  logic         row_pop;
+  logic         row_valid;
+  logic         row_full;
   logic [31:0]  tap_row;
 
   // code builder
@@ -198,6 +206,7 @@ module dcmp_parser
   logic [2:0]   build_number;
   logic         build_pool_reset;
   logic         builder_busy;
+  logic         builder_counting;
   logic         builder_settled;
   logic         builder_fallback;
   logic         builder_write_valid;
@@ -289,6 +298,8 @@ module dcmp_parser
     .clc_start    (clc_start),
     .hskip        (bits[1:0]),
     .loop_start   (loop_start),
+    .replay       (loop_replay),
+    .row_full     (row_full),
     .alphabet     (alphabet),
     .abort        (abort),
     .take_valid   (loop_take_valid),
@@ -304,16 +315,19 @@ module dcmp_parser
     .need_bits    (loop_need),
     .counts       (counts),
     .rows         (rows),
-    .push_valid   (push_valid),
+    .row_push     (row_push),
     .push_row     (push_row)
   );
 
   dcmp_parser_row_store u_row_store (
-    .clk        (clk),
-    .shift      (push_valid | store_shift),
-    .shift_in   (push_valid ? push_row : 32'd0),
-    .tap_select (tap_select),
-    .tap_row    (tap_row)
+    .clk       (clk),
+    .rst       (rst | abort),
+    .push      (row_push),
+    .push_row  (push_row),
+    .pop       (row_pop),
+    .row_valid (row_valid),
+    .row       (tap_row),
+    .full      (row_full)
   );
 
   dcmp_parser_code_builder u_builder (
@@ -334,15 +348,16 @@ module dcmp_parser
     .slot            (build_slot),
     .code_number     (build_number),
     .pool_reset      (build_pool_reset),
-    .store_shift     (store_shift),
-    .tap_select      (tap_select),
+    .row_valid       (row_valid),
     .tap_row         (tap_row),
+    .row_pop         (row_pop),
     .write_valid     (builder_write_valid),
     .write_select    (builder_write_select),
     .write_address   (builder_write_address),
     .write_data      (builder_write_data),
     .write_grant     (builder_grant),
     .busy            (builder_busy),
+    .counting        (builder_counting),
     .settled         (builder_settled),
     .fallback        (builder_fallback),
     .decode_bits     (bits[14:0]),
@@ -605,10 +620,11 @@ module dcmp_parser
     front_take = need;
     clc_start = 1'b0;
     loop_start = 1'b0;
+    loop_replay = 1'b0;
     build_complex = 1'b0;
     build_simple = 1'b0;
     map_start = 1'b0;
-    map_size = distance_map ? {3'd0, block_types[2][6:0], 2'b00} : {block_types[0][5:0], 6'd0};
+    map_size = distance_map ? {4'd0, block_types[2], 2'b00} : {block_types[0], 6'd0};
     map_zero_fill = 1'b0;
     map_push = 1'b0;
     map_push_value = 4'd0;
@@ -647,8 +663,11 @@ module dcmp_parser
           window_start = grant_valid & ~grant_corrupt;
         end
 
+        // the second pass starts with the skip, by a compare that keeps the window bits out of it
         S_SKIP: begin
           front_take_valid = ~need_more;
+          loop_start = ({2'd0, skip_bits} <= have) & resume_replay;
+          loop_replay = resume_replay;
         end
 
         S_WBITS: begin
@@ -837,7 +856,7 @@ module dcmp_parser
         S_SEEK: begin
           if (quiet) begin
             window_start = 1'b1;
-            map_start = 1'b1;
+            map_start = ~seek_replay;
             window_word = seek_position[15:7];
             window_chunk = seek_position[6:5];
           end
@@ -883,15 +902,14 @@ module dcmp_parser
           end
         end
 
+        // the first pass may start while the builder still writes the last code's entries
         S_LOOP_WAIT: begin
-          loop_start = clc_ready & ~builder_busy;
+          loop_start = clc_ready & ~builder_counting;
         end
 
         S_LOOP: begin
           if (loop_error) begin
             go_end = 1'b1;
-          end else begin
-            build_complex = loop_done;
           end
         end
 
@@ -908,7 +926,12 @@ module dcmp_parser
         end
       endcase
     end
+
+    // a code's build starts once its first pass is done and the builder is free
+    build_complex = (build_pending | first_pass_done) & ~builder_busy & ~builder_fallback & (state != S_END);
   end
+
+  assign first_pass_done = (state == S_LOOP) & loop_done & ~replaying;
 
   assign block_count = count_base(pending_symbol) + {1'b0, low_bits(bits[23:0], count_extra(pending_symbol))};
 
@@ -939,6 +962,8 @@ module dcmp_parser
               skip_bits <= grant_pos[4:0];
               new_object <= grant_new_object;
               resume_map <= 1'b0;
+              resume_replay <= 1'b0;
+              replaying <= 1'b0;
               skip_length <= 25'd0;
               mlen <= 25'd0;
               is_last <= 1'b0;
@@ -959,8 +984,12 @@ module dcmp_parser
           S_SKIP: begin
             if (!need_more) begin
               resume_map <= 1'b0;
+              resume_replay <= 1'b0;
               if (resume_map) begin
                 state <= S_MAP_DECODE;
+              end else if (resume_replay) begin
+                replaying <= 1'b1;
+                state <= S_LOOP;
               end else begin
                 state <= new_object ? S_WBITS : S_HEADER;
               end
@@ -1026,7 +1055,7 @@ module dcmp_parser
 
           S_BLOCK_TYPES: begin
             if (front_take_valid) begin
-              block_types[category] <= count_value;
+              block_types[category] <= count_value[5:0];
               if (count_value >= 9'd2) begin
                 code_kind <= CODE_TYPE;
                 alphabet <= {1'b0, count_value} + 10'd2;
@@ -1069,7 +1098,7 @@ module dcmp_parser
               postfix <= bits[1:0];
               direct <= {3'd0, bits[5:2]} << bits[1:0];
               mode_index <= 6'd0;
-              modes_left <= block_types[0][5:0];
+              modes_left <= block_types[0];
               state <= S_MODES;
             end
           end
@@ -1146,7 +1175,7 @@ module dcmp_parser
             if (front_take_valid) begin
               if (!bits[0] && !map_second_pass) begin
                 map_second_pass <= 1'b1;
-                seek_position <= map_position;
+                seek_replay <= 1'b0;
                 state <= S_SEEK;
               end else begin
                 state <= S_MAP_CHECK;
@@ -1172,7 +1201,8 @@ module dcmp_parser
           S_SEEK: begin
             if (window_start) begin
               skip_bits <= seek_position[4:0];
-              resume_map <= 1'b1;
+              resume_map <= ~seek_replay;
+              resume_replay <= seek_replay;
               state <= S_SKIP;
             end
           end
@@ -1231,13 +1261,24 @@ module dcmp_parser
 
           S_LOOP_WAIT: begin
             if (loop_start) begin
+              replay_position <= bit_position;
               state <= S_LOOP;
             end
           end
 
+          // The first pass only counts the lengths. The builder sets up the code from the counts
+          // while the window goes back, and the second pass hands it the lengths in rows.
           S_LOOP: begin
             if (loop_done) begin
-              state <= S_NEXT_CODE;
+              if (replaying) begin
+                if (!build_pending) begin
+                  replaying <= 1'b0;
+                  state <= S_NEXT_CODE;
+                end
+              end else begin
+                seek_replay <= 1'b1;
+                state <= S_SEEK;
+              end
             end
           end
 
@@ -1267,7 +1308,7 @@ module dcmp_parser
                 state <= S_CODE_SKIP;
               end
               CODE_COMMAND: begin
-                if ({5'd0, code_index} + 9'd1 < block_types[1]) begin
+                if ({2'd0, code_index} + 6'd1 < block_types[1]) begin
                   code_index <= code_index + 4'd1;
                 end else begin
                   code_kind <= CODE_DISTANCE;
@@ -1325,6 +1366,8 @@ module dcmp_parser
     end
   end
 
+  assign seek_position = seek_replay ? replay_position : map_position;
+
   // the looked-up symbol is kept for the extra bits of the next state
   always_ff @(posedge clk) begin
     if ((state == S_COUNT_TAKE) || (state == S_MAP_SYMBOL)) begin
@@ -1332,7 +1375,16 @@ module dcmp_parser
     end
   end
 
-  assign window_stop = (state == S_END) | ((state == S_MAP_FLAG) & front_take_valid & ~bits[0] & ~map_second_pass);
+  assign window_stop = (state == S_END) | ((state == S_MAP_FLAG) & front_take_valid & ~bits[0] & ~map_second_pass)
+                       | first_pass_done;
+
+  always_ff @(posedge clk) begin
+    if (rst | abort | (state == S_IDLE) | (state == S_END)) begin
+      build_pending <= 1'b0;
+    end else begin
+      build_pending <= (build_pending | first_pass_done) & ~build_complex;
+    end
+  end
 
   // front-end register writes, drained one per grant
   always_ff @(posedge clk) begin
@@ -1396,21 +1448,21 @@ module dcmp_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      mb_kind <= end_job_kind;
-      mb_status <= end_status;
-      mb_last <= is_last & (end_job_kind == JOB_COMPRESSED);
-      mb_pos <= end_position;
-      mb_mlen <= mlen;
-      result_pos <= end_position;
-      result_skip_bytes <= skip_length;
-      case (end_kind)
-        END_JOB: result_kind <= 2'd1;
-        END_METADATA: result_kind <= 2'd2;
-        default: result_kind <= 2'd0;
-      endcase
-    end
+  // the fields hold still from the send until the next grant, so the pulses need no copy
+  assign mb_kind = end_job_kind;
+  assign mb_status = end_status;
+  assign mb_last = is_last & (end_job_kind == JOB_COMPRESSED);
+  assign mb_pos = end_position;
+  assign mb_mlen = mlen;
+  assign result_pos = end_position;
+  assign result_skip_bytes = skip_length;
+
+  always_comb begin
+    case (end_kind)
+      END_JOB: result_kind = 2'd1;
+      END_METADATA: result_kind = 2'd2;
+      default: result_kind = 2'd0;
+    endcase
   end
 
   assign busy = state != S_IDLE;

@@ -8,7 +8,7 @@ module dcmp_parser_code_builder
   // a code from the length loop or a simple code
   input  logic         start_complex,
   input  logic         start_simple,
-  input  logic [9:0]   counts [16],
+  input  logic [9:0]   counts [1:15],
   input  logic [6:0]   rows,
   input  logic [2:0]   simple_count,
   input  logic         simple_tree,
@@ -21,10 +21,10 @@ module dcmp_parser_code_builder
   input  logic [2:0]   code_number,
   input  logic         pool_reset,
 
-  // code length rows
-  output logic         store_shift,
-  output logic [3:0]   tap_select,
+  // code length rows of the second pass
+  input  logic         row_valid,
   input  logic [31:0]  tap_row,
+  output logic         row_pop,
 
   // entry and register writes
   output logic         write_valid,
@@ -34,6 +34,7 @@ module dcmp_parser_code_builder
   input  logic         write_grant,
 
   output logic         busy,
+  output logic         counting,
   output logic         settled,
   output logic         fallback,
 
@@ -64,13 +65,12 @@ module dcmp_parser_code_builder
   logic [1:0]   slot_id;
   logic [2:0]   number;
 
-  logic [9:0]   count [16];
-  logic [14:0]  counter [16];
-  logic [15:0]  limit [16];
-  logic [4:0]   index_base [16];
+  logic [2:0]   simple_shape;
+  logic [15:0]  counter [16];
+  logic [5:0]   index_base [1:15];
   logic [4:0]   sorted [32];
-  logic [7:0]   group_end [16];
-  logic [9:0]   pool_base [16];
+  logic [7:0]   group_end [7:15];
+  logic [8:0]   pool_base [8:15];
   logic [9:0]   pool_used;
 
   // setup runs over the lengths 1 to 15
@@ -80,14 +80,43 @@ module dcmp_parser_code_builder
   logic [15:0]  setup_space;
   logic [15:0]  setup_pool;
   logic [7:0]   setup_group;
-  logic [3:0]   pad_left;
   logic [6:0]   row_count;
 
   logic [15:0]  next_space;
   logic [7:0]   next_group;
   logic [15:0]  next_pool;
 
-  assign next_space = setup_space + ({6'd0, count[setup_length]} << (4'd15 - setup_length));
+  // codes per length: a complex code's come straight from the length loop, which keeps them
+  // until the next code's first pass, and a simple code's follow from its shape
+  function automatic logic [9:0] count_of(input logic [3:0] length, input logic simple,
+                                          input logic [2:0] shape, input logic [9:0] loop_counts [1:15]);
+    count_of = 10'd0;
+    if (!simple) begin
+      if (length != 4'd0) begin
+        count_of = loop_counts[length];
+      end
+    end else begin
+      case ({shape, length})
+        {3'd2, 4'd1}: count_of = 10'd2;
+        {3'd3, 4'd1}: count_of = 10'd1;
+        {3'd3, 4'd2}: count_of = 10'd2;
+        {3'd4, 4'd2}: count_of = 10'd4;
+        {3'd5, 4'd1}: count_of = 10'd1;
+        {3'd5, 4'd2}: count_of = 10'd1;
+        {3'd5, 4'd3}: count_of = 10'd2;
+        default: count_of = 10'd0;
+      endcase
+    end
+  endfunction
+
+  logic [9:0] setup_count;
+  logic [9:0] count_count;
+  logic [3:0] count_length;
+
+  assign setup_count = count_of(setup_length, mode_simple, simple_shape, counts);
+  assign count_count = count_of(count_length, mode_simple, simple_shape, counts);
+
+  assign next_space = setup_space + ({6'd0, setup_count} << (4'd15 - setup_length));
   assign next_group = next_space[15:8];
   assign next_pool = (setup_length >= 4'd8) ? setup_pool + ({8'd0, next_group - setup_group} << (setup_length - 4'd7)) : setup_pool;
 
@@ -102,6 +131,7 @@ module dcmp_parser_code_builder
   logic [9:0]   buffer_symbol;
   logic [3:0]   buffer_length;
   logic [14:0]  buffer_code;
+  logic [5:0]   buffer_index;
 
   logic         found;
   logic         scan_more;
@@ -115,14 +145,17 @@ module dcmp_parser_code_builder
   logic [9:0]   found_symbol;
   logic [1:0]   found_entry;
   logic         scan;
-  logic         row_empty;
+  logic         row_ready;
+
+  // the queue may already hold the next code's rows
+  assign row_ready = row_valid & (row_index != row_count);
 
   always_comb begin
     found = 1'b0;
     found_column = 3'd0;
     found_length = 4'd0;
     for (int c = 7; c >= 0; c--) begin
-      if ((tap_row[4 * c +: 4] != 4'd0) && !row_done[c]) begin
+      if (row_ready && (tap_row[4 * c +: 4] != 4'd0) && !row_done[c]) begin
         found = 1'b1;
         found_column = 3'(c);
         found_length = tap_row[4 * c +: 4];
@@ -147,7 +180,6 @@ module dcmp_parser_code_builder
   end
 
   assign scan = (phase == PHASE_SYMBOLS) & ~buffer_valid;
-  assign row_empty = ~found;
 
   // emission of the entries of one symbol
   logic         emit_active;
@@ -163,7 +195,7 @@ module dcmp_parser_code_builder
   logic [3:0]   group_length;
   logic [8:0]   group_pool;
 
-  function automatic logic [3:0] group_length_of(input logic [6:0] group, input logic [7:0] ends [16]);
+  function automatic logic [3:0] group_length_of(input logic [6:0] group, input logic [7:0] ends [7:15]);
     group_length_of = 4'd15;
     for (int l = 15; l >= 8; l--) begin
       if ({1'b0, group} < ends[l]) begin
@@ -184,7 +216,7 @@ module dcmp_parser_code_builder
       short_word[b] = aligned[14 - b];
     end
     group_length = group_length_of(prefix, group_end);
-    group_pool = pool_used[8:0] + pool_base[group_length][8:0] + ({2'd0, prefix - group_end[group_length - 4'd1][6:0]} << (group_length - 4'd7));
+    group_pool = pool_used[8:0] + pool_base[group_length] + ({2'd0, prefix - group_end[group_length - 4'd1][6:0]} << (group_length - 4'd7));
   end
 
   // pointer pass over the groups of long codes
@@ -195,17 +227,16 @@ module dcmp_parser_code_builder
 
   always_comb begin
     pointer_length = group_length_of(pointer_group[6:0], group_end);
-    pointer_pool = pool_used[8:0] + pool_base[pointer_length][8:0] + ({2'd0, pointer_group[6:0] - group_end[pointer_length - 4'd1][6:0]} << (pointer_length - 4'd7));
+    pointer_pool = pool_used[8:0] + pool_base[pointer_length] + ({2'd0, pointer_group[6:0] - group_end[pointer_length - 4'd1][6:0]} << (pointer_length - 4'd7));
     for (int b = 0; b < 7; b++) begin
       pointer_word[b] = pointer_group[6 - b];
     end
   end
 
-  logic [3:0] count_length;
   logic       setup_last;
   logic       emit_done;
 
-  assign setup_last = (setup_length == 4'd0) & (pad_left == 4'd0);
+  assign setup_last = setup_length == 4'd0;
   assign emit_done = emit_active & write_grant & (emit_left == 8'd1);
 
   always_ff @(posedge clk) begin
@@ -257,7 +288,7 @@ module dcmp_parser_code_builder
   end
 
   // more symbols to come from the rows or the list
-  assign scan_more = mode_simple ? (simple_left != 4'd0) : (found | ((row_index + 7'd1) < row_count));
+  assign scan_more = mode_simple ? (simple_left != 4'd0) : (row_index != row_count);
 
   // parameters of the code
   always_ff @(posedge clk) begin
@@ -270,32 +301,7 @@ module dcmp_parser_code_builder
       slot_id <= slot;
       number <= code_number;
       row_count <= rows;
-      for (int l = 0; l < 16; l++) begin
-        count[l] <= start_complex ? counts[l] : 10'd0;
-      end
-      if (start_simple) begin
-        case (simple_count)
-          3'd2: begin
-            count[1] <= 10'd2;
-          end
-          3'd3: begin
-            count[1] <= 10'd1;
-            count[2] <= 10'd2;
-          end
-          3'd4: begin
-            if (simple_tree) begin
-              count[1] <= 10'd1;
-              count[2] <= 10'd1;
-              count[3] <= 10'd2;
-            end else begin
-              count[2] <= 10'd4;
-            end
-          end
-          default: begin
-            count[1] <= 10'd0;
-          end
-        endcase
-      end
+      simple_shape <= (simple_count == 3'd4) ? {2'b10, simple_tree} : simple_count;
     end
   end
 
@@ -350,25 +356,21 @@ module dcmp_parser_code_builder
       setup_space <= 16'd0;
       setup_pool <= 16'd0;
       setup_group <= 8'd0;
-      pad_left <= start_complex ? 4'd7 - {1'b0, rows[2:0] - 3'd1} : 4'd0;
-      tap_select <= start_complex ? rows[6:3] - {3'd0, rows[2:0] == 3'd0} : 4'd0;
       if (pool_reset) begin
         pool_used <= 10'd0;
       end
     end else if (phase == PHASE_SETUP) begin
-      if (pad_left != 4'd0) begin
-        pad_left <= pad_left - 4'd1;
-      end
       if (setup_length != 4'd0) begin
         setup_length <= setup_length + 4'd1;
-        if (mode_capture) begin
-          limit[setup_length] <= setup_first + {6'd0, count[setup_length]};
-          index_base[setup_length] <= setup_offset[4:0] - setup_first[4:0];
+        index_base[setup_length] <= setup_offset[5:0] - setup_first[5:0];
+        if (setup_length >= 4'd7) begin
+          group_end[setup_length] <= next_group;
         end
-        group_end[setup_length] <= next_group;
-        pool_base[setup_length] <= setup_pool[9:0];
-        setup_first <= (setup_first + {6'd0, count[setup_length]}) << 1;
-        setup_offset <= setup_offset + count[setup_length];
+        if (setup_length >= 4'd8) begin
+          pool_base[setup_length] <= setup_pool[8:0];
+        end
+        setup_first <= (setup_first + {6'd0, setup_count}) << 1;
+        setup_offset <= setup_offset + setup_count;
         setup_space <= next_space;
         setup_group <= next_group;
         setup_pool <= next_pool;
@@ -380,17 +382,29 @@ module dcmp_parser_code_builder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_complex | start_simple) begin
-      counter[0] <= 15'd0;
-    end else if ((phase == PHASE_SETUP) && (setup_length != 4'd0)) begin
-      counter[setup_length] <= mode_table ? setup_first[14:0] : {5'd0, setup_offset};
-    end else if (scan && buffer_load) begin
-      counter[load_length] <= counter[load_length] + 15'd1;
-    end
-  end
+  // Every length counts in code values, in one bit more than its length. Once its symbols are
+  // out, the counter of a length is its limit for the small decoder, and the index of a symbol
+  // in canonical order is its code plus the base of its length. Length 0 is the one symbol of a
+  // single-symbol code, whose code is 0.
+  assign counter[0] = 16'd0;
 
-  assign store_shift = ((phase == PHASE_SETUP) & (pad_left != 4'd0) & ~mode_simple) | (scan & ~mode_simple & row_empty & ((row_index + 7'd1) < row_count));
+  generate
+    for (genvar l = 1; l < 16; l++) begin : g_counter
+      logic [l:0] code_count;
+
+      always_ff @(posedge clk) begin
+        if ((phase == PHASE_SETUP) && (setup_length == 4'(l))) begin
+          code_count <= setup_first[l:0];
+        end else if (scan && buffer_load && (load_length == 4'(l))) begin
+          code_count <= code_count + 1'b1;
+        end
+      end
+
+      assign counter[l] = 16'(code_count);
+    end
+  endgenerate
+
+  assign row_pop = scan & ~mode_simple & row_ready & ~found;
 
   // one symbol into the buffer
   always_comb begin
@@ -412,7 +426,7 @@ module dcmp_parser_code_builder
     end else if (scan && !mode_simple) begin
       if (found) begin
         row_done[found_column] <= 1'b1;
-      end else if ((row_index + 7'd1) < row_count) begin
+      end else if (row_ready) begin
         row_index <= row_index + 7'd1;
         row_done <= 8'd0;
       end
@@ -426,7 +440,8 @@ module dcmp_parser_code_builder
       buffer_valid <= 1'b1;
       buffer_symbol <= load_symbol;
       buffer_length <= load_length;
-      buffer_code <= counter[load_length];
+      buffer_code <= counter[load_length][14:0];
+      buffer_index <= counter[load_length][5:0] + ((load_length == 4'd0) ? 6'd0 : index_base[load_length]);
     end else if (buffer_valid && !emit_active && (phase == PHASE_SYMBOLS)) begin
       buffer_valid <= 1'b0;
     end
@@ -459,7 +474,7 @@ module dcmp_parser_code_builder
       emit_address <= REG_SWITCH_CODES + {1'b0, number, 6'd0} + {6'd0, count_length - 4'd1};
       emit_step <= 9'd0;
       emit_left <= 8'd1;
-      emit_data <= {6'd0, count[count_length]};
+      emit_data <= {6'd0, count_count};
       write_select <= TBL_REGISTERS;
     end else if (phase == PHASE_POINTERS) begin
       emit_active <= 1'b1;
@@ -473,7 +488,7 @@ module dcmp_parser_code_builder
       emit_data <= {1'b0, buffer_length, 1'b0, buffer_symbol};
       emit_active <= mode_table | mode_registers;
       if (!mode_table) begin
-        emit_address <= REG_SWITCH_CODES + 10'h010 + {1'b0, number, 6'd0} + {4'd0, buffer_code[5:0]};
+        emit_address <= REG_SWITCH_CODES + 10'h010 + {1'b0, number, 6'd0} + {4'd0, buffer_index};
         emit_data <= {6'd0, buffer_symbol};
         emit_step <= 9'd0;
         emit_left <= 8'd1;
@@ -497,7 +512,7 @@ module dcmp_parser_code_builder
   // captured code for the small decoder
   always_ff @(posedge clk) begin
     if (mode_capture && (phase == PHASE_SYMBOLS) && buffer_valid && !emit_active) begin
-      sorted[buffer_code[4:0]] <= buffer_symbol[4:0];
+      sorted[buffer_index[4:0]] <= buffer_symbol[4:0];
     end
   end
 
@@ -519,9 +534,9 @@ module dcmp_parser_code_builder
     decode_index = 5'd0;
     for (int l = 15; l >= 1; l--) begin
       prefix_value = reversed >> (15 - l);
-      if ({1'b0, prefix_value} < limit[l]) begin
+      if ({1'b0, prefix_value} < counter[l]) begin
         decode_length = 4'(l);
-        decode_index = prefix_value[4:0] + index_base[l];
+        decode_index = prefix_value[4:0] + index_base[l][4:0];
       end
     end
     if (capture_single) begin
@@ -536,6 +551,7 @@ module dcmp_parser_code_builder
   assign write_address = emit_address;
   assign write_data = emit_data;
   assign busy = phase != PHASE_IDLE;
+  assign counting = (phase == PHASE_SETUP) | (phase == PHASE_COUNTS);
   assign settled = (phase != PHASE_SETUP) & ~start_complex & ~start_simple;
 
   // a code starts only on an idle builder, and entries stay inside the table

@@ -10,6 +10,8 @@ module dcmp_parser_length_loop #(
   input  logic         clc_start,
   input  logic [1:0]   hskip,
   input  logic         loop_start,
+  input  logic         replay,
+  input  logic         row_full,
   input  logic [9:0]   alphabet,
   input  logic         abort,
 
@@ -26,9 +28,9 @@ module dcmp_parser_length_loop #(
   output logic         error,
   output logic         need_bits,
 
-  output logic [9:0]   counts [16],
+  output logic [9:0]   counts [1:15],
   output logic [6:0]   rows,
-  output logic         push_valid,
+  output logic         row_push,
   output logic [31:0]  push_row
 );
 
@@ -81,20 +83,9 @@ module dcmp_parser_length_loop #(
     endcase
   endfunction
 
-  function automatic logic [3:0] extra_of(input logic [4:0] symbol);
-    if (symbol == 5'd16) begin
-      extra_of = 4'd2;
-    end else if (symbol == 5'd17) begin
-      extra_of = 4'd3;
-    end else begin
-      extra_of = 4'd0;
-    end
-  endfunction
-
   // lookup table of the code length code, indexed by the next 5 bits
   logic [4:0]   table_symbol [32];
   logic [2:0]   table_length [32];
-  logic [3:0]   table_total [32];
   logic [2:0]   build_length;
   logic [4:0]   build_code;
   logic [4:0]   build_from;
@@ -179,14 +170,12 @@ module dcmp_parser_length_loop #(
       for (int x = 0; x < 32; x++) begin
         table_symbol[x] <= clc_last_symbol;
         table_length[x] <= 3'd0;
-        table_total[x] <= extra_of(clc_last_symbol);
       end
     end else if (fill_valid) begin
       for (int x = 0; x < 32; x++) begin
         if ((5'(x) & ((5'd1 << fill_length) - 5'd1)) == fill_reversed) begin
           table_symbol[x] <= fill_symbol;
           table_length[x] <= fill_length;
-          table_total[x] <= {1'b0, fill_length} + extra_of(fill_symbol);
         end
       end
     end
@@ -207,7 +196,8 @@ module dcmp_parser_length_loop #(
   logic [5:0]   group_take;
 
   // every candidate start decoded at once, then chained by the lengths
-  logic [3:0]   offset_total [SLOTS];
+  logic [4:0]   offset_symbol [SLOTS];
+  logic [1:0]   offset_extra [SLOTS];
   logic         offset_literal [SLOTS];
   logic [5:0]   offset_end [SLOTS];
   logic [5:0]   offset_next [SLOTS];
@@ -216,9 +206,11 @@ module dcmp_parser_length_loop #(
   always_comb begin
     for (int o = 0; o < SLOTS; o++) begin
       offset_length[o] = (o < OFFSETS) ? table_length[bits[o +: 5]] : 3'd0;
-      offset_total[o] = (o < OFFSETS) ? table_total[bits[o +: 5]] : 4'd0;
-      offset_literal[o] = offset_total[o] == {1'b0, offset_length[o]};
-      offset_end[o] = 6'(o) + {2'd0, offset_total[o]};
+      offset_symbol[o] = (o < OFFSETS) ? table_symbol[bits[o +: 5]] : 5'd0;
+      // repeat codes 16 and 17 are followed by 2 and 3 extra bits
+      offset_extra[o] = {offset_symbol[o][4], offset_symbol[o][4] & offset_symbol[o][0]};
+      offset_literal[o] = ~offset_extra[o][1];
+      offset_end[o] = 6'(o) + {3'd0, offset_length[o]} + {4'd0, offset_extra[o]};
       offset_next[o] = 6'(o) + {3'd0, offset_length[o]};
       offset_fits[o] = {1'b0, offset_end[o]} <= have;
     end
@@ -289,17 +281,24 @@ module dcmp_parser_length_loop #(
   logic fire;
   logic accept;
   logic slot_free;
+  logic replaying;
+  logic row_wait;
 
-  assign accept = (phase == PHASE_LOOP) & group_valid & ~assembler_busy & ~stop_pending & ~error_pending;
+  // The second pass over a code hands its rows to the builder, and a full row queue holds
+  // stages B and C and the assembler where they are.
+  assign row_wait = replaying & row_full;
+  assign accept = (phase == PHASE_LOOP) & group_valid & ~assembler_busy & ~stop_pending & ~error_pending & ~row_wait;
   assign slot_free = ~group_valid | accept;
   assign fire = (phase == PHASE_LOOP) & ~stop_pending & ~error_pending & lane_take[0] & slot_free;
 
-  // a nearly empty window takes one length every other cycle, checked a cycle ahead
+  // A nearly empty window takes one length every other cycle, checked a cycle ahead. The second
+  // pass starts in the cycle that the window skips to its first length, so the check made in
+  // that cycle is stale and is skipped the same way.
   always_ff @(posedge clk) begin
     if (rst) begin
       fired <= 1'b0;
     end else begin
-      fired <= fire;
+      fired <= fire | (loop_start & replay);
     end
   end
 
@@ -460,8 +459,9 @@ module dcmp_parser_length_loop #(
   logic [3:0] joined [16];
   logic [4:0] joined_count;
   logic       flush;
+  logic       push_valid;
 
-  assign flush = (phase == PHASE_DRAIN) & ~assembler_busy & ~staged_valid & (row_fill != 4'd0);
+  assign flush = (phase == PHASE_DRAIN) & ~assembler_busy & ~staged_valid & (row_fill != 4'd0) & ~row_wait;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -482,7 +482,8 @@ module dcmp_parser_length_loop #(
     end
   end
 
-  assign push_valid = joined_count >= 5'd8;
+  assign push_valid = (joined_count >= 5'd8) & ~row_wait;
+  assign row_push = push_valid & replaying;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -497,7 +498,7 @@ module dcmp_parser_length_loop #(
       for (int j = 0; j < 8; j++) begin
         row_entry[j] <= 4'd0;
       end
-    end else begin
+    end else if (!row_wait) begin
       run_left <= new_run_left;
       run_value <= new_run_value;
       if (push_valid) begin
@@ -514,10 +515,11 @@ module dcmp_parser_length_loop #(
     end
   end
 
+  // rows of the first pass, which the builder may take only after the second pass has begun
   always_ff @(posedge clk) begin
-    if (rst | loop_start) begin
+    if (rst | (loop_start & ~replay)) begin
       rows <= 7'd0;
-    end else if (push_valid) begin
+    end else if (push_valid & ~replaying) begin
       rows <= rows + 7'd1;
     end
   end
@@ -567,6 +569,8 @@ module dcmp_parser_length_loop #(
         PHASE_DONE: begin
           if (clc_start) begin
             phase <= PHASE_CLC;
+          end else if (loop_start) begin
+            phase <= PHASE_LOOP;
           end
         end
         default: begin
@@ -618,7 +622,7 @@ module dcmp_parser_length_loop #(
   always_ff @(posedge clk) begin
     if (rst | abort | loop_start) begin
       staged_valid <= 1'b0;
-    end else begin
+    end else if (!row_wait) begin
       staged_valid <= accept;
     end
   end
@@ -633,13 +637,22 @@ module dcmp_parser_length_loop #(
     end
   end
 
-  // counts per length, one stage after stage B
+  // pass of the current run
   always_ff @(posedge clk) begin
-    if (loop_start) begin
-      for (int l = 0; l < 16; l++) begin
+    if (rst | abort) begin
+      replaying <= 1'b0;
+    end else if (loop_start) begin
+      replaying <= replay;
+    end
+  end
+
+  // counts per length, one stage after stage B, from the first pass only
+  always_ff @(posedge clk) begin
+    if (loop_start && !replay) begin
+      for (int l = 1; l < 16; l++) begin
         counts[l] <= 10'd0;
       end
-    end else if (staged_valid) begin
+    end else if (staged_valid && !replaying) begin
       for (int l = 1; l < 16; l++) begin
         logic [9:0] added;
         added = 10'd0;
@@ -716,7 +729,7 @@ module dcmp_parser_length_loop #(
 
   // a group holds at most one repeat code, as its last length
   repeat_last: assert property (@(posedge clk) disable iff (rst) (group_valid && (group_size > 3'd1)) |-> (group_symbol[0] < 5'd16));
-  rows_fit: assert property (@(posedge clk) disable iff (rst) push_valid |-> (rows < 7'd88));
+  rows_fit: assert property (@(posedge clk) disable iff (rst) (push_valid && !replaying) |-> (rows < 7'd88));
   position_inside: assert property (@(posedge clk) disable iff (rst) ((phase == PHASE_LOOP) && !error_pending) |-> (position <= alphabet));
 
   assign clc_ready = phase == PHASE_READY;

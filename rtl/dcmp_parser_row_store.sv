@@ -1,31 +1,56 @@
-module dcmp_parser_row_store (
+module dcmp_parser_row_store #(
+  parameter int ROWS = 4
+) (
   input  logic         clk,
-  input  logic         shift,
-  input  logic [31:0]  shift_in,
-  input  logic [3:0]   tap_select,
-  output logic [31:0]  tap_row
+  input  logic         rst,
+
+  input  logic         push,
+  input  logic [31:0]  push_row,
+  input  logic         pop,
+  output logic         row_valid,
+  output logic [31:0]  row,
+  output logic         full
 );
 
-  // 88 rows of eight 4-bit code lengths, first row in at row 0
-  logic [31:0] row [88];
+  // a short queue of rows of eight 4-bit code lengths between the second pass and the builder
+  localparam int INDEX_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
+
+  logic [31:0]           entry [ROWS];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   count;
 
   always_ff @(posedge clk) begin
-    if (shift) begin
-      row[0] <= shift_in;
-      for (int r = 1; r < 88; r++) begin
-        row[r] <= row[r - 1];
+    if (rst) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == INDEX_BITS'(ROWS - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == INDEX_BITS'(ROWS - 1)) ? '0 : read_index + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
       end
     end
   end
 
-  // taps every eighth row keep the alignment shifts short
-  always_comb begin
-    tap_row = row[87];
-    for (int t = 0; t < 11; t++) begin
-      if (tap_select == 4'(t)) begin
-        tap_row = row[8 * t + 7];
-      end
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_row;
     end
   end
+
+  assign row_valid = (count != '0);
+  assign row = entry[read_index];
+  assign full = (count == (INDEX_BITS+1)'(ROWS));
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst) push |-> (!full || pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst) pop |-> row_valid);
 
 endmodule

@@ -41,7 +41,7 @@ package dcmp_pkg;
   localparam logic [1:0] CMD_END = 2'd3;
 
   localparam int CMD_WIDTH = 44;
-  localparam int OUT_CREDITS = 16;
+  localparam int OUT_CREDITS = 8;
   localparam int DICT_DRAIN_CYCLES = 64;
 
 endpackage

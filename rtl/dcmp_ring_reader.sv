@@ -22,9 +22,6 @@ module dcmp_ring_reader (
 
   logic         held;
   logic [1:0]   held_lane;
-  logic [127:0] data_select;
-  logic         dry_select;
-  logic         last_select;
 
   // one request held until its ring takes it
 
@@ -54,33 +51,22 @@ module dcmp_ring_reader (
     end
   end
 
-  // every ring answers in the cycle after its grant, so responses stay in order
+  // Every ring answers in the cycle after its grant, so responses stay in order. The word goes
+  // straight from the macro to the window, which registers it.
   always_comb begin
-    data_select = 128'd0;
-    dry_select = 1'b0;
-    last_select = 1'b0;
+    ring_rsp_data = 128'd0;
+    ring_rsp_dry = 1'b0;
+    ring_rsp_last = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       if (rsp_valid[lane]) begin
-        data_select = data_select | rsp_data[lane];
-        dry_select = dry_select | rsp_dry[lane];
-        last_select = last_select | rsp_last[lane];
+        ring_rsp_data = ring_rsp_data | rsp_data[lane];
+        ring_rsp_dry = ring_rsp_dry | rsp_dry[lane];
+        ring_rsp_last = ring_rsp_last | rsp_last[lane];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ring_rsp_valid <= 1'b0;
-    end else begin
-      ring_rsp_valid <= |rsp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ring_rsp_dry <= dry_select;
-    ring_rsp_data <= data_select;
-    ring_rsp_last <= last_select;
-  end
+  assign ring_rsp_valid = |rsp_valid;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (rsp_valid & (rsp_valid - 4'd1)) == 4'd0);
 
