@@ -80,7 +80,7 @@ The plan was reviewed against the requirements alone, before any design work, by
    * - S3
      - With ``m_axis_tready`` low for 1,000 cycles during a long copy, 4,000 bytes reach output merge, which has no way to stop the lane.
      - high
-     - Output credits: each lane holds 16 and output merge returns one per transfer that leaves its queue.
+     - Output credits: each lane holds 8 and output merge returns one per transfer that leaves its queue.
      - ``backpressure``, with a 1,000-cycle stall.
    * - S4
      - A literal code with all 256 symbols at 8 bits needs 256 second-level entries, over a bound of 128 per code, so an ordinary object ends FALLBACK.

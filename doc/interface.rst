@@ -72,7 +72,7 @@ An object is the bytes of one Brotli stream, sent as beats with one TID and endi
 
 Every beat of an object but the last must have all 16 TKEEP bits high. On the last beat, TKEEP must have its low N bits high (N from 1 to 16). A byte whose TKEEP bit is low is taken as zero.
 
-Each lane has a staging ring of 256 beats. A beat whose lane has a full ring waits inside the block, and at most one further beat, of any TID, is accepted behind it before ``s_axis_tready`` falls. ``s_axis_tready`` then stays low, whatever the TID, until that ring has room. A lane frees ring space as it decodes, so the host must never wait for one object's output before sending the rest of it. The ring releases the beats of a header only when its parse ends, so a meta-block header (with the stream header, for the first) that spans more than 256 ring words, counted as whole words from the word that holds its first bit, ends the object with FALLBACK.
+Each lane has a staging ring of 256 beats. A beat whose lane has a full ring waits inside the block, and ``s_axis_tready`` stays low, whatever the TID, until that ring has room. A lane's ring holds the ends of at most eight objects, and a beat with TLAST whose ring already holds eight waits in the same way. A lane frees ring space as it decodes, so the host must never wait for one object's output before sending the rest of it. The ring releases the beats of a header only when its parse ends, so a meta-block header (with the stream header, for the first) that spans more than 256 ring words, counted as whole words from the word that holds its first bit, ends the object with FALLBACK.
 
 AXI4-Stream output
 ------------------

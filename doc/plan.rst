@@ -406,7 +406,7 @@ Dispatch also sends the lanes' dictionary requests to the port. Each response be
 Header parser
 ~~~~~~~~~~~~~
 
-The parser reads the stream header and each meta-block header of the granted lane from its ring, starting at ``grant_pos``, writes the lane's tables and registers, and then starts the job. It reads two code lengths a cycle (``CODE_LENGTHS_PER_CYCLE`` = 2).
+The parser reads the stream header and each meta-block header of the granted lane from its ring, starting at ``grant_pos``, writes the lane's tables and registers, and then starts the job. It reads two code lengths a cycle (``CODE_LENGTHS_PER_CYCLE`` = 2). The parser reads each complex code's lengths twice. The first pass counts them, the builder sets up the code from the counts while the bit window goes back, and the second pass hands the lengths to the builder through a queue of four rows. The first pass of the next code may overlap the builder's last table writes.
 
 - The data runs out at the end of the word flagged last, not at its last byte with TKEEP high.
 - When the ring runs dry in mid-header, the parser requeues the lane and later restarts the header from its first bit.
@@ -445,7 +445,7 @@ The corrector flips the data bit whose column equals the syndrome and counts a s
 Output merge
 ~~~~~~~~~~~~
 
-Each lane has a transfer queue and a beat assembly. Output merge sends finished beats round robin over the lanes that have one, and its output register takes a beat whenever it is empty or being accepted.
+Each lane has a transfer queue of 8 entries and a beat assembly. The port shows the finished beat of one lane straight from its packer, and the choice of lane changes only when that beat is accepted or there is none, round robin over the lanes with a finished beat.
 
 Rate
 ----
@@ -565,7 +565,7 @@ The first integrated run (bench-1) measured 3.19 bytes a cycle, and 2.81 over th
 
 Hiding the context waits needs the copy's last two bytes before the copy engine reaches them, which an early fetch gives only where both bytes have already been produced (design review S1). The RTL waits for the drain. Even with every wait hidden, a quality-11 lane needs about 73,500 to 74,100 cycles for its object, against 62,300 to 63,000 for 6 bytes a cycle in total. The workload target therefore stands as an open item.
 
-The header work is the parser's own load. At two code lengths a cycle the parser spends 2,323 and 1,578 cycles on the two headers of workload0, 2,565 and 1,624 on workload1, 6,336 and 5,241 on workload2, and 7,015 and 5,365 on workload3. About 78% of them go to table writes at one in two cycles, so the number of code lengths a cycle barely moves the total (Sizes).
+The header work is the parser's own load. At two code lengths a cycle the parser spends 2,190 and 1,484 cycles on the two headers of workload0, 2,398 and 1,516 on workload1, 5,923 and 4,880 on workload2, and 6,587 and 5,068 on workload3 (30,046 in all, measured on the parser's own bench). Most of them go to table writes at one in two cycles, so the number of code lengths a cycle barely moves the total (Sizes).
 
 Table format and accepted streams
 ---------------------------------
@@ -663,33 +663,33 @@ Cells are counted by unit at synthesis and again after placement with timing rep
 
 The lane has 6,140 registers and 4,329 um2 of cells at synthesis, and 5,058 um2 after placement, beside 4,916 um2 of table macros. SLVT cells are 7.2% at synthesis and 15.6% after repair. The lane's estimate is corrected from 24,000 to 35,000 placed cells, within the specification's limit of 48,000.
 
-.. list-table:: Top cells at synthesis, lanes as hardened blocks, rounded to hundreds (run top-synth-1)
+.. list-table:: Top cells at synthesis, lanes as hardened blocks (run top-synth-2)
    :header-rows: 1
 
    * - Unit
      - Cells
    * - Header parser
-     - 27,600
+     - 17,578
    * - Output merge
-     - 14,400
-   * - Staging rings
-     - 7,600
+     - 9,861
    * - Window bays
-     - 4,600
+     - 6,552
    * - Lane port registers
-     - 2,500
+     - 2,476
    * - Dispatch
-     - 2,500
+     - 2,393
+   * - Staging rings
+     - 2,297
    * - Register block
-     - 2,300
-   * - Ingress
-     - 1,100
+     - 2,193
+   * - Ingress and ring reader
+     - 751
    * - Other units and top level
-     - 1,100
+     - 57
    * - Total
-     - 63,656
+     - 44,158
 
-The top has 15,202 registers at synthesis and 74,044 cells after placement with repair on the stand-in lane view (run top-place-standin, an estimate). SLVT cells are 5.7% at synthesis. The parser's code-length store alone is 7,613 cells, and output merge holds a 16-transfer queue and a beat assembly for each lane. The top is far over its estimate of 17,000 and over sign-off's ceiling of 51,000 at synthesis (1.5 times the specification's limit of 34,000). The work on its size is open, and until it ends the top's estimate is its synthesized count of about 64,000 cells.
+The top has 9,248 registers at synthesis. The first synthesis (run top-synth-1) gave 63,656 cells, over sign-off's ceiling of 51,000 (1.5 times the specification's limit of 34,000). Three changes brought it under: the parser reads each complex code twice instead of holding 704 code lengths in flops, output merge keeps 8 transfers per lane and shows the finished beat without a port register, and each staging ring lists up to eight object ends instead of holding a last flag per word. The top's estimate is corrected from 17,000 to about 50,000 placed cells.
 
 .. list-table:: Header parser against ``CODE_LENGTHS_PER_CYCLE`` (parser synthesized alone)
    :header-rows: 1
@@ -707,7 +707,7 @@ The top has 15,202 registers at synthesis and 74,044 cells after placement with 
      - 31,614
      - 31,059
 
-At four code lengths a cycle the parser misses timing by 584 ps. The whole design comes to about 191,000 cells at synthesis and about 214,000 placed (four lanes of 34,881 and the top's estimate of 74,044), against the first estimate of 113,000, with 40 macros.
+The table above was measured before the two-pass change, with the parser synthesized alone. At four code lengths a cycle the parser misses timing by 584 ps. The whole design comes to about 172,000 cells at synthesis (four lanes of 31,899 and the top's 44,158) and about 190,000 placed, against the first estimate of 113,000, with 40 macros.
 
 Floorplan
 ---------

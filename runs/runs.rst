@@ -76,6 +76,16 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - not routed
      - 61,939 cells at synthesis
      - top-place-1
+   * - top-synth-2
+     - top
+     - synthesis
+     - met (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 44,158 cells
+     - top-synth-2
    * - bench-1
      - top
      - RTL simulation

@@ -17,7 +17,7 @@ The design is not signed off. It is at the trial netlist: the RTL decodes every 
 | Window read | at most 6 cycles from every lane | 3 or 4 cycles by design; an assertion in the copy engine checks every read in simulation; flat timing not yet run | bench, commit 8d2949e |
 | Table loop | one cycle from a table read to the next address | one cycle by design, with an assertion in the decoder | bench, commit 8d2949e |
 | Lane size | about 24,000 cells | 31,899 at synthesis, 34,881 placed | runs: lane-place-1 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 61,939 at synthesis | runs: top-synth-1, top-place-1 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,158 at synthesis | runs: top-synth-2 |
 | SLVT share | at most 28% | lane 15.6% placed, top 5.7% at synthesis | runs: lane-place-1, top-synth-1 |
 | Partition utilization | 54% at the start | 54.1% | runs: lane-place-1 |
 | Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | runs: top-place-1 |
