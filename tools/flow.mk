@@ -23,6 +23,12 @@ SS_LIBS = $(call corner_libs,SS)
 # the platform overwrites the design's own list, so the list goes on make's command line
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
+# fill cells
+# plain fillers of each threshold, since a gap takes fill of its neighbours' implant. decap cells
+# are left out because after routing they can break spacing to the wires, and the platform adds
+# them to the design's list, so the list goes on make's command line
+FILL = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 # script run with its inputs in the environment, arguments script, log, variables and program
 define run_script
 	$(3) $(4) -exit -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
@@ -68,7 +74,7 @@ LANE_WORK = $(REPO)/build/lane/orfs
 LANE_RESULTS = $(LANE_WORK)/results/asap7/dcmp_lane/base
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REPO)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  OPENROAD_EXE=$(PNR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(FILL)' \
   -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc \
   -o $(REPO)/flow/lane/macros.tcl -o $(REPO)/flow/lane/pdn.tcl
 
@@ -111,54 +117,119 @@ lane-place: lane-gp
 	$(call stage_def,3_5_place_dp,build/lane/detail_placed.def)
 	$(call stage_def,3_6_place_repair_timing,build/lane/placed.def)
 	@cmp -s $(LANE_RESULTS)/3_6_place_repair_timing.odb build/lane/placed.odb || cp $(LANE_RESULTS)/3_6_place_repair_timing.odb build/lane/placed.odb
-	$(MAKE) --no-print-directory build/lane/placed_timing.txt build/lane/placed_counts.txt build/lane/placed.png
+	$(MAKE) --no-print-directory $(call lane_timing,placed) build/lane/placed_counts.txt build/lane/placed.png
 
-build/lane/placed_timing.txt.inputs: build/lane/placed.odb flow/lane/report_timing.tcl constraints/dcmp_lane_func.sdc
-build/lane/placed_timing.txt: build/lane/placed_timing.txt.inputs
-	$(call run_script,flow/lane/report_timing.tcl,build/lane/placed_timing.log,\
-	  FLOW_DB=build/lane/placed.odb FLOW_LIBS='$(SS_LIBS)' FLOW_SDC=constraints/dcmp_lane_func.sdc REPORT_OUT=$@,$(PNR))
-	@head -3 $@
+# timing of a stage at the slow, fast and typical corners, each in a session of its own, its cell
+# counts and its picture
+LANE_CORNERS = slow fast typical
+CORNER_PROCESS_slow = SS
+CORNER_PROCESS_fast = FF
+CORNER_PROCESS_typical = TT
+LANE_PARASITICS_placed = placed
+LANE_PARASITICS_cts = cts
+LANE_PARASITICS_final = routed
+lane_timing = $(foreach corner,$(LANE_CORNERS),build/lane/$(1)_timing_$(corner).txt)
 
-build/lane/placed_counts.txt.inputs: build/lane/placed.def flow/cell_counts.tcl
-build/lane/placed_counts.txt: build/lane/placed_counts.txt.inputs
-	$(call run_script,flow/cell_counts.tcl,build/lane/placed_counts.log,\
-	  COUNT_DEF=build/lane/placed.def COUNT_OUT=$@,$(OPENROAD) -no_init)
+define lane_report_inputs
+$(addsuffix .inputs,$(call lane_timing,$(1))): build/lane/$(1).odb flow/lane/report_timing.tcl constraints/dcmp_lane_func.sdc
+build/lane/$(1)_counts.txt.inputs: build/lane/$(1).def flow/cell_counts.tcl
+build/lane/$(1).png.inputs: build/lane/$(1).def flow/lane/image.tcl
+endef
+$(foreach stage,placed cts final,$(eval $(call lane_report_inputs,$(stage))))
+
+$(foreach stage,placed cts final,$(call lane_timing,$(stage))): build/lane/%.txt: build/lane/%.txt.inputs
+	$(call run_script,flow/lane/report_timing.tcl,build/lane/$*.log,\
+	  FLOW_DB=build/lane/$(firstword $(subst _timing_, ,$*)).odb \
+	  FLOW_STAGE=$(LANE_PARASITICS_$(firstword $(subst _timing_, ,$*))) FLOW_CORNER=$(lastword $(subst _timing_, ,$*)) \
+	  FLOW_LIBS='$(call corner_libs,$(CORNER_PROCESS_$(lastword $(subst _timing_, ,$*))))' \
+	  FLOW_SDC=constraints/dcmp_lane_func.sdc REPORT_OUT=$@,$(PNR))
+	@sed -n '1,/^$$/p' $@ | grep -v "^clock at macro\|^$$"
+
+build/lane/placed_counts.txt build/lane/cts_counts.txt build/lane/final_counts.txt: build/lane/%_counts.txt: build/lane/%_counts.txt.inputs
+	$(call run_script,flow/cell_counts.tcl,build/lane/$*_counts.log,\
+	  COUNT_DEF=build/lane/$*.def COUNT_OUT=$@,$(OPENROAD) -no_init)
 	@cat $@
 
-build/lane/placed.png.inputs: build/lane/placed.def flow/lane/image.tcl
-build/lane/placed.png: build/lane/placed.png.inputs
-	$(call run_script,flow/lane/image.tcl,build/lane/placed_png.log,\
-	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/lane/placed.def IMAGE_PNG=$(REPO)/$@,$(OPENROAD) -no_init)
+IMAGE_WIDTH_placed = 1000
+IMAGE_WIDTH_final = 600
+build/lane/placed.png build/lane/final.png: build/lane/%.png: build/lane/%.png.inputs
+	$(call run_script,flow/lane/image.tcl,build/lane/$*_png.log,\
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=build/lane/$*.def IMAGE_PNG=$(REPO)/$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*),$(OPENROAD) -no_init)
+
+# lane clock tree, routing and GDS on the stock flow
+# the stock tree starts from 3_place.odb, its copy of the detailed placement without timing repair.
+# the lane's tree starts from the repaired placement instead, which is copied there, and make gets -o
+# for that copy, so a new placement reaches the tree only through the checksum of its stage
+LANE_LOGS = $(LANE_WORK)/logs/asap7/dcmp_lane/base
+LANE_ORFS_LATE = $(LANE_ORFS) -o $(LANE_RESULTS)/3_place.odb -o $(LANE_RESULTS)/3_place.sdc \
+  -o $(REPO)/flow/lane/global_route.tcl
+
+.PHONY: lane-cts
+lane-cts: lane-place
+	@cmp -s $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb || \
+	  cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(call stage_inputs,4_1_cts.odb,$(LANE_RESULTS)/3_place.odb flow/lane/cts.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl)
+	$(LANE_ORFS_LATE) $(LANE_RESULTS)/4_cts.odb
+	$(call stage_def,4_cts,build/lane/cts.def)
+	@cmp -s $(LANE_RESULTS)/4_cts.odb build/lane/cts.odb || cp $(LANE_RESULTS)/4_cts.odb build/lane/cts.odb
+	@grep -h "CTS-0901\|CTS-0018\|FLW-0942\|RSZ-0032" $(LANE_LOGS)/4_1_cts.log
+	$(MAKE) --no-print-directory $(call lane_timing,cts) build/lane/cts_counts.txt
+
+# global and detailed routing, fill and the final database. a route that leaves violations stops
+# the flow here
+.PHONY: lane-route
+lane-route: lane-cts
+	$(call stage_inputs,5_1_grt.odb,flow/lane/route.mk flow/lane/global_route.tcl)
+	$(LANE_ORFS_LATE) $(LANE_RESULTS)/5_1_grt.odb
+	$(call stage_def,5_1_grt,build/lane/grt.def)
+	@cmp -s $(LANE_RESULTS)/5_1_grt.odb build/lane/grt.odb || cp $(LANE_RESULTS)/5_1_grt.odb build/lane/grt.odb
+	@grep -h "GRT-9038\|GRT-9010\|GRT-9011\|GRT-0018" $(LANE_LOGS)/5_1_grt.log
+	$(LANE_ORFS_LATE) $(LANE_LOGS)/6_report.log
+	@grep -h "DRT-9910\|DRT-0199\|Violations left" $(LANE_LOGS)/5_2_route.log | tail -2
+	@! grep -q "DRT-9910" $(LANE_LOGS)/5_2_route.log || { echo "the route leaves violations"; exit 1; }
+	$(call stage_def,6_final,build/lane/final.def)
+	@cmp -s $(LANE_RESULTS)/6_final.odb build/lane/final.odb || cp $(LANE_RESULTS)/6_final.odb build/lane/final.odb
+	$(MAKE) --no-print-directory $(call lane_timing,final) build/lane/final_counts.txt build/lane/final.png
+
+# a top stage that asks for the views routes the lane only when it has never been routed
+build/lane/final.odb:
+	$(MAKE) --no-print-directory lane-route
+
+# the final layout streamed by KLayout with the platform's layer map, cells kept as instances. the
+# table macros have no layout in the platform, so they stay empty cells
+.PHONY: lane-gds
+lane-gds: lane-route
+	$(MAKE) --no-print-directory build/lane/final.gds
+
+build/lane/final.gds.inputs: build/lane/final.def
+build/lane/final.gds: build/lane/final.gds.inputs
+	rm -f $(LANE_RESULTS)/6_1_merged.gds $(LANE_RESULTS)/6_final.gds
+	$(LANE_ORFS_LATE) $(LANE_RESULTS)/6_final.gds > build/lane/final_gds.log 2>&1 || (tail -30 build/lane/final_gds.log; exit 1)
+	@grep -h "ERROR\|WARNING\|All LEF cells\|orphan" $(LANE_LOGS)/6_1_merge.log
+	cp $(LANE_RESULTS)/6_final.gds $@
 
 # lane views for the top
-# an abstract, and one timing view a corner each written in a session of its own, from the placed
-# lane with ideal clocks and estimated wires
+# an abstract, and one timing view a corner each written in a session of its own, from the routed
+# lane with its extracted wires
 
 LANE_VIEWS = build/lane/views
-LANE_VIEW_FILES = $(LANE_VIEWS)/dcmp_lane.lef $(foreach corner,slow fast typical,$(LANE_VIEWS)/dcmp_lane_$(corner).lib)
-VIEW_PROCESS_slow = SS
-VIEW_PROCESS_fast = FF
-VIEW_PROCESS_typical = TT
+LANE_VIEW_FILES = $(LANE_VIEWS)/dcmp_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dcmp_lane_$(corner).lib)
 
 .PHONY: lane-view-files
-lane-view-files: lane-place
+lane-view-files: lane-route
 	$(MAKE) --no-print-directory $(LANE_VIEW_FILES)
 
-# a top stage that asks for the views places the lane only when it has never been placed
-build/lane/placed.odb:
-	$(MAKE) --no-print-directory lane-place
-
-$(LANE_VIEWS)/dcmp_lane.lef.inputs: build/lane/placed.odb flow/lane/abstract.tcl
+$(LANE_VIEWS)/dcmp_lane.lef.inputs: build/lane/final.odb flow/lane/abstract.tcl
 $(LANE_VIEWS)/dcmp_lane.lef: $(LANE_VIEWS)/dcmp_lane.lef.inputs
 	$(call run_script,flow/lane/abstract.tcl,$(LANE_VIEWS)/abstract.log,\
-	  VIEW_DB=build/lane/placed.odb VIEW_LEF=$@,$(PNR))
+	  VIEW_DB=build/lane/final.odb VIEW_LEF=$@,$(PNR))
 	@grep FLW-0931 $(LANE_VIEWS)/abstract.log
 
-$(foreach corner,slow fast typical,$(LANE_VIEWS)/dcmp_lane_$(corner).lib.inputs): \
-  build/lane/placed.odb flow/lane/timing_view.tcl constraints/dcmp_lane_func.sdc
+$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dcmp_lane_$(corner).lib.inputs): \
+  build/lane/final.odb flow/lane/timing_view.tcl constraints/dcmp_lane_func.sdc
 $(LANE_VIEWS)/dcmp_lane_%.lib: $(LANE_VIEWS)/dcmp_lane_%.lib.inputs
 	$(call run_script,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_view_$*.log,\
-	  VIEW_DB=build/lane/placed.odb VIEW_LIBS='$(call corner_libs,$(VIEW_PROCESS_$*))' \
+	  VIEW_DB=build/lane/final.odb VIEW_LIBS='$(call corner_libs,$(CORNER_PROCESS_$*))' \
 	  VIEW_SDC=constraints/dcmp_lane_func.sdc VIEW_CORNER=$* VIEW_LIB=$@,$(PNR))
 	@echo "$*: $$(grep '^worst slack' $(LANE_VIEWS)/timing_view_$*.log | tr '\n' ' ')"
 
