@@ -265,9 +265,11 @@ proc scan_loads {net} {
   set ports {}
   set registers {}
   set pending [list $net]
+  set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending net]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       lappend ports [$bterm getName]
     }
@@ -276,7 +278,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend registers $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

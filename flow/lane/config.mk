@@ -35,6 +35,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TABLE_CHANNEL_MIN = 20
 export TABLE_CHANNEL_DENSITY = 0.6
+export TABLE_STACK_GAP = 0.48
 # the block-switch codes are read one bit a cycle, off the table loop, so their storage stays out
 export TABLE_REGION_CELLS = u_decoder.*
 export TABLE_REGION_EXCEPT = u_decoder.u_switch.*
@@ -61,8 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(REPO)/flow/dont_use.tcl
 
-# clock tree
-# port budgets count from the tree's mean arrival, so the constraints are read again once it is built
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# clock tree, routing and the layout's last stages, each in a file of its own so that a change
+# there restarts the flow from the clock tree or from global routing
+include $(LANE_FLOW)/cts.mk
+include $(LANE_FLOW)/route.mk

@@ -46,14 +46,16 @@ utl::info FLW 902 [format "table loop cell area %.1f um2, decode channel %.3f um
 
 # two columns at the west edge, pins toward the channel
 # the first four tables stand in the west column, mirrored so that their pins face east, and the
-# rest stand east of the channel facing west. origins sit on the site grid in x and on 2.16 um in y
-# so that the M4 pins lie on their tracks
+# rest stand east of the channel facing west. origins sit on the site grid in x, and the lowest on
+# 2.16 um in y so that the M4 pins lie on their tracks. the tables of a column stand a whole number
+# of M4 tracks apart, because the first read data pin lies 48 nm above a table's lower edge and
+# the router cannot reach it past an abutting table
 set column_x [list $core_lx [expr {ceil(($core_lx + $macro_width + $channel) / 0.054) * 0.054}]]
 set column_orient {MY R0}
 set column_count [list 4 [expr {[llength $tables] - 4}]]
 set index 0
 foreach x $column_x orient $column_orient count $column_count {
-  set stack_height [expr {$count * $macro_height}]
+  set stack_height [expr {$count * $macro_height + ($count - 1) * $::env(TABLE_STACK_GAP)}]
   set y [expr {round(($core_ly + ($core_height - $stack_height) / 2.0) / 2.16) * 2.16}]
   for {set slot 0} {$slot < $count} {incr slot} {
     set inst [lindex $tables $index]
@@ -61,7 +63,7 @@ foreach x $column_x orient $column_orient count $column_count {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     utl::info FLW 903 [format "%s at %.3f %.3f %s" [$inst getName] $x $y $orient]
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $::env(TABLE_STACK_GAP)}]
     incr index
   }
 }
