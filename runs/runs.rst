@@ -86,6 +86,16 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 44,158 cells
      - top-synth-2
+   * - lane-route-1
+     - lane
+     - GDS, whole sign-off run
+     - +5.7
+     - 0
+     - +8.2
+     - none
+     - 0 router violations, drc pass
+     - 35,928 cells, 68.9%
+     - lane-route-1
    * - bench-1
      - top
      - RTL simulation
