@@ -1,7 +1,7 @@
 lane-route-1
 ============
 
-The lane was taken through the clock tree, routing and GDS (``make route-lane``, ``make gds-lane``, lane RTL of the afternoon before commit cdba43d) and given its first whole sign-off run (``signoff run signoff/dcmp_lane.toml``, out folder lane-whole). The SRAM clock pins were kept off the tree builder's macro tree and hung on the register tree after it, and the SDC was sourced again after the tree.
+The lane was taken through the clock tree, routing and GDS (``make route-lane``, ``make gds-lane``, lane RTL of commit c810809, layout built from f0e606f) and given its first whole sign-off run (``signoff run signoff/dcmp_lane.toml``, out folder lane-whole). The SRAM clock pins were kept off the tree builder's macro tree and hung on the register tree after it, and the SDC was sourced again after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -9,15 +9,15 @@ The lane was taken through the clock tree, routing and GDS (``make route-lane``,
    * - Figure
      - Value
    * - Setup slack at SS (sign-off)
-     - +5.7 ps
+     - +10.3 ps
    * - Hold slack (sign-off)
-     - +8.2 ps
+     - +4.4 ps
    * - Clock latency, skew
-     - 180 ps, 19.5 ps
+     - 180 ps, 16.3 ps
    * - Router violations
      - 0
    * - Placed cells, utilization
-     - 35,928, 68.9%
+     - 35,877, 69.0%
 
 Passed: lock, design, size, structure, crossings, placement, macros, grid, routing, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions. The tables of a column had to stand 0.48 um apart, because the router could not reach a table's first read-data pin past an abutting table (9 violations before, 0 after). Global routing keeps 30% of M2, 5% of M3 and M5 and 25% of M4 and M6 back, which removed the vertical overflow in the decode channel.
 

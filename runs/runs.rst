@@ -89,12 +89,12 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
    * - lane-route-1
      - lane
      - GDS, whole sign-off run
-     - +5.7
+     - +10.3
      - 0
-     - +8.2
+     - +4.4
      - none
      - 0 router violations, drc pass
-     - 35,928 cells, 68.9%
+     - 35,877 cells, 69.0%
      - lane-route-1
    * - bench-1
      - top

@@ -6,7 +6,7 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 The picture is the top after placement, as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make place-top` with the lane's views from its placement (run top-place-1, commit 3be2f64).
 
-The design is not signed off. It is at the trial netlist: the RTL decodes every test stream in simulation, and both levels are placed on the designed floorplan. The lane has also been routed to GDS once (run lane-route-1: setup +5.7 ps and hold +8.2 ps in sign-off, no router violation, drc and lvs passed); the top is not routed.
+The design is not signed off. It is at the trial netlist: the RTL decodes every test stream in simulation, and both levels are placed on the designed floorplan. The lane has also been routed to GDS once (run lane-route-1: setup +10.3 ps and hold +4.4 ps in sign-off, no router violation, drc and lvs passed); the top is not routed.
 
 ## Targets and results
 
