@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L8. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 24 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L9. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 24 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +125,15 @@ The plan was reviewed against the requirements alone, before any design work, by
    * - L7
      - ``rst_n`` falls in mid-cycle, and the port ready and valid outputs, gated by the raw reset, fall at once through an untimed path. An AXI4-Lite valid can drop in the middle of a transfer.
      - medium
-     - The ports are driven from the synchronized resets only and are quiet from the fourth edge after the reset falls. The RTL still has the gate, and the change is open.
-     - ``reset_core``, ``reset_lite`` and ``reset_both``, once the gate is removed.
+     - The ports are driven from the synchronized resets only and are quiet from the fourth edge after the reset falls.
+     - ``reset_core``, ``reset_lite`` and ``reset_both``.
    * - L8
      - The workload's beats arrive interleaved one by one, and a full ring holds ``s_axis_tready`` low for every TID, so every lane takes input at the rate of the slowest. The first integrated run measured 3.19 bytes a cycle against 6.
      - high
      - None yet. The plan's rate derivation now includes the coupling, and the target stands as an open item (plan, Rate).
      - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
+   * - L9
+     - A stream ends inside its last input beat. The bytes past the beat's last valid byte reach the lane as zeros, and the lane can emit bytes decoded from them before it ends the object with CORRUPT, so that output is not a prefix of a reference decoder's.
+     - low
+     - None in the RTL. The Interface states the exception, and the host discards the output of every object that ends with a status other than OK.
+     - No test vector yet. ``truncated`` ends at a beat boundary.

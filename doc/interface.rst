@@ -134,7 +134,7 @@ Every beat of an object but the last carries 32 bytes. The last beat carries 0 t
      - ECC_ERROR
      - A window word read for the object had an uncorrectable error.
 
-The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
+The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. One case is an exception. When a stream ends inside its last input beat, the lane reads the bytes past the beat's last valid byte as zeros, so the output before CORRUPT can hold bytes decoded from those zeros. The host must discard the output of every object that ends with a status other than OK. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
 
 Dictionary port
 ---------------

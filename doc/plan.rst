@@ -747,7 +747,7 @@ The top's die is the L itself (a DEF DIEAREA polygon), so rows, grid straps and 
 - the die is as high as the south arm, two lanes, the 10.8 um channel between lanes 0 and 1 and a 12.96 um north strip
 - the die is as wide as the west arm, two lanes, the 5.04 um channel between lanes 2 and 3, a bay, the core margin and two 0.048 um track steps
 
-With the stand-in lane view of 95.04 x 172.8 um the bounding box is 453.60 x 576.72 um, and the notch runs from (190.08, 207.36) to (453.60, 576.72), 37.2% of the box. The spines come to 28.80 um (west) and 28.08 um (south). These figures rest on the stand-in, and the floorplan is being redone with the real lane. The same rule gives 490.32 x 576.72 um for the 107.136 um lane, with the notch from (203.04, 207.36), but that floorplan has not been run.
+With the lane's view of 107.136 x 172.8 um the bounding box is 490.32 x 576.72 um, a die area of 282,777 um2 (0.2828 mm2), and the notch runs from (203.04, 207.36) to (490.32, 576.72), 37.5% of the box, which leaves 176,668 um2 for the L. These figures are the outline of the frozen RTL and come from the top's floorplan stage (``make floorplan-top``). The channel check measured 10.8 um between lanes 0 and 1 and 5.06 um between lanes 2 and 3 (run top-place-1), against the 12 um that the requirements allow, and each lane starts at 54% utilization.
 
 .. list-table:: Blocks
    :header-rows: 1
@@ -765,7 +765,7 @@ With the stand-in lane view of 95.04 x 172.8 um the bounding box is 453.60 x 576
      - south arm, at the elbow's east side, window edge west
      - MY
    * - ``u_lane3``
-     - south arm, east of lane 2 with a 5.04 um channel (5.06 um on the stand-in, after track alignment)
+     - south arm, east of lane 2 with a 5.04 um channel (5.06 um measured, after track alignment)
      - R0
    * - bays 0, 1 and 3
      - east of their lanes
