@@ -44,11 +44,64 @@ TOP_PIN_LAYER_H = M4
 TOP_PIN_LAYER_V = M5
 TOP_NOTCH_PIN_PITCH = 0.48
 TOP_NOTCH_PIN_DEPTH = 0.5
+# the router takes the notch for a wide obstruction, so a pin that touches it is a short, and one
+# that stops 0.048 um short breaks the 0.072 um spacing to wide metal; the pins stop two track
+# steps short of the notch
+TOP_NOTCH_PIN_GAP = 0.096
 
 # power grid
 TOP_M7_STRAP_PITCH = 10.8
+# the notch counts as an obstruction: at an offset of 2.0 um the M7 strap nearest the notch's west
+# edge crossed it by 0.112 um, and that strap and the M6 strap ending on it stood 0.039 um below
+# the notch, under the 0.072 um spacing to wide metal. At 1.8 um it keeps 0.088 um clear
+TOP_M7_STRAP_OFFSET = 1.8
 TOP_M89_STRAP_PITCH = 21.6
+
+# scan
+# the top's own chains take scan_in and scan_out 0 to 3, one clock each; the lanes keep the rest
+TOP_SCAN_CHAIN_CLOCKS = clk clk clk lite_clk
+TOP_SCAN_FIRST_STAGE_PATTERN = *.u_sync.meta$$*
 
 # placement
 TOP_PLACE_DENSITY = 0.6
 TOP_ROUTING_LAYERS = M2-M7
+
+# clock trees
+# clusters of 30 registers at most 20 um across keep the tree to eight to eleven levels at this die
+# size, 310 to 410 ps at the slow corner in the placements tried, against 440 to 500 with clusters
+# of 20 and 15 um, under the same 40 ps slew aim at the registers. The trunk nets route on M4 to M7
+TOP_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 30 -max_slew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 20
+TOP_CLOCK_LAYERS = M4-M7
+# each lane is fed from the clock port by a buffer every 120 um of the way over the rows (47 ps a
+# stage at the slow corner, against 60 ps for BUFx12f every 60 um). The feeds and lite_clk are
+# padded to the register tree, whose root is delayed only where a feed can't reach its lane early
+# enough
+TOP_FEED_CELL = BUFx16f_ASAP7_75t_L
+TOP_FEED_SPACING = 120
+TOP_FEED_GRID = 2.16
+TOP_PAD_BUFFER = BUFx4_ASAP7_75t_L
+TOP_PAD_STEP = 12
+TOP_PAD_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+TOP_HOLD_MARGIN = 10
+
+# global routing
+# at the platform's 0.25 on M2 to M7 the first route overflowed by 9 tracks on M2, M4 and M6 alone,
+# at the lanes' north edges where the buses leave their pins (lane 2's north-west corner, x 244 um
+# above lane 2, lane 0's north-east corner), while M2 to M7 used 8 to 17% of their room. With the
+# horizontal layers held back less (M2 0.15, M4 and M6 0.10) the first route ends without
+# overflow, and after the repairs a dozen gcell edges at most go over the adjusted room, all with
+# free tracks
+TOP_GRT_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25
+
+# routed clock balance
+# rounds of pad changes, each routed and extracted again
+TOP_ECO_ROUNDS = 2
+
+# fill
+# plain fillers of each threshold; decap cells are left out because they can break spacing to the
+# wires after routing
+TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -200,7 +200,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # dictionary pins
 # requests leave on the notch's west edge and responses arrive on its south edge, both from the
 # inner corner where dispatch stands. Each pin reaches half a micron into the die: on a shorter pin
-# the router drops its via at the die edge, where the checker marks spacing to the notch.
+# the router drops its via at the die edge, where the checker marks spacing to the notch. The notch
+# counts as an obstruction, so the pins also stop short of it.
 proc ports_matching {pattern} {
   set ports {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -217,15 +218,16 @@ set m4_origin [um [lindex [$m4_grid getGridPatternY 0] 0]]
 set m4_pitch [um [lindex [$m4_grid getGridPatternY 0] 2]]
 set depth $::env(TOP_NOTCH_PIN_DEPTH)
 set pitch $::env(TOP_NOTCH_PIN_PITCH)
+set gap $::env(TOP_NOTCH_PIN_GAP)
 set y [expr {[snap_up [expr {$arm_height + 2.0 - $m4_origin}] $m4_pitch] + $m4_origin}]
 foreach port [ports_matching dict_req_*] {
-  place_pin -pin_name $port -layer $::env(TOP_PIN_LAYER_H) -location [list [expr {$arm_width - $depth / 2}] $y] \
+  place_pin -pin_name $port -layer $::env(TOP_PIN_LAYER_H) -location [list [expr {$arm_width - $gap - $depth / 2}] $y] \
     -pin_size [list $depth 0.024]
   set y [expr {$y + $pitch}]
 }
 set x [expr {[snap_up [expr {$arm_width + 2.0 - $m5_origin}] $m5_pitch] + $m5_origin}]
 foreach port [ports_matching dict_rsp_*] {
-  place_pin -pin_name $port -layer $::env(TOP_PIN_LAYER_V) -location [list $x [expr {$arm_height - $depth / 2}]] \
+  place_pin -pin_name $port -layer $::env(TOP_PIN_LAYER_V) -location [list $x [expr {$arm_height - $gap - $depth / 2}]] \
     -pin_size [list 0.024 $depth]
   set x [expr {$x + $pitch}]
 }
@@ -246,6 +248,11 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $::env(TOP_STAGE_EDGE_G
 # the clocks enter at the east end of the elbow's south edge, the point nearest to both arms
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$south_end - 10.0}] $south_end] -pin_names {clk lite_clk}
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V) -corner_avoidance 2.0
+
+# scan flops
+# every register becomes its scan twin while no cell is placed; the chains are stitched by location
+# after global placement
+source [file join [file dirname [info script]] .. scan_swap.tcl]
 
 # results
 write_db $::env(TOP_STAGE_DB)

@@ -18,7 +18,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 set m7_pitch $::env(TOP_M7_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
-  -pitch $m7_pitch -offset 2.0
+  -pitch $m7_pitch -offset $::env(TOP_M7_STRAP_OFFSET)
 set top_pitch $::env(TOP_M89_STRAP_PITCH)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$top_pitch / 2 - 1.6}] \
   -pitch $top_pitch -offset 4.0

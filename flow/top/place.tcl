@@ -10,13 +10,43 @@ proc save_stage {name} {
   write_def $::env(TOP_BUILD)/$name.def
 }
 
+# first placement, for the scan order alone
+global_placement -density $::env(TOP_PLACE_DENSITY)
+
+# scan chains
+# chains 0 to 2 on clk and chain 3 on lite_clk, cut by location; none ends on a synchronizer's
+# first stage
+set ::env(SCAN_CHAIN_CLOCKS) $::env(TOP_SCAN_CHAIN_CLOCKS)
+set ::env(SCAN_FIRST_STAGE_PATTERN) $::env(TOP_SCAN_FIRST_STAGE_PATTERN)
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+# synthesis drove the tied chain outputs through buffers, which the stitch leaves without a load
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]]} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[[lindex $iterms 0] isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+      && [string match scan_out* [$net getName]]} {
+    utl::info FLW 950 "[$inst getName] drove [$net getName] and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+save_stage stitched
+
+# port buffers
+# every switching port gets a buffer of its own between it and the logic
+buffer_ports -inputs -outputs
+
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 save_stage global_placed
 
 # electrical repair and legal placement
+# scan_en is held by case analysis and gets its buffer tree only with -case_ports
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 save_stage repaired
 

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
+read_db $::env(TOP_STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+
+# layer adjustments
+foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion $::env(TOP_BUILD)/grt_congestion
+global_route -congestion_report_file $congestion.rpt -verbose
+estimate_parasitics -global_routing
+file delete $::env(TOP_SUMMARY)
+set ::env(TOP_SUMMARY_LABEL) "global routes, before repair"
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+# electrical and timing repair on the global routes, each followed by legal placement and the
+# routes of the nets that it touched
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so the check is kept for the log
+check_antennas -report_file $::env(TOP_BUILD)/grt_antennas.txt
+
+estimate_parasitics -global_routing
+write_db $::env(TOP_STAGE_DB)
+write_def $::env(TOP_STAGE_DEF)
+
+set ::env(TOP_SUMMARY_LABEL) "global routes, after repair"
+source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
