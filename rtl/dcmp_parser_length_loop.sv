@@ -466,8 +466,9 @@ module dcmp_parser_length_loop #(
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       joined[j] = 4'd0;
-      if (4'(j) < row_fill) begin
-        joined[j] = row_entry[j];
+      // row_fill never passes 8, and the bound keeps the read inside the row in every state
+      if ((j < 8) && (4'(j) < row_fill)) begin
+        joined[j] = row_entry[j % 8];
       end else begin
         for (int k = 0; k < 8; k++) begin
           if ((j - k == int'(row_fill)) && (4'(k) < new_count)) begin
