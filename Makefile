@@ -1,9 +1,11 @@
-.PHONY: all ci synth-lane synth-top place-lane cts-lane route-lane gds-lane lane-views ci-flow equivalence-lane
+.PHONY: all ci synth-lane synth-top place-lane cts-lane route-lane gds-lane lane-views ci-flow equivalence-lane \
+  signoff signoff-lane signoff-top
 
 all: place-lane
 
 include tools/flow.mk
 -include tools/top.mk
+-include tools/handoff.mk
 include tools/checks.mk
 
 # synthesis of the lane and of the top with the lane as a hardened block
@@ -35,3 +37,22 @@ equivalence-lane: lane-equivalence
 # the checks of every landing; the README's test command
 ci:
 	bash .ci/steps.sh
+
+# sign-off of both levels from committed files: the lane whole, then the top with the lane's GDS
+# and views, then the project's own checks on both final layouts. Every part runs, and the target
+# fails at the end if any failed
+signoff-lane:
+	$(MAKE) --no-print-directory gds-lane lane-views
+	signoff run signoff/dcmp_lane.toml
+
+signoff-top:
+	$(MAKE) --no-print-directory gds-top
+	signoff run signoff/dcmp_top.toml
+
+signoff:
+	@failed=""; \
+	for target in signoff-lane signoff-top checks-final handoff; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check ran"
