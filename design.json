@@ -87,7 +87,8 @@
       "+test=ecc",
       "+test=registers",
       "+test=dict_reset",
-      "+test=ring_order"
+      "+test=ring_order",
+      "+test=ring_ends"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,7 +75,8 @@
       "+test=ecc",
       "+test=registers",
       "+test=dict_reset",
-      "+test=ring_order"
+      "+test=ring_order",
+      "+test=ring_ends"
     ],
     "instance": "dut.u_lane0"
   },

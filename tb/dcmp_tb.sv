@@ -793,6 +793,28 @@ module dcmp_tb;
     add_named(3, "overlap_context");
     add_named(3, "empty");
     add_named(3, "metadata");
+
+    // hand-made streams on every lane: block switches, 16 literal codes, long lengths, faults
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "block_switch");
+      add_named(t, "sixteen_codes");
+    end
+    add_named(0, "insert_past_end");
+    add_named(0, "dict_long");
+    add_named(0, "raw_cut");
+    add_named(0, "small_q5");
+    add_named(1, "copy_past_end");
+    add_named(1, "long_lengths");
+    add_named(1, "truncated_metadata");
+    add_named(1, "dict_words");
+    add_named(2, "short_distance_zero");
+    add_named(2, "dict_long");
+    add_named(2, "word_length_bad");
+    add_named(2, "empty");
+    add_named(2, "raw_cut");
+    add_named(3, "transform_bad");
+    add_named(3, "truncated_metadata");
+    add_named(3, "small_q11");
     u_dict.configure(1, 40, 0, 50, 70, 20);
     configure_traffic(5, 100);
     cycle_limit = cycle + 200000;
@@ -1015,6 +1037,16 @@ module dcmp_tb;
     reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after lane 1 wrote its pair");
     uncorrectable[1] = 1;
     check_counters(corrected, uncorrectable);
+
+    // single errors on every lane at once, each corrected by its own bay
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_001F);
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "context_wait");
+      corrected[t] = corrected[t] + 1;
+    end
+    wait_done();
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after every lane wrote its pair");
+    check_counters(corrected, uncorrectable);
     check_lane_status();
   endtask
 
@@ -1198,8 +1230,39 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  // with m_axis_tready low a lane stops inside a long object, and its ring then holds that object's end
+  // and seven more, so the beat of a ninth end waits inside the block and that of a tenth at the port
+  task automatic run_ring_ends();
+    int sent;
+    int quiet;
+    u_dict.configure(4, 30, 0, 20, 70, 20);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 200000;
+    for (int t = 0; t < 4; t++) begin
+      sent = source_object[t];
+      hold_ready = 1;
+      add_named(t, "context_wait");
+      for (int i = 0; i < 9; i++)
+        add_named(t, "empty");
+      quiet = 0;
+      while (quiet < 300) begin
+        @(posedge clk);
+        quiet = s_axis_tvalid && s_axis_tready ? 0 : quiet + 1;
+      end
+      if (source_object[t] - sent != 9 || !s_axis_tvalid || !s_axis_tlast)
+        fail($sformatf("tid %0d: %0d object ends taken with m_axis_tready low, expected 9", t, source_object[t] - sent));
+      $display("tid %0d: 9 object ends taken, the tenth waits", t);
+      hold_ready = 0;
+      wait_done();
+    end
+    check_idle_registers_counted();
+  endtask
+
   // power-on and run selection
   initial begin
+    // the design's assertions wait until rst_n has reached every unit, because a random start can
+    // leave the reset synchronizers' outputs low for the first edges while the units hold random state
+    $assertoff;
     cycle = 0;
     failed = 0;
     armed = 1'b0;
@@ -1278,6 +1341,7 @@ module dcmp_tb;
     armed = 1'b1;
     repeat (2) @(posedge clk);
     #(quarter_ns);
+    $asserton;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
     cycles(8);
@@ -1302,6 +1366,8 @@ module dcmp_tb;
       run_dict_reset();
     else if (test_name == "ring_order")
       run_ring_order();
+    else if (test_name == "ring_ends")
+      run_ring_ends();
     else
       fail($sformatf("no run named %s", test_name));
 

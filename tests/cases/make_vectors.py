@@ -75,9 +75,14 @@ def build_cases():
     for name, build in streamwriter.CASES.items():
         stream, intended = build()
         cases.append(Case(name, stream, intended, build.__doc__.splitlines()[0]))
+        if name == "metadata":
+            cases.append(Case("truncated_metadata", stream[:2048], intended, "first 2048 bytes"))
     stream = streamwriter.dictionary_words()
     cases.append(Case("dict_words", stream, brotli.decompress(stream),
                       streamwriter.dictionary_words.__doc__.splitlines()[0]))
+    stream = streamwriter.dictionary_long()
+    cases.append(Case("dict_long", stream, brotli.decompress(stream),
+                      streamwriter.dictionary_long.__doc__.splitlines()[0]))
     return cases
 
 

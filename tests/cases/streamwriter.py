@@ -226,11 +226,11 @@ def copy_code(length):
             return code, length - fmt.COPY_BASE[code]
 
 
-def command_symbol(insert_length, copy_length):
-    """Insert-and-copy symbol with an explicit distance (cells 2 to 10)."""
+def command_symbol(insert_length, copy_length, implicit=False):
+    """Insert-and-copy symbol: cells 0 and 1 reuse the last distance, cells 2 to 10 carry a distance code."""
     insert, _ = insert_code(insert_length)
     copy, _ = copy_code(copy_length)
-    for cell in range(2, 11):
+    for cell in (0, 1) if implicit else range(2, 11):
         if fmt.CELL_INSERT[cell] <= insert < fmt.CELL_INSERT[cell] + 8 and \
                 fmt.CELL_COPY[cell] <= copy < fmt.CELL_COPY[cell] + 8:
             return 64 * cell + 8 * (insert - fmt.CELL_INSERT[cell]) + (copy - fmt.CELL_COPY[cell])
@@ -245,26 +245,103 @@ def distance_symbol(distance):
     return 16 + 2 * (extra_bits - 1) + high, value - ((2 + high) << extra_bits), extra_bits
 
 
+def count_symbol(count):
+    """Block count code and extra bits (section 6)."""
+    for code in range(25, -1, -1):
+        if count >= fmt.BLOCK_COUNT_BASE[code]:
+            extra = count - fmt.BLOCK_COUNT_BASE[code]
+            if extra >> fmt.BLOCK_COUNT_EXTRA[code]:
+                raise ValueError("block count %d out of range" % count)
+            return code, extra
+    raise ValueError("block count %d out of range" % count)
+
+
 class Command:
-    def __init__(self, literals=b"", copy_length=4, distance=None, dictionary=None):
+    """Literals, then a copy: at a distance, from the dictionary, or at the last distance (implicit)."""
+
+    def __init__(self, literals=b"", copy_length=4, distance=None, dictionary=None, implicit=False, short=None):
         self.literals = bytes(literals)
         self.copy_length = copy_length
         self.distance = distance
         self.dictionary = dictionary
+        self.implicit = implicit
+        self.short = short
+
+    @property
+    def copies(self):
+        return self.implicit or self.distance is not None or self.dictionary is not None or self.short is not None
 
 
 class MetaBlock:
-    """One compressed meta-block with one block type per category, NPOSTFIX 0 and NDIRECT 0."""
+    """One compressed meta-block with NPOSTFIX 0 and NDIRECT 0.
+
+    Block types: blocks maps a category ("L", "I", "D") to its (type, count) runs, the first of type 0,
+    and types gives each category's NBLTYPES. modes holds a context mode per literal block type.
+    """
 
     def __init__(self, commands, mode=fmt.CONTEXT_LSB6, literal_map=None, literal_codes=None,
-                 command_code=None, distance_code=None, flat_literals=False):
+                 command_code=None, distance_code=None, flat_literals=False, modes=None, types=None,
+                 blocks=None, distance_map=None, rle=0):
         self.commands = commands
-        self.mode = mode
-        self.literal_map = literal_map or [0] * 64
+        self.modes = modes or [mode]
+        self.types = {"L": 1, "I": 1, "D": 1}
+        self.types.update(types or {})
+        self.blocks = blocks or {}
+        self.literal_map = literal_map or [0] * (64 * self.types["L"])
+        self.distance_map = distance_map or [0] * (4 * self.types["D"])
         self.literal_codes = literal_codes
         self.command_code = command_code
         self.distance_code = distance_code
         self.flat_literals = flat_literals
+        self.rle = rle
+        if len(self.modes) != self.types["L"] or len(self.literal_map) != 64 * self.types["L"] or \
+                len(self.distance_map) != 4 * self.types["D"]:
+            raise ValueError("block types, modes and context maps disagree")
+
+
+class BlockTracker:
+    """Block type of each symbol, and the block switch that comes before it."""
+
+    def __init__(self, block):
+        self.block = block
+        self.run = dict.fromkeys(block.types, 0)
+        self.current = dict.fromkeys(block.types, 0)
+        self.previous = dict.fromkeys(block.types, 1)
+        self.left = {}
+        for category, count in block.types.items():
+            self.left[category] = block.blocks[category][0][1] if count > 1 else 1 << 24
+
+    def first_count(self, category):
+        return self.block.blocks[category][0][1]
+
+    def next(self, category):
+        switch = None
+        if self.left[category] == 0:
+            self.run[category] += 1
+            new, count = self.block.blocks[category][self.run[category]]
+            if new == self.previous[category]:
+                symbol = 0
+            elif new == (self.current[category] + 1) % self.block.types[category]:
+                symbol = 1
+            else:
+                symbol = new + 2
+            self.previous[category] = self.current[category]
+            self.current[category] = new
+            self.left[category] = count
+            switch = (symbol, count)
+        self.left[category] -= 1
+        return self.current[category], switch
+
+
+def add_count(counts, key, symbol):
+    table = counts.setdefault(key, {})
+    table[symbol] = table.get(symbol, 0) + 1
+
+
+def write_block_count(writer, code, count):
+    symbol, extra = count_symbol(count)
+    code.write_symbol(writer, symbol)
+    writer.write(extra, fmt.BLOCK_COUNT_EXTRA[symbol])
 
 
 class StreamBuilder:
@@ -273,61 +350,131 @@ class StreamBuilder:
         self.wbits = wbits
         self.window = (1 << wbits) - 16
         self.output = bytearray()
+        self.last_distance = fmt.INITIAL_DISTANCES[0]
         write_wbits(self.writer, wbits)
 
     def metadata(self, data):
         write_metadata(self.writer, data)
+
+    def uncompressed(self, data):
+        writer = self.writer
+        writer.write(0, 1)
+        write_length_field(writer, len(data))
+        writer.write(1, 1)
+        writer.write_bytes(data)
+        self.output += data
 
     def finish(self):
         write_last_empty(self.writer)
         return self.writer.getvalue()
 
     def symbols_used(self, block):
-        """Literals per tree, command symbols and distance symbols, found by a dry run."""
-        literals = {}
-        commands = {}
-        distances = {}
-        output = bytearray(self.output)
-        for command in block.commands:
-            symbol = command_symbol(len(command.literals), command.copy_length)
-            commands[symbol] = commands.get(symbol, 0) + 1
-            for value in command.literals:
-                tree = block.literal_map[self.context(block, output)]
-                counts = literals.setdefault(tree, {})
-                counts[value] = counts.get(value, 0) + 1
-                output.append(value)
-            if command.distance is None and command.dictionary is None:
-                continue
-            distance, _ = self.resolve(command, output)
-            code, _, _ = distance_symbol(distance)
-            distances[code] = distances.get(code, 0) + 1
-            self.copy(command, output)
-        return literals, commands, distances
+        """Symbols of every code, found by a dry run."""
+        counts = {"literal": {}, "command": {}, "distance": {}, "type": {}, "count": {}}
+        tracker = BlockTracker(block)
+        for category, number in block.types.items():
+            if number > 1:
+                add_count(counts["count"], category, count_symbol(tracker.first_count(category))[0])
 
-    def copy(self, command, output):
-        distance, length = self.resolve(command, output)
-        if command.dictionary is not None:
+        def next_type(category):
+            kind, switch = tracker.next(category)
+            if switch:
+                add_count(counts["type"], category, switch[0])
+                add_count(counts["count"], category, count_symbol(switch[1])[0])
+            return kind
+
+        output = bytearray(self.output)
+        last = self.last_distance
+        for command in block.commands:
+            kind = next_type("I")
+            add_count(counts["command"], kind,
+                      command_symbol(len(command.literals), command.copy_length, command.implicit))
+            for value in command.literals:
+                kind = next_type("L")
+                tree = block.literal_map[64 * kind + self.context(block.modes[kind], output)]
+                add_count(counts["literal"], tree, value)
+                output.append(value)
+            if not command.copies:
+                continue
+            if not command.implicit:
+                kind = next_type("D")
+                tree = block.distance_map[4 * kind + min(command.copy_length - 2, 3)]
+                add_count(counts["distance"], tree, self.distance_code(command, output, last)[0])
+            last = self.copy(command, output, last)
+        return counts
+
+    def copy(self, command, output, last):
+        """Append the copy's bytes, and give the last distance after it."""
+        if command.short is not None:
+            output += bytes(command.copy_length)
+            return last
+        distance, length = self.resolve(command, output, last)
+        if command.dictionary is not None or distance > len(output):
             output += bytes(length)
-            return
+            return last
         for _ in range(length):
             output.append(output[-distance])
+        return distance
 
-    def context(self, block, output):
+    def context(self, mode, output):
         p1 = output[-1] if output else 0
         p2 = output[-2] if len(output) > 1 else 0
-        return fmt.literal_context(block.mode, p1, p2)
+        return fmt.literal_context(mode, p1, p2)
 
-    def resolve(self, command, output):
+    def distance_code(self, command, output, last):
+        """Distance symbol, extra bits and their count."""
+        if command.short is not None:
+            return command.short, 0, 0
+        return distance_symbol(self.resolve(command, output, last)[0])
+
+    def resolve(self, command, output, last):
+        if command.implicit:
+            return last, command.copy_length
         if command.dictionary is None:
             return command.distance, command.copy_length
         index, transform = command.dictionary
         word_id = index | (transform << fmt.NDBITS[command.copy_length])
         return min(self.window, len(output)) + 1 + word_id, fmt.transformed_length(command.copy_length, transform)
 
-    def compressed(self, block, mlen, islast=False):
+    def write_context_map(self, entries, rle=0):
+        """NTREES and the map, with runs of zeros up to 2 ** (rle + 1) - 1 long when rle is set."""
         writer = self.writer
-        literal_counts, command_counts, distance_counts = self.symbols_used(block)
-        trees = max(block.literal_map) + 1
+        trees = max(entries) + 1
+        write_count(writer, trees)
+        if trees > 1:
+            items = []
+            position = 0
+            while position < len(entries):
+                run = 0
+                while rle and position + run < len(entries) and entries[position + run] == 0:
+                    run += 1
+                if run >= 2:
+                    prefix = min(run.bit_length() - 1, rle)
+                    length = min(run, (2 << prefix) - 1)
+                    items.append((prefix, length - (1 << prefix)))
+                    position += length
+                else:
+                    value = entries[position]
+                    items.append((value + rle if value else 0, None))
+                    position += 1
+            frequencies = {}
+            for symbol, _ in items:
+                frequencies[symbol] = frequencies.get(symbol, 0) + 1
+            writer.write(int(rle > 0), 1)
+            if rle:
+                writer.write(rle - 1, 4)
+            map_code = write_prefix_code(writer, limited_lengths(frequencies, 15), trees + rle)
+            for symbol, extra in items:
+                map_code.write_symbol(writer, symbol)
+                if extra is not None:
+                    writer.write(extra, symbol)
+            writer.write(0, 1)
+        return trees
+
+    def compressed(self, block, mlen, islast=False, strict=True):
+        """Write the meta-block. With strict False, MLEN may end before the commands do (a corrupt stream)."""
+        writer = self.writer
+        counts = self.symbols_used(block)
 
         writer.write(int(islast), 1)
         if islast:
@@ -335,59 +482,83 @@ class StreamBuilder:
         write_length_field(writer, mlen)
         if not islast:
             writer.write(0, 1)
-        for _ in range(3):
-            write_count(writer, 1)
+
+        # block types and first block counts
+        tracker = BlockTracker(block)
+        switch_codes = {}
+        for category in ("L", "I", "D"):
+            number = block.types[category]
+            write_count(writer, number)
+            if number > 1:
+                types = counts["type"].get(category, {0: 1})
+                type_code = write_prefix_code(writer, limited_lengths(types, 15), number + 2)
+                count_code = write_prefix_code(writer, limited_lengths(counts["count"][category], 15), 26)
+                switch_codes[category] = (type_code, count_code)
+                write_block_count(writer, count_code, tracker.first_count(category))
         writer.write(0, 2)
         writer.write(0, 4)
-        writer.write(block.mode, 2)
+        for mode in block.modes:
+            writer.write(mode, 2)
 
-        # literal context map, no run lengths and no move-to-front
-        write_count(writer, trees)
-        if trees > 1:
-            writer.write(0, 1)
-            map_code = write_prefix_code(writer, limited_lengths(
-                {t: block.literal_map.count(t) for t in range(trees)}, 15), trees)
-            for value in block.literal_map:
-                map_code.write_symbol(writer, value)
-            writer.write(0, 1)
-        write_count(writer, 1)
+        literal_trees = self.write_context_map(block.literal_map, block.rle)
+        distance_trees = self.write_context_map(block.distance_map, block.rle)
 
         # prefix codes
         literal_codes = []
-        for tree in range(trees):
+        for tree in range(literal_trees):
             if block.flat_literals:
                 literal_codes.append(write_flat_literal_code(writer))
             elif block.literal_codes:
                 literal_codes.append(write_prefix_code(writer, block.literal_codes[tree], 256))
             else:
-                counts = literal_counts.get(tree, {32: 1})
-                literal_codes.append(write_prefix_code(writer, limited_lengths(counts, 15), 256))
-        commands_code = write_prefix_code(writer, block.command_code or limited_lengths(command_counts, 15), 704)
-        distances = block.distance_code or limited_lengths(distance_counts or {16: 1}, 15)
-        distance_code = write_prefix_code(writer, distances, 64)
+                used = counts["literal"].get(tree, {32: 1})
+                literal_codes.append(write_prefix_code(writer, limited_lengths(used, 15), 256))
+        command_codes = []
+        for kind in range(block.types["I"]):
+            lengths = block.command_code if block.command_code and kind == 0 else \
+                limited_lengths(counts["command"].get(kind, {128: 1}), 15)
+            command_codes.append(write_prefix_code(writer, lengths, 704))
+        distance_codes = []
+        for tree in range(distance_trees):
+            lengths = block.distance_code or limited_lengths(counts["distance"].get(tree, {16: 1}), 15)
+            distance_codes.append(write_prefix_code(writer, lengths, 64))
+
+        def next_type(category):
+            kind, switch = tracker.next(category)
+            if switch:
+                type_code, count_code = switch_codes[category]
+                type_code.write_symbol(writer, switch[0])
+                write_block_count(writer, count_code, switch[1])
+            return kind
 
         # commands
         output = self.output
         end = len(output) + mlen
         for command in block.commands:
-            symbol = command_symbol(len(command.literals), command.copy_length)
-            commands_code.write_symbol(writer, symbol)
+            kind = next_type("I")
+            symbol = command_symbol(len(command.literals), command.copy_length, command.implicit)
+            command_codes[kind].write_symbol(writer, symbol)
             code, extra = insert_code(len(command.literals))
             writer.write(extra, fmt.INSERT_EXTRA[code])
             code, extra = copy_code(command.copy_length)
             writer.write(extra, fmt.COPY_EXTRA[code])
             for value in command.literals:
-                tree = block.literal_map[self.context(block, output)]
+                kind = next_type("L")
+                tree = block.literal_map[64 * kind + self.context(block.modes[kind], output)]
                 literal_codes[tree].write_symbol(writer, value)
                 output.append(value)
-            if len(output) == end:
+            if strict and len(output) == end:
                 break
-            distance, _ = self.resolve(command, output)
-            code, extra, extra_bits = distance_symbol(distance)
-            distance_code.write_symbol(writer, code)
-            writer.write(extra, extra_bits)
-            self.copy(command, output)
-        if len(output) != end:
+            if not command.copies:
+                continue
+            if not command.implicit:
+                kind = next_type("D")
+                code, extra, extra_bits = self.distance_code(command, output, self.last_distance)
+                tree = block.distance_map[4 * kind + min(command.copy_length - 2, 3)]
+                distance_codes[tree].write_symbol(writer, code)
+                writer.write(extra, extra_bits)
+            self.last_distance = self.copy(command, output, self.last_distance)
+        if strict and len(output) != end:
             raise ValueError("commands give %d bytes, MLEN is %d" % (len(output) - end + mlen, mlen))
 
 
@@ -543,6 +714,20 @@ def dictionary_words():
     return builder.writer.getvalue()
 
 
+def dictionary_long():
+    """References of lengths 17 to 24, the last with transform 73, which gives 37 bytes.
+
+    As with dictionary_words, the intended bytes come from the stock decoder.
+    """
+    commands = [Command(b"<", length, dictionary=(length, 0)) for length in range(17, 24)]
+    commands.append(Command(b"|", 24, dictionary=(5, 73)))
+    commands.append(Command(b">\n", 4, None))
+    builder = StreamBuilder()
+    mlen = sum(len(c.literals) + fmt.transformed_length(c.copy_length, c.dictionary[1]) for c in commands[:-1]) + 2
+    builder.compressed(MetaBlock(commands), mlen, islast=True)
+    return builder.writer.getvalue()
+
+
 def beyond_bounds(trees, deep):
     """A good meta-block, then one with the given number of literal codes (FALLBACK from there)."""
     rng = random.Random(8 + trees)
@@ -573,6 +758,137 @@ def many_codes():
     return beyond_bounds(17, False)
 
 
+def mixed_bytes(rng, size):
+    """Bytes from every range that a context lookup tells apart, with the punctuation of Lut0."""
+    pools = (b"\"'%()<>[]{}=", bytes(range(128, 256)), bytes(range(32)), b"etaoin shrdlu", b"0123456789",
+             bytes(range(240, 256)), b"\x00\x7f")
+    return bytes(rng.choice(rng.choice(pools)) for _ in range(size))
+
+
+def block_switches():
+    """26 literal, 2 insert-and-copy and 3 distance block types, with switches of every kind."""
+    rng = random.Random(10)
+    modes = [(fmt.CONTEXT_LSB6, fmt.CONTEXT_MSB6, fmt.CONTEXT_UTF8, fmt.CONTEXT_SIGNED)[t % 4] for t in range(26)]
+    # unequal entries in the rows of the types below, zeros elsewhere, run-length coded
+    varied = (0, 10, 19, 25)
+    literal_map = [(context // 8 + kind) % 3 if kind in varied else 0 for kind in range(26) for context in range(64)]
+    distance_map = [(context + kind) % 2 for kind in range(3) for context in range(4)]
+    # block counts from codes 0 to 4, 7, 15, 17, 24 and 25, and a last run in each category that outlasts the block
+    blocks = {
+        "L": [(0, 10), (1, 14), (0, 20), (10, 11), (19, 13), (25, 18), (14, 9), (7, 209), (3, 41), (22, 16625)],
+        "I": [(0, 9), (1, 13), (0, 6), (1, 17), (0, 8433)],
+        "D": [(0, 12), (2, 16), (0, 1), (1, 5), (2, 305)],
+    }
+    output = bytearray()
+    commands = []
+    while len(output) < 1200:
+        literals = mixed_bytes(rng, rng.randrange(1, 12))
+        output += literals
+        length = rng.randrange(4, 20)
+        distance = rng.randrange(1, len(output) + 1)
+        commands.append(Command(literals, length, distance))
+        for _ in range(length):
+            output.append(output[-distance])
+    commands.append(Command(mixed_bytes(rng, 40), 4, None))
+    mlen = len(output) + 40
+    builder = StreamBuilder()
+    block = MetaBlock(commands, modes=modes, types={"L": 26, "I": 2, "D": 3}, blocks=blocks,
+                      literal_map=literal_map, distance_map=distance_map, rle=6)
+    builder.compressed(block, mlen, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def sixteen_codes():
+    """16 literal codes, so every literal table holds four, each used."""
+    rng = random.Random(11)
+    alphabet = b"abcdefghijklmnopqrstuvwxyz0123456789 ,.;:!?-()[]"
+    weights = [1 + (rank * 7) % 13 for rank in range(len(alphabet))]
+    output = bytearray()
+    commands = []
+    while len(output) < 1500:
+        literals = bytes(rng.choices(alphabet, weights)[0] for _ in range(rng.randrange(4, 16)))
+        output += literals
+        length = rng.randrange(4, 12)
+        distance = rng.randrange(1, min(len(output), 300) + 1)
+        commands.append(Command(literals, length, distance))
+        for _ in range(length):
+            output.append(output[-distance])
+    commands.append(Command(b"done.", 4, None))
+    literal_map = [context % 16 for context in range(64)]
+    builder = StreamBuilder()
+    block = MetaBlock(commands, literal_map=literal_map)
+    builder.compressed(block, len(output) + 5, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def long_lengths():
+    """Insert codes 16 and 20 to 22, copy codes 17, 18 and 20 to 22, implicit distances and short raw blocks."""
+    rng = random.Random(12)
+    letters = b"etaoinshrdlucmfw"
+    builder = StreamBuilder()
+    commands = [
+        Command(sample_text(rng, 130, letters), 102, 50),
+        Command(sample_text(rng, 5, letters), 134, 100),
+        Command(sample_text(rng, 1090, letters), 326, 300),
+        Command(sample_text(rng, 3, letters), 582, 500),
+        Command(sample_text(rng, 2114, letters), 1094, 1000),
+        Command(b"ab", 6, implicit=True),
+    ]
+    mlen = sum(len(c.literals) + c.copy_length for c in commands)
+    builder.compressed(MetaBlock(commands), mlen)
+    # a meta-block that ends on an implicit copy with no literals before it
+    builder.compressed(MetaBlock([Command(b"wxyz", 8, 7), Command(b"", 12, implicit=True)]), 24)
+    for size in (33, 34, 35):
+        builder.uncompressed(bytes(rng.randrange(256) for _ in range(size)))
+    builder.compressed(MetaBlock([Command(sample_text(rng, 6210, letters), 4, None)]), 6210, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def fault_stream(commands, mlen):
+    """One meta-block whose MLEN or commands break RFC 7932, so only a prefix of the output is known."""
+    builder = StreamBuilder()
+    builder.compressed(MetaBlock(commands), mlen, islast=True, strict=False)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def insert_past_end():
+    """An insert that runs past MLEN."""
+    return fault_stream([Command(b"good morning", 8, 5), Command(b"and a very long insert", 4, 3)], 30)
+
+
+def copy_past_end():
+    """A copy that runs past MLEN."""
+    return fault_stream([Command(b"tick tock ", 8, 5), Command(b"tack", 40, 10)], 40)
+
+
+def short_distance_zero():
+    """Short distance code 4 (last distance - 1) after a copy at distance 1, which gives 0."""
+    return fault_stream([Command(b"zz", 6, 1), Command(b"q", 5, short=4)], 40)
+
+
+def word_length_bad():
+    """A dictionary reference with copy length 3."""
+    # 12 bytes come before the reference, so a distance of 12 + 1 + k names word k
+    return fault_stream([Command(b"text ", 6, 5), Command(b"x", 3, 12 + 1 + 100)], 40)
+
+
+def transform_bad():
+    """A dictionary reference with transform 121."""
+    return fault_stream([Command(b"text ", 6, 5), Command(b"x", 4, 12 + 1 + (121 << 10))], 40)
+
+
+def raw_cut():
+    """Two uncompressed meta-blocks, cut where the data of the second would start, at byte 32."""
+    rng = random.Random(13)
+    builder = StreamBuilder()
+    builder.uncompressed(bytes(rng.randrange(256) for _ in range(25)))
+    builder.uncompressed(bytes(rng.randrange(256) for _ in range(100)))
+    stream = builder.finish()
+    if len(stream) != 32 + 100 + 1:
+        raise ValueError("the second block's data does not start at byte 32")
+    return stream[:32], bytes(builder.output)
+
+
 CASES = {
     "long_codes": long_codes,
     "shared_table": shared_table,
@@ -583,4 +899,13 @@ CASES = {
     "overlap_context": overlap_context,
     "pool_overflow": pool_overflow,
     "many_codes": many_codes,
+    "block_switch": block_switches,
+    "sixteen_codes": sixteen_codes,
+    "long_lengths": long_lengths,
+    "insert_past_end": insert_past_end,
+    "copy_past_end": copy_past_end,
+    "short_distance_zero": short_distance_zero,
+    "word_length_bad": word_length_bad,
+    "transform_bad": transform_bad,
+    "raw_cut": raw_cut,
 }
