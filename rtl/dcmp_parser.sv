@@ -709,7 +709,13 @@ module dcmp_parser
               go_end = 1'b1;
               go_status = STATUS_OK;
               if (pad_kind == PAD_UNCOMPRESSED) begin
-                go_job = JOB_UNCOMPRESSED;
+                // an object that ends with the pad has none of the block's data, and a job
+                // started there would read past the object's last word
+                if (at_end && (have == {4'd0, pad_bits})) begin
+                  go_status = STATUS_CORRUPT;
+                end else begin
+                  go_job = JOB_UNCOMPRESSED;
+                end
               end else if ((pad_kind == PAD_METADATA) && !is_last) begin
                 go_kind = END_METADATA;
               end
