@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(FLAT_CORNER)
 set process [dict get {slow SS fast FF} $corner]
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE)}]
+set ideal [expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] && $::env(FLAT_IDEAL_CLOCKS)}]
 set lane_master dcmp_lane
 
 # one corner a session, cells and macros
@@ -31,11 +32,11 @@ foreach lane $lanes {
 }
 
 # the port budgets measure the built tree; a placed design has none, and its clocks stay ideal
-if {!$estimate} {
+if {!$ideal} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(FLAT_SDC)
-if {!$estimate} {
+if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 # the lane's table macro has a typical view only, and keeps the lane's own derate here
@@ -43,4 +44,5 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 set parasitics [expr {$estimate ? "estimated from placement" : "extracted"}]
-puts "flat design: [llength $lanes] lanes, corner $corner, parasitics $parasitics"
+set clocks [expr {$ideal ? "ideal" : "propagated"}]
+puts "flat design: [llength $lanes] lanes, corner $corner, parasitics $parasitics, clocks $clocks"

@@ -33,6 +33,46 @@ proc judge_worst {name ends {figures ""}} {
   puts "$verdict flat timing $name$label: [ps [$worst slack]] ps$figures, $start to $end"
 }
 
+# parasitics on every loaded net; a driver that no SPEF reached is timed with no wire at all, and
+# one that drives nothing (an unused input port) does not matter
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  incr failures
+  puts "FAIL flat timing $corner parasitics$label: no annotation report"
+} else {
+  set missing {}
+  set idle 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s*Found} $line] || ![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    if {[has_loads $name]} {
+      lappend missing $name
+    } else {
+      incr idle
+    }
+  }
+  if {[llength $missing]} {
+    incr failures
+    puts "FAIL flat timing $corner parasitics$label: [llength $missing] loaded drivers without full parasitics,\
+such as [join [lrange $missing 0 4] {, }]"
+  } else {
+    puts "info  flat timing $corner parasitics$label: every loaded driver annotated ($idle drive nothing)"
+  }
+}
+
 # whole design
 foreach {check delay} {setup max hold min} {
   set total [sta::total_negative_slack_cmd $delay]
@@ -53,8 +93,8 @@ foreach lane $lanes {
 }
 
 if {$estimate} {
-  puts "FAIL flat timing $corner: estimate only (failing items: $failures), with parasitics estimated from placement\
-and ideal clocks; the check needs each level's extracted SPEF and routed netlist"
+  puts "FAIL flat timing $corner: estimate only (failing items: $failures), with parasitics estimated\
+from placement; the check needs each level's extracted SPEF and routed netlist"
   exit 1
 }
 if {$failures} {

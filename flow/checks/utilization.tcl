@@ -73,6 +73,31 @@ puts [format "core %.3f x %.3f um, cells %.1f, taps %.1f, macros %.1f um2" \
   [expr {($core_ux - $core_lx) / double($dbu)}] [expr {($core_uy - $core_ly) / double($dbu)}] \
   $cell_area $tap_area $macro_area]
 set verdict [expr {$utilization >= $lowest && $utilization <= $highest ? "PASS" : "FAIL"}]
+
+# the final layout grew from this floorplan only if its outline is the same
+if {[info exists ::env(CHECK_FINAL_DEF)] && $::env(CHECK_FINAL_DEF) ne ""} {
+  proc die_area {path} {
+    set stream [open $path]
+    set found ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*DIEAREA\s+(.*);} $line -> found]} break
+    }
+    close $stream
+    return [regexp -all -inline {\-?\d+} $found]
+  }
+  if {[catch {die_area $::env(CHECK_FINAL_DEF)} final_die] || ![llength $final_die]} {
+    puts "FAIL utilization: no DIEAREA in $::env(CHECK_FINAL_DEF)"
+    exit 1
+  }
+  set start_die [die_area $::env(CHECK_DEF)]
+  if {$final_die ne $start_die} {
+    puts "FAIL utilization: the final layout's outline ($final_die) is not the floorplan's ($start_die)"
+    set verdict FAIL
+  } else {
+    puts "info  utilization: $::env(CHECK_FINAL_DEF) has the floorplan's outline"
+  }
+}
+
 puts [format "%s utilization: %.1f%% (target %.0f%%, band %.0f to %.0f%%)" \
   $verdict $utilization $target $lowest $highest]
 if {$verdict ne "PASS"} {

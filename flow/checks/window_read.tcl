@@ -18,9 +18,11 @@ proc fail {text} {
   puts "FAIL window read $text$label"
 }
 
+# ports among the objects are left out
 proc unique_cells {objects} {
   set found {}
-  foreach cell [get_cells -of_objects $objects] {
+  foreach object $objects {
+    if {[catch {get_cells -of_objects $object} cell]} continue
     dict set found [get_full_name $cell] $cell
   }
   dict values $found
@@ -78,7 +80,7 @@ proc backward_cone {target_pins} {
         lappend added $cell
       }
     }
-    set pins [expr {[llength $added] ? [data_pins $added] : {}}]
+    set pins [expr {[llength $added] && $hop < $hop_limit ? [data_pins $added] : {}}]
   }
   return $cone
 }
@@ -164,10 +166,23 @@ foreach lane $lanes {
     continue
   }
 
-  # address through the bay to the window macros' input latches
+  # address through the bay to the input latches of the window macros within two stages; the
+  # timer's fan-in search over all the bays' address pins at once has crashed
+  set near [endpoints_from [output_pins $output_registers]]
+  set bay_registers {}
+  foreach cell [unique_cells $near] {
+    if {[get_property $cell ref_name] ne $window_macro} {
+      lappend bay_registers $cell
+    }
+  }
+  if {[llength $bay_registers]} {
+    lappend near {*}[endpoints_from [output_pins $bay_registers]]
+  }
   set address_pins {}
-  foreach macro [get_cells -filter "ref_name == $window_macro" *] {
-    lappend address_pins {*}[get_pins [get_full_name $macro]/addr_in*]
+  foreach macro [unique_cells $near] {
+    if {[get_property $macro ref_name] eq $window_macro} {
+      lappend address_pins {*}[get_pins [get_full_name $macro]/addr_in*]
+    }
   }
   lassign [trace $output_registers $address_pins] address_hops address_depths
   if {![llength $address_depths]} {
@@ -219,8 +234,8 @@ copy engine, [expr {$least - 1}] to [expr {$most - 1}] to the win_rsp_ input reg
 }
 
 if {$estimate} {
-  puts "FAIL window read $corner: estimate only (failing items: $failures), with parasitics estimated from placement\
-and ideal clocks; the check needs each level's extracted SPEF and routed netlist"
+  puts "FAIL window read $corner: estimate only (failing items: $failures), with parasitics estimated\
+from placement; the check needs each level's extracted SPEF and routed netlist"
   exit 1
 }
 if {$failures} {
