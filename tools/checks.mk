@@ -1,5 +1,6 @@
-.PHONY: checks check-slvt check-utilization check-channels check-flat-timing check-window-read \
-  check-fourstate check-ir-sum
+.PHONY: checks-final checks-early check-inputs check-scan check-flat-timing check-window-read \
+  check-window-latency check-fourstate check-fourstate-rtl check-utilization check-channels check-slvt \
+  check-ir-sum check-estimate-top
 
 CHECK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -12,39 +13,42 @@ CHECK_THREADS = 4
 CHECK_TIMEOUT ?= 1800
 CHECK_BUILD ?= build/checks
 
-# inputs of both levels, placed for now
-CHECK_LANE_DEF ?= build/lane/placed.def
+# whole sign-off runs of the final layouts, in sign-off's own folders; each run's layout/final.v
+# and parasitics/CORNER.spef are its level's netlist and extracted parasitics
+CHECK_LANE_RUN ?= build/signoff/dcmp_lane
+CHECK_TOP_RUN ?= build/signoff/dcmp_top
+
+# final layouts
+CHECK_LANE_DEF ?= build/lane/final.def
+CHECK_LANE_GDS ?= build/lane/final.gds
 CHECK_LANE_START_DEF ?= build/lane/floorplan.def
-CHECK_TOP_DEF ?= build/top/placed.def
-CHECK_LANE_NETLIST ?= build/lane/synth.v
-CHECK_TOP_NETLIST ?= build/top/synth.v
 CHECK_LANE_LEF ?= build/lane/views/dcmp_lane.lef
-CHECK_LANE_SLOW_LIB ?= build/lane/views/dcmp_lane_slow.lib
+CHECK_TOP_DEF ?= build/top/final.def
+CHECK_TOP_GDS ?= build/top/final.gds
 CHECK_TOP_SDC ?= constraints/dcmp_top_func.sdc
-CHECK_TOP_REPORT ?= build/signoff/dcmp_top/report.json
-CHECK_LANE_REPORT ?= build/signoff/dcmp_lane/report.json
 
-# extracted parasitics of the routed levels, max RC for slow and min RC for fast, with the routed
-# netlists; while they are empty, flat timing runs on parasitics estimated from the placed DEFs and
-# can only fail
-CHECK_TOP_FINAL_NETLIST ?=
-CHECK_LANE_FINAL_NETLIST ?=
-CHECK_TOP_SPEF_slow ?=
-CHECK_TOP_SPEF_fast ?=
-CHECK_LANE_SPEF_slow ?=
-CHECK_LANE_SPEF_fast ?=
+# netlists, parasitics (max RC for slow, min RC for fast) and reports of both levels
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_RUN)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
+CHECK_LANE_SPEF_slow ?= $(CHECK_LANE_RUN)/parasitics/SS.spef
+CHECK_LANE_SPEF_fast ?= $(CHECK_LANE_RUN)/parasitics/FF.spef
+CHECK_TOP_SPEF_slow ?= $(CHECK_TOP_RUN)/parasitics/SS.spef
+CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_RUN)/parasitics/FF.spef
+CHECK_LANE_REPORT ?= $(CHECK_LANE_RUN)/report.json
+CHECK_TOP_REPORT ?= $(CHECK_TOP_RUN)/report.json
 
-# the layout where there is one, else the netlist
-CHECK_SLVT_TOP ?= $(firstword $(wildcard $(CHECK_TOP_DEF)) $(CHECK_TOP_NETLIST))
-CHECK_SLVT_LANE ?= $(firstword $(wildcard $(CHECK_LANE_DEF)) $(CHECK_LANE_NETLIST))
+# levels whose parasitics are estimated from placement, which fails flat timing whatever its slack,
+# and whether the clocks are still ideal (no tree built)
+CHECK_ESTIMATED ?=
+CHECK_IDEAL_CLOCKS ?= 0
 
-CHECK_TARGETS = check-slvt check-utilization check-channels check-flat-timing check-window-read \
-  check-fourstate check-ir-sum
+CHECK_FINAL_TARGETS = check-inputs check-scan check-flat-timing check-window-read check-window-latency \
+  check-fourstate check-utilization check-channels check-slvt check-ir-sum
 
-# every check, on after a failure; each runs from this file alone
-checks:
+# every check on the final layouts, on after a failure; each runs from this file alone
+checks-final:
 	@failed=""; \
-	for target in $(CHECK_TARGETS); do \
+	for target in $(CHECK_FINAL_TARGETS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$target || failed="$$failed $${target#check-}"; \
 	done; \
@@ -65,71 +69,91 @@ define check_run
 	[ $$status -eq 0 ]
 endef
 
-check-slvt:
-	@$(call check_run,slvt share,$(CHECK_BUILD)/slvt.log,\
-	  python3 flow/checks/slvt_share.py --top $(CHECK_SLVT_TOP) --lane $(CHECK_SLVT_LANE))
+# the netlists, parasitics and figures below come from runs of the layouts as they are now
+check-inputs:
+	@failed=0; \
+	( $(call check_run,signoff inputs lane,$(CHECK_BUILD)/inputs_lane.log,\
+	  python3 flow/checks/signoff_inputs.py --run $(CHECK_LANE_RUN) --layout $(CHECK_LANE_DEF) $(CHECK_LANE_GDS)) ) || failed=1; \
+	( $(call check_run,signoff inputs top,$(CHECK_BUILD)/inputs_top.log,\
+	  python3 flow/checks/signoff_inputs.py --run $(CHECK_TOP_RUN) --layout $(CHECK_TOP_DEF) $(CHECK_TOP_GDS)) ) || failed=1; \
+	exit $$failed
+
+# scan shift through every chain of the lane alone, then of the top with the lanes' netlists
+check-scan:
+	@failed=0; \
+	( $(call check_run,scan flush lane,$(CHECK_BUILD)/scan_lane.log,\
+	  flow/checks/scan_flush.sh $(CHECK_BUILD)/scan_lane dcmp_lane $(CHECK_LANE_NETLIST)) ) || failed=1; \
+	( $(call check_run,scan flush top,$(CHECK_BUILD)/scan_top.log,\
+	  flow/checks/scan_flush.sh $(CHECK_BUILD)/scan_top dcmp_top $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)) ) || failed=1; \
+	exit $$failed
+
+# flat timing, one corner a session: $(1) script, $(2) corner
+flat_session = env FLAT_CORNER=$(2) FLAT_TOP=dcmp_top FLAT_SDC=$(CHECK_TOP_SDC) \
+  FLAT_ESTIMATE=$(if $(strip $(CHECK_ESTIMATED)),1,0) FLAT_IDEAL_CLOCKS=$(CHECK_IDEAL_CLOCKS) \
+  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(2)) \
+  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/checks/$(1).tcl
+
+check-flat-timing:
+	@failed=0; \
+	$(foreach corner,slow fast,( $(call check_run,flat timing $(corner),$(CHECK_BUILD)/flat_timing_$(corner).log,\
+	  $(call flat_session,flat_timing,$(corner))) ) || failed=1;) \
+	exit $$failed
+
+check-window-read:
+	@failed=0; \
+	$(foreach corner,slow fast,( $(call check_run,window read $(corner),$(CHECK_BUILD)/window_read_$(corner).log,\
+	  $(call flat_session,window_read,$(corner))) ) || failed=1;) \
+	exit $$failed
+
+# window read latency of every lane, measured in the testbench on the RTL
+check-window-latency:
+	@$(call check_run,window latency,$(CHECK_BUILD)/window_latency.log,\
+	  flow/checks/window_latency.sh $(CHECK_BUILD)/window_latency)
+
+check-fourstate:
+	@$(call check_run,fourstate,$(CHECK_BUILD)/fourstate.log,\
+	  tools/fourstate.sh $(CHECK_BUILD)/fourstate $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST))
+
+check-fourstate-rtl:
+	@$(call check_run,fourstate rtl,$(CHECK_BUILD)/fourstate_rtl.log,tools/fourstate.sh $(CHECK_BUILD)/fourstate_rtl)
 
 check-utilization:
 	@$(call check_run,utilization,$(CHECK_BUILD)/utilization.log,\
-	  env CHECK_DEF=$(CHECK_LANE_START_DEF) $(CHECK_OPENROAD) -no_init -exit -threads 1 flow/checks/utilization.tcl)
+	  env CHECK_DEF=$(CHECK_LANE_START_DEF) CHECK_FINAL_DEF=$(CHECK_LANE_DEF) \
+	  $(CHECK_OPENROAD) -no_init -exit -threads 1 flow/checks/utilization.tcl)
 
 check-channels:
 	@$(call check_run,channels,$(CHECK_BUILD)/channels.log,\
 	  env CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LANE_LEF=$(CHECK_LANE_LEF) \
 	  $(CHECK_OPENROAD) -no_init -exit -threads 1 flow/checks/channels.tcl)
 
-# flat timing inputs: the routed netlists and extracted SPEF of a corner, or else netlists and
-# parasitics written from the placed DEFs
+check-slvt:
+	@$(call check_run,slvt share,$(CHECK_BUILD)/slvt.log,\
+	  python3 flow/checks/slvt_share.py --top $(CHECK_TOP_DEF) --lane $(CHECK_LANE_DEF))
+
+check-ir-sum:
+	@$(call check_run,ir sum,$(CHECK_BUILD)/ir_sum.log,\
+	  python3 flow/checks/ir_sum.py --top $(CHECK_TOP_REPORT) --lane $(CHECK_LANE_REPORT))
+
+# the same checks while the top is not routed: its netlist and parasitics are estimated from a
+# placed or clock-tree DEF, so flat timing fails however much slack it shows
+CHECK_TOP_EARLY_DEF ?= build/top/cts.def
 CHECK_ESTIMATE = $(CHECK_BUILD)/estimate
 CHECK_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))))
 CHECK_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-ifeq ($(strip $(CHECK_TOP_SPEF_slow)),)
-flat_inputs = FLAT_ESTIMATE=1 FLAT_TOP_NETLIST=$(CHECK_ESTIMATE)/top.v FLAT_LANE_NETLIST=$(CHECK_ESTIMATE)/lane.v \
-  FLAT_TOP_SPEF=$(CHECK_ESTIMATE)/top.spef FLAT_LANE_SPEF=$(CHECK_ESTIMATE)/lane.spef
-flat_prepare = check-estimate
-else
-flat_inputs = FLAT_ESTIMATE=0 FLAT_TOP_NETLIST=$(CHECK_TOP_FINAL_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_FINAL_NETLIST) \
-  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(1))
-flat_prepare =
-endif
-
-# $(1) script, $(2) corner
-flat_session = env FLAT_CORNER=$(2) FLAT_TOP=dcmp_top FLAT_SDC=$(CHECK_TOP_SDC) $(call flat_inputs,$(2)) \
-  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/checks/$(1).tcl
-
-# $(1) level, $(2) DEF, $(3) block LEFs, $(4) block Liberty
-define check_estimate
-	mkdir -p $(CHECK_ESTIMATE); \
-	timeout $(CHECK_TIMEOUT) env ESTIMATE_DEF=$(2) ESTIMATE_BLOCK_LEFS='$(3)' \
-	  ESTIMATE_LIBS='$(CHECK_SS_LIBS) $(CHECK_MACRO_LIBS) $(4)' \
-	  ESTIMATE_SPEF=$(CHECK_ESTIMATE)/$(1).spef ESTIMATE_NETLIST=$(CHECK_ESTIMATE)/$(1).v \
+check-estimate-top:
+	@mkdir -p $(CHECK_ESTIMATE)
+	@timeout $(CHECK_TIMEOUT) env ESTIMATE_DEF=$(CHECK_TOP_EARLY_DEF) ESTIMATE_BLOCK_LEFS='$(CHECK_LANE_LEF)' \
+	  ESTIMATE_LIBS='$(CHECK_SS_LIBS) $(CHECK_MACRO_LIBS) $(dir $(CHECK_LANE_LEF))dcmp_lane_slow.lib' \
+	  ESTIMATE_SPEF=$(CHECK_ESTIMATE)/top.spef ESTIMATE_NETLIST=$(CHECK_ESTIMATE)/top.v \
 	  $(CHECK_OPENROAD) -no_init -exit -threads $(CHECK_THREADS) flow/checks/placed_parasitics.tcl \
-	  > $(CHECK_ESTIMATE)/$(1).log 2>&1 \
-	  || { echo "FAIL estimated parasitics of the $(1) from $(2), see $(CHECK_ESTIMATE)/$(1).log"; exit 1; }
-endef
+	  > $(CHECK_ESTIMATE)/top.log 2>&1 \
+	  || { echo "FAIL estimated parasitics of the top from $(CHECK_TOP_EARLY_DEF), see $(CHECK_ESTIMATE)/top.log"; exit 1; }
 
-.PHONY: check-estimate
-check-estimate:
-	@$(call check_estimate,lane,$(CHECK_LANE_DEF),,)
-	@$(call check_estimate,top,$(CHECK_TOP_DEF),$(CHECK_LANE_LEF),$(CHECK_LANE_SLOW_LIB))
-
-check-flat-timing: $(flat_prepare)
-	@failed=0; \
-	$(foreach corner,slow fast,( $(call check_run,flat timing $(corner),$(CHECK_BUILD)/flat_timing_$(corner).log,\
-	  $(call flat_session,flat_timing,$(corner))) ) || failed=1;) \
-	exit $$failed
-
-check-window-read: $(flat_prepare)
-	@failed=0; \
-	$(foreach corner,slow fast,( $(call check_run,window read $(corner),$(CHECK_BUILD)/window_read_$(corner).log,\
-	  $(call flat_session,window_read,$(corner))) ) || failed=1;) \
-	exit $$failed
-
-check-fourstate:
-	@$(call check_run,fourstate,$(CHECK_BUILD)/fourstate.log,tools/fourstate.sh $(CHECK_BUILD)/fourstate)
-
-check-ir-sum:
-	@$(call check_run,ir sum,$(CHECK_BUILD)/ir_sum.log,\
-	  python3 flow/checks/ir_sum.py --top $(CHECK_TOP_REPORT) --lane $(CHECK_LANE_REPORT))
+checks-early: check-estimate-top
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) checks-final CHECK_TOP_DEF=$(CHECK_TOP_EARLY_DEF) \
+	  CHECK_TOP_NETLIST=$(CHECK_ESTIMATE)/top.v CHECK_TOP_SPEF_slow=$(CHECK_ESTIMATE)/top.spef \
+	  CHECK_TOP_SPEF_fast=$(CHECK_ESTIMATE)/top.spef CHECK_ESTIMATED=top
