@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L9. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 24 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 35 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,9 @@ The plan was reviewed against the requirements alone, before any design work, by
      - low
      - None in the RTL. The Interface states the exception, and the host discards the output of every object that ends with a status other than OK.
      - No test vector yet. ``truncated`` ends at a beat boundary.
+   * - L10
+     - A stream ends exactly at the pad of an uncompressed meta-block, at a beat boundary. The parser started the job, and the lane read the ring past the object's last word. Alone on its TID the lane waited for ever, and with an object behind it the lane emitted that object's first bytes.
+     - high
+     - The parser ends such an object with CORRUPT, since an uncompressed meta-block holds at least one byte. A compressed meta-block whose codes all have a single symbol needs no bits at all, so the same cut after its header is not caught, and the lane would still wait for a next word.
+     - ``raw_cut`` in ``directed``, on TIDs 0 and 2 (alone on TID 2).
+

@@ -707,7 +707,7 @@ The top has 9,248 registers at synthesis. The first synthesis (run top-synth-1) 
      - 31,614
      - 31,059
 
-The table above was measured before the two-pass change, with the parser synthesized alone. At four code lengths a cycle the parser misses timing by 584 ps. The whole design comes to about 172,000 cells at synthesis (four lanes of 31,899 and the top's 44,158) and about 190,000 placed, against the first estimate of 113,000, with 40 macros.
+The table above was measured before the two-pass change, with the parser synthesized alone. At four code lengths a cycle the parser misses timing by 584 ps. ``CODE_LENGTHS_PER_CYCLE`` stays at 2 for the frozen RTL. One length a cycle would save about 3,100 parser cells for 4% more header cycles, but the top is under its cell ceiling and meets timing after routing with 2 (run top-route-1), and neither value moves the workload rate measurably. The whole design comes to about 172,000 cells at synthesis (four lanes of 31,899 and the top's 44,158) and about 190,000 placed, against the first estimate of 113,000, with 40 macros.
 
 Floorplan
 ---------
