@@ -32,8 +32,8 @@ signoff_step() {
 }
 
 step model python3 -m model.check
-signoff_step top-function signoff/dcmp_top.toml --only lock,design,bench
-signoff_step lane-function signoff/dcmp_lane.toml --only lock,design
+signoff_step top-function signoff/dcmp_top.toml --only lock,design,bench,coverage,mutants
+signoff_step lane-function signoff/dcmp_lane.toml --only lock,design,coverage,mutants
 step lane-flow make ci-flow
 step lane-equivalence make equivalence-lane
 signoff_step lane-early signoff/dcmp_lane.toml --early build/lane/gp.def
