@@ -91,3 +91,8 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "while the chains shift, the synchronizer stages are scan cells fed by their chain neighbours, and the reset inputs are held by the tester"
+
+# the outline's bounding box from the floorplan of the frozen RTL (plan, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 282778
