@@ -86,12 +86,6 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "each asynchronous reset input enters its own two-stage synchronizer and reaches nothing else"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, the synchronizer stages are scan cells fed by their chain neighbours, and the reset inputs are held by the tester"
-
 # the outline's bounding box from the floorplan of the frozen RTL (plan, Floorplan)
 [[goal]]
 figure = "die_area_um2"
