@@ -106,3 +106,23 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - workload 3.19 bytes a cycle
      - bench-1
+   * - lane-signoff-1
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +4.4
+     - none
+     - drc pass
+     - 35,877 cells, 69.0%
+     - lane-signoff-1
+   * - top-route-1
+     - top
+     - GDS, partial sign-off runs top-try1 and top-try2
+     - +10.9 (top-try2)
+     - 0
+     - +10.2 (top-try2)
+     - none
+     - 0 router violations
+     - 60,535 cells without fill
+     - top-route-1
