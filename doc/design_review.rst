@@ -56,7 +56,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A lane draws about 1.8 W/mm2, so a 2% top and 1% lane split of the drop is the wrong way round.
      - medium
      - 2.5% for the top and 0.5% for the lane, with sources under each bump's pad.
-     - Sign-off ``ir`` at both levels and a script that adds the two, neither run yet.
+     - Sign-off ``ir`` at both levels (lane 0.41%, top 2.14%) and the IR sum of the project's checks (2.55% on VSS, run checks-1).
    * - R10
      - Hold and repair buffers on the SRAM inputs add 4% to 12% of cells after synthesis, while the parser's parameter moves about 1%.
      - medium

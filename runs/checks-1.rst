@@ -43,3 +43,5 @@ The project's checks on the final layouts of both levels (the targets of ``make 
 The worst flat paths that cross a lane boundary have 115 ps or more of setup slack at SS, and 32.2 ps of hold at FF (``u_lane2/win_rd_addr[7]`` to the bay's macro). Inside the lanes, hold at FF is 9.1 ps, against 4.4 ps in the lane's own sign-off run, which takes its clock port from a driving cell.
 
 Each check was seen to fail once on a bad input: a lane netlist with one SI moved to another chain (scan flush, 935 of 1,899 bits wrong), a bay that answers three cycles late (window latency of 6 to 7 cycles), a top netlist with its reset synchronizer's input left open (four-state), a lane moved 10.08 um east (channel of 15.144 um), a lane made all SLVT (64.3%), and made-up IR reports (3.19% for the sum). Flat timing failed on the first routed top, whose lane clock feeds had lost their parasitics (-4.9 ps setup at SS, -19.7 ps hold at FF).
+
+The IR sum read both whole runs: 2.52% on VDD (top 2.13%, lane 0.39%) and 2.55% on VSS (top 2.14%, lane 0.41%), against 3% per rail. Both runs were made from the present final DEF and GDS of their level.

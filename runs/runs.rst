@@ -126,3 +126,23 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 0 router violations
      - 60,535 cells without fill
      - top-route-1
+   * - top-signoff-1
+     - top
+     - whole sign-off run, SIGNOFF OPEN (mutants, goals)
+     - +17.9
+     - 0
+     - +12.3
+     - none
+     - drc pass
+     - 44,399 cells at synthesis
+     - top-signoff-1
+   * - checks-1
+     - both
+     - the project's checks on the final layouts
+     - +17.9 (flat)
+     - 0
+     - +9.1 (flat, FF)
+     - 
+     - 
+     - 11.0% SLVT, IR sum 2.55%
+     - checks-1
