@@ -85,8 +85,3 @@ scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "each asynchronous reset input enters its own two-stage synchronizer and reaches nothing else"
-
-# the outline's bounding box from the floorplan of the frozen RTL (plan, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 282778
