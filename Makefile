@@ -1,5 +1,5 @@
 .PHONY: all ci synth-lane synth-top place-lane cts-lane route-lane gds-lane lane-views ci-flow equivalence-lane \
-  signoff signoff-lane signoff-top
+  signoff signoff-lane signoff-top release
 
 all: place-lane
 
@@ -38,16 +38,21 @@ equivalence-lane: lane-equivalence
 ci:
 	bash .ci/steps.sh
 
+# cores for each sign-off run, and its options: --record writes the figures to runs/signoff.csv,
+# and 'make release' adds the release bars
+SIGNOFF_JOBS = 8
+SIGNOFF_FLAGS = --record
+
 # sign-off of both levels from committed files: the lane whole, then the top with the lane's GDS
 # and views, then the project's own checks on both final layouts. Every part runs, and the target
 # fails at the end if any failed
 signoff-lane:
 	$(MAKE) --no-print-directory gds-lane lane-views
-	signoff run signoff/dcmp_lane.toml
+	signoff run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
 	$(MAKE) --no-print-directory gds-top
-	signoff run signoff/dcmp_top.toml
+	signoff run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; \
@@ -56,3 +61,7 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran"
+
+# the release run: sign-off of both levels with the release bars, then the checks and the hand-off
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
