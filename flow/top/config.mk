@@ -69,9 +69,12 @@ TOP_ROUTING_LAYERS = M2-M7
 # clock trees
 # clusters of 30 registers at most 20 um across keep the tree to eight to eleven levels at this die
 # size, 310 to 410 ps at the slow corner in the placements tried, against 440 to 500 with clusters
-# of 20 and 15 um, under the same 40 ps slew aim at the registers. The trunk nets route on M4 to M7
+# of 20 and 15 um, under the same 40 ps slew aim at the registers. The trunk nets route on M4 to M7.
+# The tree builder spends whatever skew it is allowed on setup, and hold repair then pays for it in
+# buffers on the short paths: at 30 ps the top needed 5,804 hold buffers, at 15 ps 3,126, for a
+# tree about 50 ps longer
 TOP_CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 30 -max_slew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 20
+  -max_skew 15 -max_slew 40 -sink_clustering_size 30 -sink_clustering_max_diameter 20
 TOP_CLOCK_LAYERS = M4-M7
 # each lane is fed from the clock port by a buffer every 120 um of the way over the rows (47 ps a
 # stage at the slow corner, against 60 ps for BUFx12f every 60 um). The feeds and lite_clk are
@@ -86,6 +89,10 @@ TOP_PAD_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_HOLD_MARGIN = 10
+# hold repair may use the kit's hold buffers, which the rest of the flow keeps out with the weak
+# cells: at the fast corner one HB4xp67 delays about as much as three BUFx2 (40 against 14 ps into
+# 1.4 fF) for 1.4 times the area of one
+TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # global routing
 # at the platform's 0.25 on M2 to M7 the first route overflowed by 9 tracks on M2, M4 and M6 alone,
@@ -101,7 +108,12 @@ TOP_GRT_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25
 TOP_ECO_ROUNDS = 2
 
 # fill
-# plain fillers of each threshold; decap cells are left out because they can break spacing to the
-# wires after routing
+# decap cells of the regular threshold, for their lower leakage, within 10 um of every lane and
+# SRAM and over the elbow, and plain fillers of each threshold everywhere else. Both go in after
+# the routed repair, where the router's check of the whole layout finds the decap cells' M1 clear
+# of every via
+TOP_DECAP_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx1_ASAP7_75t_R
+TOP_DECAP_HALO = 10
 TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -339,7 +339,9 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 
 # setup, then hold at both corners
 repair_timing -setup
+unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+set_dont_use $::env(TOP_HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

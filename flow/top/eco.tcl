@@ -114,7 +114,7 @@ proc add_pad {load name} {
     -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set pad [[ord::get_db_block] findInst [get_full_name $buffer]]
   foreach iterm [$pad getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
       [$iterm getNet] setSigType CLOCK
       [$iterm getNet] setDoNotTouch 1
       touch [$iterm getNet]
@@ -179,6 +179,8 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
 close $out
 
 # timing on the routed wires
+# the hold buffers stay allowed for the setup repair here too, which adds few cells on routed wires
+unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(TOP_BUILD)/eco_drc.rpt]
 

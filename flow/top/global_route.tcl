@@ -26,9 +26,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt
 
+# hold before setup: a setup repair that costs hold slack is taken back whole, which with the
+# 15 ps tree left the lane buses 195 ps short here and in the routed repair's hands
 estimate_parasitics -global_routing
-repair_timing -setup
+unset_dont_use $::env(TOP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+set_dont_use $::env(TOP_HOLD_CELLS)
+repair_timing -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${congestion}_repair_timing.rpt
