@@ -1,6 +1,6 @@
 .PHONY: checks-final checks-early check-inputs check-scan check-flat-timing check-window-read \
   check-window-latency check-fourstate check-fourstate-rtl check-utilization check-channels check-slvt \
-  check-ir-sum check-estimate-top
+  check-ir-sum check-estimate-top check-bus-timing check-bus-plan check-budgets
 
 CHECK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -9,6 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_OPENROAD ?= openroad
 CHECK_STA ?= sta
+CHECK_PNR ?= /usr/local/bin/laypnr
 CHECK_THREADS = 4
 CHECK_TIMEOUT ?= 1800
 CHECK_BUILD ?= build/checks
@@ -43,7 +44,7 @@ CHECK_ESTIMATED ?=
 CHECK_IDEAL_CLOCKS ?= 0
 
 CHECK_FINAL_TARGETS = check-inputs check-scan check-flat-timing check-window-read check-window-latency \
-  check-fourstate check-utilization check-channels check-slvt check-ir-sum
+  check-fourstate check-utilization check-channels check-slvt check-ir-sum check-bus-plan check-budgets
 
 # every check on the final layouts, on after a failure; each runs from this file alone
 checks-final:
@@ -105,6 +106,37 @@ check-window-read:
 	$(foreach corner,slow fast,( $(call check_run,window read $(corner),$(CHECK_BUILD)/window_read_$(corner).log,\
 	  $(call flat_session,window_read,$(corner))) ) || failed=1;) \
 	exit $$failed
+
+# lane buses and port budgets
+# each lane pin's slack and crossing times from flat timing, one corner a session in laypnr, which
+# links and times the flat design in seconds where sta takes minutes. The tables name the top's
+# sign-off run whose netlist and parasitics they read
+CHECK_RUN_NAME ?= $(CHECK_TOP_RUN)
+CHECK_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(macro).lef) $(CHECK_LANE_LEF)
+bus_session = env FLAT_CORNER=$(1) FLAT_TOP=dcmp_top FLAT_SDC=$(CHECK_TOP_SDC) \
+  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(1)) \
+  BUS_TIMING_OUT=$(CHECK_BUILD)/bus_timing_$(1).txt \
+  $(CHECK_PNR) -exit -threads $(CHECK_THREADS) flow/checks/bus_timing.tcl
+CHECK_BUS_TIMING = slow=$(CHECK_BUILD)/bus_timing_slow.txt fast=$(CHECK_BUILD)/bus_timing_fast.txt
+
+check-bus-timing:
+	@failed=0; \
+	$(foreach corner,slow fast,( $(call check_run,bus timing $(corner),$(CHECK_BUILD)/bus_timing_$(corner).log,\
+	  $(call bus_session,$(corner))) ) || failed=1;) \
+	exit $$failed
+
+check-bus-plan: check-bus-timing
+	@$(call check_run,bus plan,$(CHECK_BUILD)/bus_plan.log,\
+	  python3 flow/checks/bus_plan.py --top-def $(CHECK_TOP_DEF) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  --lef $(CHECK_LEFS) --timing $(CHECK_BUS_TIMING) --plan doc/plan.rst --run $(CHECK_RUN_NAME) \
+	  --out $(CHECK_BUILD)/bus_plan.rst)
+
+check-budgets: check-bus-timing
+	@$(call check_run,port budgets,$(CHECK_BUILD)/port_budgets.log,\
+	  python3 flow/checks/port_budgets.py --plan doc/plan.rst --timing $(CHECK_BUS_TIMING) --run $(CHECK_RUN_NAME) \
+	  --out $(CHECK_BUILD)/port_budgets.rst)
 
 # window read latency of every lane, measured in the testbench on the RTL
 check-window-latency:

@@ -5,7 +5,7 @@
 
 include flow/top/config.mk
 
-.PHONY: floorplan-top place-top cts-top route-top gds-top
+.PHONY: floorplan-top place-top cts-top route-top gds-top growth-top
 
 TOP_BUILD = build/top
 TOP_THREADS = 8
@@ -108,9 +108,25 @@ $(TOP_BUILD)/final.odb.inputs: $(TOP_BUILD)/eco.odb flow/top/finish.tcl flow/top
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.odb.inputs
 	$(call top_stage,flow/top/finish.tcl,$(TOP_BUILD)/finish.log,\
 	  TOP_STAGE_INPUT=$(TOP_BUILD)/eco.odb TOP_STAGE_DB=$@ TOP_STAGE_DEF=$(TOP_BUILD)/final.def \
-	  TOP_STAGE_NETLIST=$(TOP_BUILD)/final.v,$(PNR))
+	  TOP_STAGE_NETLIST=$(TOP_BUILD)/final.v TOP_FILL_REPORT=$(TOP_BUILD)/final_fill.txt,$(PNR))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+
+# added cells by kind and cause against the synthesized netlist, and the decap cells' capacitance
+# from the kit's cell netlists in ngspice, both on the final database
+growth-top: $(TOP_BUILD)/cell_growth.txt $(TOP_BUILD)/final_decap.txt
+
+$(TOP_BUILD)/cell_growth.txt.inputs: $(TOP_BUILD)/final.odb flow/top/cell_growth.tcl $(TOP_NETLIST)
+$(TOP_BUILD)/cell_growth.txt: $(TOP_BUILD)/cell_growth.txt.inputs
+	$(call top_stage,flow/top/cell_growth.tcl,$(TOP_BUILD)/cell_growth.log,\
+	  GROWTH_DB=$(TOP_BUILD)/final.odb GROWTH_NETLIST=$(TOP_NETLIST) GROWTH_OUT=$@,$(PNR))
+	@cat $@
+
+$(TOP_BUILD)/final_decap.txt.inputs: $(TOP_BUILD)/final.odb flow/top/decap_capacitance.py
+$(TOP_BUILD)/final_decap.txt: $(TOP_BUILD)/final_decap.txt.inputs
+	@python3 flow/top/decap_capacitance.py --cells $(TOP_DECAP_CELLS) --counts $(TOP_BUILD)/final_fill.txt > $@ \
+	  || { cat $@; rm -f $@; exit 1; }
+	@cat $@
 
 # final timing
 # each corner and mode in a session of its own, on wires extracted there; the cells of the corner,
