@@ -126,14 +126,24 @@ class PrefixCode:
         reader.skip(length)
         return symbol, length
 
-    def pool_entries(self):
-        """Second-level entries: 2^(longest - 7) for each 7-bit first-level prefix with longer codes."""
+    def long_prefixes(self):
+        """Longest code of each 7-bit first-level prefix that has codes longer than 7 bits."""
         longest = {}
         for symbol, length in self.lengths.items():
             if length > FIRST_LEVEL_BITS:
                 prefix = self.codes[symbol] >> (length - FIRST_LEVEL_BITS)
                 longest[prefix] = max(longest.get(prefix, 0), length)
-        return sum(1 << (length - FIRST_LEVEL_BITS) for length in longest.values())
+        return longest
+
+    def pool_entries(self):
+        """Second-level entries: 2^(longest - 7) for each 7-bit first-level prefix with longer codes."""
+        return sum(1 << (length - FIRST_LEVEL_BITS) for length in self.long_prefixes().values())
+
+    def table_writes(self):
+        """Writes the parser sends: a fill for each code of 7 bits or less, a pointer for each long
+        prefix and one write for each pool entry."""
+        fills = sum(1 for length in self.lengths.values() if length <= FIRST_LEVEL_BITS)
+        return fills + len(self.long_prefixes()) + self.pool_entries()
 
 
 def alphabet_bits(size):
@@ -300,6 +310,7 @@ class MetaBlockStats:
     code_lengths: int = 0
     table_writes: int = 0
     context_map_writes: int = 0
+    table_cycles: int = 0
 
     @property
     def symbols(self):
@@ -494,6 +505,7 @@ class Decoder:
         distance_map = self.read_context_map(block, 4 * block.nbltypes["D"], block.ntreesd)
         block.context_map_writes = (64 * block.nbltypes["L"] + 3) // 4 + block.nbltypes["D"]
         block.table_writes += block.context_map_writes
+        block.table_cycles += 2 * block.context_map_writes
 
         literal_codes = []
         for tree in range(block.ntreesl):
@@ -708,7 +720,10 @@ class Decoder:
         if table is None:
             return
         pool = code.pool_entries()
-        block.table_writes += FIRST_LEVEL_WORDS + pool
+        block.table_writes += code.table_writes()
+        # the home table reads and writes back its share of the first level and every pool entry
+        share = FIRST_LEVEL_WORDS // (4 if table < 4 else 2)
+        block.table_cycles += 2 * (share + pool)
         before = block.pool[table]
         block.pool[table] = before + pool
         if before <= POOL_ENTRIES < block.pool[table]:

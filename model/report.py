@@ -69,7 +69,8 @@ STATISTICS_KEY = (
     "lits, cmds, dsyms: literals, insert-and-copy symbols, distance symbols. cp: copies by distance. dict: "
     "dictionary references. waits: literals after a copy or dictionary word whose block type has unequal "
     "context-map entries. 2nd: symbols longer than 7 bits. clens: code lengths read by the header. twrite: "
-    "table entries written (128 per code, pool entries, context map). cmap: context-map entries among them. "
+    "table writes sent (a fill for each code of 7 bits or less, a pointer for each long prefix, pool entries, "
+    "context map). cmap: context-map writes among them. "
     "hbits: header bits (the stream header counts with meta-block 0).")
 
 
@@ -81,7 +82,7 @@ def rate_rows(name, result):
     waits = sum(block.context_waits for block in blocks)
     references = sum(block.dictionary_references for block in blocks)
     switches = sum(sum(block.block_switches.values()) for block in blocks)
-    header = [block.code_lengths + block.table_writes for block in blocks]
+    header = [block.code_lengths + block.table_cycles for block in blocks]
     return "%-10s %6d  %6.3f  %6.4f  %6.4f  %5d  %5d  %s" % (
         name, len(result.decoded), symbols / size, second / size, waits / size, references, switches,
         " + ".join(str(work) for work in header))
@@ -106,7 +107,8 @@ def report(cases):
     lines += ["", "Workload rates", "",
               "sym/B: literal, insert-and-copy and distance symbols per output byte. 2nd/B: second-level "
               "lookups per byte. wait/B: context waits per byte. dict: dictionary round trips. swit: block "
-              "switches. Header work: code lengths read plus table entries written.", "", RATE_HEADING]
+              "switches. Header work: code lengths read plus the home tables' busy cycles (two for each word of "
+              "the code's first-level share and each pool entry, two for each context-map write).", "", RATE_HEADING]
     for case, result in results:
         if case.name.startswith("workload"):
             lines.append(rate_rows(case.name, result))

@@ -121,15 +121,21 @@ module dcmp_lane
   logic [15:0]          engine_last_bytes;
   logic                 ecc_abort;
   logic                 ecc_abort_parity;
+  logic                 engine_end;
+  logic                 context_request;
+  logic [27:0]          context_position;
+  logic                 context_valid;
+  logic [15:0]          context_bytes;
 
   // decoder and copy engine to dictionary port
   logic         dreq_valid;
   logic [31:0]  dreq_data;
   logic         dreq_busy;
   logic         drsp_done;
-  logic [5:0]   drsp_count;
+  logic [15:0]  drsp_tail;
   logic [2:0]   dbuf_index;
   logic [63:0]  dbuf_data;
+  logic         dbuf_ready;
   logic         dbuf_release;
 
   // unit outputs, registered below
@@ -178,11 +184,16 @@ module dcmp_lane
     .engine_last_bytes (engine_last_bytes),
     .ecc_abort         (ecc_abort),
     .ecc_abort_parity  (ecc_abort_parity),
+    .engine_end        (engine_end),
+    .context_request   (context_request),
+    .context_position  (context_position),
+    .context_valid     (context_valid),
+    .context_bytes     (context_bytes),
     .dreq_valid        (dreq_valid),
     .dreq_data         (dreq_data),
     .dreq_busy         (dreq_busy),
     .drsp_done         (drsp_done),
-    .drsp_count        (drsp_count)
+    .drsp_tail         (drsp_tail)
   );
 
   lane_cmd_fifo u_cmd_fifo (
@@ -206,6 +217,11 @@ module dcmp_lane
     .last_bytes        (engine_last_bytes),
     .ecc_abort         (ecc_abort),
     .ecc_abort_parity  (ecc_abort_parity),
+    .object_end        (engine_end),
+    .context_request   (context_request),
+    .context_position  (context_position),
+    .context_valid     (context_valid),
+    .context_bytes     (context_bytes),
     .win_rd_valid      (win_rd_valid_d),
     .win_rd_addr       (win_rd_addr_d),
     .win_rsp_valid     (win_rsp_valid_q),
@@ -219,6 +235,7 @@ module dcmp_lane
     .out_credit        (out_credit_q),
     .dbuf_index        (dbuf_index),
     .dbuf_data         (dbuf_data),
+    .dbuf_ready        (dbuf_ready),
     .dbuf_release      (dbuf_release)
   );
 
@@ -229,7 +246,7 @@ module dcmp_lane
     .dreq_data       (dreq_data),
     .dreq_busy       (dreq_busy),
     .drsp_done       (drsp_done),
-    .drsp_count      (drsp_count),
+    .drsp_tail       (drsp_tail),
     .dict_req_valid  (dict_req_valid_d),
     .dict_req_data   (dict_req_data_d),
     .dict_rsp_valid  (dict_rsp_valid_q),
@@ -238,6 +255,7 @@ module dcmp_lane
     .dict_rsp_last   (dict_rsp_last_q),
     .dbuf_index      (dbuf_index),
     .dbuf_data       (dbuf_data),
+    .dbuf_ready      (dbuf_ready),
     .dbuf_release    (dbuf_release)
   );
 

@@ -919,11 +919,18 @@ module dcmp_parser
           end
         end
 
+        // A job whose data would start at the end of the object's last word would read past it.
+        // A meta-block that is not the last is then cut, and a last one may need no data bits at
+        // all, which only a full decode tells, so it goes to the host.
         S_FINISH: begin
           if (!builder_busy && (!map_active || map_done) && (list_valid == 3'b000)) begin
             go_end = 1'b1;
-            go_status = STATUS_OK;
-            go_job = JOB_COMPRESSED;
+            if (at_end && (have == 7'd0)) begin
+              go_status = is_last ? STATUS_FALLBACK : STATUS_CORRUPT;
+            end else begin
+              go_status = STATUS_OK;
+              go_job = JOB_COMPRESSED;
+            end
           end
         end
 
@@ -1409,12 +1416,46 @@ module dcmp_parser
     end
   end
 
-  // one write in two cycles, builder first
+  // A write goes out once every table that it touches has finished its last write, builder
+  // first. The counts run on through an abort, because the lane still carries out the writes.
+  logic [6:0] builder_words [7];
+  logic [6:0] table_busy [7];
+  logic       builder_free;
+  logic       tables_idle;
 
-  assign builder_grant = ~gap & builder_write_valid;
-  assign map_grant = ~gap & ~builder_write_valid & map_write_valid;
-  assign list_grant = ~gap & ~builder_write_valid & ~map_write_valid & list_valid[0];
-  assign outputs_idle = ~gap & ~builder_write_valid & ~map_write_valid & (list_valid == 3'b000);
+  always_comb begin
+    builder_free = 1'b1;
+    tables_idle = 1'b1;
+    for (int t = 0; t < 7; t++) begin
+      builder_words[t] = touched_words(3'(t), builder_write_select, builder_write_address, builder_write_data);
+      if ((builder_words[t] != 7'd0) && (table_busy[t] != 7'd0)) begin
+        builder_free = 1'b0;
+      end
+      if (table_busy[t] != 7'd0) begin
+        tables_idle = 1'b0;
+      end
+    end
+  end
+
+  assign builder_grant = builder_write_valid & builder_free;
+  assign map_grant = ~builder_write_valid & map_write_valid & (table_busy[TBL_CONTEXT_MAP] == 7'd0);
+  assign list_grant = ~builder_write_valid & ~map_write_valid & list_valid[0];
+  assign outputs_idle = ~gap & tables_idle & ~builder_write_valid & ~map_write_valid & (list_valid == 3'b000);
+
+  // each touched word takes a read and a write cycle in its table
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 7; t++) begin
+      if (rst) begin
+        table_busy[t] <= 7'd0;
+      end else if (builder_grant && (builder_words[t] != 7'd0)) begin
+        table_busy[t] <= 7'({builder_words[t], 1'b0} - 8'd1);
+      end else if (map_grant && (t == int'(TBL_CONTEXT_MAP))) begin
+        table_busy[t] <= 7'd1;
+      end else if (table_busy[t] != 7'd0) begin
+        table_busy[t] <= table_busy[t] - 7'd1;
+      end
+    end
+  end
   assign send = (state == S_SEND) & outputs_idle & ~builder_busy;
 
   always_ff @(posedge clk) begin
@@ -1474,7 +1515,7 @@ module dcmp_parser
   assign busy = state != S_IDLE;
 
   // own rules of the outputs
-  write_rate: assert property (@(posedge clk) disable iff (rst) (tbl_valid != 4'b0000) |=> (tbl_valid == 4'b0000));
+  write_to_idle_tables: assert property (@(posedge clk) disable iff (rst) builder_grant |-> builder_free);
   write_one_lane: assert property (@(posedge clk) disable iff (rst) $onehot0(tbl_valid));
   job_apart_from_write: assert property (@(posedge clk) disable iff (rst) (tbl_valid != 4'b0000) |-> (mb_valid == 4'b0000));
   job_after_write: assert property (@(posedge clk) disable iff (rst) (tbl_valid != 4'b0000) |=> (mb_valid == 4'b0000));

@@ -493,9 +493,11 @@ module dcmp_parser_code_builder
         emit_step <= 9'd0;
         emit_left <= 8'd1;
       end else if (buffer_length <= 4'd7) begin
+        // one fill: the lane replicates the entry over every word of the code
         emit_address <= {1'b0, short_word, slot_id};
-        emit_step <= 9'd4 << buffer_length;
-        emit_left <= 8'd128 >> buffer_length;
+        emit_data <= {1'b0, buffer_length, 1'b1, buffer_symbol};
+        emit_step <= 9'd0;
+        emit_left <= 8'd1;
         if (buffer_length == 4'd0) begin
           emit_address <= {1'b0, 7'd0, slot_id};
         end

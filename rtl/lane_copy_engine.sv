@@ -11,6 +11,12 @@ module lane_copy_engine
   output logic [15:0]          last_bytes,
   output logic                 ecc_abort,
   output logic                 ecc_abort_parity,
+  output logic                 object_end,
+
+  input  logic                 context_request,
+  input  logic [27:0]          context_position,
+  output logic                 context_valid,
+  output logic [15:0]          context_bytes,
 
   output logic                 win_rd_valid,
   output logic [10:0]          win_rd_addr,
@@ -27,6 +33,7 @@ module lane_copy_engine
 
   output logic [2:0]           dbuf_index,
   input  logic [63:0]          dbuf_data,
+  input  logic                 dbuf_ready,
   output logic                 dbuf_release
 );
 
@@ -218,13 +225,70 @@ module lane_copy_engine
 
   assign idle_take = (op_count == 3'd0) && (residue_count == 2'd0) && !abort;
   assign read_margin = signed'(out_position[27:3] - read_limit);
-  assign read_issue = reading && !read_gap && !abort && read_allowed
-                   && (stream_reserved != STREAM_FULL);
-  assign win_rd_valid = read_issue;
-  assign win_rd_addr = read_pair[10:0];
-
   // the output stage acknowledges an end before the next object is taken
   logic end_done;
+
+  // context reads: the pair of a far copy's last byte, and the pair before it
+  // when that byte starts its pair, ahead of the copy's own reads
+  logic        context_pending;
+  logic        context_low;
+  logic        context_live;
+  logic        context_low_bad;
+  logic [27:0] context_last;
+  logic [24:0] context_pair;
+  logic        context_clear;
+  logic        context_issue;
+  logic        stream_response;
+  logic        context_response;
+  logic [7:0]  context_low_byte;
+  logic signed [24:0] context_margin;
+
+  // a request that clears at once is read in the cycle it arrives
+  logic        direct_low;
+  logic        direct_issue;
+  logic        pending_issue;
+  logic [24:0] direct_pair;
+  logic signed [24:0] direct_margin;
+
+  assign direct_low = (context_position[2:0] == 3'd0);
+  assign direct_pair = direct_low ? (context_position[27:3] - 25'd1) : context_position[27:3];
+  assign direct_margin = signed'(out_position[27:3] - context_position[27:3] - 25'(PAIR_CLEARANCE >> 3));
+  assign direct_issue = context_request && !read_gap && !abort && !end_wait && (direct_margin >= 0);
+
+  assign context_pair = context_low ? (context_last[27:3] - 25'd1) : context_last[27:3];
+  assign context_margin = signed'(out_position[27:3] - context_last[27:3] - 25'(PAIR_CLEARANCE >> 3));
+  assign context_clear = (context_margin >= 0);
+  assign pending_issue = context_pending && !context_request && !read_gap && !abort && !end_wait && context_clear;
+  assign context_issue = direct_issue || pending_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_pending <= 1'b0;
+      context_live <= 1'b0;
+    end else if (context_request) begin
+      context_pending <= !direct_issue || direct_low;
+      context_live <= 1'b1;
+    end else if (abort || end_done) begin
+      context_pending <= 1'b0;
+      context_live <= 1'b0;
+    end else if (context_issue && !context_low) begin
+      context_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_request) begin
+      context_last <= context_position;
+      context_low <= direct_low && !direct_issue;
+    end else if (context_issue) begin
+      context_low <= 1'b0;
+    end
+  end
+
+  assign read_issue = reading && !read_gap && !abort && read_allowed && !context_issue
+                   && (stream_reserved != STREAM_FULL);
+  assign win_rd_valid = read_issue || context_issue;
+  assign win_rd_addr = direct_issue ? direct_pair[10:0] : (pending_issue ? context_pair[10:0] : read_pair[10:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,7 +299,7 @@ module lane_copy_engine
       issue_position <= '0;
       object_parity <= 1'b0;
     end else begin
-      read_gap <= read_issue || (take && !idle_take);
+      read_gap <= read_issue || context_issue || (take && !idle_take);
       read_allowed <= (read_margin >= 0) || (take && idle_take);
 
       if (take) begin
@@ -373,6 +437,7 @@ module lane_copy_engine
   logic        plan_credit;
   logic        plan_stream;
   logic        plan_quiet;
+  logic        plan_word;
   logic [1:0]  plan_pops;
 
   always_comb begin
@@ -387,6 +452,7 @@ module lane_copy_engine
     plan_credit = 1'b0;
     plan_stream = 1'b0;
     plan_quiet = 1'b0;
+    plan_word = 1'b0;
 
     if (abort) begin
       // drop everything up to the end, which waits for the reads still out
@@ -401,6 +467,7 @@ module lane_copy_engine
         end else begin
           plan_pop = 1'b1;
           plan_release = (head_kind == OP_DICTIONARY);
+          plan_word = (head_kind == OP_DICTIONARY);
         end
       end
     end else if (!head_valid) begin
@@ -432,6 +499,7 @@ module lane_copy_engine
       plan_end = 1'b1;
       plan_pop = 1'b1;
       plan_credit = 1'b1;
+      plan_quiet = 1'b1;
       plan_residue = RESIDUE_CLEAR;
     end else if (residue_count != 2'd0) begin
       plan_emit = 1'b1;
@@ -456,6 +524,7 @@ module lane_copy_engine
     end else if (!four_left && (step == 3'd0)) begin
       plan_pop = 1'b1;
       plan_release = 1'b1;
+      plan_word = 1'b1;
     end else begin
       plan_emit = 1'b1;
       plan_count = step;
@@ -464,6 +533,7 @@ module lane_copy_engine
       plan_pop = final_step;
       plan_release = final_step;
       plan_credit = 1'b1;
+      plan_word = 1'b1;
     end
   end
 
@@ -482,7 +552,8 @@ module lane_copy_engine
   logic [1:0]  residue_action;
   logic        release_buffer;
 
-  assign go = (credit_ok || !plan_credit) && (stream_ready || !plan_stream) && ((reads_in_flight == 3'd0) || !plan_quiet);
+  assign go = (credit_ok || !plan_credit) && (stream_ready || !plan_stream) && ((reads_in_flight == 3'd0) || !plan_quiet)
+           && (dbuf_ready || !plan_word);
   assign emit = plan_emit && go;
   assign emit_count = plan_count;
   assign op_pop = plan_pop && go;
@@ -543,7 +614,7 @@ module lane_copy_engine
       last_bytes <= '0;
     end else begin
       credits <= credits - 5'(emit) + 5'(out_credit);
-      reads_in_flight <= reads_in_flight + 3'(read_issue) - 3'(win_rsp_valid);
+      reads_in_flight <= reads_in_flight + 3'(win_rd_valid) - 3'(win_rsp_valid);
 
       if (end_done) begin
         stream_reserved <= '0;
@@ -606,6 +677,64 @@ module lane_copy_engine
     end
   end
 
+  // reads return in order, each marked as a copy or a context read
+  logic [3:0] tag_context;
+  logic [3:0] tag_low;
+  logic [3:0] tag_current;
+  logic [2:0] tag_slot;
+
+  assign stream_response = win_rsp_valid && !tag_context[0];
+  assign context_response = win_rsp_valid && tag_context[0] && tag_current[0] && context_live;
+  assign tag_slot = win_rsp_valid ? (reads_in_flight - 3'd1) : reads_in_flight;
+
+  // a newer request makes every context read in flight stale
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (win_rd_valid && (tag_slot == index[2:0])) begin
+        tag_context[index] <= context_issue;
+        tag_low[index] <= direct_issue ? direct_low : context_low;
+        tag_current[index] <= direct_issue || !context_request;
+      end else if (win_rsp_valid && (index < 3)) begin
+        tag_context[index] <= tag_context[index + 1];
+        tag_low[index] <= tag_low[index + 1];
+        tag_current[index] <= tag_current[index + 1] && !context_request;
+      end else begin
+        tag_current[index] <= tag_current[index] && !context_request;
+      end
+    end
+  end
+
+  // the byte before a pair-aligned last byte is byte 7 of the pair below
+  logic [7:0] context_byte_last;
+  logic [7:0] context_byte_before;
+
+  always_comb begin
+    context_byte_last = 8'd0;
+    context_byte_before = context_low_byte;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (context_last[2:0] == 3'(lane)) begin
+        context_byte_last = win_rsp_data[8*lane +: 8];
+      end
+      if ((lane > 0) && (context_last[2:0] == 3'(lane))) begin
+        context_byte_before = win_rsp_data[8*lane - 8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (context_request) begin
+      context_low_bad <= 1'b0;
+    end else if (context_response && tag_low[0]) begin
+      context_low_bad <= win_rsp_err;
+      context_low_byte <= win_rsp_data[63:56];
+    end
+  end
+
+  // a flagged pair ends the object like any window read, and its bytes are not used
+  assign context_valid = context_response && !tag_low[0] && !win_rsp_err && !context_low_bad;
+  assign context_bytes = {context_byte_before, context_byte_last};
+  assign object_end = end_done;
+
   assign drained = !cmd_valid && !reading && (op_count == 3'd0) && (residue_count == 2'd0);
   assign ecc_abort = abort;
   assign ecc_abort_parity = abort_parity;
@@ -626,7 +755,7 @@ module lane_copy_engine
     .clk         (clk),
     .rst         (rst),
     .clear       (end_done),
-    .write_valid (win_rsp_valid),
+    .write_valid (stream_response),
     .write_clean (!win_rsp_err),
     .write_data  (win_rsp_data),
     .pop_count   (stream_pops),
@@ -649,7 +778,7 @@ module lane_copy_engine
       reads_due <= '0;
       reads_back <= '0;
     end else begin
-      issue_trail <= {issue_trail[4:0], read_issue};
+      issue_trail <= {issue_trail[4:0], win_rd_valid};
       reads_due <= reads_due + 8'(issue_trail[5]);
       reads_back <= reads_back + 8'(win_rsp_valid);
     end
@@ -663,6 +792,16 @@ module lane_copy_engine
 
   window_read_clearance: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     read_issue |-> (read_headroom >= 0));
+
+  logic signed [27:0] context_headroom;
+
+  assign context_headroom = signed'(out_position - {(direct_issue ? direct_pair : context_pair), 3'b111} - 28'd65);
+
+  context_read_clearance: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    context_issue |-> (context_headroom >= 0));
+
+  context_read_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    win_rd_valid |=> !win_rd_valid);
 
   window_response_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     win_rsp_valid |-> (reads_in_flight != 3'd0));

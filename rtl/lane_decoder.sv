@@ -33,12 +33,17 @@ module lane_decoder
   input  logic [15:0]          engine_last_bytes,
   input  logic                 ecc_abort,
   input  logic                 ecc_abort_parity,
+  input  logic                 engine_end,
+  output logic                 context_request,
+  output logic [27:0]          context_position,
+  input  logic                 context_valid,
+  input  logic [15:0]          context_bytes,
 
   output logic                 dreq_valid,
   output logic [31:0]          dreq_data,
   input  logic                 dreq_busy,
   input  logic                 drsp_done,
-  input  logic [5:0]           drsp_count
+  input  logic [15:0]          drsp_tail
 );
 
   localparam int WINDOW_BITS = 70;
@@ -70,7 +75,6 @@ module lane_decoder
     CS_RUN,
     CS_UNCOMPRESSED,
     CS_WORD,
-    CS_WORD_WAIT,
     CS_FINISH,
     CS_FAIL,
     CS_END
@@ -375,6 +379,11 @@ module lane_decoder
 
   logic        fault;
 
+  logic        word_send;
+  logic [5:0]  word_size;
+  logic        word_tail_known;
+  logic [15:0] word_tail;
+
   assign abort_match = ecc_abort && (ecc_abort_parity == parity);
   assign job_start = mb_valid && (stage == CS_IDLE);
   assign start_compressed = job_start && (mb_kind == JOB_COMPRESSED) && !abort_match;
@@ -421,10 +430,11 @@ module lane_decoder
   logic        map_enable;
 
   for (genvar t = 0; t < 7; t++) begin : g_table
-    lane_table u_table (
+    lane_table #(.TABLE(3'(t))) u_table (
       .clk       (clk),
       .rst       (rst),
-      .wr_valid  (tbl_valid && (tbl_sel == 3'(t))),
+      .wr_valid  (tbl_valid),
+      .wr_sel    (tbl_sel),
       .wr_addr   (tbl_addr),
       .wr_data   (tbl_data),
       .rd_enable ((t == 6) ? map_enable : table_enable),
@@ -559,13 +569,39 @@ module lane_decoder
     .context_id (context_next)
   );
 
+  // context bytes after a copy or a word: the drain, a context read, the response, or the transform
+  logic        window_answer;
+  logic        word_answer;
+  logic        word_context;
+  logic        context_fill;
+  logic [15:0] fill_bytes;
+  logic        expect_window;
+  logic        expect_word;
+
+  assign window_answer = expect_window && context_valid;
+  assign word_answer = expect_word && drsp_done;
+  assign word_context = word_send && word_tail_known;
+  assign context_fill = context_load || window_answer || word_answer || word_context;
+
+  always_comb begin
+    if (context_load) begin
+      fill_bytes = engine_last_bytes;
+    end else if (window_answer) begin
+      fill_bytes = context_bytes;
+    end else if (word_answer) begin
+      fill_bytes = drsp_tail;
+    end else begin
+      fill_bytes = word_tail;
+    end
+  end
+
   always_comb begin
     if (literal_retire) begin
       context_p1 = literal_byte;
       context_p2 = p1;
-    end else if (context_load) begin
-      context_p1 = engine_last_bytes[7:0];
-      context_p2 = engine_last_bytes[15:8];
+    end else if (context_fill) begin
+      context_p1 = fill_bytes[7:0];
+      context_p2 = fill_bytes[15:8];
     end else begin
       context_p1 = p1;
       context_p2 = p2;
@@ -600,9 +636,18 @@ module lane_decoder
     endcase
   end
 
-  assign literal_entry = pool ? pool_entry : field_of(table_data[{1'b0, literal_tree[3:2]}], literal_tree[1:0]);
-  assign command_entry = pool ? pool_entry : field_of(table_data[4], command_type);
-  assign distance_entry = pool ? pool_entry : field_of(table_data[5], distance_tree);
+  // a code's first level is spread over the tables of its group by bits 6:5 of the word read
+  logic [1:0] read_quarter;
+
+  always_ff @(posedge clk) begin
+    if (table_enable) begin
+      read_quarter <= table_address[6:5];
+    end
+  end
+
+  assign literal_entry = pool ? pool_entry : field_of(table_data[{1'b0, literal_tree[3:2] ^ read_quarter}], literal_tree[1:0]);
+  assign command_entry = pool ? pool_entry : field_of(table_data[read_quarter[1] ? 5 : 4], command_type);
+  assign distance_entry = pool ? pool_entry : field_of(table_data[read_quarter[1] ? 4 : 5], distance_tree);
 
   // the pointer fields of the current code
   always_comb begin
@@ -1187,9 +1232,9 @@ module lane_decoder
     end else if (event_distance || event_copy) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
-    end else if (context_load) begin
-      p1 <= engine_last_bytes[7:0];
-      p2 <= engine_last_bytes[15:8];
+    end else if (context_fill) begin
+      p1 <= fill_bytes[7:0];
+      p2 <= fill_bytes[15:8];
       p1_valid <= 1'b1;
       p2_valid <= 1'b1;
     end else if (uncompressed_go) begin
@@ -1216,6 +1261,26 @@ module lane_decoder
         end
       endcase
       p1_valid <= 1'b1;
+    end
+  end
+
+  // an answer is used only for the last copy or word before the literal, and only while no
+  // literal has come after it, since a literal moves the context on
+  logic expect_clear;
+
+  assign expect_clear = literal_retire || event_distance || event_copy || context_fill || start_uncompressed;
+
+  always_ff @(posedge clk) begin
+    if (rst || object_reset || expect_clear) begin
+      expect_window <= 1'b0;
+      expect_word <= 1'b0;
+    end else begin
+      if (context_request) begin
+        expect_window <= 1'b1;
+      end
+      if (word_send && (word_size > 6'd1)) begin
+        expect_word <= 1'b1;
+      end
     end
   end
 
@@ -1267,7 +1332,6 @@ module lane_decoder
   logic        copy_over;
   logic [1:0]  stage_status;
   logic        stage_last;
-  logic        word_failed;
   logic        end_queued;
   logic        job_end;
   logic        use_after_copy;
@@ -1290,6 +1354,9 @@ module lane_decoder
   logic        word_bad;
   logic        word_length_bad;
   logic        cancel_now;
+  logic [27:0] fetch_position;
+  logic [27:0] copy_last;
+  logic [3:0]  ends_pending;
 
   assign command_emit = command_pending && (pack_count == 3'd0) && cmd_ready;
   assign ev_accept = ev_valid && (stage == CS_RUN) && (!command_pending || command_emit);
@@ -1322,7 +1389,10 @@ module lane_decoder
     .word_start    (word_start),
     .word_length   (copy_pending[4:0]),
     .word_request  (word_request),
-    .word_bad      (word_bad)
+    .word_bad      (word_bad),
+    .word_size     (word_size),
+    .word_tail_known (word_tail_known),
+    .word_tail     (word_tail)
   );
 
   // event checks against the bytes left in the meta-block
@@ -1335,6 +1405,7 @@ module lane_decoder
     word_start = 1'b0;
     cancel_now = 1'b0;
     symbol_release = 1'b0;
+    word_send = 1'b0;
 
     case (stage)
       CS_RUN: begin
@@ -1383,31 +1454,21 @@ module lane_decoder
         end
       end
 
+      // the word's length comes from its transform, so the command is queued with the request
       CS_WORD: begin
-        if (word_bad) begin
+        if (word_bad || ({19'd0, word_size} > remaining)) begin
           stage_fault_now = 1'b1;
           stage_next = CS_FAIL;
-        end else if (!dreq_busy) begin
-          stage_next = CS_WORD_WAIT;
-        end
-      end
-
-      CS_WORD_WAIT: begin
-        if (drsp_done) begin
+        end else if (!dreq_busy && (!command_pending || command_emit)) begin
+          word_send = 1'b1;
           command_create = 1'b1;
-          if (word_failed || ({19'd0, drsp_count} > remaining)) begin
-            command_next = {CMD_DICTIONARY, parity, 41'd0};
-            stage_fault_now = !word_failed;
-            stage_next = CS_FAIL;
+          command_next = {CMD_DICTIONARY, parity, 35'd0, word_size};
+          if ({19'd0, word_size} == remaining) begin
+            cancel_now = 1'b1;
+            stage_next = CS_FINISH;
           end else begin
-            command_next = {CMD_DICTIONARY, parity, 35'd0, drsp_count};
-            if ({19'd0, drsp_count} == remaining) begin
-              cancel_now = 1'b1;
-              stage_next = CS_FINISH;
-            end else begin
-              symbol_release = 1'b1;
-              stage_next = CS_RUN;
-            end
+            symbol_release = 1'b1;
+            stage_next = CS_RUN;
           end
         end
       end
@@ -1455,8 +1516,16 @@ module lane_decoder
       push_distance = 1'b0;
       cancel_now = 1'b0;
       symbol_release = 1'b0;
+      word_send = 1'b0;
     end
   end
+
+  // context read for a far copy that does not overlap itself, while the copy engine is in this object
+  localparam logic [13:0] WINDOW_DISTANCE = 14'd125;
+
+  assign context_position = copy_last - {14'd0, copy_distance};
+  assign context_request = command_create && (stage == CS_RUN) && (copy_distance >= WINDOW_DISTANCE)
+                        && ({11'd0, copy_distance} >= copy_pending) && (ends_pending == 4'd0) && !row_equal;
 
   assign symbol_halt = cancel_now || (stage == CS_FAIL) || (stage == CS_END) || (stage_next == CS_FAIL);
   assign ev_cancel = cancel_now || (stage == CS_FAIL) || (stage == CS_END);
@@ -1471,7 +1540,7 @@ module lane_decoder
   end
 
   // after a dictionary word ends the meta-block, the word holding its end must stay in the ring
-  assign hold_requests = (stage == CS_WORD) || (stage == CS_WORD_WAIT) || (stage == CS_FAIL) || (stage == CS_END)
+  assign hold_requests = (stage == CS_WORD) || (stage == CS_FAIL) || (stage == CS_END)
                       || ((stage == CS_FINISH) && use_after_copy) || (state == ST_HOLD) || (state == ST_IDLE);
   assign object_reset = (stage == CS_END) && end_queued && command_emit;
 
@@ -1484,10 +1553,12 @@ module lane_decoder
       mb_done <= 1'b0;
       dreq_valid <= 1'b0;
       pushed <= 1'b0;
+      ends_pending <= '0;
     end else begin
       stage <= stage_next;
       pushed <= cmd_valid && cmd_ready;
-      dreq_valid <= (stage == CS_WORD) && (stage_next == CS_WORD_WAIT);
+      dreq_valid <= word_send;
+      ends_pending <= ends_pending + 4'(object_reset) - 4'(engine_end);
 
       if (object_reset) begin
         parity <= !parity;
@@ -1514,7 +1585,7 @@ module lane_decoder
       command_data <= command_next;
     end
 
-    if ((stage == CS_WORD) && (stage_next == CS_WORD_WAIT)) begin
+    if (word_send) begin
       dreq_data <= word_request;
     end
 
@@ -1522,7 +1593,6 @@ module lane_decoder
       job_end <= 1'b0;
       stage_last <= mb_last;
       stage_status <= STATUS_OK;
-      word_failed <= 1'b0;
       use_after_copy <= 1'b0;
       ends_after_insert <= 1'b0;
       ends_after_copy <= 1'b0;
@@ -1538,9 +1608,6 @@ module lane_decoder
       end
       if (abort_match && (stage != CS_IDLE)) begin
         stage_status <= STATUS_ECC_ERROR;
-        if (stage == CS_WORD_WAIT) begin
-          word_failed <= 1'b1;
-        end
       end
       if (cancel_now) begin
         use_after_copy <= 1'b1;
@@ -1558,8 +1625,8 @@ module lane_decoder
       remaining <= remaining_after_insert;
     end else if (accept_copy && !distance_dictionary) begin
       remaining <= remaining - copy_pending;
-    end else if ((stage == CS_WORD_WAIT) && drsp_done && !word_failed) begin
-      remaining <= remaining - {19'd0, drsp_count};
+    end else if (word_send) begin
+      remaining <= remaining - {19'd0, word_size};
     end
 
     if (accept_command) begin
@@ -1574,8 +1641,25 @@ module lane_decoder
       out_position <= saturate(out_position, ev_insert);
     end else if (accept_copy && !distance_dictionary) begin
       out_position <= saturate(out_position, copy_pending);
-    end else if ((stage == CS_WORD_WAIT) && drsp_done) begin
-      out_position <= saturate(out_position, {19'd0, drsp_count});
+    end else if (word_send) begin
+      out_position <= saturate(out_position, {19'd0, word_size});
+    end
+
+    // the same count, modulo 2^28 as in the copy engine, for context reads
+    if (rst || object_reset) begin
+      fetch_position <= '0;
+    end else if (start_uncompressed) begin
+      fetch_position <= fetch_position + {3'd0, mb_mlen};
+    end else if (accept_command) begin
+      fetch_position <= fetch_position + {3'd0, ev_insert};
+    end else if (accept_copy && !distance_dictionary) begin
+      fetch_position <= fetch_position + {3'd0, copy_pending};
+    end else if (word_send) begin
+      fetch_position <= fetch_position + {22'd0, word_size};
+    end
+
+    if (accept_command) begin
+      copy_last <= fetch_position + {3'd0, ev_insert} + {3'd0, ev_copy} - 28'd1;
     end
 
     // job answer
@@ -1655,6 +1739,9 @@ module lane_decoder
   command_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     command_create |-> (!command_pending || command_emit));
   pack_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) pack_count <= 3'd4);
+  ends_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !((ends_pending == 4'd15) && object_reset) && !((ends_pending == 4'd0) && engine_end && !object_reset));
+  expectation_fresh: assert property (@(posedge clk) disable iff (rst !== 1'b0) context_request |-> !expect_clear);
   request_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) dreq_valid |-> !dreq_busy);
   job_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_valid |-> (stage == CS_IDLE));
   tables_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) tbl_valid |-> (stage == CS_IDLE));

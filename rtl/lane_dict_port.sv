@@ -6,7 +6,7 @@ module lane_dict_port (
   input  logic [31:0] dreq_data,
   output logic        dreq_busy,
   output logic        drsp_done,
-  output logic [5:0]  drsp_count,
+  output logic [15:0] drsp_tail,
 
   output logic        dict_req_valid,
   output logic [31:0] dict_req_data,
@@ -17,6 +17,7 @@ module lane_dict_port (
 
   input  logic [2:0]  dbuf_index,
   output logic [63:0] dbuf_data,
+  output logic        dbuf_ready,
   input  logic        dbuf_release
 );
 
@@ -43,6 +44,7 @@ module lane_dict_port (
   assign dict_req_valid = accept;
   assign dict_req_data = dreq_data;
   assign dreq_busy = busy;
+  assign dbuf_ready = busy && !waiting;
 
   // beats land at the fill point, so short beats before the last still pack densely
   assign beat = dict_rsp_valid && waiting;
@@ -81,8 +83,22 @@ module lane_dict_port (
     end else if (beat) begin
       fill <= fill_next;
     end
-    if (beat && dict_rsp_last) begin
-      drsp_count <= fill_next;
+  end
+
+  // last two bytes of the response, the last in bits 7:0
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      case (beat_count)
+        4'd0: drsp_tail <= drsp_tail;
+        4'd1: drsp_tail <= {drsp_tail[7:0], dict_rsp_data[7:0]};
+        4'd2: drsp_tail <= {dict_rsp_data[7:0], dict_rsp_data[15:8]};
+        4'd3: drsp_tail <= {dict_rsp_data[15:8], dict_rsp_data[23:16]};
+        4'd4: drsp_tail <= {dict_rsp_data[23:16], dict_rsp_data[31:24]};
+        4'd5: drsp_tail <= {dict_rsp_data[31:24], dict_rsp_data[39:32]};
+        4'd6: drsp_tail <= {dict_rsp_data[39:32], dict_rsp_data[47:40]};
+        4'd7: drsp_tail <= {dict_rsp_data[47:40], dict_rsp_data[55:48]};
+        default: drsp_tail <= {dict_rsp_data[55:48], dict_rsp_data[63:56]};
+      endcase
     end
   end
 
@@ -108,5 +124,8 @@ module lane_dict_port (
       end
     end
   end
+
+  // the copy engine frees the buffer only once the whole response is in
+  release_when_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) dbuf_release |-> dbuf_ready);
 
 endmodule

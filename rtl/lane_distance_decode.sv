@@ -21,7 +21,10 @@ module lane_distance_decode (
   input  logic        word_start,
   input  logic [4:0]  word_length,
   output logic [31:0] word_request,
-  output logic        word_bad
+  output logic        word_bad,
+  output logic [5:0]  word_size,
+  output logic        word_tail_known,
+  output logic [15:0] word_tail
 );
 
   // ring of the last four distances, the last in slot 0
@@ -98,8 +101,6 @@ module lane_distance_decode (
   assign dictionary = (value > {15'd0, max_distance});
 
   // dictionary word: the distance beyond the window is the word index and transform
-  logic [29:0] word_distance;
-  logic [14:0] word_max;
   logic [4:0]  word_copy_length;
   logic [29:0] word_id;
   logic [3:0]  word_bits;
@@ -108,8 +109,7 @@ module lane_distance_decode (
 
   always_ff @(posedge clk) begin
     if (word_start) begin
-      word_distance <= value;
-      word_max <= max_distance;
+      word_id <= value - {15'd0, max_distance} - 30'd1;
       word_copy_length <= word_length;
     end
   end
@@ -128,10 +128,148 @@ module lane_distance_decode (
     endcase
   end
 
-  assign word_id = word_distance - {15'd0, word_max} - 30'd1;
   assign word_index = 11'(word_id & ((30'd1 << word_bits) - 30'd1));
   assign word_transform = word_id >> word_bits;
   assign word_bad = (word_bits == 4'd0) || (word_transform > 30'd120);
   assign word_request = {9'd0, word_transform[6:0], word_index, word_copy_length};
+
+  // RFC 7932 appendix B: prefix length, bytes omitted, suffix length, and the
+  // suffix's last two bytes when it has two or more
+  logic [27:0] shape;
+  logic [2:0]  prefix_length;
+  logic [3:0]  omitted;
+  logic [3:0]  suffix_length;
+  logic [4:0]  body_length;
+
+  always_comb begin
+    case (word_transform[6:0])
+      7'd0: shape = {3'd0, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd1: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd2: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd3: shape = {3'd0, 4'd1, 4'd0, 1'b0, 16'h0000};
+      7'd4: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd5: shape = {3'd0, 4'd0, 4'd5, 1'b1, 16'h6520};
+      7'd6: shape = {3'd1, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd7: shape = {3'd2, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd8: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6620};
+      7'd9: shape = {3'd0, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd10: shape = {3'd0, 4'd0, 4'd5, 1'b1, 16'h6420};
+      7'd11: shape = {3'd0, 4'd2, 4'd0, 1'b0, 16'h0000};
+      7'd12: shape = {3'd0, 4'd1, 4'd0, 1'b0, 16'h0000};
+      7'd13: shape = {3'd2, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd14: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd15: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd16: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6E20};
+      7'd17: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6F20};
+      7'd18: shape = {3'd2, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd19: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd20: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd21: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h223E};
+      7'd22: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd23: shape = {3'd0, 4'd3, 4'd0, 1'b0, 16'h0000};
+      7'd24: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd25: shape = {3'd0, 4'd0, 4'd5, 1'b1, 16'h7220};
+      7'd26: shape = {3'd0, 4'd3, 4'd0, 1'b0, 16'h0000};
+      7'd27: shape = {3'd0, 4'd2, 4'd0, 1'b0, 16'h0000};
+      7'd28: shape = {3'd0, 4'd0, 4'd3, 1'b1, 16'h6120};
+      7'd29: shape = {3'd0, 4'd0, 4'd6, 1'b1, 16'h7420};
+      7'd30: shape = {3'd1, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd31: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd32: shape = {3'd1, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd33: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd34: shape = {3'd0, 4'd4, 4'd0, 1'b0, 16'h0000};
+      7'd35: shape = {3'd0, 4'd0, 4'd6, 1'b1, 16'h6820};
+      7'd36: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd37: shape = {3'd0, 4'd0, 4'd6, 1'b1, 16'h6D20};
+      7'd38: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7920};
+      7'd39: shape = {3'd0, 4'd5, 4'd0, 1'b0, 16'h0000};
+      7'd40: shape = {3'd0, 4'd6, 4'd0, 1'b0, 16'h0000};
+      7'd41: shape = {3'd5, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd42: shape = {3'd0, 4'd4, 4'd0, 1'b0, 16'h0000};
+      7'd43: shape = {3'd0, 4'd0, 4'd6, 1'b1, 16'h6520};
+      7'd44: shape = {3'd0, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd45: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6E20};
+      7'd46: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7320};
+      7'd47: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7320};
+      7'd48: shape = {3'd0, 4'd7, 4'd0, 1'b0, 16'h0000};
+      7'd49: shape = {3'd0, 4'd1, 4'd4, 1'b1, 16'h6720};
+      7'd50: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h0A09};
+      7'd51: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd52: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd53: shape = {3'd0, 4'd0, 4'd3, 1'b1, 16'h6420};
+      7'd54: shape = {3'd0, 4'd9, 4'd0, 1'b0, 16'h0000};
+      7'd55: shape = {3'd0, 4'd7, 4'd0, 1'b0, 16'h0000};
+      7'd56: shape = {3'd0, 4'd6, 4'd0, 1'b0, 16'h0000};
+      7'd57: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd58: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd59: shape = {3'd0, 4'd8, 4'd0, 1'b0, 16'h0000};
+      7'd60: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7420};
+      7'd61: shape = {3'd0, 4'd0, 4'd3, 1'b1, 16'h7920};
+      7'd62: shape = {3'd5, 4'd0, 4'd4, 1'b1, 16'h6620};
+      7'd63: shape = {3'd0, 4'd5, 4'd0, 1'b0, 16'h0000};
+      7'd64: shape = {3'd0, 4'd9, 4'd0, 1'b0, 16'h0000};
+      7'd65: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd66: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd67: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd68: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd69: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h223E};
+      7'd70: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd71: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd72: shape = {3'd5, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd73: shape = {3'd5, 4'd0, 4'd8, 1'b1, 16'h6520};
+      7'd74: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd75: shape = {3'd0, 4'd0, 4'd7, 1'b1, 16'h7320};
+      7'd76: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd77: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd78: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd79: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd80: shape = {3'd0, 4'd0, 4'd5, 1'b1, 16'h7420};
+      7'd81: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd82: shape = {3'd0, 4'd0, 4'd3, 1'b1, 16'h7220};
+      7'd83: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd84: shape = {3'd0, 4'd0, 4'd3, 1'b1, 16'h6C20};
+      7'd85: shape = {3'd1, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd86: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      7'd87: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd88: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd89: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd90: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6C20};
+      7'd91: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd92: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6520};
+      7'd93: shape = {3'd0, 4'd0, 4'd5, 1'b1, 16'h7320};
+      7'd94: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd95: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7420};
+      7'd96: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd97: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h223E};
+      7'd98: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      7'd99: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd100: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h6520};
+      7'd101: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd102: shape = {3'd2, 4'd0, 4'd0, 1'b0, 16'h0000};
+      7'd103: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd104: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd105: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd106: shape = {3'd0, 4'd0, 4'd4, 1'b1, 16'h7320};
+      7'd107: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd108: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      7'd109: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd110: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd111: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2C20};
+      7'd112: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd113: shape = {3'd0, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd114: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd115: shape = {3'd1, 4'd0, 4'd1, 1'b0, 16'h0000};
+      7'd116: shape = {3'd0, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      7'd117: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h2E20};
+      7'd118: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D22};
+      7'd119: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      7'd120: shape = {3'd1, 4'd0, 4'd2, 1'b1, 16'h3D27};
+      default: shape = '0;
+    endcase
+  end
+
+  assign {prefix_length, omitted, suffix_length, word_tail_known, word_tail} = shape;
+  assign body_length = (word_copy_length > {1'b0, omitted}) ? (word_copy_length - {1'b0, omitted}) : 5'd0;
+  assign word_size = {3'd0, prefix_length} + {1'b0, body_length} + {2'd0, suffix_length};
 
 endmodule
