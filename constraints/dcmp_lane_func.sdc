@@ -27,10 +27,11 @@ set boundary [at_mean_arrival clk]
 # port budgets in ps, outside share and what is left inside the lane after 32 ps of uncertainty
 #   ports                      outside  inside  outside path
 #   stg_ tbl_ mb_ dict_ out_   700      334.7   top register and spine wire, or the reverse
+#   dict_rsp_ scan_in          800      234.7   one top register or port for all four lanes
 #   win_rd_                    850      184.7   bay address mux to the window SRAM pins
 #   win_rsp_                   850      184.7   window SRAM output and SEC-DED corrector
 #   rst                        500      534.7   top reset register, with the fan-out tree inside
-set registered_in [get_ports -filter "direction == input" {stg_* tbl_* mb_* dict_* out_*}]
+set registered_in [get_ports -filter "direction == input" {stg_* tbl_* mb_* out_*}]
 set registered_out [get_ports -filter "direction == output" {stg_* mb_* dict_* out_*}]
 
 # registered buses
@@ -39,11 +40,19 @@ set_input_delay {*}$boundary -min 0 $registered_in
 set_output_delay {*}$boundary -max 700 $registered_out
 set_output_delay {*}$boundary -min 0 $registered_out
 
+# the dictionary response leaves one top register for all four lanes, so the farthest lane's
+# wire takes 100 ps more of the period
+set_input_delay {*}$boundary -max 800 [get_ports dict_rsp_*]
+set_input_delay {*}$boundary -min 0 [get_ports dict_rsp_*]
+
 # window port
 set_output_delay {*}$boundary -max 850 [get_ports win_rd_*]
 set_output_delay {*}$boundary -min 0 [get_ports win_rd_*]
 set_input_delay {*}$boundary -max 850 [get_ports win_rsp_*]
-set_input_delay {*}$boundary -min 0 [get_ports win_rsp_*]
+# the pair always comes straight from a window SRAM's output, whose clock-to-output is 218 ps in
+# its only view, so 100 ps is a floor with margin. A floor of 0 made hold repair put buffers on
+# these inputs that then took their setup slack. Flat timing at FF checks the real paths
+set_input_delay {*}$boundary -min 100 [get_ports win_rsp_*]
 
 # reset
 set_input_delay {*}$boundary -max 500 [get_ports rst]
@@ -51,8 +60,9 @@ set_input_delay {*}$boundary -min 0 [get_ports rst]
 
 # scan
 # scan_in is timed like the registered buses, because a false path from it would leave the first
-# register of every chain as an unconstrained endpoint
-set_input_delay {*}$boundary -max 700 [get_ports scan_in*]
+# register of every chain as an unconstrained endpoint. It comes from a top port that already
+# takes 300 ps outside the die, so it has the dictionary response's share
+set_input_delay {*}$boundary -max 800 [get_ports scan_in*]
 set_input_delay {*}$boundary -min 0 [get_ports scan_in*]
 set_output_delay {*}$boundary -max 700 [get_ports scan_out*]
 set_output_delay {*}$boundary -min 0 [get_ports scan_out*]

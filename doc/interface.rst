@@ -70,7 +70,7 @@ AXI4-Stream input
 
 An object is the bytes of one Brotli stream, sent as beats with one TID and ending with a beat that has TLAST. A lane decodes its objects one after another, in the order of their beats. Beats of different TIDs may be interleaved in any order.
 
-Every beat of an object but the last must have all 16 TKEEP bits high. On the last beat, TKEEP must have its low N bits high (N from 1 to 16). A byte whose TKEEP bit is low is taken as zero.
+Every beat of an object but the last must have all 16 TKEEP bits high. On the last beat, TKEEP must have its low N bits high (N from 1 to 16). A byte whose TKEEP bit is low is taken as zero, so the block decodes every object as its stream followed by the 16 - N zero bytes of its last beat.
 
 Each lane has a staging ring of 256 beats. A beat whose lane has a full ring waits inside the block, and ``s_axis_tready`` stays low, whatever the TID, until that ring has room. A lane's ring holds the ends of at most eight objects, and a beat with TLAST whose ring already holds eight waits in the same way. A lane frees ring space as it decodes, so the host must never wait for one object's output before sending the rest of it. The ring releases the beats of a header only when its parse ends, so a meta-block header (with the stream header, for the first) that spans more than 256 ring words, counted as whole words from the word that holds its first bit, ends the object with FALLBACK.
 
@@ -134,7 +134,7 @@ Every beat of an object but the last carries 32 bytes. The last beat carries 0 t
      - ECC_ERROR
      - A window word read for the object had an uncorrectable error.
 
-The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. One case is an exception. When a stream ends inside its last input beat, the lane reads the bytes past the beat's last valid byte as zeros, so the output before CORRUPT can hold bytes decoded from those zeros. The host must discard the output of every object that ends with a status other than OK. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
+The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. One case is an exception. When a stream ends inside its last input beat before its last meta-block is complete, the object is decoded from the stream followed by the 16 - N zero bytes of that beat. Its bytes are those that a reference decoder gives for that longer stream, up to the first fault or the first bit past the beat, and can include bytes decoded from the zeros. The status is CORRUPT, unless the zeros complete the last meta-block without a fault, in which case it is OK although the stream was cut. A compressed meta-block whose data would start exactly at the end of the object's last beat ends the object with CORRUPT when it is not the last meta-block, and with FALLBACK when it is. The host must discard the output of every object that ends with a status other than OK. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
 
 Dictionary port
 ---------------
@@ -179,9 +179,9 @@ Dictionary port
      - out
      - Held high: a response beat never waits
 
-A request names a static dictionary word and a transform, exactly as the distance code gives them (RFC 7932, section 8). The unit answers each request with the transformed word, in one or more beats. Every beat but the last holds 8 bytes. The last beat holds 0 to 8 bytes, so an empty result (a transform that omits the whole word) is one beat with ``dict_rsp_count`` of 0. A transformed word has at most 48 bytes. Should a response break these rules, a ``dict_rsp_count`` above 8 counts as 8, and a lane keeps the first 48 bytes of a longer response and uses it as a word of 48 bytes.
+A request names a static dictionary word and a transform, exactly as the distance code gives them (RFC 7932, section 8). The unit answers each request with the transformed word, in one or more beats. Every beat but the last holds 8 bytes. The last beat holds 0 to 8 bytes, so an empty result (a transform that omits the whole word) is one beat with ``dict_rsp_count`` of 0. A transformed word has at most 48 bytes. Should a response break these rules, a ``dict_rsp_count`` above 8 counts as 8, and a lane keeps the first 48 bytes of a longer response. A lane takes the length of a transformed word from the request's transform and copy length (RFC 7932, section 8) and writes exactly that many bytes, which a compliant response holds. Should a response hold fewer bytes, the bytes of the word past the response and the literal contexts after it are undefined, and should it hold more, the extra bytes are dropped. The object still ends, and later objects are not affected.
 
-The block assumes of the unit that it answers requests in the order in which it accepted them, that it presents the last beat of a response at most 64 ``clk`` cycles after the request was accepted, and that it is reset by ``rst_n``. Each lane has at most one request outstanding. When several lanes have a request waiting, they are sent in the order in which they were made, and lanes that made theirs in the same cycle are sent from the lowest lane upward.
+The block assumes of the unit that it answers requests in the order in which it accepted them, that it presents the last beat of a response at most 64 ``clk`` cycles after the request was accepted, and that it is reset by ``rst_n``. The workload rate of the plan is derived for a unit that presents the last beat of every response 16 cycles after it accepted the request. Each lane has at most one request outstanding, and sends its next request only after it has written out the previous word. When several lanes have a request waiting, they are sent in the order in which they were made, and lanes that made theirs in the same cycle are sent from the lowest lane upward.
 
 AXI4-Lite register block
 ------------------------
@@ -233,6 +233,8 @@ A write is taken when both its address and its data have been accepted, and it i
      - RO
      - 0
      - Window reads (word pairs) of lane n with an uncorrectable error in either bank
+
+The ECC counters count window reads, and a lane may read one word pair twice (for the context bytes after a copy and for the copy itself), so one faulty pair can count twice. A testbench predicts the counts from the reads that meet a fault, not from the faulty pairs.
 
 Counters are 32 bits wide, count in the ``clk`` domain and wrap. A read returns the value that the counter held at the ``clk`` edge on which the read data is taken. A clear written through ``CONTROL`` acts in exactly one ``clk`` cycle. An event in that same cycle is not counted.
 

@@ -149,11 +149,11 @@ Every lane port is registered on both sides of the boundary, except ``win_``, wh
    * - ``tbl_valid``
      - 1
      - in
-     - Pulse: one 16-bit entry write
+     - Pulse: one entry write, a fill or a single field
    * - ``tbl_sel``
      - 3
      - in
-     - 0 to 3 literal tables, 4 insert-and-copy table, 5 distance table, 6 context map, 7 lane registers
+     - 0 to 3 home table of a literal code, 4 insert-and-copy, 5 distance, 6 context map, 7 lane registers
    * - ``tbl_addr``
      - 10
      - in
@@ -161,7 +161,7 @@ Every lane port is registered on both sides of the boundary, except ``win_``, wh
    * - ``tbl_data``
      - 16
      - in
-     - Entry value
+     - Entry value, with the fill flag in bit 10
    * - ``mb_valid``
      - 1
      - in
@@ -283,12 +283,50 @@ The parser gives the lane one job at a time with ``mb_valid``, and the lane answ
 
 ``mb_done_status`` is CORRUPT when the data breaks RFC 7932, and ECC_ERROR when the copy engine has met an uncorrectable window word in the object. With any status other than OK, ``mb_done_end`` is high. After ``mb_done_end`` the top discards the object's remaining input up to its beat with TLAST. The lane starts every object with an output position of 0, the distance ring buffer at 4, 11, 15, 16 (the last distance first, RFC 7932 section 4) and both context bytes at 0.
 
-After an explicit distance the decoder may read the next insert-and-copy symbol before the copy has been checked. When the distance turns out to be a dictionary word that ends the meta-block, that symbol is discarded, and ``mb_done_pos`` is the position right after the distance.
+After an explicit distance the decoder may read the next insert-and-copy symbol, and any block switch ahead of it, before the copy has been checked. When the distance turns out to be a dictionary word that ends the meta-block, that symbol is discarded, a fault met while reading it is ignored, and ``mb_done_pos`` is the position right after the distance. A last meta-block whose final word ends at the last bit of the object therefore ends with OK, even though the discarded read ran past the word flagged last.
 
 Table entries
 ~~~~~~~~~~~~~
 
-A write through ``tbl_`` sets one 16-bit field of one 64-bit table word. The table wrapper reads the word, merges the field and writes it back in the next cycle, so the parser sends a lane at most one write in any two consecutive cycles. A write to table 7 sets a lane register at once. The parser sends ``mb_valid`` no earlier than two cycles after its last table write to that lane.
+A write to a pool word (``tbl_addr`` bit 9 set) sets one field of that word in table ``tbl_sel``. A write to first-level word w goes to the table of the group that holds word w of home table ``tbl_sel`` (Table format). A fill is a leaf of length L of 7 or less written with bit 10 set. It sets the field in every first-level word whose low L bits equal those of w, in every table of the group, with bit 10 cleared, and L = 0 fills all 128 words. Each table wrapper is a sequencer that reads a word it has to change, merges the field and writes the word back in the next cycle. A table is therefore busy for two cycles for each of its words that a write touches, and the tables of a group work in parallel.
+
+.. list-table:: Words that one write touches in each table
+   :header-rows: 1
+
+   * - Write
+     - Literal group (4 tables)
+     - Command group (2 tables)
+   * - Fill, L = 0
+     - 32 in each
+     - 64 in each
+   * - Fill, L from 1 to 5
+     - 2^(5 - L) in each
+     - 2^(6 - L) in each
+   * - Fill, L = 6
+     - 1 in each of two tables
+     - 1 in each
+   * - Fill, L = 7, pointer, or a leaf written without the flag
+     - 1 in one table
+     - 1 in one table
+   * - Pool entry
+     - 1 in the home table
+     - 1 in the home table
+
+The parser sends a write only when every table that it touches has finished its previous write, and writes to different tables may follow each other in consecutive cycles. A write to table 6 sets one field by read-modify-write as before, and a write to table 7 sets a lane register at once. The parser sends ``mb_valid`` only after every table of the lane has finished its last write.
+
+A table wrapper holds one write at a time. A write that reached a busy wrapper would be dropped or
+merged with the one in progress, so the parser never sends one, and an assertion in the wrapper
+(``write_spacing``) fails on any write that arrives while the wrapper is still busy. The parser keeps
+one busy count for each table number, shared by the four lanes, loaded at each write with two cycles
+for each word that the write touches. The counts run on through a requeue, an abort and the next
+grant and are cleared only by reset, so a header restarted on the same lane, or a header of another
+lane, never writes to a table before that table number has finished its last write on any lane. A
+count shared by the lanes can hold a write to another lane for up to 127 cycles that it did not need
+to wait, which costs less than four sets of counts.
+
+The fill flag is bit 10 of the entry, which a stored entry never has. A leaf of 7 bits or less with
+bit 10 set is therefore always a fill. A bench that wants a spoilt entry must set bit 10 in a pointer
+(bit 15 set), which is written as it stands and read back as invalid.
 
 Output credits
 ~~~~~~~~~~~~~~
@@ -303,6 +341,10 @@ The bay alternates read and write cycles on its two macros. The lane sends at mo
 The bay writes every output byte of the lane to the window at the lane's output position, which it counts from 0 at each object's start. It writes only whole 8-byte word pairs. The copy engine keeps the last 128 output bytes in flops and serves every copy of distance 124 or less from them. It reads the window only for distances of 125 or more, and a read covers only bytes more than 64 positions behind the engine's output position, counted in bytes sent on ``out_``. The bay's write lag (8 bytes in the lane's and the top's output registers, up to 7 in the packer's open pair and at most two queued pairs of 16, 31 bytes in all) is therefore always behind the oldest byte that a read may cover, so a read never meets a byte still on its way to the window. A history of only 64 bytes would not do, because the word pair that holds the source of a copy at distance 65 to 71 also holds bytes that the read rule excludes. The four history entries ahead of the output are rewritten every cycle, which is why the reach is 124 and not 128.
 
 The copy engine uses a returned word pair in the cycle that the lane's input register presents it, unless the pair is flagged uncorrectable. Counted from the engine's decision to read, the data is back in 3 or 4 cycles, within the limit of 6, and an assertion in the copy engine checks every read against 6 cycles.
+
+A context read is a window read of the lane for every rule above. The copy engine sends it only when its pair lies wholly more than 64 positions behind the output position, and it is followed by a free cycle like any other read. A context read that the rule does not yet allow waits beside the copy engine's own reads and never holds them back, so the output position keeps moving and the read goes out later, or the drain answers first. When the rule allows the read at the handover, it goes out in that cycle. Otherwise it goes out in the first free read slot after the rule allows it, ahead of the copy engine's next own read. The copy engine drops a context read that it has not sent when a newer one is handed over, when the object's End is taken, and on an abort. The End waits for every context read already sent, and no context read is sent after the End has been taken.
+
+Each read in flight is marked as a copy read or a context read, and a context read also as current or stale. A newer handover makes every context read in flight stale. Copy reads alone enter the copy's stream buffer. A stale context pair, or one flagged uncorrectable, delivers no bytes, and an uncorrectable context pair ends the object with ECC_ERROR as any window read does. A lane can therefore read one pair twice, once for the context and once for the copy.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -380,11 +422,36 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
 
 Bit 41 of every command is the object parity, which flips after each End. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
 
-The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary command, when the literal block type's context-map entries are not all equal, it waits until the copy engine reports ``drained`` (the queue empty and every command finished) and takes the bytes from ``last_bytes`` (the last byte in bits 7:0). With equal entries the context does not matter, and decoding goes on. The decoder reads ``drained`` only when it has no command pending and pushed none in the previous cycle, because the flag does not yet reflect a command written in that cycle.
+The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary word the bytes are unknown, and a literal whose block type has unequal context-map entries waits until one of the sources below delivers them. With equal entries the context does not matter, and decoding goes on. The insert-and-copy symbol that follows a copy is decoded during the wait.
 
-On a dictionary reference the decoder sends the request to the dictionary port (``dreq_valid``, ``dreq_data`` as at the top, only while ``dreq_busy`` is low), waits for ``drsp_done`` with the byte count, and then queues a dictionary command. The count gives the output position and the meta-block's remaining length. The copy engine reads the response from the port's buffer (six words of 8 bytes, ``dbuf_data`` following ``dbuf_index`` in the same cycle) and frees it with ``dbuf_release``. When the response cannot be used, because the word runs past MLEN or the object has been aborted, the decoder still queues a dictionary command, with a count of 0, so that the copy engine frees the buffer for the next request.
+.. list-table:: Sources of the context bytes
+   :header-rows: 1
 
-When the copy engine receives an uncorrectable window word, it sends no further byte of the object, raises ``ecc_abort`` with the object's parity, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read of the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
+   * - Source
+     - Used after
+     - Delivered
+   * - Context read
+     - A copy of distance 125 or more that does not overlap its own output (distance at least the length)
+     - With the window pair, in the cycle that the lane's input register presents it
+   * - Transform
+     - A dictionary word whose suffix has two bytes or more
+     - In the cycle that the request is sent
+   * - Dictionary response
+     - Any other dictionary word of two bytes or more
+     - With ``drsp_done`` (``drsp_tail``, the last byte in bits 7:0)
+   * - Drain
+     - Every copy and word
+     - When the copy engine reports ``drained`` (the queue empty and every command finished), from ``last_bytes``
+
+For a context read the decoder computes the position of the copy's last byte as pos + len - 1 - dist, with pos the copy's first position. The byte before it lies at the position before, because the source of a non-overlapping copy lies wholly before the copy. The decoder keeps the object's output position modulo 2^28 for this, counted as the copy engine counts it, and hands the position over in the cycle in which it accepts the copy. It does so only when the copy engine has finished every End that the decoder has queued, so that both count positions in the same object, and only when the current literal block type has unequal entries. The copy engine compares the position with its output position as a signed count of word pairs modulo 2^25, which is exact while less than 128 MiB of output lies between the decoder and the copy engine's output.
+
+Whichever source delivers first is used. An answer belongs to the last copy or word before it, and is used only while no literal has come after that copy or word. A literal, a new copy or word, the start of an uncompressed meta-block and the End of the object each drop the answer that the decoder awaits. The answer survives ``mb_done`` between two compressed meta-blocks of one object, because the context runs on across them. When one literal under equal entries follows the copy or word, the next literal's context is that literal and the word's last byte, which no early source gives, and the decoder waits for the drain. The decoder reads ``drained`` only when it has no command pending and pushed none in the previous cycle, because the flag does not yet reflect a command written in that cycle.
+
+On a dictionary reference the decoder takes the word's length from the transform (prefix length, bytes omitted and suffix length, RFC 7932 section 8, in a table of 121 entries) and checks it against the meta-block's remaining length. A word that runs past MLEN ends the object with CORRUPT and sends no request. Otherwise, once ``dreq_busy`` is low and the command port is free, the decoder sends the request (``dreq_valid``, ``dreq_data`` as at the top) and queues the dictionary command with that byte count in the same cycle, without waiting for the response. The count gives the output position and the meta-block's remaining length.
+
+The dictionary port holds one response in a buffer of six words of 8 bytes. ``dreq_busy`` rises when the port accepts a request and falls only when the copy engine frees the buffer with ``dbuf_release``, so a second word waits until the first has been written out, and no response overwrites one still unused. The copy engine starts a dictionary command only once the port holds the whole response (``dbuf_ready``), reads it through ``dbuf_index`` and ``dbuf_data`` (in the same cycle), and frees the buffer when it has written the word. A dictionary command that the copy engine drops after an abort also waits for ``dbuf_ready`` before it frees the buffer, because the unit answers every accepted request.
+
+When the copy engine receives an uncorrectable window word, from a copy read or a context read, it sends no further byte of the object, raises ``ecc_abort`` with the object's parity, drops any context read that it has not yet sent, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read that it has sent for the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
 
 Top datapath
 ------------
@@ -406,9 +473,10 @@ Dispatch also sends the lanes' dictionary requests to the port. Each response be
 Header parser
 ~~~~~~~~~~~~~
 
-The parser reads the stream header and each meta-block header of the granted lane from its ring, starting at ``grant_pos``, writes the lane's tables and registers, and then starts the job. It reads two code lengths a cycle (``CODE_LENGTHS_PER_CYCLE`` = 2). The parser reads each complex code's lengths twice. The first pass counts them, the builder sets up the code from the counts while the bit window goes back, and the second pass hands the lengths to the builder through a queue of four rows. The first pass of the next code may overlap the builder's last table writes.
+The parser reads the stream header and each meta-block header of the granted lane from its ring, starting at ``grant_pos``, writes the lane's tables and registers, and then starts the job. It reads ``CODE_LENGTHS_PER_CYCLE`` code lengths a cycle (2). The parser reads each complex code's lengths twice. The first pass counts them, the builder sets up the code from the counts while the bit window goes back, and the second pass hands the lengths to the builder through a queue of four rows. The builder sends one fill for each symbol of 7 bits or less, one write for each pointer and one for each pool entry, and keeps a busy count for each table number, shared by the lanes (Table entries). The first pass of the next code may overlap the builder's last table writes.
 
-- The data runs out at the end of the word flagged last, not at its last byte with TKEEP high.
+- The data runs out at the end of the word flagged last, not at its last byte with TKEEP high. The parser reads the bytes after the last byte with TKEEP high as zeros, as the lane does.
+- A compressed meta-block whose data would start at the end of the word flagged last has no data bits, and a job there would read past the object's last word. When the meta-block is not the last (ISLAST clear), the stream is cut, and the parser ends the object with CORRUPT. A last meta-block can legally need no data bits, for example when every code has a single symbol and no command has extra bits. The parser cannot tell that from a cut, so it ends the object with FALLBACK and the host decodes it.
 - When the ring runs dry in mid-header, the parser requeues the lane and later restarts the header from its first bit.
 - The IMTF bit of a context map follows the map's values. The parser writes the map with the inverse move-to-front transform applied, since the stock encoder sets the bit, and when the bit is 0 it reads and writes the map a second time from its first symbol, without the transform. These reads go back to earlier words of the same header, all at or after the word of ``grant_pos``, which the ring still holds.
 - A FALLBACK for a pool overflow in one code wins over a CORRUPT or a requeue met in the next code.
@@ -450,7 +518,7 @@ Each lane has a transfer queue of 8 entries and a beat assembly. The port shows 
 Rate
 ----
 
-Each lane retires at most one prefix symbol a cycle and sustains one literal a cycle while the command queue has room. The decoder's unit bench gives the cycles below, and the copy engine's drain sets the cost of a context wait.
+Each lane retires at most one prefix symbol a cycle and sustains one literal a cycle while the command queue has room. The costs below are measured in the lane's unit bench, which runs the lane with a scripted header load (run ctx-lane-2), and they are the ones the bench checks against.
 
 .. list-table:: Decoder cycles
    :header-rows: 1
@@ -465,12 +533,44 @@ Each lane retires at most one prefix symbol a cycle and sustains one literal a c
      - 1 more, or 2 with a long code
    * - Implicit distance after an insert length of 0
      - 1 idle cycle
-   * - Context wait
-     - about 6
-   * - Dictionary reference
-     - about 17
+
+.. list-table:: Decoder cycles beyond the symbol, workload2 (workload3)
+   :header-rows: 1
+
+   * - Item
+     - Events
+     - Cycles
+     - Mean
+   * - Context wait answered by a context read
+     - 4,199 (4,081)
+     - 16,454 (15,602)
+     - 3.9
+   * - Context wait answered by the dictionary response
+     - 204 (196)
+     - 5,490 (5,120)
+     - 26.9 (26.1)
+   * - Context wait answered by the drain
+     - 245 (295)
+     - 3,155 (3,974)
+     - 12.9 (13.5)
+   * - Context wait answered by the transform
+     - 99 (71)
+     - 451 (284)
+     - 4.6 (4.0)
+   * - Dictionary reference, from the decoder's check to the request
+     - 552 (530)
+     - 2,230 (1,912)
+     - 4.0 (3.6)
    * - Block switch, with the reload of the context-map entries
-     - 5 to 9 (8.9 on average in the quality-11 objects)
+     - 35 (51)
+     - 311 (455)
+     - 8.9
+   * - Event register busy behind a full command queue
+     -
+     - 953 (819)
+     -
+
+A context read costs one cycle for the handover, the window round trip of 3 or 4 cycles, and one cycle for the literal tree register, less the cycles of the insert-and-copy symbol decoded meanwhile. The measured waits are 2 cycles (442), 3 (1,373), 4 (1,242), 5 (638), 6 (326), 7 (120), 8 to 10 (57) and 17 (1) in workload2. The longer ones are reads of two pairs (the last byte first in its pair) and reads that the read rule held back. 7,443 context reads were handed over in workload2, 5,151 of them sent in the cycle of the handover. A dictionary answer costs the unit's 16 cycles of the Interface, the lane and top port registers on both ways, and the request's own two cycles. A dictionary reference waits longer than one cycle only when the previous word has not yet been written out.
 
 .. list-table:: Copy engine drain, from the queue write to ``drained``, in cycles
    :header-rows: 1
@@ -492,15 +592,45 @@ Each lane retires at most one prefix symbol a cycle and sustains one literal a c
      - 6 or 7
      - 9
 
-On long copies the copy engine moves 4.0 bytes a cycle, from the history and from the window alike, start-up included. A lane is idle while the parser reads its header. The cycles a lane needs for an object therefore follow from the model's counts (``python3 -m model.report``) and the parser's header cycles as
+A drained wait also covers the literals and copies queued ahead of the copy, so it is longer than this table alone gives. On long copies the copy engine moves 4.0 bytes a cycle, from the history and from the window alike, start-up included. A lane is idle while the parser reads its header. The cycles that a lane needs for an object follow from the model's counts (``python3 -m model.report``), the parser's header cycles and the table above as
 
-   cycles = symbols + second-level lookups + 6 x context waits + 17 x dictionary references + 9 x block switches + header cycles
+   cycles = symbols + second-level lookups + context waits + dictionary references + block switches + queue stalls + header cycles
 
-A context wait is a literal after a copy or a dictionary word whose block type has unequal context-map entries. The idle cycle after an implicit distance is left out, since it adds at most 265 cycles to a workload object.
+.. list-table:: Cycles of the quality-11 lanes (run ctx-lane-2)
+   :header-rows: 1
+
+   * - Object
+     - Symbols and second-level
+     - Context waits
+     - Dictionary
+     - Switches
+     - Queue stalls
+     - Decoding (measured)
+     - Header cycles
+   * - workload2
+     - 52,259
+     - 24,394
+     - 2,103
+     - 311
+     - 953
+     - 80,121
+     - 11,577 (parser as committed)
+   * - workload3
+     - 52,209
+     - 24,158
+     - 1,789
+     - 455
+     - 819
+     - 79,558
+     - 12,380 (parser as committed)
+
+The wait columns count the cycles in which no symbol retired, by cause, so they are a little below the sums of the events above, whose waits partly overlap the insert-and-copy symbol. The bench sends the beats of the four objects interleaved one by one, and a full ring holds ``s_axis_tready`` low for every TID, so every lane takes in compressed bytes at the rate of the lane that needs the most cycles for each input byte, and the slowest object sets the total. With the parser as committed the integrated workload run gives 4.40 bytes a cycle (run ctx-top-2, against 3.1954 in run ctx-top-base with the same testbench), and 3.81 over the whole run. With the faster table load as well, it gives 4.64, and 4.18 over the whole run (run ctx-top-3).
+
+Six bytes a cycle need a quality-11 lane to finish its object, header included, in about 62,300 cycles. Its symbols alone take 52,300, so every wait and header cycle together must stay under about 10,000, while the context reads alone take about 16,000. The workload target is therefore not met. The context reads set the gap. Each needs a window round trip, and about 4,200 of them fall in each quality-11 object, so no read through the window closes it. The dictionary answers (about 5,500 cycles), the drained waits (about 3,000 to 4,000) and the header cycles add to it.
 
 The workload is four objects of 96 KiB (98,304 bytes) of text from the project's generator, compressed by the stock encoder with lgwin 14, workload0 and workload1 at quality 5 and workload2 and workload3 at quality 11. Each has two meta-blocks, the first of 64 KiB. The text needs a long tail of rare words, without which the encoder at lgwin 14 does not split the object after 64 KiB. Every object fits the accepted bounds. The largest values are NTREESL 13, NBLTYPESL 2 and NBLTYPESD 3, the longest codes have 11 bits (literals), 13 (insert-and-copy) and 13 (distances), and no table uses more than 218 of its 512 pool entries.
 
-.. list-table:: Derivation for the workload (model counts of the committed vectors)
+.. list-table:: Model counts of the workload objects
    :header-rows: 1
 
    * - Object
@@ -511,9 +641,6 @@ The workload is four objects of 96 KiB (98,304 bytes) of text from the project's
      - Dictionary
      - Switches
      - Header cycles
-     - Bytes a cycle
-     - Bytes a cycle, waits hidden
-     - Needed for 6
    * - workload0
      - 43,625
      - 48,058
@@ -522,9 +649,6 @@ The workload is four objects of 96 KiB (98,304 bytes) of text from the project's
      - 0
      - 1
      - 3,901
-     - 1.78
-     - 1.78
-     - 1.44
    * - workload1
      - 43,996
      - 48,090
@@ -533,9 +657,6 @@ The workload is four objects of 96 KiB (98,304 bytes) of text from the project's
      - 257
      - 2
      - 4,189
-     - 1.64
-     - 1.64
-     - 1.42
    * - workload2
      - 40,172
      - 49,765
@@ -544,9 +665,6 @@ The workload is four objects of 96 KiB (98,304 bytes) of text from the project's
      - 552
      - 35
      - 11,577
-     - 0.96
-     - 1.34
-     - 1.56
    * - workload3
      - 39,720
      - 49,452
@@ -555,22 +673,66 @@ The workload is four objects of 96 KiB (98,304 bytes) of text from the project's
      - 530
      - 51
      - 12,380
-     - 0.96
-     - 1.33
-     - 1.58
 
-The bench sends the beats of the four objects interleaved one by one, and a full ring holds ``s_axis_tready`` low for every TID. Every lane therefore takes in compressed bytes at the same rate, set by the lane that needs the most cycles for each input byte, and the slowest object sets the total. A lane's share of the output is in inverse proportion to its compressed size, so 6 bytes a cycle need the output rates in the last column (0.64 compressed bytes a cycle into each lane). The quality-11 lanes need the most and deliver the least. With the derived rates the total is 0.96 / 1.58 x 6 = 3.65 bytes a cycle, and 5.05 with every context wait hidden. Without the coupling, the same lanes would sum to 5.34 and 6.08.
+The parser's unit bench measures the header cycles below at two code lengths a cycle (runs
+perf_base and main_perf). A fill keeps the tables of its group busy for two cycles for each word it
+touches, and each pool entry takes two cycles in its home table, so a literal code costs at least 64
+cycles and an insert-and-copy or distance code 128, plus two for each of its pool entries.
 
-The first integrated run (bench-1) measured 3.19 bytes a cycle, and 2.81 over the whole run. Ring 3 was full in 87% of the cycles and the input was stalled in 84%. In the lane harness of that RTL the quality-11 objects decoded at 0.75 and 0.76 bytes a cycle. After the decoder's rework its unit bench decodes workload2 alone at 1.16 bytes a cycle and workload0 at 1.91.
+.. list-table:: Header cycles per meta-block, two code lengths a cycle
+   :header-rows: 1
 
-Hiding the context waits needs the copy's last two bytes before the copy engine reaches them, which an early fetch gives only where both bytes have already been produced (design review S1). The RTL waits for the drain. Even with every wait hidden, a quality-11 lane needs about 73,500 to 74,100 cycles for its object, against 62,300 to 63,000 for 6 bytes a cycle in total. The workload target therefore stands as an open item.
+   * - Object
+     - Frozen RTL
+     - Fills and spread tables
+   * - workload0
+     - 2,190 + 1,484
+     - 1,822 + 1,191
+   * - workload1
+     - 2,398 + 1,516
+     - 1,888 + 1,226
+   * - workload2
+     - 5,923 + 4,880
+     - 3,570 + 2,990
+   * - workload3
+     - 6,587 + 5,068
+     - 4,087 + 2,949
+   * - Total
+     - 30,046
+     - 19,723
 
-The header work is the parser's own load. At two code lengths a cycle the parser spends 2,190 and 1,484 cycles on the two headers of workload0, 2,398 and 1,516 on workload1, 5,923 and 4,880 on workload2, and 6,587 and 5,068 on workload3 (30,046 in all, measured on the parser's own bench). Most of them go to table writes at one in two cycles, so the number of code lengths a cycle barely moves the total (Sizes).
+.. list-table:: Writes on ``tbl_`` in the first header of each quality-11 object
+   :header-rows: 1
+
+   * - Object
+     - Frozen RTL
+     - Fills and spread tables
+   * - workload2
+     - 2,473 writes in 5,923 cycles (2,048 first-level, 300 pool, 34 context map, 91 registers)
+     - 945 writes in 3,570 cycles (520 first-level, 300 pool, 34 context map, 91 registers)
+   * - workload3
+     - 2,764 writes in 6,587 cycles
+     - 1,123 writes in 4,087 cycles (663 first-level, 336 pool)
+
+The quality-11 objects fall from 10,803 and 11,655 to 6,560 and 7,036 header cycles, above the 5,000
+that the target asked for. About 760 cycles of each first header go to the block-switch codes and
+the context maps before the first prefix code, and the pool entries (300 in workload2's first header)
+take 600 cycles of their home tables. With each write at one a cycle and no table limit, the same
+parser measured 3,208 + 2,709 and 3,620 + 2,641 (run v2, a bound, not a design), so the rest is the
+parser's own parsing of the code lengths and rows. The model's header work (``python3 -m model.report``,
+code lengths plus the home tables' busy cycles) gives 3,385 + 2,926 and 3,609 + 2,780 for the two
+objects.
+
+The top bench's workload run measures 3.2027 bytes a cycle with the changed table load (run
+new_workload, and so-bench2 gives the same figure) against 3.1954 for the frozen RTL in the same
+bench build and seed (run base_workload), and 2.9822 against 2.8444 over the whole run. The measured
+window starts once all four TIDs have output, so it leaves out the first headers, and the second
+headers fall where the slowest lane's decode sets the pace, which is why the figure moves by 0.2%.
 
 Table format and accepted streams
 ---------------------------------
 
-Each of the tables 0 to 5 is one 256 x 64 macro: words 0 to 127 hold the first-level entries and words 128 to 255 a pool of 512 second-level entries. Entry f of word w is bits 16f + 15 to 16f. Up to four prefix codes share a table, one in each field (slot) of the first-level words, and the pool is shared by the codes in the table. A code is looked up with the next 7 stream bits as the word, and its slot as the field.
+Each of the tables 0 to 5 is one 256 x 64 macro: words 0 to 127 hold the first-level entries and words 128 to 255 a pool of 512 second-level entries. Entry f of word w is bits 16f + 15 to 16f. A code is looked up with the next 7 stream bits as the word, the first stream bit in bit 0. Tables 0 to 3 form the literal group and tables 4 and 5 the command group, and every table of both groups is read at the same word. Each code has a home table and a slot (field) in its group. Its first-level entry for word w is field slot of word w in table home XOR (w / 32) in the literal group, and home XOR (w / 64) in the command group, so the code's first level is spread evenly over the tables of its group. Its pool lies in its home table, and the pool of a table is shared by the codes at home there.
 
 .. list-table:: Entry format
    :header-rows: 1
@@ -582,7 +744,7 @@ Each of the tables 0 to 5 is one 256 x 64 macro: words 0 to 127 hold the first-l
      - Code length L, 0 to 15, in bits
      - Second-level bits K, 1 to 8
    * - 10
-     - 0
+     - 0 in the table. Set in a write, it asks for a fill (Table entries).
      - 0
    * - 9:0
      - Symbol
@@ -590,7 +752,7 @@ Each of the tables 0 to 5 is one 256 x 64 macro: words 0 to 127 hold the first-l
 
 A pointer sends the lookup to pool entry P + v, where v is the K stream bits after the first 7. That entry is word 128 + (P + v) / 4, field (P + v) mod 4, and is a leaf whose L counts all the code's bits. A code of 7 bits or less decodes in one cycle, and a longer one (up to 15 bits) in two. Codes are written bit-reversed, as the stream sends them: a code of length L fills every first-level word whose low L bits are its reversed code. The parser allocates pool entries to the codes of a table in code order from entry 0. Within a code, the groups of 9- to 15-bit codes follow each other in ascending order of their 7-bit prefix from the table's running base.
 
-Literal prefix code t (0 to 15) lies in table t / 4, slot t mod 4. Insert-and-copy code t (the block type) lies in table 4, slot t. Distance code t (0 to 3) lies in table 5, slot t. The context map is table 6, with one 4-bit tree index per context, the final index after any inverse move-to-front transform. The literal entry for block type b and context id c is nibble c mod 4 of field (c / 4) mod 4 of word 4b + c / 16. The distance entry for block type b and context id c is nibble c of field b mod 4 of word 128 + b / 4.
+Literal prefix code t (0 to 15) has home table t / 4 and slot t mod 4. Insert-and-copy code t (the block type) has home table 4 and slot t, and distance code t (0 to 3) home table 5 and slot t. A literal lookup thus takes field t mod 4 of table (t / 4) XOR (w / 32), an insert-and-copy lookup field t of table 4 XOR (w / 64), and a distance lookup field t of table 5 XOR (w / 64), where w is the word that was read. The decoder registers bits 6:5 of every first-level read address for this select, beside the tree index, so the select comes from flops. The context map is table 6, with one 4-bit tree index per context, the final index after any inverse move-to-front transform. The literal entry for block type b and context id c is nibble c mod 4 of field (c / 4) mod 4 of word 4b + c / 16. The distance entry for block type b and context id c is nibble c of field b mod 4 of word 128 + b / 4.
 
 A stream is accepted when its WBITS is 14 or less and each meta-block keeps to these bounds: at most 16 literal prefix codes, 4 insert-and-copy codes and 4 distance codes, at most 32 literal block types, 4 insert-and-copy block types and 32 distance block types, and at most 512 second-level entries in each table. A legal stream beyond them ends its object with FALLBACK. Note that the stock encoder raises WBITS to 18 at quality 0 and 1 whatever lgwin it is given, so its output at those qualities always ends with FALLBACK.
 
@@ -691,23 +853,43 @@ The lane has 6,140 registers and 4,329 um2 of cells at synthesis, and 5,058 um2 
 
 The top has 9,248 registers at synthesis. The first synthesis (run top-synth-1) gave 63,656 cells, over sign-off's ceiling of 51,000 (1.5 times the specification's limit of 34,000). Three changes brought it under: the parser reads each complex code twice instead of holding 704 code lengths in flops, output merge keeps 8 transfers per lane and shows the finished beat without a port register, and each staging ring lists up to eight object ends instead of holding a last flag per word. The top's estimate is corrected from 17,000 to about 50,000 placed cells.
 
-.. list-table:: Header parser against ``CODE_LENGTHS_PER_CYCLE`` (parser synthesized alone)
+.. list-table:: Header parser against ``CODE_LENGTHS_PER_CYCLE`` (runs repo_c1, repo and repo_c4)
    :header-rows: 1
 
    * - Code lengths a cycle
      - Workload header cycles
      - Parser cells
+     - Top cells
+     - Top worst slack at synthesis
+     - Workload bytes a cycle
    * - 1
-     - 33,479
-     - 22,077
+     - 21,266
+     - 16,154
+     - 42,824
+     - -362 ps
+     - 3.2388
    * - 2
-     - 32,047
-     - 25,174
+     - 19,723
+     - 18,112
+     - 44,777
+     - -254 ps
+     - 3.2027
    * - 4
-     - 31,614
-     - 31,059
+     - 19,312
+     - 21,915
+     - 48,437
+     - -877 ps
+     - 3.2076
 
-The table above was measured before the two-pass change, with the parser synthesized alone. At four code lengths a cycle the parser misses timing by 584 ps. ``CODE_LENGTHS_PER_CYCLE`` stays at 2 for the frozen RTL. One length a cycle would save about 3,100 parser cells for 4% more header cycles, but the top is under its cell ceiling and meets timing after routing with 2 (run top-route-1), and neither value moves the workload rate measurably. The whole design comes to about 172,000 cells at synthesis (four lanes of 31,899 and the top's 44,158) and about 190,000 placed, against the first estimate of 113,000, with 40 macros.
+The top was synthesized with the lane as a block (tools/synth.tcl with the lane's slow view), runs
+repo_c1, repo and repo_c4, and the frozen RTL gives 44,399 top cells and 17,617 parser cells at two
+code lengths a cycle (run repo_base). The header cycles are from the parser's unit bench and the
+workload figures from the top bench (runs c1_workload, new_workload, c4_workload). No value reaches
+6 bytes a cycle, and the three workload figures lie within 1.2% of each other, which one seed does
+not separate from the interleave's own variation. ``CODE_LENGTHS_PER_CYCLE`` stays at 2. Four lengths a cycle misses timing
+by far, and one length a cycle saves 1,958 parser cells for 7.8% more header cycles.
+
+The whole design comes to about 172,000 cells at synthesis (four lanes of 31,899 and the top's 44,158) and about 190,000 placed, against the first estimate of 113,000, with 40 macros.
 
 Floorplan
 ---------
@@ -879,10 +1061,14 @@ A path across the lane's boundary runs from a register on one side to a register
      - Outside
      - Inside
      - Outside path
-   * - ``stg_``, ``tbl_``, ``mb_``, ``dict_``, ``out_``, ``scan_in``
+   * - ``stg_``, ``tbl_``, ``mb_``, ``dict_req_``, ``out_``
      - 700
      - 334.7
      - top register and spine wire, or the reverse
+   * - ``dict_rsp_``, ``scan_in``
+     - 800
+     - 234.7
+     - one top register (the dictionary response) or top port (``scan_in``, 300 ps outside the die) for all four lanes, and the spine wire to the farthest lane
    * - ``win_rd_``
      - 850
      - 184.7
@@ -898,9 +1084,9 @@ A path across the lane's boundary runs from a register on one side to a register
 
 Inside the lane a registered bus holds only its port register and the wire to the pin, so the top takes most of the period for the run along the spine. Each direction of a window read crosses the boundary within one cycle. A read leaves the lane's ``win_rd_`` register and is latched by the macros at the next edge, and the corrected pair reaches the lane's ``win_rsp_`` register one cycle after the macros latch it. At the top's synthesis, the path from bay 2's macro to ``u_lane2/win_rsp_err`` missed by 23 ps, an estimate. After placement on the stand-in lane view (run top-place-standin, an estimate) the ``win_rsp_err`` paths had 26.5 to 41.7 ps of slack, the least of the window buses.
 
-The budgets hold in all four placements because the lane's layout is the same in each, so its inside share is met once for all four. Each bay stands in the same place relative to its lane's window edge (the gap, the even bank next to the lane, the banks at the same height), and lane 2 and bay 2 are mirrored together, so every window path has the same length. The north-edge buses are of different lengths in the four places, and all of that difference falls in the top's 700 ps share.
+The budgets hold in all four placements because the lane's layout is the same in each, so its inside share is met once for all four. Each bay stands in the same place relative to its lane's window edge (the gap, the even bank next to the lane, the banks at the same height), and lane 2 and bay 2 are mirrored together, so every window path has the same length. The north-edge buses are of different lengths in the four places, and all of that difference falls in the top's share. The dictionary response and ``scan_in`` are driven once for all four lanes, and their longest run, to ``u_lane1``, took 753 and 779 ps on the layout of run topphys-final, which is why their share is 800 ps.
 
-``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
+The minimum outside delay is 0 for every port but ``win_rsp_``, whose pair comes straight from a window SRAM's output with its 218 ps clock-to-output, so its floor is 100 ps. With a floor of 0, hold repair put buffers on those inputs that took their setup slack, and flat timing at FF checks the real paths. ``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
 
 .. list-table:: Top port budgets in ``func`` (ps)
    :header-rows: 1
@@ -923,3 +1109,68 @@ The budgets hold in all four placements because the lane's layout is the same in
      - 1,141.3
 
 The outside shares are the specification's limits. ``rst_n`` and ``lite_rst_n`` reach only their synchronizers, so each is bounded to one period of its own clock regardless of clock latency, with no hold check.
+
+Verification
+------------
+
+The testbench ``dcmp_tb`` is written from the Interface document. It drives every port of ``dcmp_top`` and checks every output byte against the reference model's output for its case, the status of every object, the handshake rules of all four ports, the quiet periods of both resets and the registers. A stand-in for the dictionary and transform unit answers from each case's dictionary file in request order, within 64 cycles. The bench's models of the window macros can invert any bits of the next read of either bank of a bay, which reaches every data and check bit of the SEC-DED code, whereas ``ECC_INJECT`` reaches only data bits 0 and 1.
+
+A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 20,000 cycles while objects are in flight. Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+   * - ``workload``
+     - The four workload objects, sent beat by beat in turn, with the rate figures
+   * - ``directed``
+     - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, and ``dict_end``, whose first meta-block ends on a dictionary reference. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1
+   * - ``backpressure``
+     - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-object at both ``lite_clk`` phases, and the accesses of the first cycle after it
+   * - ``reset_lite``
+     - ``lite_rst_n`` alone while a write and then a read wait, and during the quiet period, with traffic on every lane
+   * - ``reset_both``
+     - The resets apart at power-on, both and each alone in mid-traffic while register accesses wait, and a reset in each cycle of the register transfers between the clocks
+   * - ``ecc``
+     - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay
+   * - ``registers``
+     - Reset values, access rules, a write and a read started together, exact object counts, the busy bit and counter clears
+   * - ``dict_reset``
+     - ``rst_n`` while a dictionary response is due, with the unit kept out of reset
+   * - ``ring_order``
+     - A metadata block that fills lane 1's ring while lane 0 sends 300 beats
+   * - ``ring_ends``
+     - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
+   * - ``stream_cuts``
+     - ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``
+
+Every object must end within the bench's watchdog, and each ``single_cut`` and ``single_last`` object must end within 2,000 cycles of the acceptance of its last beat when it is alone, and within 6,000 when three of them arrive together.
+
+The read faults of ``ecc`` send five ``ecc_probe`` objects to each lane. Each object sees single errors on 16 window reads and then a double error, which ends it with ECC_ERROR. Every bay gets single errors at all 39 bits of each bank, one bank at a time, and two reads with an error in each bank. The doubles of the four bays together pair every bit of each bank. The macro models check every word that they read against the code of the Window store, so the bench knows how many reads of each lane hold a corrected or an uncorrectable error. ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` must equal these counts in every ``ecc`` check, so an error that ``ECC_INJECT`` stores is counted once for each read of its word pair.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - ``rst_n`` alone in mid-traffic
+     - ``reset_core``, ``dict_reset``, ``reset_both``
+   * - ``lite_rst_n`` alone in mid-traffic
+     - ``reset_lite``, ``reset_both``
+   * - First cycle after ``rst_n``: a beat offered at ``s_axis``, ``m_axis_tready`` high, stray response beats at the dictionary port in the first four cycles, a register read
+     - ``reset_core``
+   * - First cycle after the quiet period of ``lite_rst_n``: a read, and a write read back, while the stream ports carry traffic
+     - ``reset_lite``
+   * - Both resets together at their minimum lengths from a random start
+     - power-on of ``reset_core``
+   * - ``rst_n`` alone and then ``lite_rst_n`` alone at their minimum lengths, each from its domain's random start
+     - power-on of ``reset_both``
+   * - Both resets, and each alone, at their minimum lengths in mid-traffic
+     - ``reset_both``
+   * - ``rst_n`` or ``lite_rst_n`` in each of the 8 ``clk`` cycles after a ``CONTROL`` clear, an ``ECC_INJECT`` write and an ``OBJECTS`` read are taken
+     - ``reset_both``
+
+After a reset in a register transfer, a counter clear must have acted on every lane or on none, a counter read must return the counter or, after ``rst_n``, zero, and an ``ecc_probe`` object must decode without error, because each reset disarms every lane.
