@@ -1,5 +1,6 @@
 import collections
 import os
+import re
 import sys
 
 import pya
@@ -54,6 +55,33 @@ if block_name:
     same_children = block is not None and reference is not None and children(block) == children(reference)
     report_check("block shapes", not same_shapes, f"{block_name} differs from {env['CHECK_BLOCK_GDS']} in its shapes")
     report_check("block cells", not same_children, f"{block_name} differs from {env['CHECK_BLOCK_GDS']} in its cells")
+
+# placed cells against the DEF the layout was streamed from, by count and by master
+def_path = env.get("CHECK_DEF")
+if def_path:
+    masters = collections.Counter()
+    declared = None
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                declared = int(line.split()[1])
+                break
+        for line in source:
+            if line.startswith("END COMPONENTS"):
+                break
+            words = line.split()
+            if len(words) >= 3 and words[0] == "-":
+                masters[words[2]] += 1
+    # the stream writes each via as a cell of its own, named VIA_ or TOP_VIA_
+    via = re.compile(rf"^({re.escape(env['CHECK_TOP'])}_)?VIA_")
+    placed = children(top)
+    vias = sum(count for name, count in placed.items() if via.match(name))
+    placed = collections.Counter({name: count for name, count in placed.items() if not via.match(name)})
+    print(f"{sum(placed.values())} cell instances and {vias} vias in the GDS, {sum(masters.values())} components "
+          f"of {len(masters)} masters in {def_path}")
+    report_check("cell count", declared is None or sum(masters.values()) != declared or placed != masters,
+                 f"GDS {sum(placed.values())} instances, DEF {sum(masters.values())} of {declared} declared, "
+                 f"{len(set(placed) ^ set(masters))} masters in one only")
 
 # empty cells beyond the SRAMs, which have no layout in the platform
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]

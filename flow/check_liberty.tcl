@@ -96,6 +96,20 @@ set setup [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_pa
 set hold [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1]
 puts "[llength $setup] setup and [llength $hold] hold path ends timed through the model"
 report_check "timed paths" [expr {![llength $setup] || ![llength $hold]}] "no path through the model"
+# chain ends
+# the model keeps its arcs to scan_out, which shift mode times, and the functional SDC that ships
+# beside it must carry the false path to scan_out that the model writer leaves out
+set chain_ends [get_ports scan_out*]
+set timed_ends [find_timing_paths -to $chain_ends -path_delay max -group_path_count 100 -endpoint_path_count 1]
+set input [open $::env(CHECK_SDC)]
+set sdc_text [read $input]
+close $input
+set excepted [regexp -line {^\s*set_false_path\s+-to\s+\[get_ports\s+scan_out\*\]} $sdc_text]
+puts "[llength $timed_ends] of [llength $chain_ends] scan_out bits timed through the model, false path in the SDC: [expr {$excepted ? "yes" : "no"}]"
+report_check "scan_out arcs" [expr {[llength $timed_ends] != [llength $chain_ends] || ![llength $chain_ends]}] \
+  "[llength $timed_ends] of [llength $chain_ends] scan_out bits have an arc"
+report_check "scan_out exception" [expr {!$excepted}] "$::env(CHECK_SDC) has no false path to scan_out"
+
 report_checks -path_delay max -group_path_count 2 -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
 

@@ -1,9 +1,24 @@
-read_db $::env(SPEF_DB)
+foreach lef $::env(SPEF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SPEF_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(SPEF_DEF)
 
-# routed wires with their couplings
-# the platform's rules hold a single model, so every corner's file is extracted from the same one.
-# setRC.tcl stays unread: here its layer values would replace the rules' resistances, which the
-# extraction for the timing views never takes from it
+# routed wires with their couplings, in openroad from the DEF as sign-off extracts them, so that
+# flat timing on these files and the views written on them read sign-off's wire delays. The rules
+# hold a single model, so every corner's file is the same. They give no via resistance, which is
+# taken from the platform's RC settings. Their layer values stay unread, since they would replace
+# the rules' wire resistances
+set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $settings] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s} $line]} {
+    eval $line
+  }
+}
+close $settings
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF_OUT)
 
@@ -31,5 +46,6 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 }
 puts "[llength [get_nets *]] nets, $bare drivers without wires, [llength $loaded] of them with loads"
 if {[llength $loaded]} {
-  utl::error FLW 950 "drivers with loads but no parasitics: [lrange $loaded 0 9]"
+  puts "drivers with loads but no parasitics: [lrange $loaded 0 9]"
+  exit 1
 }

@@ -92,6 +92,18 @@ foreach lane $lanes {
   }
 }
 
+# every lane pin's timing, for a comparison with the top timed on the lanes' views
+if {[info exists ::env(FLAT_PORTS_DIR)] && $::env(FLAT_PORTS_DIR) ne ""} {
+  source [file join [file dirname [info script]] lane_ports.tcl]
+  set ports_file [file join $::env(FLAT_PORTS_DIR) lane_ports_$corner.tsv]
+  set output [open $ports_file w]
+  foreach lane $lanes {
+    puts $output [join [lane_port_lines [get_full_name $lane] 0] "\n"]
+  }
+  close $output
+  puts "info  flat timing $corner: lane pin timing written to $ports_file"
+}
+
 if {$estimate} {
   puts "FAIL flat timing $corner: estimate only (failing items: $failures), with parasitics estimated\
 from placement; the check needs each level's extracted SPEF and routed netlist"
