@@ -209,11 +209,13 @@ build/lane/final.gds: build/lane/final.gds.inputs
 	cp $(LANE_RESULTS)/6_final.gds $@
 
 # lane views for the top
-# an abstract, and one timing view a corner each written in a session of its own, from the routed
-# lane with its extracted wires
+# an abstract, the extracted wires, and one timing view a corner each written in a session of its
+# own on those wires, from the routed lane. The hand-off ships a SPEF made by the same script, so
+# flat timing reads the wires that the views were written on
 
 LANE_VIEWS = build/lane/views
-LANE_VIEW_FILES = $(LANE_VIEWS)/dcmp_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dcmp_lane_$(corner).lib)
+LANE_VIEW_FILES = $(LANE_VIEWS)/dcmp_lane.lef $(LANE_VIEWS)/dcmp_lane.spef \
+  $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dcmp_lane_$(corner).lib)
 
 .PHONY: lane-view-files
 lane-view-files: lane-route
@@ -225,13 +227,23 @@ $(LANE_VIEWS)/dcmp_lane.lef: $(LANE_VIEWS)/dcmp_lane.lef.inputs
 	  VIEW_DB=build/lane/final.odb VIEW_LEF=$@,$(PNR))
 	@grep FLW-0931 $(LANE_VIEWS)/abstract.log
 
+$(LANE_VIEWS)/dcmp_lane.spef.inputs: build/lane/final.def flow/spef.tcl
+$(LANE_VIEWS)/dcmp_lane.spef: $(LANE_VIEWS)/dcmp_lane.spef.inputs
+	$(call run_script,flow/spef.tcl,$(LANE_VIEWS)/spef.log,\
+	  SPEF_DEF=build/lane/final.def SPEF_OUT=$@ SPEF_LIBS='$(call corner_libs,TT)' \
+	  SPEF_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram_256x64.lef',$(OPENROAD) -no_init)
+	@grep "drivers without wires" $(LANE_VIEWS)/spef.log
+
 $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/dcmp_lane_$(corner).lib.inputs): \
-  build/lane/final.odb flow/lane/timing_view.tcl constraints/dcmp_lane_func.sdc
+  build/lane/final.odb $(LANE_VIEWS)/dcmp_lane.spef flow/timing_view.tcl constraints/dcmp_lane_func.sdc
 $(LANE_VIEWS)/dcmp_lane_%.lib: $(LANE_VIEWS)/dcmp_lane_%.lib.inputs
-	$(call run_script,flow/lane/timing_view.tcl,$(LANE_VIEWS)/timing_view_$*.log,\
+	$(call run_script,flow/timing_view.tcl,$(LANE_VIEWS)/timing_view_$*.log,\
 	  VIEW_DB=build/lane/final.odb VIEW_LIBS='$(call corner_libs,$(CORNER_PROCESS_$*))' \
-	  VIEW_SDC=constraints/dcmp_lane_func.sdc VIEW_CORNER=$* VIEW_LIB=$@,$(PNR))
+	  VIEW_SPEF=$(LANE_VIEWS)/dcmp_lane.spef VIEW_SDC=constraints/dcmp_lane_func.sdc VIEW_CELL=dcmp_lane \
+	  VIEW_CORNER=$* VIEW_LIB=$@,$(PNR))
 	@echo "$*: $$(grep '^worst slack' $(LANE_VIEWS)/timing_view_$*.log | tr '\n' ' ')"
+	@grep '^port' $(LANE_VIEWS)/timing_view_$*.log
 
 # lane checks for CI, through global placement
 

@@ -38,21 +38,23 @@ HANDOFF_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # layouts
-# the top's GDS holds the four lanes, each the same as the lane's own GDS
-HANDOFF_INPUTS_dcmp_lane.gds = build/lane/final.gds flow/check_gds.py
+# each read back in KLayout, its placed cells counted against the DEF it was streamed from; the
+# top's GDS holds the four lanes, each the same as the lane's own GDS
+HANDOFF_INPUTS_dcmp_lane.gds = build/lane/final.gds build/lane/final.def flow/check_gds.py
 $(HANDOFF)/dcmp_lane.gds: $(HANDOFF_WORK)/dcmp_lane.gds.inputs
 	@mkdir -p $(@D)
 	cp build/lane/final.gds $@.next
-	$(call handoff_step,env CHECK_GDS=$@.next CHECK_TOP=dcmp_lane klayout -zz -r flow/check_gds.py,\
-	  $(HANDOFF_WORK)/check_dcmp_lane_gds.log)
+	$(call handoff_step,env CHECK_GDS=$@.next CHECK_TOP=dcmp_lane CHECK_DEF=build/lane/final.def \
+	  klayout -zz -r flow/check_gds.py,$(HANDOFF_WORK)/check_dcmp_lane_gds.log)
 	mv $@.next $@
 
-HANDOFF_INPUTS_dcmp_top.gds = build/top/final.gds flow/check_gds.py $(HANDOFF)/dcmp_lane.gds
+HANDOFF_INPUTS_dcmp_top.gds = build/top/final.gds build/top/final.def flow/check_gds.py $(HANDOFF)/dcmp_lane.gds
 $(HANDOFF_WORK)/dcmp_top.gds.inputs: $(HANDOFF)/dcmp_lane.gds
 $(HANDOFF)/dcmp_top.gds: $(HANDOFF_WORK)/dcmp_top.gds.inputs
 	cp build/top/final.gds $@.next
-	$(call handoff_step,env CHECK_GDS=$@.next CHECK_TOP=dcmp_top CHECK_BLOCK=dcmp_lane CHECK_BLOCK_COUNT=4 \
-	  CHECK_BLOCK_GDS=$(HANDOFF)/dcmp_lane.gds klayout -zz -r flow/check_gds.py,$(HANDOFF_WORK)/check_dcmp_top_gds.log)
+	$(call handoff_step,env CHECK_GDS=$@.next CHECK_TOP=dcmp_top CHECK_DEF=build/top/final.def CHECK_BLOCK=dcmp_lane \
+	  CHECK_BLOCK_COUNT=4 CHECK_BLOCK_GDS=$(HANDOFF)/dcmp_lane.gds klayout -zz -r flow/check_gds.py,\
+	  $(HANDOFF_WORK)/check_dcmp_top_gds.log)
 	mv $@.next $@
 
 # netlists
@@ -100,56 +102,114 @@ $(HANDOFF)/dcmp_top.lef: $(HANDOFF_WORK)/dcmp_top.lef.inputs
 	  $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) flow/check_abstract.tcl,$(HANDOFF_WORK)/check_dcmp_top_lef.log)
 	mv $@.next $@
 
+# parasitics
+# extracted once a level in openroad from the routed DEF, as sign-off extracts them. The platform's
+# rules hold one model, so slow and fast can't take the max and min RC, and the three files of a
+# level carry the same wires
+HANDOFF_LEFS_lane = $(HANDOFF_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+HANDOFF_LEFS_top = $(HANDOFF_CELL_LEFS) $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+  $(HANDOFF)/dcmp_lane.lef
+HANDOFF_LIBS_lane = $(call corner_libs,TT)
+HANDOFF_LIBS_top = $(call top_corner_libs,TT)
+
+define handoff_parasitics
+HANDOFF_INPUTS_dcmp_$(1).spef = build/$(1)/final.def flow/spef.tcl $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)))
+$(HANDOFF_WORK)/dcmp_$(1).spef.inputs: $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1)))
+$(HANDOFF_WORK)/dcmp_$(1).spef: $(HANDOFF_WORK)/dcmp_$(1).spef.inputs
+	@mkdir -p $$(@D)
+	$$(call handoff_step,env SPEF_DEF=build/$(1)/final.def SPEF_LEFS='$(HANDOFF_LEFS_$(1))' \
+	  SPEF_LIBS='$(HANDOFF_LIBS_$(1))' SPEF_OUT=$$@.next \
+	  $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) flow/spef.tcl,$(HANDOFF_WORK)/dcmp_$(1)_spef.log)
+	@grep -h "drivers without wires" $(HANDOFF_WORK)/dcmp_$(1)_spef.log
+	mv $$@.next $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcmp_$(1)_$(corner).spef): $(HANDOFF_WORK)/dcmp_$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,top lane,$(eval $(call handoff_parasitics,$(level))))
+$(foreach level,top lane,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval HANDOFF_INPUTS_dcmp_$(level)_$(corner).spef = $(HANDOFF_INPUTS_dcmp_$(level).spef))))
+
 # timing views
-# one corner a session, with only that corner's libraries; the lane's are those of its own flow,
-# the top's are written here from the routed top with the lane's view of the same corner. Each is
-# read back in sta against its level's netlist and clocks
+# one corner a session, with only that corner's libraries, each written on the SPEF that ships
+# with it. The lane's are those of its own flow, which the top was signed off with, and are
+# written on a SPEF of the same content; the top's are written here with the lane's view of the
+# same corner. Each is read back in sta against its level's netlist, clocks and shipped SDC
 handoff_reference_lib = $(firstword $(call corner_libs,$(CORNER_PROCESS_$(1))))
 
 define handoff_timing_view
-HANDOFF_INPUTS_dcmp_lane_$(1).lib = build/lane/views/dcmp_lane_$(1).lib flow/check_liberty.tcl \
-  constraints/dcmp_lane_func.sdc $(HANDOFF)/dcmp_lane.v
-$(HANDOFF_WORK)/dcmp_lane_$(1).lib.inputs: $(HANDOFF)/dcmp_lane.v
-HANDOFF_INPUTS_dcmp_top_$(1).lib = build/top/final.odb flow/top/timing_view.tcl constraints/dcmp_top_func.sdc \
-  flow/check_liberty.tcl $(HANDOFF)/dcmp_lane_$(1).lib $(HANDOFF)/dcmp_top.v
-$(HANDOFF_WORK)/dcmp_top_$(1).lib.inputs: $(HANDOFF)/dcmp_lane_$(1).lib $(HANDOFF)/dcmp_top.v
+HANDOFF_INPUTS_dcmp_lane_$(1).lib = build/lane/views/dcmp_lane_$(1).lib build/lane/views/dcmp_lane.spef \
+  flow/timing_view.tcl constraints/dcmp_lane_func.sdc flow/check_liberty.tcl $(HANDOFF)/dcmp_lane_$(1).spef \
+  $(HANDOFF)/dcmp_lane_func.sdc $(HANDOFF)/dcmp_lane.v
+$(HANDOFF_WORK)/dcmp_lane_$(1).lib.inputs: $(HANDOFF)/dcmp_lane_$(1).spef $(HANDOFF)/dcmp_lane_func.sdc \
+  $(HANDOFF)/dcmp_lane.v
+HANDOFF_INPUTS_dcmp_top_$(1).lib = build/top/final.odb flow/timing_view.tcl constraints/dcmp_top_func.sdc \
+  flow/check_liberty.tcl $(HANDOFF)/dcmp_top_$(1).spef $(HANDOFF)/dcmp_lane_$(1).lib $(HANDOFF)/dcmp_top.v \
+  $(HANDOFF)/dcmp_top_func.sdc
+$(HANDOFF_WORK)/dcmp_top_$(1).lib.inputs: $(HANDOFF)/dcmp_top_$(1).spef $(HANDOFF)/dcmp_lane_$(1).lib \
+  $(HANDOFF)/dcmp_top.v $(HANDOFF)/dcmp_top_func.sdc
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_view,$(corner))))
 
-# $(1) level, $(2) corner, $(3) model; the SDC gives the clocks
+# $(1) level, $(2) corner, $(3) model
 handoff_check_liberty = env CHECK_CELL=dcmp_$(1) CHECK_LIB=$(3) CHECK_REFERENCE_LIB=$(call handoff_reference_lib,$(2)) \
-  CHECK_NETLIST=$(HANDOFF)/dcmp_$(1).v CHECK_SDC=constraints/dcmp_$(1)_func.sdc CHECK_WORK=$(HANDOFF_WORK) \
+  CHECK_NETLIST=$(HANDOFF)/dcmp_$(1).v CHECK_SDC=$(HANDOFF)/dcmp_$(1)_func.sdc CHECK_WORK=$(HANDOFF_WORK) \
   $(HANDOFF_STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/check_liberty.tcl
 
+# a lane view is shipped only if its wires are those of the shipped SPEF
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcmp_lane_$(corner).lib): $(HANDOFF)/dcmp_lane_%.lib: \
   $(HANDOFF_WORK)/dcmp_lane_%.lib.inputs
+	@diff -q -I '^\*DATE' build/lane/views/dcmp_lane.spef $(HANDOFF)/dcmp_lane_$*.spef > /dev/null || \
+	  { echo "handoff: build/lane/views/dcmp_lane_$*.lib was written on other wires than $(HANDOFF)/dcmp_lane_$*.spef"; exit 1; }
 	cp build/lane/views/dcmp_lane_$*.lib $@.next
 	$(call handoff_step,$(call handoff_check_liberty,lane,$*,$@.next),$(HANDOFF_WORK)/check_dcmp_lane_$*_lib.log)
 	mv $@.next $@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcmp_top_$(corner).lib): $(HANDOFF)/dcmp_top_%.lib: \
   $(HANDOFF_WORK)/dcmp_top_%.lib.inputs
-	$(call handoff_step,env VIEW_DB=build/top/final.odb VIEW_CORNER=$* VIEW_SDC=constraints/dcmp_top_func.sdc \
-	  VIEW_SDC_OUT=$(HANDOFF_WORK)/dcmp_top_$*.sdc VIEW_LIB=$@.next \
+	$(call handoff_step,env VIEW_DB=build/top/final.odb VIEW_CORNER=$* VIEW_CELL=dcmp_top \
+	  VIEW_SDC=constraints/dcmp_top_func.sdc VIEW_SPEF=$(HANDOFF)/dcmp_top_$*.spef VIEW_LIB=$(HANDOFF_WORK)/dcmp_top_$*.lib \
 	  VIEW_LIBS='$(call top_corner_libs,$(CORNER_PROCESS_$*)) $(HANDOFF)/dcmp_lane_$*.lib' \
-	  $(PNR) -exit -threads $(HANDOFF_THREADS) flow/top/timing_view.tcl,$(HANDOFF_WORK)/dcmp_top_$*_lib.log)
+	  $(PNR) -exit -threads $(HANDOFF_THREADS) flow/timing_view.tcl,$(HANDOFF_WORK)/dcmp_top_$*_lib.log)
 	@echo "$*: $$(grep -h '^worst slack' $(HANDOFF_WORK)/dcmp_top_$*_lib.log | tr '\n' ' ')"
+	cp $(HANDOFF_WORK)/dcmp_top_$*.lib $@.next
 	$(call handoff_step,$(call handoff_check_liberty,top,$*,$@.next),$(HANDOFF_WORK)/check_dcmp_top_$*_lib.log)
 	mv $@.next $@
 
-# parasitics
-# one session a corner on the routed database; the platform's rules hold one model, so slow and
-# fast can't take the max and min RC, and the three files of a level carry the same wires
-define handoff_parasitics
-HANDOFF_INPUTS_dcmp_$(1)_$(2).spef = build/$(1)/final.odb flow/spef.tcl
-$(HANDOFF)/dcmp_$(1)_$(2).spef: $(HANDOFF_WORK)/dcmp_$(1)_$(2).spef.inputs
-	@mkdir -p $$(@D)
-	$$(call handoff_step,env SPEF_DB=build/$(1)/final.odb SPEF_OUT=$$@.next \
-	  $(PNR) -exit -threads $(HANDOFF_THREADS) flow/spef.tcl,$(HANDOFF_WORK)/dcmp_$(1)_$(2)_spef.log)
-	@grep -h "drivers without wires" $(HANDOFF_WORK)/dcmp_$(1)_$(2)_spef.log
-	mv $$@.next $$@
-endef
-$(foreach level,top lane,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_parasitics,$(level),$(corner)))))
+# timing on the shipped files
+# flat timing of the top with the lanes' netlists and SPEF, through the project's check, then the
+# top timed on the lane's abstract and timing view and compared with it pin by pin, at the slow
+# and fast corners
+HANDOFF_TIMING_CORNERS = slow fast
+HANDOFF_FLAT = $(HANDOFF_WORK)/flat
+HANDOFF_TIMING_FILES = $(foreach level,top lane,$(HANDOFF)/dcmp_$(level).v $(HANDOFF)/dcmp_$(level)_func.sdc \
+  $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF)/dcmp_$(level)_$(corner).spef $(HANDOFF)/dcmp_$(level)_$(corner).lib)) \
+  $(HANDOFF)/dcmp_lane.lef
+HANDOFF_INPUTS_timing = $(HANDOFF_TIMING_FILES) flow/checks/flat_load.tcl flow/checks/flat_timing.tcl \
+  flow/checks/lane_ports.tcl flow/check_top_views.tcl
+$(HANDOFF_WORK)/timing.inputs: $(HANDOFF_TIMING_FILES)
+
+# $(1) corner
+handoff_top_views = env CHECK_CORNER=$(1) CHECK_LEFS='$(HANDOFF_LEFS_top)' \
+  CHECK_LIBS='$(call top_corner_libs,$(CORNER_PROCESS_$(1))) $(HANDOFF)/dcmp_lane_$(1).lib' \
+  CHECK_NETLIST=$(HANDOFF)/dcmp_top.v CHECK_SPEF=$(HANDOFF)/dcmp_top_$(1).spef CHECK_SDC=$(HANDOFF)/dcmp_top_func.sdc \
+  CHECK_FLAT_PORTS=$(HANDOFF_FLAT)/lane_ports_$(1).tsv \
+  $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) flow/check_top_views.tcl
+
+$(HANDOFF_WORK)/timing: $(HANDOFF_WORK)/timing.inputs
+	@mkdir -p $(HANDOFF_FLAT)
+	@FLAT_PORTS_DIR=$(HANDOFF_FLAT) $(MAKE) --no-print-directory -f tools/checks.mk check-flat-timing \
+	  CHECK_BUILD=$(HANDOFF_FLAT) CHECK_TOP_SDC=$(HANDOFF)/dcmp_top_func.sdc \
+	  CHECK_TOP_NETLIST=$(HANDOFF)/dcmp_top.v CHECK_LANE_NETLIST=$(HANDOFF)/dcmp_lane.v \
+	  $(foreach corner,$(HANDOFF_TIMING_CORNERS),CHECK_TOP_SPEF_$(corner)=$(HANDOFF)/dcmp_top_$(corner).spef \
+	  CHECK_LANE_SPEF_$(corner)=$(HANDOFF)/dcmp_lane_$(corner).spef) \
+	  || { echo "handoff: flat timing on the shipped files failed, see $(HANDOFF_FLAT)"; exit 1; }
+	$(call handoff_step,$(call handoff_top_views,slow),$(HANDOFF_WORK)/check_top_views_slow.log)
+	$(call handoff_step,$(call handoff_top_views,fast),$(HANDOFF_WORK)/check_top_views_fast.log)
+	@grep -h "^PASS\|^FAIL" $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_FLAT)/flat_timing_$(corner).log) > $@.next
+	@grep -h "lane pin checks compared" $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_WORK)/check_top_views_$(corner).log) >> $@.next
+	mv $@.next $@
 
 # constraints of both levels and modes
 $(foreach mode,$(HANDOFF_MODES),$(eval HANDOFF_INPUTS_$(mode).sdc = constraints/$(mode).sdc))
@@ -173,19 +233,26 @@ $(HANDOFF_WORK)/commits: $(HANDOFF_FILES) FORCE
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # manifest
-HANDOFF_INPUTS_README.txt = $(HANDOFF_FILES) $(HANDOFF_WORK)/commits
-$(HANDOFF_WORK)/README.txt.inputs: $(HANDOFF_FILES) $(HANDOFF_WORK)/commits
+HANDOFF_INPUTS_README.txt = $(HANDOFF_FILES) $(HANDOFF_WORK)/commits $(HANDOFF_WORK)/timing
+$(HANDOFF_WORK)/README.txt.inputs: $(HANDOFF_FILES) $(HANDOFF_WORK)/commits $(HANDOFF_WORK)/timing
 $(HANDOFF)/README.txt: $(HANDOFF_WORK)/README.txt.inputs
 	@{ echo "Hand-off views of dcmp_top and dcmp_lane"; \
 	  echo; \
 	  echo "The files below are the routed top (dcmp_top, with its four lanes) and the routed lane"; \
 	  echo "(dcmp_lane) of Newburgh-DCMP in ASAP7, clocked at 937.5 MHz. Each Liberty file was written"; \
-	  echo "in a session with only its corner's libraries, on wires extracted there, with propagated"; \
-	  echo "clocks and the functional-mode SDC less its set_driving_cell lines. The model writer leaves"; \
-	  echo "out exceptions given with -to or -through, so the false path to scan_out is missing from"; \
-	  echo "the models and must be set again where they are used. The SPEF files were extracted from"; \
-	  echo "the routed databases with the platform's single RC model, so the three corners of a level"; \
-	  echo "carry the same wires. Netlists leave out fill and tap cells."; \
+	  echo "in a session with only its corner's libraries, on the SPEF of its level that ships here,"; \
+	  echo "with propagated clocks and the functional-mode SDC less its set_driving_cell lines. Each"; \
+	  echo "model keeps its arcs to scan_out, which shift mode times. The model writer leaves out"; \
+	  echo "exceptions given with -to or -through, so in functional mode the false path to scan_out must"; \
+	  echo "be set where the scan chains leave the chip, as dcmp_top_func.sdc does for the lanes' chains"; \
+	  echo "at its own scan_out ports. The SPEF files were extracted from the routed DEF with the"; \
+	  echo "platform's single RC model, as sign-off extracts them, so the three corners of a level carry"; \
+	  echo "the same wires. Netlists leave out fill and tap cells."; \
+	  echo; \
+	  echo "Timing of the top on these files, flat with both netlists and SPEF, and on the lane's"; \
+	  echo "abstract and Liberty compared with flat timing pin by pin:"; \
+	  echo; \
+	  sed 's/^/  /' $(HANDOFF_WORK)/timing; \
 	  echo; \
 	  echo "Each commit is that of the repository when the hand-off was made. Layouts and views from"; \
 	  echo "the build folder were taken as built."; \
