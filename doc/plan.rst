@@ -990,6 +990,8 @@ The dictionary pins lie at a 0.48 um pitch and reach 0.5 um into the die, becaus
 
 The top's grid has the lane's rails and its M5 and M6 straps over its own rows, vertical M7 straps 0.544 um wide at a 10.8 um pitch over the lanes and the top's area alike, and M8 and M9 straps 1.6 um wide at a 21.6 um pitch. The M7 straps meet the lanes' M6 supply pins. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um. The bumps land on M9. The top routes signals on M2 to M7. Static IR drop is 3% per rail, shared as 2.5% for the top and 0.5% inside the lane. For the analysis a 256x64 macro draws 3 mW, a 256x128 macro 4 mW and a 2048x39 macro 5 mW.
 
+The top's fill holds decap cells of the regular threshold (DECAPx10 to DECAPx1) on every free site within 10 um of each lane and SRAM and over the elbow, from the die's corner to the notch's inner corner, where the top's logic is densest, and plain fillers everywhere else. Both go in after the routed repair. On the layout of run topphys-final this gave 129,580 decap cells, 35,700 um2 and 433 pF between the supplies at TT (3.95 fF for a DECAPx10, from the kit's cell netlists in ngspice, since the Liberty views have no decap cells), and 406,511 fillers.
+
 Bus plan
 --------
 
