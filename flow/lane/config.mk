@@ -60,6 +60,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# repair aims 10% under the 320 ps slew limit: on its own wire estimate it met the limit, and
+# sign-off's extraction then read 330 ps at twelve pins of one rebuffered net
+export SLEW_MARGIN = 10
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(REPO)/flow/dont_use.tcl
 
 # clock tree, routing and the layout's last stages, each in a file of its own so that a change
