@@ -33,6 +33,7 @@ module dcmp_tb;
   logic   dict_hold;
   logic   dict_unit_rst_n;
   logic   armed;
+  logic   lite_armed;
   longint cycle;
 
   // device ports
@@ -94,6 +95,7 @@ module dcmp_tb;
 
   // objects of each TID, in the order sent
   int object_case [0:3][0:MAX_OBJECTS-1];
+  int object_reference [0:3][0:MAX_OBJECTS-1];
   int object_expect [0:3][0:MAX_OBJECTS-1];
   int object_total [0:3];
   int source_object [0:3];
@@ -156,6 +158,15 @@ module dcmp_tb;
   int     hang_limit;
   int     dict_errors;
   int     lite_errors;
+  int     stray_at_release;
+
+  // read faults in the window macros, with the reads that the bays must count
+  int     fault_corrected [0:3];
+  int     fault_uncorrectable [0:3];
+  int     fault_plan_left [0:3];
+  int     window_corrected [0:3];
+  int     window_uncorrectable [0:3];
+  int     window_reads [0:3];
 
   assign dict_unit_rst_n = rst_n | dict_hold;
 
@@ -225,7 +236,7 @@ module dcmp_tb;
   tb_lite_master u_lite (
     .clk     (lite_clk),
     .rst_n   (lite_rst_n),
-    .armed   (armed),
+    .armed   (lite_armed),
     .awaddr  (s_axil_awaddr),
     .awvalid (s_axil_awvalid),
     .awready (s_axil_awready),
@@ -320,19 +331,34 @@ module dcmp_tb;
     if (object_total[tid] >= MAX_OBJECTS)
       fail("too many objects on one TID");
     object_case[tid][object_total[tid]] = index;
+    object_reference[tid][object_total[tid]] = index;
     object_expect[tid][object_total[tid]] = expect_status < 0 ? case_status[index] : expect_status;
     object_total[tid] = object_total[tid] + 1;
   endtask
 
-  task automatic add_named(input int tid, input string name);
-    int index;
+  task automatic find_case(input string name, output int index);
     index = -1;
     for (int i = 0; i < case_total; i++)
       if (case_name[i] == name)
         index = i;
     if (index < 0)
       load_case(name, index);
+  endtask
+
+  task automatic add_named(input int tid, input string name);
+    int index;
+    find_case(name, index);
     add_object(tid, index, -1);
+  endtask
+
+  // output checked against another case's bytes, for an input whose lane reads zeros past its end
+  task automatic add_checked_against(input int tid, input string name, input string reference);
+    int index;
+    int other;
+    find_case(name, index);
+    find_case(reference, other);
+    add_object(tid, index, case_status[other]);
+    object_reference[tid][object_total[tid] - 1] = other;
   endtask
 
   function automatic bit all_done();
@@ -356,6 +382,9 @@ module dcmp_tb;
   endtask
 
   task automatic check_core_outputs();
+    // in the first edges after the fall the reset has not yet reached the ports
+    if (!rst_n && since_fall < 5)
+      return;
     if ($isunknown({s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready}))
       fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
                      s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
@@ -396,7 +425,7 @@ module dcmp_tb;
       fail($sformatf("output beat on tid %0d, which has no object in flight", t));
       return;
     end
-    index = object_case[t][sink_object[t]];
+    index = object_reference[t][sink_object[t]];
     if (((m_axis_tkeep + 32'd1) & m_axis_tkeep) != 0)
       fail($sformatf("tid %0d object %0d: tkeep %h is not contiguous from bit 0", t, sink_object[t], m_axis_tkeep));
     if (!m_axis_tlast && m_axis_tkeep != 32'hFFFF_FFFF)
@@ -654,7 +683,25 @@ module dcmp_tb;
     rst_n = 1'b0;
     repeat (length) @(posedge clk);
     #(quarter_ns);
+    u_dict.stray_beats = stray_at_release;
     rst_n = 1'b1;
+  endtask
+
+  // the beat offered from the first cycle after rst_n rises, and the cycle that takes it
+  task automatic first_beat_after_reset();
+    longint release_cycle;
+    release_cycle = cycle;
+    @(posedge clk);
+    #(quarter_ns);
+    if (!s_axis_tvalid)
+      fail("no s_axis beat offered in the first cycle after rst_n");
+    while (!(s_axis_tvalid && s_axis_tready === 1'b1)) begin
+      @(posedge clk);
+      #(quarter_ns);
+      if (cycle - release_cycle > 32)
+        fail("the beat offered after rst_n was not taken within 32 cycles");
+    end
+    $display("first beat after rst_n taken %0d cycles after the release", cycle - release_cycle);
   endtask
 
   task automatic lite_reset(input int phase);
@@ -815,9 +862,25 @@ module dcmp_tb;
     add_named(3, "transform_bad");
     add_named(3, "truncated_metadata");
     add_named(3, "small_q11");
+    add_named(1, "metadata_cut");
+    add_named(1, "small_q5");
+    add_named(0, "dict_end");
+    add_checked_against(2, "raw_data_cut", "raw_data_prefix");
+    add_named(2, "small_q11");
+    add_named(3, "dict_end");
     u_dict.configure(1, 40, 0, 50, 70, 20);
     configure_traffic(5, 100);
-    cycle_limit = cycle + 200000;
+    cycle_limit = cycle + 250000;
+    wait_done();
+    check_idle_registers_counted();
+
+    // lane 3 decodes with all 16 literal codes while the parser writes another lane's table 3
+    configure_traffic(0, 100);
+    add_named(3, "sixteen_long");
+    while (sink_offset[3] == 0)
+      @(posedge clk);
+    add_named(0, "sixteen_codes");
+    add_named(1, "sixteen_codes");
     wait_done();
     check_idle_registers_counted();
   endtask
@@ -863,8 +926,12 @@ module dcmp_tb;
       fail("the first object ended before the reset");
     $display("rst_n pulse of 16 cycles at cycle %0d, tid 0 at output byte %0d", cycle, sink_offset[0]);
     configure_traffic(0, 100);
+    stray_at_release = 4;
     core_reset(0, 16);
-    reg_expect(OBJECTS_ADDRESS, 32'h0, '1, "OBJECTS[0] in the first cycle after rst_n");
+    fork
+      first_beat_after_reset();
+      reg_expect(OBJECTS_ADDRESS, 32'h0, '1, "OBJECTS[0] in the first cycle after rst_n");
+    join
     configure_traffic(10, 90);
     wait_done();
     check_idle_registers_counted();
@@ -874,10 +941,14 @@ module dcmp_tb;
     add_named(1, "shared_table");
     add_named(2, "context_wait");
     add_named(3, "overlap_context");
+    add_named(1, "dict_words");
+    add_named(3, "dict_long");
     while (sink_offset[2] < 300)
       @(posedge clk);
     configure_traffic(0, 100);
     core_reset(1, 16);
+    first_beat_after_reset();
+    stray_at_release = 0;
     configure_traffic(10, 90);
     wait_done();
     check_idle_registers_counted();
@@ -935,6 +1006,15 @@ module dcmp_tb;
     #(quarter_ns);
     reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID in the first cycle after the quiet period");
 
+    // and a write in the first cycle after the quiet period of the next reset
+    lite_reset(0);
+    @(posedge lite_clk);
+    @(posedge lite_clk);
+    #(quarter_ns);
+    reg_write(ECC_INJECT_ADDRESS, 32'h0000_0005);
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0005, '1, "ECC_INJECT written in the first cycle after the quiet period");
+    reg_write(ECC_INJECT_ADDRESS, 32'h0);
+
     // a third reset with the read already waiting in the quiet period
     fork
       lite_reset(0);
@@ -978,6 +1058,109 @@ module dcmp_tb;
     u_lite.hold_bready = 0;
   endtask
 
+  // rst_n alone while the register block keeps its start state, then lite_rst_n alone, each for its
+  // minimum length. The register port is judged only once lite_rst_n has acted on it
+  task automatic power_on_apart();
+    armed = 1'b1;
+    repeat (16) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    cycles(70);
+    if (dict_req_valid || m_axis_tvalid)
+      fail("core port active with no object after rst_n alone");
+    at_phase(0);
+    lite_rst_n = 1'b0;
+    lite_armed = 1'b1;
+    repeat (16) @(posedge clk);
+    #(quarter_ns);
+    $asserton;
+    lite_rst_n = 1'b1;
+    @(posedge lite_clk);
+    @(posedge lite_clk);
+    #(quarter_ns);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID in the first cycle after lite_rst_n alone");
+    reg_expect(ECC_INJECT_ADDRESS, 32'h0, '1, "ECC_INJECT after lite_rst_n alone");
+    for (int n = 0; n < 4; n++)
+      reg_expect(LANE_STATUS_ADDRESS + 12'(4 * n), 32'h0, '1, $sformatf("LANE_STATUS[%0d] after rst_n alone", n));
+  endtask
+
+  // a reset of the minimum length that starts now: 0 both, 1 lite_rst_n, 2 rst_n
+  task automatic pulse_reset(input int kind);
+    if (kind != 1)
+      rst_n = 1'b0;
+    if (kind != 2)
+      lite_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+  endtask
+
+  // A reset of one clock in each clk cycle after a register access is taken: a counter clear and an
+  // error injection toward clk, and a counter read toward lite_clk. A clear acts on every lane or
+  // on none, no lane stays armed, and a read returns the counter or, after rst_n, zero.
+  task automatic reset_in_transfer(input int kind, input int access, input int offset);
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [31:0] seen [0:3];
+    bit aborted;
+    longint mark;
+    int earlier [0:3];
+    int zero [0:3];
+    int lane;
+    zero = '{0, 0, 0, 0};
+    for (int t = 0; t < 4; t++)
+      earlier[t] = ended[t];
+    mark = access == 2 ? u_lite.read_taken_cycle : u_lite.write_taken_cycle;
+    fork
+      begin
+        case (access)
+          0: u_lite.write(CONTROL_ADDRESS, 32'h1, resp, aborted);
+          1: u_lite.write(ECC_INJECT_ADDRESS, 32'h2F, resp, aborted);
+          default: u_lite.read(OBJECTS_ADDRESS + 12'h004, data, resp, aborted);
+        endcase
+      end
+      begin
+        while ((access == 2 ? u_lite.read_taken_cycle : u_lite.write_taken_cycle) == mark) begin
+          @(posedge clk);
+          #(quarter_ns);
+        end
+        repeat (offset)
+          @(posedge clk);
+        #(quarter_ns);
+        pulse_reset(kind);
+      end
+    join
+    cycles(4);
+
+    case (access)
+      0: begin
+        for (int n = 0; n < 4; n++)
+          reg_read(OBJECTS_ADDRESS + 12'(4 * n), seen[n]);
+        for (int n = 0; n < 4; n++)
+          if (seen[n] !== 32'(ended[n]) && !(kind == 1 && seen[n] === 32'h0 && seen[0] === 32'h0))
+            fail($sformatf("%s reset %0d cycles after a counter clear: OBJECTS[%0d] reads %0d, expected %0d or, with every lane, 0",
+                           kind == 1 ? "lite" : "core", offset, n, seen[n], ended[n]));
+        if (seen[0] === 32'h0)
+          for (int t = 0; t < 4; t++)
+            ended[t] = 0;
+      end
+      1: begin
+        if (kind == 1)
+          reg_expect(ECC_INJECT_ADDRESS, 32'h0, '1, "ECC_INJECT after lite_rst_n in its transfer");
+        lane = offset % 4;
+        add_named(lane, "ecc_probe");
+        wait_done();
+        check_counters(zero, zero);
+      end
+      default: begin
+        if (!aborted && data !== 32'(earlier[1]) && !(kind == 2 && data === 32'h0))
+          fail($sformatf("%s reset %0d cycles after a read of OBJECTS[1]: read %0d, expected %0d%s",
+                         kind == 1 ? "lite" : "core", offset, data, earlier[1], kind == 2 ? " or 0" : ""));
+      end
+    endcase
+  endtask
+
   task automatic run_reset_both();
     string names [0:3];
     names = '{"small_q5", "context_wait", "small_q11", "shared_table"};
@@ -997,19 +1180,108 @@ module dcmp_tb;
         check_idle_registers_counted();
       end
     end
+
+    configure_traffic(0, 100);
+    for (int access = 0; access < 3; access++) begin
+      for (int kind = 1; kind < 3; kind++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          if (access == 0)
+            for (int t = 0; t < 4; t++)
+              add_named(t, "empty");
+          wait_done();
+          reset_in_transfer(kind, access, offset);
+        end
+      end
+    end
+    check_idle_registers_counted();
+  endtask
+
+  // every window read as the bay must count it, from the class of the word pair in the macro models.
+  // Reads around a core reset are skipped, since the bay may read its start state before the reset
+  // reaches it and the counters are cleared after
+  task automatic watch_window_reads();
+    int class_even;
+    int class_odd;
+    for (int bay = 0; bay < 4; bay++)
+      window_reads[bay] = fakeram7_2048x39_faults::reads[bay][0];
+    forever begin
+      @(posedge clk);
+      #(quarter_ns);
+      for (int bay = 0; bay < 4; bay++) begin
+        if (!rst_n || since_release < 8) begin
+          window_reads[bay] = fakeram7_2048x39_faults::reads[bay][0];
+        end else if (fakeram7_2048x39_faults::reads[bay][0] != window_reads[bay]) begin
+          window_reads[bay] = fakeram7_2048x39_faults::reads[bay][0];
+          class_even = fakeram7_2048x39_faults::read_class[bay][0];
+          class_odd = fakeram7_2048x39_faults::read_class[bay][1];
+          if (class_even == 2 || class_odd == 2)
+            window_uncorrectable[bay] = window_uncorrectable[bay] + 1;
+          else if (class_even == 1 || class_odd == 1)
+            window_corrected[bay] = window_corrected[bay] + 1;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [38:0] bit_mask(input int position);
+    return 39'd1 << (position % 39);
+  endfunction
+
+  // masks for both banks of one window read, taken by the next read of the lane's bay
+  task automatic arm_read_fault(input int lane, input logic [38:0] even, input logic [38:0] odd);
+    int count;
+    count = fakeram7_2048x39_faults::applied[lane][0];
+    fakeram7_2048x39_faults::flip[lane][0] = even;
+    fakeram7_2048x39_faults::flip[lane][1] = odd;
+    fakeram7_2048x39_faults::armed[lane][0] = 1;
+    fakeram7_2048x39_faults::armed[lane][1] = 1;
+    while (fakeram7_2048x39_faults::applied[lane][0] == count) begin
+      @(posedge clk);
+      #(quarter_ns);
+    end
+    if (fakeram7_2048x39_faults::armed[lane][1])
+      fail($sformatf("bay %0d: the banks did not read together", lane));
+    if ($countones(even) > 1 || $countones(odd) > 1)
+      fault_uncorrectable[lane] = fault_uncorrectable[lane] + 1;
+    else if (even != 0 || odd != 0)
+      fault_corrected[lane] = fault_corrected[lane] + 1;
+  endtask
+
+  // every ecc_probe object sees 16 single errors and then a double one, which ends it with ECC_ERROR.
+  // Each bay has all 39 bits of each bank in single errors, and the doubles of the four bays
+  // together pair every bit of each bank
+  task automatic read_fault_plan(input int lane);
+    int single;
+    int pair;
+    single = 0;
+    for (int object = 0; object < 5; object++) begin
+      for (int read = 0; read < 16; read++) begin
+        if (single < 39)
+          arm_read_fault(lane, bit_mask(single), '0);
+        else if (single < 78)
+          arm_read_fault(lane, '0, bit_mask(single - 39));
+        else
+          arm_read_fault(lane, bit_mask(single * 7), bit_mask(single * 11));
+        single = single + 1;
+      end
+      pair = 2 * (5 * lane + object);
+      arm_read_fault(lane, bit_mask(pair) | bit_mask(pair + 1), bit_mask(pair + 20) | bit_mask(pair + 21));
+      fault_plan_left[lane] = fault_plan_left[lane] - 1;
+    end
   endtask
 
   task automatic run_ecc();
     int corrected [0:3];
     int uncorrectable [0:3];
     int index;
-    corrected = '{0, 0, 0, 0};
-    uncorrectable = '{0, 0, 0, 0};
     u_dict.configure(4, 30, 0, 20, 70, 20);
     configure_traffic(0, 100);
     cycle_limit = cycle + 200000;
+    fork
+      watch_window_reads();
+    join_none
 
-    // single error in the first word pair of context_wait, whose one far copy reads it once
+    // single error in the first word pair of context_wait, which its far copies read
     reg_write(ECC_INJECT_ADDRESS, 32'h0000_0014);
     reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0014, 32'h3F, "ECC_INJECT armed for lane 2");
     add_named(2, "context_wait");
@@ -1018,10 +1290,11 @@ module dcmp_tb;
     add_named(3, "far_copy");
     wait_done();
     reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after lane 2 wrote its pair");
-    corrected[2] = 1;
-    check_counters(corrected, uncorrectable);
+    if (window_corrected[2] == 0 || window_corrected[0] + window_corrected[1] + window_corrected[3] != 0)
+      fail("the single error of lane 2 was not read, or another lane read an error");
+    check_counters(window_corrected, window_uncorrectable);
 
-    // double error in the first word pair of workload1, read once by a copy at byte 2765
+    // double error in the first word pair of workload1, read by a copy at byte 2765
     reg_write(ECC_INJECT_ADDRESS, 32'h0000_0022);
     reg_expect(ECC_INJECT_ADDRESS, 32'h0000_0022, 32'h3F, "ECC_INJECT armed for lane 1");
     load_case("workload1", index);
@@ -1035,18 +1308,51 @@ module dcmp_tb;
     add_named(3, "context_wait");
     wait_done();
     reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after lane 1 wrote its pair");
-    uncorrectable[1] = 1;
-    check_counters(corrected, uncorrectable);
+    if (window_uncorrectable[1] == 0)
+      fail("the double error of lane 1 was not read");
+    check_counters(window_corrected, window_uncorrectable);
 
     // single errors on every lane at once, each corrected by its own bay
+    for (int t = 0; t < 4; t++)
+      corrected[t] = window_corrected[t];
     reg_write(ECC_INJECT_ADDRESS, 32'h0000_001F);
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < 4; t++)
       add_named(t, "context_wait");
-      corrected[t] = corrected[t] + 1;
-    end
     wait_done();
     reg_expect(ECC_INJECT_ADDRESS, 32'h0, 32'h30, "ECC_INJECT error field after every lane wrote its pair");
-    check_counters(corrected, uncorrectable);
+    for (int t = 0; t < 4; t++)
+      if (window_corrected[t] == corrected[t])
+        fail($sformatf("the single error of lane %0d was not read", t));
+    check_counters(window_corrected, window_uncorrectable);
+
+    // read faults at every bit of both banks of every bay
+    find_case("ecc_probe", index);
+    for (int t = 0; t < 4; t++) begin
+      corrected[t] = window_corrected[t];
+      uncorrectable[t] = window_uncorrectable[t];
+      fault_corrected[t] = 0;
+      fault_uncorrectable[t] = 0;
+      fault_plan_left[t] = 5;
+      for (int i = 0; i < 5; i++)
+        add_object(t, index, ECC_ERROR);
+      add_named(t, "small_q5");
+    end
+    fork
+      read_fault_plan(0);
+      read_fault_plan(1);
+      read_fault_plan(2);
+      read_fault_plan(3);
+    join_none
+    wait_done();
+    for (int t = 0; t < 4; t++) begin
+      if (fault_plan_left[t] != 0)
+        fail($sformatf("bay %0d: %0d probe objects ended before their double error", t, fault_plan_left[t]));
+      $display("bay %0d: %0d corrected and %0d uncorrectable reads injected", t, fault_corrected[t], fault_uncorrectable[t]);
+      if (window_corrected[t] - corrected[t] != fault_corrected[t] || window_uncorrectable[t] - uncorrectable[t] != fault_uncorrectable[t])
+        fail($sformatf("bay %0d: the macro models saw %0d corrected and %0d uncorrectable reads", t,
+                       window_corrected[t] - corrected[t], window_uncorrectable[t] - uncorrectable[t]));
+    end
+    check_counters(window_corrected, window_uncorrectable);
     check_lane_status();
   endtask
 
@@ -1230,6 +1536,61 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  // the object must end within limit cycles of the acceptance of its last beat
+  task automatic watch_end(input int tid, input int object, input int limit);
+    longint mark;
+    while (source_object[tid] <= object)
+      @(posedge clk);
+    mark = cycle;
+    while (sink_object[tid] <= object) begin
+      @(posedge clk);
+      if (cycle - mark > limit)
+        fail($sformatf("tid %0d object %0d (%s) did not end within %0d cycles of its last beat",
+                       tid, object, case_name[object_case[tid][object]], limit));
+    end
+    $display("tid %0d object %0d (%s) ended %0d cycles after its last beat", tid, object,
+             case_name[object_case[tid][object]], cycle - mark);
+  endtask
+
+  task automatic add_watched(input int tid, input string name, input int expect_status, input int limit);
+    int object;
+    int index;
+    object = object_total[tid];
+    find_case(name, index);
+    add_object(tid, index, expect_status);
+    fork
+      watch_end(tid, object, limit);
+    join_none
+  endtask
+
+  // streams that end where the lane has no bits left: right after a header whose meta-block needs
+  // none, alone on a TID and with an object behind it, and inside the last beat
+  task automatic run_stream_cuts();
+    u_dict.configure(4, 30, 0, 20, 70, 20);
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 100000;
+    add_watched(2, "single_cut", -1, 2000);
+    wait_done();
+
+    // three short headers at once, so the parser may take the others first. The last meta-block of
+    // single_last needs no data bits, which the block leaves to the host
+    add_watched(0, "single_last", FALLBACK, 6000);
+    add_named(0, "small_q5");
+    add_watched(1, "single_cut", -1, 6000);
+    add_named(1, "small_q11");
+    add_watched(2, "single_cut", -1, 6000);
+    add_named(2, "small_q5");
+    wait_done();
+
+    add_checked_against(3, "tail_cut", "tail_cut_zeros");
+    add_named(3, "context_wait");
+    add_named(2, "tail_cut_zeros");
+    add_named(2, "small_q5");
+    configure_traffic(5, 100);
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
   // with m_axis_tready low a lane stops inside a long object, and its ring then holds that object's end
   // and seven more, so the beat of a ninth end waits inside the block and that of a tenth at the port
   task automatic run_ring_ends();
@@ -1263,11 +1624,14 @@ module dcmp_tb;
     // the design's assertions wait until rst_n has reached every unit, because a random start can
     // leave the reset synchronizers' outputs low for the first edges while the units hold random state
     $assertoff;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
     cycle = 0;
     failed = 0;
     armed = 1'b0;
+    lite_armed = 1'b0;
     rst_n = 1'b0;
-    lite_rst_n = 1'b0;
+    lite_rst_n = test_name == "reset_both" ? 1'b1 : 1'b0;
     dict_hold = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1294,6 +1658,21 @@ module dcmp_tb;
     end
     last_tid = 3;
     active_cases = '0;
+    for (int t = 0; t < 4; t++) begin
+      fault_corrected[t] = 0;
+      fault_uncorrectable[t] = 0;
+      fault_plan_left[t] = 0;
+      window_corrected[t] = 0;
+      window_uncorrectable[t] = 0;
+      window_reads[t] = 0;
+      for (int b = 0; b < 2; b++) begin
+        fakeram7_2048x39_faults::flip[t][b] = '0;
+        fakeram7_2048x39_faults::armed[t][b] = 0;
+        fakeram7_2048x39_faults::applied[t][b] = 0;
+        fakeram7_2048x39_faults::reads[t][b] = 0;
+        fakeram7_2048x39_faults::read_class[t][b] = 0;
+      end
+    end
     gap_percent = 0;
     ready_percent = 100;
     random_order = 0;
@@ -1333,17 +1712,21 @@ module dcmp_tb;
     cycle_limit = 100000;
     idle_cycles = 0;
     hang_limit = 20000;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    stray_at_release = 0;
 
-    // both resets from power-on, at least their minimum lengths
-    repeat (18) @(posedge clk);
-    armed = 1'b1;
-    repeat (2) @(posedge clk);
-    #(quarter_ns);
-    $asserton;
-    rst_n = 1'b1;
-    lite_rst_n = 1'b1;
+    // both resets from power-on at their minimum lengths, together, or one after the other for
+    // reset_both, where each acts on its own clock domain's start state
+    if (test_name == "reset_both") begin
+      power_on_apart();
+    end else begin
+      armed = 1'b1;
+      lite_armed = 1'b1;
+      repeat (16) @(posedge clk);
+      #(quarter_ns);
+      $asserton;
+      rst_n = 1'b1;
+      lite_rst_n = 1'b1;
+    end
     cycles(8);
 
     if (test_name == "workload")
@@ -1368,6 +1751,8 @@ module dcmp_tb;
       run_ring_order();
     else if (test_name == "ring_ends")
       run_ring_ends();
+    else if (test_name == "stream_cuts")
+      run_stream_cuts();
     else
       fail($sformatf("no run named %s", test_name));
 

@@ -49,6 +49,7 @@ module tb_dict_unit #(
   bit     answering;
   longint cycle;
   int     requests;
+  int     stray_beats;
 
   initial begin
     entry_total = 0;
@@ -66,6 +67,7 @@ module tb_dict_unit #(
     answering = 0;
     cycle = 0;
     requests = 0;
+    stray_beats = 0;
     errors = 0;
     req_ready = 1'b0;
     rsp_valid = 1'b0;
@@ -253,6 +255,13 @@ module tb_dict_unit #(
         rsp_data <= {$urandom, $urandom};
       end else if (answering || (queue_used > 0 && queue_start[queue_head] <= cycle)) begin
         drive_beat();
+      end else if (stray_beats > 0 && queue_used == 0) begin
+        // a beat with no request outstanding, which the block must drop
+        stray_beats = stray_beats - 1;
+        rsp_valid <= 1'b1;
+        rsp_data <= {$urandom, $urandom};
+        rsp_count <= 4'($urandom_range(8));
+        rsp_last <= 1'b1;
       end else begin
         rsp_valid <= 1'b0;
         rsp_data <= {$urandom, $urandom};

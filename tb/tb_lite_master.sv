@@ -138,7 +138,8 @@ module tb_lite_master (
       since_fall = 0;
     end
 
-    if (armed) begin
+    // outputs are judged once the reset has reached the register block
+    if (armed && (rst_n || since_fall >= 5)) begin
       if ($isunknown({awready, wready, bvalid, arready, rvalid}))
         report("a ready or valid output is unknown");
       if (((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) && {awready, wready, bvalid, arready, rvalid} !== 5'b0)

@@ -11,7 +11,7 @@ import brotli  # noqa: E402
 
 import streamwriter  # noqa: E402
 import textgen  # noqa: E402
-from model.brotli_model import OK, decode  # noqa: E402
+from model.brotli_model import OK, KnownTextMismatch, decode  # noqa: E402
 
 BROTLI_VERSION = "1.2.1"
 VECTOR_DIR = os.path.join(HERE, "vectors")
@@ -41,6 +41,26 @@ def flipped_header(data):
         if result.status == 2 and not result.output and "code" in result.reason:
             return bytes(damaged), position
     raise RuntimeError("no header byte gives CORRUPT")
+
+
+def tail_cuts():
+    """sixteen_codes cut 7 bytes into a beat, and the same input with the rest of that beat as zeros.
+
+    The lane reads the bytes past the last valid one as zeros, so the decode of the second case bounds
+    what may come out before CORRUPT.
+    """
+    stream, intended = streamwriter.CASES["sixteen_codes"]()
+    for cut in range(len(stream) // 32 * 16 + 7, len(stream) - 16, 16):
+        padded = stream[:cut] + bytes(16 - cut % 16)
+        short = decode(stream[:cut], intended)
+        try:
+            long = decode(padded)
+        except KnownTextMismatch:
+            continue
+        if short.status == 2 and long.status == 2 and len(long.output) > len(short.output):
+            return [Case("tail_cut", stream[:cut], intended, "first %d of %d bytes" % (cut, len(stream))),
+                    Case("tail_cut_zeros", padded, long.decoded, "tail_cut with %d zero bytes" % (16 - cut % 16))]
+    raise RuntimeError("no cut decodes further with zeros")
 
 
 def build_cases():
@@ -77,9 +97,13 @@ def build_cases():
         cases.append(Case(name, stream, intended, build.__doc__.splitlines()[0]))
         if name == "metadata":
             cases.append(Case("truncated_metadata", stream[:2048], intended, "first 2048 bytes"))
+    cases.extend(tail_cuts())
     stream = streamwriter.dictionary_words()
     cases.append(Case("dict_words", stream, brotli.decompress(stream),
                       streamwriter.dictionary_words.__doc__.splitlines()[0]))
+    stream = streamwriter.dictionary_end()
+    cases.append(Case("dict_end", stream, brotli.decompress(stream),
+                      streamwriter.dictionary_end.__doc__.splitlines()[0]))
     stream = streamwriter.dictionary_long()
     cases.append(Case("dict_long", stream, brotli.decompress(stream),
                       streamwriter.dictionary_long.__doc__.splitlines()[0]))

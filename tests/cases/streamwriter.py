@@ -281,7 +281,7 @@ class MetaBlock:
 
     def __init__(self, commands, mode=fmt.CONTEXT_LSB6, literal_map=None, literal_codes=None,
                  command_code=None, distance_code=None, flat_literals=False, modes=None, types=None,
-                 blocks=None, distance_map=None, rle=0):
+                 blocks=None, distance_map=None, rle=0, postfix=0):
         self.commands = commands
         self.modes = modes or [mode]
         self.types = {"L": 1, "I": 1, "D": 1}
@@ -294,6 +294,9 @@ class MetaBlock:
         self.distance_code = distance_code
         self.flat_literals = flat_literals
         self.rle = rle
+        # NPOSTFIX only widens the distance alphabet here, so a block with a nonzero value must use
+        # implicit distances alone
+        self.postfix = postfix
         if len(self.modes) != self.types["L"] or len(self.literal_map) != 64 * self.types["L"] or \
                 len(self.distance_map) != 4 * self.types["D"]:
             raise ValueError("block types, modes and context maps disagree")
@@ -495,7 +498,7 @@ class StreamBuilder:
                 count_code = write_prefix_code(writer, limited_lengths(counts["count"][category], 15), 26)
                 switch_codes[category] = (type_code, count_code)
                 write_block_count(writer, count_code, tracker.first_count(category))
-        writer.write(0, 2)
+        writer.write(block.postfix, 2)
         writer.write(0, 4)
         for mode in block.modes:
             writer.write(mode, 2)
@@ -521,7 +524,7 @@ class StreamBuilder:
         distance_codes = []
         for tree in range(distance_trees):
             lengths = block.distance_code or limited_lengths(counts["distance"].get(tree, {16: 1}), 15)
-            distance_codes.append(write_prefix_code(writer, lengths, 64))
+            distance_codes.append(write_prefix_code(writer, lengths, 16 + (48 << block.postfix)))
 
         def next_type(category):
             kind, switch = tracker.next(category)
@@ -728,6 +731,20 @@ def dictionary_long():
     return builder.writer.getvalue()
 
 
+def dictionary_end():
+    """A meta-block that ends on a dictionary reference, followed by a second meta-block.
+
+    The decoder reads ahead after the reference's distance, and what it reads there is the second
+    header. As with dictionary_words, the intended bytes come from the stock decoder.
+    """
+    builder = StreamBuilder()
+    first = [Command(b"one ", 4, 4), Command(b"two ", 5, dictionary=(10, 1))]
+    builder.compressed(MetaBlock(first), 4 + 4 + 4 + fmt.transformed_length(5, 1))
+    second = [Command(b"three four five ", 6, 5), Command(b"six", 4, None)]
+    builder.compressed(MetaBlock(second), 16 + 6 + 3, islast=True)
+    return builder.writer.getvalue()
+
+
 def beyond_bounds(trees, deep):
     """A good meta-block, then one with the given number of literal codes (FALLBACK from there)."""
     rng = random.Random(8 + trees)
@@ -889,6 +906,106 @@ def raw_cut():
     return stream[:32], bytes(builder.output)
 
 
+def metadata_cut():
+    """A metadata block of 300 bytes of 0x03, cut inside it at byte 64."""
+    builder = StreamBuilder()
+    builder.metadata(bytes([0x03]) * 300)
+    builder.compressed(MetaBlock([Command(b"never sent", 4, None)]), 10, islast=True)
+    stream = builder.writer.getvalue()
+    # each 0x03 byte reads as ISLAST and ISLASTEMPTY, so a header parsed from inside the block would end it
+    return stream[:64], b""
+
+
+def raw_data_blocks(second):
+    rng = random.Random(16)
+    first = bytes(rng.randrange(256) for _ in range(25))
+    data = bytes(rng.randrange(256) for _ in range(100))
+    builder = StreamBuilder()
+    builder.uncompressed(first)
+    builder.uncompressed(data[:second])
+    return builder
+
+
+def raw_data_cut():
+    """Two uncompressed meta-blocks, cut on a beat boundary at byte 64, inside the data of the second."""
+    builder = raw_data_blocks(100)
+    return builder.finish()[:64], bytes(builder.output)
+
+
+def raw_data_prefix():
+    """raw_data_cut with the second block shortened to the 32 bytes that arrive, and no last block.
+
+    Its decode is what a decoder can give for raw_data_cut before the fault.
+    """
+    builder = raw_data_blocks(32)
+    stream = builder.writer.getvalue()
+    if len(stream) != 64 or stream[32:] != raw_data_cut()[0][32:]:
+        raise ValueError("the shortened block does not end where raw_data_cut is cut")
+    return stream, bytes(builder.output)
+
+
+def ecc_probe():
+    """130 literals and 24 copies of 8 bytes at distances 128 to 151, each read from the window."""
+    rng = random.Random(14)
+    commands = [Command(sample_text(rng, 130, b"abcdefgh"), 8, 128)]
+    for turn in range(1, 24):
+        commands.append(Command(sample_text(rng, 1, b"abcdefgh"), 8, 128 + turn))
+    commands.append(Command(b"!", 4, None))
+    builder = StreamBuilder()
+    mlen = sum(len(c.literals) + (c.copy_length if c.distance else 0) for c in commands)
+    builder.compressed(MetaBlock(commands), mlen, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def sixteen_long():
+    """16 literal codes over 8 KiB, nearly all literals, so every literal table is read throughout."""
+    rng = random.Random(15)
+    alphabet = b"abcdefghijklmnopqrstuvwxyz0123456789 ,.;:!?-()[]"
+    weights = [1 + (rank * 5) % 11 for rank in range(len(alphabet))]
+    output = bytearray()
+    commands = []
+    while len(output) < 8192:
+        literals = bytes(rng.choices(alphabet, weights)[0] for _ in range(rng.randrange(40, 120)))
+        output += literals
+        length = rng.randrange(4, 8)
+        distance = rng.randrange(1, min(len(output), 100) + 1)
+        commands.append(Command(literals, length, distance))
+        for _ in range(length):
+            output.append(output[-distance])
+    commands.append(Command(b"end.", 4, None))
+    literal_map = [context % 16 for context in range(64)]
+    builder = StreamBuilder()
+    block = MetaBlock(commands, literal_map=literal_map)
+    builder.compressed(block, len(output) + 4, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def single_symbol_block(islast):
+    """An uncompressed block that aligns the end, then a block whose codes have one symbol each.
+
+    NPOSTFIX 3 gives the distance code's symbol 9 bits, which makes the header 72 bits long, so it ends
+    on a byte boundary and the block's empty data starts exactly at the next ring word.
+    """
+    commands = [Command(b"aaaa", 4, implicit=True) for _ in range(6)]
+    for filler in range(1, 17):
+        builder = StreamBuilder()
+        builder.uncompressed(bytes(range(filler)))
+        builder.compressed(MetaBlock(commands, postfix=3), 48, islast=islast)
+        if len(builder.writer.bits) % 128 == 0:
+            return builder.writer.getvalue(), bytes(builder.output)
+    raise ValueError("no filler ends the header on a beat boundary")
+
+
+def single_cut():
+    """A meta-block whose codes have one symbol, not the last, cut right after its header on a beat boundary."""
+    return single_symbol_block(False)
+
+
+def single_last():
+    """The last meta-block has codes of one symbol and needs no bits, and its header ends on a beat boundary."""
+    return single_symbol_block(True)
+
+
 CASES = {
     "long_codes": long_codes,
     "shared_table": shared_table,
@@ -908,4 +1025,11 @@ CASES = {
     "word_length_bad": word_length_bad,
     "transform_bad": transform_bad,
     "raw_cut": raw_cut,
+    "metadata_cut": metadata_cut,
+    "raw_data_cut": raw_data_cut,
+    "raw_data_prefix": raw_data_prefix,
+    "ecc_probe": ecc_probe,
+    "sixteen_long": sixteen_long,
+    "single_cut": single_cut,
+    "single_last": single_last,
 }
