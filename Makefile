@@ -1,5 +1,5 @@
 .PHONY: all ci synth-lane synth-top place-lane cts-lane route-lane gds-lane lane-views ci-flow equivalence-lane \
-  signoff signoff-lane signoff-top release
+  signoff signoff-lane signoff-top release release-lane release-top
 
 all: place-lane
 
@@ -38,8 +38,7 @@ equivalence-lane: lane-equivalence
 ci:
 	bash .ci/steps.sh
 
-# cores for each sign-off run, and its options: --record writes the figures to runs/signoff.csv,
-# and 'make release' adds the release bars
+# cores for each sign-off run; --record writes its figures to runs/signoff.csv
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS = --record
 
@@ -62,6 +61,17 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran"
 
-# the release run: sign-off of both levels with the release bars, then the checks and the hand-off
+# the release bars, in runs of their own after the recorded ones, since a release run compares its
+# figures with the record. Each keeps its own folder, so the recorded runs stay for the checks
+release-lane:
+	signoff run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/dcmp_lane-release
+
+release-top:
+	signoff run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/dcmp_top-release
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	@failed=""; \
+	for target in signoff release-lane release-top; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
