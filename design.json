@@ -81,14 +81,15 @@
       "+test=workload",
       "+test=directed",
       "+test=backpressure",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_lite",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=ecc",
       "+test=registers",
       "+test=dict_reset",
       "+test=ring_order",
-      "+test=ring_ends"
+      "+test=ring_ends",
+      "+test=stream_cuts"
     ]
   },
   "spec": "doc/plan.rst",

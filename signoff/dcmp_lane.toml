@@ -20,6 +20,18 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # port budgets (plan, Budgets)
+# the window pair comes straight from a window SRAM's output (218 ps clock-to-output), so its
+# inputs have a 100 ps floor (plan, Lane port budgets)
+[[timing.port]]
+name = "win_rsp_*"
+modes = ["func"]
+input_ns = [0.1, 0.85]
+
+[[timing.port]]
+name = "win_rsp_*"
+modes = ["shift"]
+input_ns = [0.1, 2.0]
+
 [[timing.port]]
 name = "win_*"
 modes = ["func"]
