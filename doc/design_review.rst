@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 35 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 45 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - After an explicit distance the decoder reads the next insert-and-copy symbol ahead. When the distance is a dictionary word that ends the meta-block, that symbol belongs to the next header, and ``mb_done_pos`` points past it.
      - high
      - The symbol is discarded and ``mb_done_pos`` is the position right after the distance.
-     - No test vector yet. No vector has a dictionary word at the end of a meta-block.
+     - ``dict_end`` in ``directed``, on TIDs 0 and 3.
    * - L7
      - ``rst_n`` falls in mid-cycle, and the port ready and valid outputs, gated by the raw reset, fall at once through an untimed path. An AXI4-Lite valid can drop in the middle of a transfer.
      - medium
@@ -135,11 +135,60 @@ The plan was reviewed against the requirements alone, before any design work, by
    * - L9
      - A stream ends inside its last input beat. The bytes past the beat's last valid byte reach the lane as zeros, and the lane can emit bytes decoded from them before it ends the object with CORRUPT, so that output is not a prefix of a reference decoder's.
      - low
-     - None in the RTL. The Interface states the exception, and the host discards the output of every object that ends with a status other than OK.
-     - No test vector yet. ``truncated`` ends at a beat boundary.
+     - None in the RTL, since carrying the last beat's byte count to the parser and the lane's bit reader needs a lane port. The Interface states exactly which bytes can come out: those that a reference decoder gives for the stream followed by the zero bytes of its last beat, with CORRUPT unless the zeros complete the last meta-block.
+     - ``tail_cut`` in ``stream_cuts``, cut 7 bytes into its last beat, whose output must be a prefix of the decode of ``tail_cut_zeros``.
    * - L10
      - A stream ends exactly at the pad of an uncompressed meta-block, at a beat boundary. The parser started the job, and the lane read the ring past the object's last word. Alone on its TID the lane waited for ever, and with an object behind it the lane emitted that object's first bytes.
      - high
-     - The parser ends such an object with CORRUPT, since an uncompressed meta-block holds at least one byte. A compressed meta-block whose codes all have a single symbol needs no bits at all, so the same cut after its header is not caught, and the lane would still wait for a next word.
-     - ``raw_cut`` in ``directed``, on TIDs 0 and 2 (alone on TID 2).
-
+     - The parser ends such an object with CORRUPT, since an uncompressed meta-block holds at least one byte. It also ends an object whose compressed meta-block would start its data at the end of the last word: with CORRUPT when the meta-block is not the last, and with FALLBACK when it is, since a last meta-block whose codes all have a single symbol can legally need no data bits (Interface, AXI4-Stream output).
+     - ``raw_cut`` in ``directed``, on TIDs 0 and 2 (alone on TID 2). ``single_cut`` and ``single_last`` in ``stream_cuts``, alone and three at once, each bounded in cycles from its last beat.
+   * - C1
+     - A context read that the window read rule still holds back sits ahead of the copy engine's own reads, which are what would let it go. A copy at position 1,000 with distance 130 and length 100 and an idle engine hangs the lane, its ring fills and ``s_axis_tready`` stays low for every TID.
+     - high
+     - A held context read waits beside the copy engine's reads and never holds them back. It is dropped when a newer one is handed over, at the object's End and on an abort, and the drain answers when it comes first (plan, Window reads).
+     - ``r1_held`` in the lane's unit bench (the three cases of the review, 20 times each, distances 125 to 500). No top-level vector yet.
+   * - C2
+     - The plan charged 4 or 5 cycles for every context read, which a read held back by the read rule does not meet.
+     - medium
+     - The Rate section gives the measured distribution (2 to 17 cycles, mean 3.9 in ``workload2``) and the cycles by cause.
+     - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
+   * - C3
+     - An uncorrectable copy read aborts the object while a context read is held, and the End waits for the held read for ever.
+     - high
+     - The End waits only for the window reads already sent, and an abort drops the held context read.
+     - The lane's unit bench with uncorrectable reads at reads 1 to 1,000 of ``context_wait``, ``far_copy``, ``workload2``, ``r1_held`` and ``r4_copy``. ``ecc`` in the top bench.
+   * - C4
+     - A dictionary word, two literals under equal context-map entries, a block switch and a third literal: the third literal takes the word's last bytes from the late dictionary answer instead of the two literals.
+     - high
+     - Any literal drops the awaited answer. With one literal between, the drain gives the context (plan, Lane pipeline).
+     - ``r4_copy`` and ``r4_raw`` in the lane's unit bench. The dictionary variant has no vector, because the project's stream writer cannot yet make one.
+   * - C5
+     - Two dictionary references in a row. If ``dreq_busy`` fell at the response, the second response would overwrite the first before the copy engine used it.
+     - high
+     - ``dreq_busy`` falls only when the copy engine frees the buffer, so a second word waits until the first is written out.
+     - Assertion ``release_when_ready`` in the dictionary port. ``dict_words`` and the 552 and 530 words of ``workload2`` and ``workload3``. No vector puts two words behind a long copy.
+   * - C6
+     - A legal header longer than the ring (257 ring words or more) appeared to requeue the lane for ever and stop every TID.
+     - high
+     - None needed. The parser counts the words that it has asked for from the header's first word and ends the object with FALLBACK when it needs the 257th, as R2 states.
+     - ``long_header`` (321 words, FALLBACK), ``long_header_fits`` (252 words) and ``ring_256`` in the parser's unit bench. A header of exactly 257 words is not tested.
+   * - C7
+     - The projected header cycles assumed one table write a cycle, which the table wrappers' read-modify-write cannot give.
+     - medium
+     - The Rate section gives the measured header cycles (6,560 and 7,036 for the quality-11 objects).
+     - The parser's unit bench (plan, Rate).
+   * - C8
+     - The allowance for the context reads left out the other waits of a quality-11 object.
+     - medium
+     - The Rate section counts every wait by cause from the lane's unit bench.
+     - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
+   * - C9
+     - The Rate section kept the old costs beside the new ones.
+     - low
+     - The section gives one set of measured costs.
+     - None needed.
+   * - C10
+     - The changed plan still misses the workload rate: about 4.3 bytes a cycle projected against 6.
+     - high
+     - None. The integrated bench measures 4.64 bytes a cycle. The context reads' window round trip sets the gap (plan, Rate), and the target stands as an open item.
+     - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
