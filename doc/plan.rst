@@ -897,7 +897,7 @@ Floorplan
 Lane
 ~~~~
 
-The lane's outline is 107.136 x 172.8 um with a core margin of 1.08 um. It is sized from the synthesized area for 54% utilization at the start (54.1% measured), and its height follows the bay's 166.6 um window macros. Both sides are whole multiples of the site, the row and the M4 to M7 pitches, so that a mirrored copy stays on its tracks.
+The lane's outline is 107.136 x 172.8 um with a core margin of 1.08 um. It is sized from the synthesized area for 54% utilization at the start (54.1% measured), and its height follows the bay's 166.6 um window macros. With the rate change (commit 0aaab24) the lane's cells and macros take 10,217 um2 of the 17,914 um2 core at global placement, 57.0%, just over the 3-point band of the floorplan check. That stands as an open item: 54% needs a core of about 18,920 um2, and a lane that much larger needs a larger top outline, which the die-area goal of the frozen outline does not allow. Both sides are whole multiples of the site, the row and the M4 to M7 pitches, so that a mirrored copy stays on its tracks.
 
 The seven tables stand in two columns at the west edge, four in the west column mirrored so that their pins face east and three in the east column facing west. Between them lies the decode channel, sized from the table-loop cells' area at 60% density and never narrower than 20 um. An inclusive region holds the table-loop cells (``u_decoder`` except ``u_decoder.u_switch``, whose block-switch code storage is off the loop) in that channel, so the loops stay beside their macros while the port registers are pulled to the window edge. The lane routes on M2 to M6.
 

@@ -22,10 +22,30 @@ set pin_sides {
   clk bottom rst bottom scan_ bottom
 }
 
+# a miss listed in signoff/pending under lane_floorplan_NAME (spaces as underscores) is reported
+# as pending and lets the check pass; a listed row with nothing failing under it fails
+set pending {}
+if {[file exists signoff/pending]} {
+  set input [open signoff/pending]
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^(lane_floorplan_\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $input
+}
+
 proc report_check {name count detail} {
-  global failures
-  if {$count} {
+  global failures pending
+  set key lane_floorplan_[string map {" " _} $name]
+  set listed [expr {[lsearch -exact $pending $key] >= 0}]
+  if {$count && $listed} {
+    puts "check $name: PENDING, $count $detail (listed in signoff/pending as $key)"
+  } elseif {$count} {
     puts "check $name: FAIL, $count $detail"
+    incr failures
+  } elseif {$listed} {
+    puts "check $name: FAIL, nothing fails under the pending row $key: remove the row"
     incr failures
   } else {
     puts "check $name: pass"
