@@ -34,4 +34,6 @@ The figure rose from 3.20 to 4.64 and stays short of 6. A quality-11 lane decode
 
 With the lane change in, the routed lane's worst setup path ran from the dictionary index register through the transform table into the literal tree register (+1.9 ps). Registering the index after its subtract moved that path off the limit, and the window pair's inputs then set it: their hold buffers, put in for a minimum input delay of 0, took their setup slack. A floor of 100 ps, below the window SRAM's 218 ps clock-to-output, gave +10.7 ps setup. ``CODE_LENGTHS_PER_CYCLE`` stays at 2: no value reaches 6, the three workload figures lie within 1.2% of each other, and 4 misses timing at synthesis by far.
 
+Run t5 took a clean checkout of the rate change through both flows. Sign-off's slack and electrical checks gave the top +33.7 ps setup and +13.7 ps hold. The lane first failed them on twelve pins 10 ps over the slew limit and on shift-mode hold at the window pair's inputs, whose floor only the func SDC had raised; with repair 10% under the slew limit and the floor in shift mode too (commit e3ea6ef) it passed with +14.5 ps setup and +6.4 ps hold.
+
 The unit benches are not part of the repository. Their cases for the review items C1, C3 and C4 (``r1_held``, ``r4_copy``, ``r4_raw``) have no top-level vector yet.
