@@ -146,3 +146,63 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 11.0% SLVT, IR sum 2.55%
      - checks-1
+   * - topphys-final
+     - top
+     - GDS on the RTL of ff7f57d with the tree, hold and fill changes; sign-off slack and electrical
+     - +25.3
+     - 0
+     - +12.4 (FF)
+     - none
+     - 0 router violations
+     - 59,898 cells without fill
+     - top-growth-1
+   * - rate-1
+     - both
+     - unit benches, synthesis and sign-off's bench with the rate change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 34,198 cells at synthesis
+     - rate-1
+   * - t5
+     - both
+     - lane and top to GDS on the rate change; sign-off slack and electrical
+     - +14.5 (lane), +33.7 (top)
+     - 0
+     - +6.4 (lane), +13.7 (top)
+     - none
+     - 0 router violations
+     - 
+     - rate-1
+   * - signoff-2
+     - both
+     - make signoff from a clean checkout; lane FAIL on sdc, top stopped by memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff-2
+   * - lane-signoff-2
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +6.4
+     - none
+     - drc pass
+     - 34,212 cells at synthesis, 38,392 placed
+     - lane-signoff-2
+   * - top-signoff-2
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals)
+     - +3.3
+     - 0
+     - +12.7
+     - none
+     - drc pass
+     - 44,421 cells at synthesis, 60,097 placed
+     - top-signoff-2

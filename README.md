@@ -4,28 +4,33 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Routed top](doc/images/top_final.png)
 
-The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit ff7f57d (run top-route-1). The lane's routed layout, made by `make route-lane` (run lane-route-1), is in `doc/images/lane_final.png`.
+The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit ca909f1 in run signoff-2 (the layout of run top-signoff-2). The lane's routed layout, made by `make route-lane` in the same run, is in `doc/images/lane_final.png`.
 
 ## Status
 
-The lane is signed off: its whole sign-off run gave SIGNOFF PASS (run lane-signoff-1). The top is routed to GDS with the lane's views, and its whole sign-off run is recorded in run top-signoff-1: SIGNOFF OPEN, with 27 checks passed and only the mutant count (23 of 30 against 26) and the workload goal open. The items still open stand in `signoff/pending` with their figures, and the largest is the workload rate, 3.20 bytes a cycle against 6, which needs a change of the lane's microarchitecture.
+Both levels were rebuilt from the RTL of the rate change (commit 0aaab24) and given whole sign-off runs in one clean checkout. The lane is signed off: SIGNOFF PASS (run lane-signoff-2, commit e34c714). The top's whole run (run top-signoff-2, commit 10840a5) gave SIGNOFF OPEN, with 27 checks passed and only the workload goal open. Nothing in the commits between e34c714 and 10840a5 is an input of the lane's run but `signoff/pending`, whose new row is a project key.
 
-The RTL is frozen at commit ff7f57d. From there an RTL change needs a reason from a report, a review item or a failing test. The last two changes before the freeze had such reasons: sign-off's rtl check on the routed top (the parser's row read, commit 876ac74) and the `raw_cut` test case (review item L10, commit ff7f57d). The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), which the top's configuration carries as a goal.
+The workload rate rose from 3.20 to 4.64 bytes a cycle (run rate-1), and 6 is still missed. A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because each of its 4,200 early context reads waits for a window round trip (plan, Rate). Two designs were measured, the frozen one and the rate change; a third has not been tried. The lane's cells now take 57.0% of its core at global placement against the plan's 54%, just past the floorplan check's band, and holding 54% needs a larger lane and top outline. Both stand in `signoff/pending` with their figures.
+
+`make signoff` was run end to end from a clean checkout of commit ca909f1 (run signoff-2). It showed two faults: the lane's sign-off configuration allowed no minimum input delay on the window pair, which its constraints set to 100 ps (fixed in e34c714), and the top's run was stopped by the machine's memory while other runs shared it. The lane and top runs above were then made one after another in a clean checkout, with `make signoff-lane`, `make signoff-top`, `make checks-final` and `make handoff`. The release runs (`make release-lane`, `make release-top`) and the tag of a release were not made.
+
+The RTL froze at commit ff7f57d. The rate change of commit 0aaab24 has its reasons in its commit: the workload goal of run top-signoff-1 and review items L10 and C1 to C5. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +10.3 ps, hold +4.4 ps in sign-off; top setup +17.9 ps, hold +12.3 ps in sign-off; flat across both levels setup +17.9 ps and hold +26.8 ps at SS, hold +9.1 ps at FF | lane-signoff-1, top-signoff-1, checks-1 |
-| Workload rate | 6 output bytes a cycle | 3.20 (`FIGURE workload_bytes_per_cycle`) | lane-signoff-1 |
-| Window read | at most 6 cycles from every lane | 3 or 4 cycles in every lane over all 11 bench runs; 4 to 5 clock edges from the read decision to its use in flat timing | checks-1 |
-| Lane size | about 24,000 cells | 31,839 at synthesis, 35,877 placed | lane-signoff-1 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,399 at synthesis, 60,535 placed without fill | top-signoff-1, top-route-1 |
-| SLVT share | at most 28% | 11.0% over the flat design (top 10.8%, lane 11.0%) | checks-1 |
-| Partition utilization | 54% at the start | 54.7% | checks-1 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-1 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.14%, sum 2.55% (VSS) | lane-signoff-1, top-signoff-1, checks-1 |
-| Coverage | 90% of lines and branches | lane 96.4% and 96.8%, top 96.2% and 95.0% | lane-signoff-1, top-signoff-1 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +14.5 ps, hold +6.4 ps in sign-off; top setup +3.3 ps, hold +12.7 ps in sign-off; FLATCLOCK | lane-signoff-2, top-signoff-2, checks-2 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run | lane-signoff-2, top-signoff-2 |
+| Window read | at most 6 cycles from every lane | WINDOWREAD | checks-2 |
+| Lane size | about 24,000 cells | 34,212 at synthesis, 38,392 placed | lane-signoff-2 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,421 at synthesis, 60,097 placed without fill | top-signoff-2 |
+| SLVT share | at most 28% | SLVT | checks-2 |
+| Partition utilization | 54% at the start | 57.0% at global placement (open, `signoff/pending`); UTILFINAL | CI floorplan check, checks-2 |
+| Channels between partitions | at most 12 um | CHANNELS | checks-2 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.44%, top 2.19% | lane-signoff-2, top-signoff-2, checks-2 |
+| Coverage | 90% of lines and branches | lane 94.7% and 91.6%, top 96.0% and 93.1% | lane-signoff-2, top-signoff-2 |
+| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | lane-signoff-2, top-signoff-2 |
 
 ## Building and testing
 
@@ -33,16 +38,18 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the reference model against the stock decoder, runs sign-off's design, bench, coverage and mutant checks at both levels, takes the lane through global placement with its constraint, supply and floorplan checks, proves that netlist equal to the RTL, and runs sign-off's early checks on both levels. It takes about 20 minutes. Other targets:
+It checks the reference model against the stock decoder, runs sign-off's design, bench, coverage and mutant checks at both levels, takes the lane through global placement with its constraint, supply and floorplan checks, proves that netlist equal to the RTL, and runs sign-off's early checks on both levels. It takes about 20 minutes. A miss of the project's own floorplan check that stands in `signoff/pending` is reported as pending. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth-lane`, `make synth-top` | synthesized netlists and cell counts in `build/lane` and `build/top` |
 | `make place-lane`, `make route-lane`, `make gds-lane`, `make lane-views` | the lane through placement, routing and GDS, and its abstract and timing views |
 | `make place-top`, `make cts-top`, `make route-top`, `make gds-top` | the top's placement with scan, clock trees, routing with its ECO, fill and GDS |
-| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, SLVT share, IR sum |
+| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, SLVT share, IR sum, bus timing, bus plan and port budgets |
+| `make growth-top` | the top's cells added since synthesis, by kind and cause |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | both levels rebuilt from committed files, both sign-off runs, the checks and the hand-off |
+| `make signoff` | both levels rebuilt from committed files, both sign-off runs with their figures recorded, the checks and the hand-off |
+| `make release` | `make signoff`, then each level's run with the release bars (`release-lane`, `release-top`) |
 
 `build/` is a folder of results and is never committed. Make it a link to a cache folder if the checkout is small.
 
