@@ -206,3 +206,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - drc pass
      - 44,421 cells at synthesis, 60,097 placed
      - top-signoff-2
+   * - checks-2
+     - both
+     - the project's checks on the final layouts; window latency and port budgets fail
+     - +4.4 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 
+     - 
+     - 16.1% SLVT, IR sum 2.61%
+     - checks-2

@@ -12,7 +12,7 @@ Both levels were rebuilt from the RTL of the rate change (commit 0aaab24) and gi
 
 The workload rate rose from 3.20 to 4.64 bytes a cycle (run rate-1), and 6 is still missed. A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because each of its 4,200 early context reads waits for a window round trip (plan, Rate). Two designs were measured, the frozen one and the rate change; a third has not been tried. The lane's cells now take 57.0% of its core at global placement against the plan's 54%, just past the floorplan check's band, and holding 54% needs a larger lane and top outline. Both stand in `signoff/pending` with their figures.
 
-`make signoff` was run end to end from a clean checkout of commit ca909f1 (run signoff-2). It showed two faults: the lane's sign-off configuration allowed no minimum input delay on the window pair, which its constraints set to 100 ps (fixed in e34c714), and the top's run was stopped by the machine's memory while other runs shared it. The lane and top runs above were then made one after another in a clean checkout, with `make signoff-lane`, `make signoff-top`, `make checks-final` and `make handoff`. The release runs (`make release-lane`, `make release-top`) and the tag of a release were not made.
+`make signoff` was run end to end from a clean checkout of commit ca909f1 (run signoff-2). It showed two faults: the lane's sign-off configuration allowed no minimum input delay on the window pair, which its constraints set to 100 ps (fixed in e34c714), and the top's run was stopped by the machine's memory while other runs shared it. The lane and top runs above were then made one after another in a clean checkout, with `make signoff-lane`, `make signoff-top`, `make checks-final` and `make handoff`. The project's checks (run checks-2) passed but for two: the window latency probe does not know the context reads, and the port budgets are overrun by up to 56 ps in `u_lane1`, while flat timing meets every path. Both are listed in `signoff/pending`. The hand-off was not rebuilt to its end from these layouts, and the release runs (`make release-lane`, `make release-top`) and the tag of a release were not made.
 
 The RTL froze at commit ff7f57d. The rate change of commit 0aaab24 has its reasons in its commit: the workload goal of run top-signoff-1 and review items L10 and C1 to C5. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal.
 
@@ -20,15 +20,15 @@ The RTL froze at commit ff7f57d. The rate change of commit 0aaab24 has its reaso
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +14.5 ps, hold +6.4 ps in sign-off; top setup +3.3 ps, hold +12.7 ps in sign-off; FLATCLOCK | lane-signoff-2, top-signoff-2, checks-2 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +14.5 ps, hold +6.4 ps in sign-off; top setup +3.3 ps, hold +12.7 ps in sign-off; flat across both levels setup +4.4 ps and hold +27.4 ps at SS, hold +9.2 ps at FF | lane-signoff-2, top-signoff-2, checks-2 |
 | Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run | lane-signoff-2, top-signoff-2 |
-| Window read | at most 6 cycles from every lane | WINDOWREAD | checks-2 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane; 3 to 4 cycles in simulation where the probe saw every read (the probe misses the context reads, open) | checks-2 |
 | Lane size | about 24,000 cells | 34,212 at synthesis, 38,392 placed | lane-signoff-2 |
 | Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,421 at synthesis, 60,097 placed without fill | top-signoff-2 |
-| SLVT share | at most 28% | SLVT | checks-2 |
-| Partition utilization | 54% at the start | 57.0% at global placement (open, `signoff/pending`); UTILFINAL | CI floorplan check, checks-2 |
-| Channels between partitions | at most 12 um | CHANNELS | checks-2 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.44%, top 2.19% | lane-signoff-2, top-signoff-2, checks-2 |
+| 16.1% over the flat design (top 11.3%, lane 18.0%) share | at most 28% | 16.1% over the flat design (top 11.3%, lane 18.0%) | checks-2 |
+| Partition utilization | 54% at the start | 57.0% at global placement (open, `signoff/pending`); 56.4% of the top's rows at the end | CI floorplan check, checks-2 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-2 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.44%, top 2.19%, sum 2.61% | lane-signoff-2, top-signoff-2, checks-2 |
 | Coverage | 90% of lines and branches | lane 94.7% and 91.6%, top 96.0% and 93.1% | lane-signoff-2, top-signoff-2 |
 | Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | lane-signoff-2, top-signoff-2 |
 
@@ -45,7 +45,7 @@ It checks the reference model against the stock decoder, runs sign-off's design,
 | `make synth-lane`, `make synth-top` | synthesized netlists and cell counts in `build/lane` and `build/top` |
 | `make place-lane`, `make route-lane`, `make gds-lane`, `make lane-views` | the lane through placement, routing and GDS, and its abstract and timing views |
 | `make place-top`, `make cts-top`, `make route-top`, `make gds-top` | the top's placement with scan, clock trees, routing with its ECO, fill and GDS |
-| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, SLVT share, IR sum, bus timing, bus plan and port budgets |
+| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, 16.1% over the flat design (top 11.3%, lane 18.0%) share, IR sum, bus timing, bus plan and port budgets |
 | `make growth-top` | the top's cells added since synthesis, by kind and cause |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels rebuilt from committed files, both sign-off runs with their figures recorded, the checks and the hand-off |
