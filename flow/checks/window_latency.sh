@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: window_latency.sh WORK [TEST...]; every test of the bench when none is named
+# usage: window_latency.sh WORK [TEST...]; every run of the bench when none is named. A run is a
+# test name with the plusargs that follow it in design.json, as in "reset_core +verilator+rand+reset+2"
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -24,6 +25,10 @@ then
 fi
 if [ ${#tests[@]} -eq 0 ]; then
   mapfile -t tests < <(python3 -c 'import json; print("\n".join(a[len("+test="):] for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=")))')
+  if [ ${#tests[@]} -eq 0 ]; then
+    echo "FAIL window latency: design.json names no bench run"
+    exit 1
+  fi
 fi
 
 rm -rf "$work/obj"
@@ -37,11 +42,13 @@ if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -W
 fi
 
 failed=0
-for test in "${tests[@]}"; do
+for run in "${tests[@]}"; do
+  read -r test extra <<< "$run"
+  read -r -a extra_args <<< "${extra:-}"
   log=$work/run_$test.log
   # a failed assertion is printed and the run goes on, so that the probes still report
   "$work/obj/Vwindow_latency_tb" +verilator+seed+1 +verilator+error+limit+1000000 +test="$test" \
-    +period_ns=1.06667 > "$log" 2>&1
+    +period_ns=1.06667 "${extra_args[@]}" > "$log" 2>&1
   status=$?
   if [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error' "$log" || ! grep -q '^summary:' "$log"; then
     echo "FAIL window latency test $test: the bench failed or reported an error (status $status), see $log"

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// cycles from the edge that takes the copy engine's read decision to the edge at which the engine
-// takes the returned pair, reads answered in order
+// cycles from the edge that takes the copy engine's decision to send a window read (a copy's read or
+// a context read) to the edge at which the engine takes the returned pair, reads answered in order
 module window_latency_probe #(
   parameter int LANE = 0,
   parameter int LIMIT = 6
@@ -23,6 +23,8 @@ module window_latency_probe #(
   int longest = 0;
   int late = 0;
   int unasked = 0;
+  // nothing counts before the lane's first reset: a random start state may hold any response
+  bit armed = 1'b0;
   int histogram [LIMIT + 2];
   int latency;
 
@@ -34,7 +36,10 @@ module window_latency_probe #(
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst !== 1'b0) begin
+    if (rst === 1'b1) begin
+      armed <= 1'b1;
+    end
+    if (rst !== 1'b0 || !armed) begin
       head <= 0;
       count <= 0;
     end else begin
@@ -42,6 +47,9 @@ module window_latency_probe #(
       automatic int next_count = count;
       if (back === 1'b1) begin
         if (next_count == 0) begin
+          if (unasked == 0) begin
+            $display("FAIL window latency lane %0d: an answer at edge %0d with no read out", LANE, cycle);
+          end
           unasked++;
         end else begin
           latency = int'(cycle - issued[next_head]);
