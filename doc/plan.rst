@@ -729,6 +729,101 @@ bench build and seed (run base_workload), and 2.9822 against 2.8444 over the who
 window starts once all four TIDs have output, so it leaves out the first headers, and the second
 headers fall where the slowest lane's decode sets the pace, which is why the figure moves by 0.2%.
 
+Third design
+~~~~~~~~~~~~
+
+The third design shortens the context waits in the decoder itself, and it has been evaluated in the reference model only. No RTL has been written for it. It has two parts, which can be used alone or together:
+
+- A shadow of the last W output bytes in the decoder, with a valid bit for each byte. Decoded literals, transform suffixes and the two bytes of every answered wait are written to it, and so is every copy of distance W or less, whose bytes are valid where their source bytes are. A wait whose two context bytes are both valid is answered from the shadow in 1 cycle, or in 2 cycles when W is 1,024, because a shadow of that size must be a macro.
+- A literal tree guess. The literal after a copy or dictionary word is decoded at once with a guessed tree. When the second literal's tree depends on the copy's last byte, it is guessed too. The guess is either the tree of the last literal, or the tree seen most often so far at that place (first or second literal) in that literal block type, kept as one count for each tree. When the context bytes arrive and a guess was wrong, the literal is decoded again, and the wait costs the present one plus a cycle.
+
+Every cycle of a context wait goes to learning two bytes that the round trip, which the architecture fixes, delivers late. The decoder can only learn them sooner, from bytes it already holds, or decode without them and check afterwards. The shadow does the first and the guess the second, so together they cover what the decoder can do about the wait.
+
+The estimate comes from ``python3 -m model.design3``, which runs in under 10 seconds. It traces workload2 and workload3 through the reference model, finds every context wait, gives it its present source by the rules of the Lane pipeline section, and charges it the mean wait that run ctx-lane-2 measured for that source in workload2. All wait cycles are then scaled by 0.946, so that workload2's total equals the measured 24,394. The decoder's other cycles (dictionary references, block switches and queue stalls) are taken as measured, and the header cycles are those of the faster table load. The workload rate is taken as inversely proportional to the cycles per compressed byte of the slowest lane, with run ctx-top-3 as the anchor.
+
+.. list-table:: Calibration of the estimate
+   :header-rows: 1
+
+   * - Figure
+     - Model
+     - Measured
+   * - Decoding cycles of workload2
+     - 80,020
+     - 80,121 (ctx-lane-2)
+   * - Decoding cycles of workload3
+     - 79,543
+     - 79,558 (ctx-lane-2)
+   * - Bytes a cycle with the frozen parser
+     - 4.40
+     - 4.40 (ctx-top-2)
+   * - Bytes a cycle of the frozen RTL
+     - 3.15
+     - 3.20 (ctx-top-base)
+
+The trace finds 4,802 and 4,705 waits, as the model's counts do, and gives 4,220 of workload2's to context reads against the 4,199 that were measured. By this calibration, 6 bytes a cycle need workload3 to finish in 66,900 cycles with its header, somewhat more than the 62,300 given above. The conclusion is the same with either figure.
+
+.. list-table:: Third design in the model (``python3 -m model.design3``)
+   :header-rows: 1
+
+   * - Design
+     - Waits answered early
+     - Wait cycles removed
+     - workload2 cycles
+     - workload3 cycles
+     - Bytes a cycle
+   * - Present
+     - 0
+     - 0
+     - 86,580
+     - 86,579
+     - 4.64
+   * - Shadow of 128 bytes
+     - 5.1%
+     - 7.0%
+     - 84,961
+     - 84,803
+     - 4.73
+   * - Shadow of 256 bytes
+     - 6.8%
+     - 8.0%
+     - 84,752
+     - 84,536
+     - 4.75
+   * - Shadow of 1,024 bytes
+     - 13.5%
+     - 9.2%
+     - 84,426
+     - 84,265
+     - 4.76
+   * - Guess, tree of the last literal
+     - 9.7%
+     - -7.6%
+     - 88,837
+     - 88,022
+     - 4.56
+   * - Guess, most frequent tree
+     - 47.2%
+     - 41.3%
+     - 74,529
+     - 78,539
+     - 5.11
+   * - Shadow of 256 bytes and the most frequent tree
+     - 50.0%
+     - 44.4%
+     - 73,924
+     - 77,648
+     - 5.17
+   * - No context waits at all
+     - 100%
+     - 100%
+     - 62,186
+     - 62,308
+     - 6.44
+
+The cycles include the header. The best combination, a shadow of 256 bytes with the most frequent tree, reaches 5.17 bytes a cycle, and the third design therefore misses 6 as well. The shadow helps little because two thirds of a quality-11 object come from copies and dictionary words, and about 72% of the copies ahead of a wait reach more than 1,024 bytes back, so the bytes near the output are rarely valid. The guess is right for only about half of the waits, because the literal after a copy is spread over many trees, and the second literal needs a guess in about two thirds of them. Even with no context wait at all, workload3 would take 62,308 cycles, which leaves about 4,600 cycles for its waits. That is 19% of the present wait cycles, whereas the best combination keeps 56%.
+
+The estimate takes the queue stalls as measured, although a faster decoder may meet more of them. The copy engine needs about 30,000 cycles for each quality-11 object, so it is unlikely to set the pace. A shadow of 256 bytes adds about 2,300 registers to the lane. The guess needs a count for each tree, place and literal block type, which is 52 counts for the workload but 1,024 at the accepted bounds, and a comparison across up to 16 trees.
+
 Table format and accepted streams
 ---------------------------------
 
