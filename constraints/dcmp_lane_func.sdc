@@ -25,17 +25,20 @@ source /opt/signoff/sdc.tcl
 set boundary [at_mean_arrival clk]
 
 # port budgets in ps, outside share and what is left inside the lane after 32 ps of uncertainty
-#   ports                      outside  inside  outside path
-#   stg_ tbl_ mb_ dict_ out_   700      334.7   top register and spine wire, or the reverse
-#   dict_rsp_ scan_in          800      234.7   one top register or port for all four lanes
-#   win_rd_                    850      184.7   bay address mux to the window SRAM pins
-#   win_rsp_                   850      184.7   window SRAM output and SEC-DED corrector
-#   rst                        500      534.7   top reset register, with the fan-out tree inside
+#   ports                      direction  outside  inside  outside path
+#   stg_ tbl_ mb_ out_         in         780      254.7   top register and spine wire
+#   stg_ mb_ dict_req_ out_    out        700      334.7   spine wire and top register
+#   dict_rsp_ scan_in          in         800      234.7   one top register or port for all four lanes
+#   win_rd_                    out        850      184.7   bay address mux to the window SRAM pins
+#   win_rsp_                   in         880      154.7   window SRAM output and SEC-DED corrector
+#   rst                        in         500      534.7   top reset register, with the fan-out tree inside
 set registered_in [get_ports -filter "direction == input" {stg_* tbl_* mb_* out_*}]
 set registered_out [get_ports -filter "direction == output" {stg_* mb_* dict_* out_*}]
 
 # registered buses
-set_input_delay {*}$boundary -max 700 $registered_in
+# the spine to the farthest lane takes up to 756 ps into the lane at SS on the routed top, while a
+# registered input needs only its port register and wire inside, so inputs get 80 ps more outside
+set_input_delay {*}$boundary -max 780 $registered_in
 set_input_delay {*}$boundary -min 0 $registered_in
 set_output_delay {*}$boundary -max 700 $registered_out
 set_output_delay {*}$boundary -min 0 $registered_out
@@ -48,7 +51,9 @@ set_input_delay {*}$boundary -min 0 [get_ports dict_rsp_*]
 # window port
 set_output_delay {*}$boundary -max 850 [get_ports win_rd_*]
 set_output_delay {*}$boundary -min 0 [get_ports win_rd_*]
-set_input_delay {*}$boundary -max 850 [get_ports win_rsp_*]
+# the SEC-DED corrector and the bay's clock, up to 40 ps after the lane's, leave the pair 866 ps
+# outside on the routed top
+set_input_delay {*}$boundary -max 880 [get_ports win_rsp_*]
 # the pair always comes straight from a window SRAM's output, whose clock-to-output is 218 ps in
 # its only view, so 100 ps is a floor with margin. A floor of 0 made hold repair put buffers on
 # these inputs that then took their setup slack. Flat timing at FF checks the real paths

@@ -1158,10 +1158,14 @@ A path across the lane's boundary runs from a register on one side to a register
      - Outside
      - Inside
      - Outside path
-   * - ``stg_``, ``tbl_``, ``mb_``, ``dict_req_``, ``out_``
+   * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
+     - 780
+     - 254.7
+     - top register and spine wire
+   * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
      - 334.7
-     - top register and spine wire, or the reverse
+     - spine wire and top register
    * - ``dict_rsp_``, ``scan_in``
      - 800
      - 234.7
@@ -1171,8 +1175,8 @@ A path across the lane's boundary runs from a register on one side to a register
      - 184.7
      - bay address mux and wire to the macro pins, with the macro's setup
    * - ``win_rsp_``
-     - 850
-     - 184.7
+     - 880
+     - 154.7
      - macro clock-to-output (240 ps, 264 with the derate), SEC-DED corrector and wire to the lane pin
    * - ``rst``
      - 500
@@ -1182,6 +1186,8 @@ A path across the lane's boundary runs from a register on one side to a register
 Inside the lane a registered bus holds only its port register and the wire to the pin, so the top takes most of the period for the run along the spine. Each direction of a window read crosses the boundary within one cycle. A read leaves the lane's ``win_rd_`` register and is latched by the macros at the next edge, and the corrected pair reaches the lane's ``win_rsp_`` register one cycle after the macros latch it. At the top's synthesis, the path from bay 2's macro to ``u_lane2/win_rsp_err`` missed by 23 ps, an estimate. After placement on the stand-in lane view (run top-place-standin, an estimate) the ``win_rsp_err`` paths had 26.5 to 41.7 ps of slack, the least of the window buses.
 
 The budgets hold in all four placements because the lane's layout is the same in each, so its inside share is met once for all four. Each bay stands in the same place relative to its lane's window edge (the gap, the even bank next to the lane, the banks at the same height), and lane 2 and bay 2 are mirrored together, so every window path has the same length. The north-edge buses are of different lengths in the four places, and all of that difference falls in the top's share. The dictionary response and ``scan_in`` are driven once for all four lanes, and their longest run, to ``u_lane1``, took 753 and 779 ps on the layout of run topphys-final, which is why their share is 800 ps.
+
+The registered inputs and the window pair took more than their first shares of 700 and 850 ps on the top rebuilt from the rate change (run budget-1). The staging data to ``u_lane1`` needed 755.8 ps at SS, because the top's port register stands beside the staging macros and drives the whole spine, and its clock arrives 53 ps after the mean of the lane's registers. The pair to ``u_lane1`` needed 865.9 ps, of which the SEC-DED corrector takes 528 ps and the bay's clock, 40 ps after the lane's, the rest beyond the macro. Flat timing met both paths with 99.7 and 74.3 ps to spare, since a registered input needs only its port register and wire inside the lane. The inputs were therefore given 780 ps and the pair 880 ps, which the lane met with 130 and 66 ps of setup slack under the first shares (run budget-1). The registered outputs keep 700 ps, because the dictionary request leaves the lane through logic and had only 89.6 ps to spare inside.
 
 The minimum outside delay is 0 for every port but ``win_rsp_``, whose pair comes straight from a window SRAM's output with its 218 ps clock-to-output, so its floor is 100 ps. With a floor of 0, hold repair put buffers on those inputs that took their setup slack, and flat timing at FF checks the real paths. ``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
 

@@ -32,18 +32,25 @@ def read_budgets(path):
         if len(cells) != 4:
             raise BusError(f"{path}: unparsed budget row {cells[0]}")
         prefixes = re.findall(r"``(\w+)``", cells[0])
+        direction = None
+        if cells[0].endswith(" inputs"):
+            direction = "in"
+        elif cells[0].endswith(" outputs"):
+            direction = "out"
         outside = float(cells[1].replace(",", ""))
         inside = float(cells[2].replace(",", ""))
         if not prefixes or abs(outside + inside - shared) > 0.05:
             raise BusError(f"{path}: budget row {cells[0]} does not add up to {shared} ps")
-        groups.append((cells[0], prefixes, outside))
+        groups.append((cells[0], prefixes, outside, direction))
     return shared, groups
 
 
-def group_of(pin, groups):
+def group_of(pin, direction, groups):
     name = pin.split("[")[0]
     best = None
-    for index, (_, prefixes, _) in enumerate(groups):
+    for index, (_, prefixes, _, group_direction) in enumerate(groups):
+        if group_direction not in (None, direction):
+            continue
         for prefix in prefixes:
             if name == prefix or (prefix.endswith("_") and name.startswith(prefix)):
                 if best is None or len(prefix) > best[1]:
@@ -78,7 +85,7 @@ def main():
         if corner_lanes != lanes or len(lanes) != 4:
             raise BusError(f"flat timing of {corner} has lanes {corner_lanes}")
         for (lane, pin), row in pins.items():
-            index = group_of(pin, groups)
+            index = group_of(pin, row["direction"], groups)
             if index is None:
                 if pin.split("[")[0] in UNBUDGETED:
                     continue
@@ -98,7 +105,7 @@ def main():
             if key not in used or share > used[key][0]:
                 used[key] = (share, f"{pin}")
         for lane in lanes:
-            for index, (label, _, outside) in enumerate(groups):
+            for index, (label, _, outside, _) in enumerate(groups):
                 key = (corner, lane, index)
                 if key not in used:
                     raise BusError(f"{lane}, {label}: no timed path at {corner}")
@@ -136,7 +143,7 @@ def write(args, shared, groups, lanes, used):
         add("     - Budget")
         for lane in lanes:
             add(f"     - ``{lane}``")
-        for index, (label, _, outside) in enumerate(groups):
+        for index, (label, _, outside, _) in enumerate(groups):
             add(f"   * - {label}")
             add(f"     - {outside:,.0f}")
             for lane in lanes:
