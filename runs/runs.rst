@@ -216,3 +216,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 16.1% SLVT, IR sum 2.61%
      - checks-2
+   * - budget-1
+     - both
+     - flat timing and port budgets on the rebuilt layouts, timing group of sign-off only; budgets over, then re-split
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - budget-1
