@@ -1187,7 +1187,7 @@ Inside the lane a registered bus holds only its port register and the wire to th
 
 The budgets hold in all four placements because the lane's layout is the same in each, so its inside share is met once for all four. Each bay stands in the same place relative to its lane's window edge (the gap, the even bank next to the lane, the banks at the same height), and lane 2 and bay 2 are mirrored together, so every window path has the same length. The north-edge buses are of different lengths in the four places, and all of that difference falls in the top's share. The dictionary response and ``scan_in`` are driven once for all four lanes, and their longest run, to ``u_lane1``, took 753 and 779 ps on the layout of run topphys-final, which is why their share is 800 ps.
 
-The registered inputs and the window pair took more than their first shares of 700 and 850 ps on the top rebuilt from the rate change (run budget-1). The staging data to ``u_lane1`` needed 755.8 ps at SS, because the top's port register stands beside the staging macros and drives the whole spine, and its clock arrives 53 ps after the mean of the lane's registers. The pair to ``u_lane1`` needed 865.9 ps, of which the SEC-DED corrector takes 528 ps and the bay's clock, 40 ps after the lane's, the rest beyond the macro. Flat timing met both paths with 99.7 and 74.3 ps to spare, since a registered input needs only its port register and wire inside the lane. The inputs were therefore given 780 ps and the pair 880 ps, which the lane met with 130 and 66 ps of setup slack under the first shares (run budget-1). The registered outputs keep 700 ps, because the dictionary request leaves the lane through logic and had only 89.6 ps to spare inside.
+The registered inputs and the window pair took more than their first shares of 700 and 850 ps on the top rebuilt from the rate change (run budget-1). The staging data to ``u_lane1`` needed 755.8 ps at SS, because the top's port register stands south of ``u_lane0``, between the staging macros and the lanes (at x 32, y 199 um), and drives the spine past ``u_lane0`` to the pins on the north edge of ``u_lane1`` (y 564 um), and its clock arrives 53 ps after the mean of the lane's registers. The pair to ``u_lane1`` needed 865.9 ps, of which the SEC-DED corrector takes 528 ps and the bay's clock, 40 ps after the lane's, the rest beyond the macro. Flat timing met both paths with 99.7 and 74.3 ps to spare, since a registered input needs only its port register and wire inside the lane. The inputs were therefore given 780 ps and the pair 880 ps, which the lane met with 130 and 66 ps of setup slack under the first shares (run budget-1). The registered outputs keep 700 ps, because the dictionary request leaves the lane through logic and had only 89.6 ps to spare inside.
 
 The minimum outside delay is 0 for every port but ``win_rsp_``, whose pair comes straight from a window SRAM's output with its 218 ps clock-to-output, so its floor is 100 ps. With a floor of 0, hold repair put buffers on those inputs that took their setup slack, and flat timing at FF checks the real paths. ``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
 

@@ -10,7 +10,7 @@ The check failed on the plan's first budgets:
    FAIL port budgets: over budget: u_lane1 ``stg_``, ``tbl_``, ``mb_``, ``dict_req_``, ``out_`` at SS:
    755.8 ps of 700; u_lane1 ``win_rsp_`` at SS: 865.9 ps of 850; u_lane3 ... at SS: 711.7 ps of 700
 
-The worst staging path to ``u_lane1`` starts at the top's port register ``u_ports1.stg_rsp_data[45]``, clocked at 453.7 ps against 401.1 ps for the mean of the lane's registers, and runs through an inverter and nine BUFx2 repeaters (57 to 72 ps each, slews up to 92 ps) along the spine. It met flat timing with 99.7 ps of slack. The worst pair path leaves bay 1's even macro (clock at 441.5 ps, 240 ps clock-to-output), and the SEC-DED corrector takes 528 ps of it. It met flat timing with 74.3 ps.
+The worst staging path to ``u_lane1`` starts at the top's port register ``u_ports1.stg_rsp_data[45]``, clocked at 453.7 ps against 401.1 ps for the mean of the lane's registers. It stands at (32.3, 199.3) um, south of ``u_lane0`` and north of the staging macros, and the pin is on the north edge of ``u_lane1`` at (42.1, 563.7) um. The path runs through an inverter and nine BUFx2 repeaters (57 to 72 ps each, slews up to 92 ps) along the spine. It met flat timing with 99.7 ps of slack. The worst pair path leaves bay 1's even macro (clock at 441.5 ps, 240 ps clock-to-output), and the SEC-DED corrector takes 528 ps of it. It met flat timing with 74.3 ps.
 
 .. code-block:: text
 
