@@ -63,6 +63,10 @@ def tail_cuts():
     raise RuntimeError("no cut decodes further with zeros")
 
 
+def stock_word(length, index, transform):
+    return brotli.decompress(streamwriter.word_stream(length, index, transform))
+
+
 def build_cases():
     cases = []
     for number, (text, quality) in enumerate(zip(textgen.workload_objects(), WORKLOAD_QUALITIES)):
@@ -107,6 +111,12 @@ def build_cases():
     stream = streamwriter.dictionary_long()
     cases.append(Case("dict_long", stream, brotli.decompress(stream),
                       streamwriter.dictionary_long.__doc__.splitlines()[0]))
+    for name, build in streamwriter.WORD_CASES.items():
+        stream, intended = build(stock_word)
+        known = brotli.decompress(stream)
+        if known != intended:
+            raise RuntimeError("%s: the stock decoder gives other bytes than the stream writer" % name)
+        cases.append(Case(name, stream, known, build.__doc__.splitlines()[0]))
     return cases
 
 

@@ -281,7 +281,7 @@ class MetaBlock:
 
     def __init__(self, commands, mode=fmt.CONTEXT_LSB6, literal_map=None, literal_codes=None,
                  command_code=None, distance_code=None, flat_literals=False, modes=None, types=None,
-                 blocks=None, distance_map=None, rle=0, postfix=0):
+                 blocks=None, distance_map=None, rle=0, postfix=0, map_code=None, map_mtf=False):
         self.commands = commands
         self.modes = modes or [mode]
         self.types = {"L": 1, "I": 1, "D": 1}
@@ -294,12 +294,34 @@ class MetaBlock:
         self.distance_code = distance_code
         self.flat_literals = flat_literals
         self.rle = rle
+        self.map_code = map_code
+        self.map_mtf = map_mtf
         # NPOSTFIX only widens the distance alphabet here, so a block with a nonzero value must use
         # implicit distances alone
         self.postfix = postfix
         if len(self.modes) != self.types["L"] or len(self.literal_map) != 64 * self.types["L"] or \
                 len(self.distance_map) != 4 * self.types["D"]:
             raise ValueError("block types, modes and context maps disagree")
+
+
+def move_to_front(values):
+    order = list(range(256))
+    coded = []
+    for value in values:
+        position = order.index(value)
+        coded.append(position)
+        order.insert(0, order.pop(position))
+    return coded
+
+
+def inverse_move_to_front(coded):
+    order = list(range(256))
+    values = []
+    for position in coded:
+        value = order.pop(position)
+        values.append(value)
+        order.insert(0, value)
+    return values
 
 
 class BlockTracker:
@@ -348,8 +370,16 @@ def write_block_count(writer, code, count):
 
 
 class StreamBuilder:
-    def __init__(self, wbits=14):
+    """words, when given, returns the bytes of a dictionary reference (length, index, transform).
+
+    Without it the builder counts a word's bytes as zeros, which is right only while no literal
+    context or later copy depends on them.
+    """
+
+    def __init__(self, wbits=14, words=None):
         self.writer = BitWriter()
+        self.words = words
+        self.header_end = None
         self.wbits = wbits
         self.window = (1 << wbits) - 16
         self.output = bytearray()
@@ -412,6 +442,12 @@ class StreamBuilder:
             output += bytes(command.copy_length)
             return last
         distance, length = self.resolve(command, output, last)
+        if command.dictionary is not None and self.words:
+            word = self.words(command.copy_length, *command.dictionary)
+            if len(word) != length:
+                raise ValueError("word of %d bytes, its transform gives %d" % (len(word), length))
+            output += word
+            return last
         if command.dictionary is not None or distance > len(output):
             output += bytes(length)
             return last
@@ -439,12 +475,18 @@ class StreamBuilder:
         word_id = index | (transform << fmt.NDBITS[command.copy_length])
         return min(self.window, len(output)) + 1 + word_id, fmt.transformed_length(command.copy_length, transform)
 
-    def write_context_map(self, entries, rle=0):
-        """NTREES and the map, with runs of zeros up to 2 ** (rle + 1) - 1 long when rle is set."""
+    def write_context_map(self, entries, rle=0, lengths=None, mtf=False):
+        """NTREES and the map, with runs of zeros up to 2 ** (rle + 1) - 1 long when rle is set.
+
+        lengths, when given, is the map's prefix code in place of the optimal one. With mtf the map is
+        sent move-to-front coded, with IMTF set.
+        """
         writer = self.writer
         trees = max(entries) + 1
         write_count(writer, trees)
         if trees > 1:
+            if mtf:
+                entries = move_to_front(entries)
             items = []
             position = 0
             while position < len(entries):
@@ -466,12 +508,12 @@ class StreamBuilder:
             writer.write(int(rle > 0), 1)
             if rle:
                 writer.write(rle - 1, 4)
-            map_code = write_prefix_code(writer, limited_lengths(frequencies, 15), trees + rle)
+            map_code = write_prefix_code(writer, lengths or limited_lengths(frequencies, 15), trees + rle)
             for symbol, extra in items:
                 map_code.write_symbol(writer, symbol)
                 if extra is not None:
                     writer.write(extra, symbol)
-            writer.write(0, 1)
+            writer.write(int(mtf), 1)
         return trees
 
     def compressed(self, block, mlen, islast=False, strict=True):
@@ -503,7 +545,7 @@ class StreamBuilder:
         for mode in block.modes:
             writer.write(mode, 2)
 
-        literal_trees = self.write_context_map(block.literal_map, block.rle)
+        literal_trees = self.write_context_map(block.literal_map, block.rle, block.map_code, block.map_mtf)
         distance_trees = self.write_context_map(block.distance_map, block.rle)
 
         # prefix codes
@@ -525,6 +567,7 @@ class StreamBuilder:
         for tree in range(distance_trees):
             lengths = block.distance_code or limited_lengths(counts["distance"].get(tree, {16: 1}), 15)
             distance_codes.append(write_prefix_code(writer, lengths, 16 + (48 << block.postfix)))
+        self.header_end = len(writer.bits)
 
         def next_type(category):
             kind, switch = tracker.next(category)
@@ -1006,6 +1049,236 @@ def single_last():
     return single_symbol_block(True)
 
 
+def word_stream(length, index, transform):
+    """A stream of one dictionary reference alone, whose decode is the word's bytes."""
+    builder = StreamBuilder()
+    size = fmt.transformed_length(length, transform)
+    builder.compressed(MetaBlock([Command(b"", length, dictionary=(index, transform))]), size, islast=True)
+    return builder.writer.getvalue()
+
+
+def held_contexts():
+    """Copies whose context read the window read rule holds back, each behind an idle copy engine.
+
+    The first copy starts at position 1,000 with distance 130 and length 100. Each later one ends its
+    source 1 to 57 bytes before its own start, and every literal block has unequal context-map entries.
+    """
+    rng = random.Random(17)
+    letters = b"abcdefghijklmnopqrstuvwxyz "
+    commands = [Command(sample_text(rng, 1000, letters), 100, 130)]
+    position = 1100
+    for distance in (125, 126, 130, 163, 200, 257, 300, 400, 500):
+        for behind in (1, None, 57):
+            # 250 literals let the copy engine finish the copy before them and wait idle
+            position += 250
+            if behind is None:
+                # the last source byte first in its word pair, so the read covers two pairs
+                behind = 24 + position % 8
+            length = distance - behind + 1
+            commands.append(Command(sample_text(rng, 250, letters), length, distance))
+            position += length
+    commands.append(Command(b"..", 4, None))
+    builder = StreamBuilder()
+    block = MetaBlock(commands, literal_map=[context % 2 for context in range(64)])
+    builder.compressed(block, position + 2, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def switch_blocks(commands, equal):
+    """Literal block runs: type 0 for the first equal[i] literals of command i, type 1 for the rest."""
+    runs = []
+    for command, count in zip(commands, equal):
+        for kind, size in ((0, count), (1, len(command.literals) - count)):
+            if size == 0:
+                continue
+            if runs and runs[-1][0] == kind:
+                runs[-1] = (kind, runs[-1][1] + size)
+            else:
+                runs.append((kind, size))
+    return runs
+
+
+def switch_block(commands, equal):
+    """Type 0 has equal context-map entries, type 1 unequal ones in UTF8 mode, where the byte before last counts."""
+    unequal = [context % 2 for context in range(64)]
+    return MetaBlock(commands, modes=[fmt.CONTEXT_LSB6, fmt.CONTEXT_UTF8], types={"L": 2},
+                     blocks={"L": switch_blocks(commands, equal)}, literal_map=[0] * 64 + unequal)
+
+
+SWITCH_BYTES = b"abcdefghijklmnopqrstuvwxyzABCDEFGHIJ0123456789 .,;!?-"
+
+# literals under equal entries before the switch, the first of each three as in the review
+SWITCH_EQUAL = (2, 1, 3)
+
+
+def switch_copies():
+    """Copies, each followed by literals under equal context-map entries, a block switch and literals under unequal ones.
+
+    Two literals come before the switch in every third round, one or three in the others. Copies of
+    distance 125 or more are handed a context read, which the first literal must drop.
+    """
+    rng = random.Random(18)
+    commands = [Command(sample_text(rng, 600, SWITCH_BYTES), 200, 600)]
+    equal = [2]
+    output = len(commands[0].literals) + 200
+    for turn in range(36):
+        count = SWITCH_EQUAL[turn % 3]
+        literals = sample_text(rng, count + rng.randrange(1, 6), SWITCH_BYTES)
+        output += len(literals)
+        distance = (40, 124, 125, 130, 300, 1000)[turn % 6]
+        # at distance 130 the source ends close behind the copy, so the context read is held
+        length = 120 if distance == 130 else rng.randrange(150, 400)
+        if distance >= 125:
+            length = min(length, distance)
+        commands.append(Command(literals, length, distance))
+        equal.append(count)
+        output += length
+    commands.append(Command(b"end.", 4, None))
+    equal.append(2)
+    builder = StreamBuilder()
+    builder.compressed(switch_block(commands, equal), output + 4, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def switch_raw():
+    """Compressed meta-blocks that end on a copy, each followed by an uncompressed one, as in switch_copies.
+
+    After each uncompressed meta-block, the next starts with literals under equal entries, a block
+    switch and literals under unequal ones. The last starts with a literal under unequal entries.
+    """
+    rng = random.Random(19)
+    builder = StreamBuilder()
+    first = Command(sample_text(rng, 400, SWITCH_BYTES), 300, 400)
+    builder.compressed(switch_block([first], [2]), 700)
+    for turn in range(6):
+        builder.uncompressed(bytes(rng.choice(SWITCH_BYTES) for _ in range(rng.randrange(8, 40))))
+        count = SWITCH_EQUAL[turn % 3]
+        literals = sample_text(rng, count + rng.randrange(1, 6), SWITCH_BYTES)
+        distance = (60, 130, 500, 1000)[turn % 4]
+        length = min(rng.randrange(150, 300), distance)
+        commands = [Command(literals, length, distance), Command(sample_text(rng, 3, SWITCH_BYTES), 200, distance)]
+        mlen = len(literals) + length + 3 + 200
+        builder.compressed(switch_block(commands, [count, 0]), mlen)
+    builder.uncompressed(bytes(rng.choice(SWITCH_BYTES) for _ in range(20)))
+    unequal = [context % 2 for context in range(64)]
+    last = MetaBlock([Command(sample_text(rng, 12, SWITCH_BYTES), 4, None)], mode=fmt.CONTEXT_UTF8,
+                     literal_map=unequal)
+    builder.compressed(last, 12, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def word_reference(rng, transforms):
+    length = rng.randrange(4, 13)
+    return length, (rng.randrange(1 << fmt.NDBITS[length]), rng.choice(transforms))
+
+
+def switch_words(words):
+    """As switch_copies with dictionary words in place of the copies.
+
+    Transforms 0 and 9 leave the context to the dictionary response, 1 to the response and the
+    suffix, and 5, 10 and 21 to their suffix alone.
+    """
+    rng = random.Random(20)
+    commands = [Command(sample_text(rng, 300, SWITCH_BYTES), 50, 100)]
+    equal = [2]
+    for turn in range(36):
+        count = SWITCH_EQUAL[turn % 3]
+        literals = sample_text(rng, count + rng.randrange(1, 6), SWITCH_BYTES)
+        length, reference = word_reference(rng, (0, 1, 5, 9, 10, 21))
+        commands.append(Command(literals, length, dictionary=reference))
+        equal.append(count)
+    commands.append(Command(b"end.", 4, None))
+    equal.append(2)
+    builder = StreamBuilder(words=words)
+    mlen = 350 + sum(len(c.literals) + fmt.transformed_length(c.copy_length, c.dictionary[1])
+                     for c in commands[1:-1]) + 4
+    builder.compressed(switch_block(commands, equal), mlen, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def words_behind_copies(words):
+    """Two dictionary words right behind each long copy, then three, and two with a literal between."""
+    rng = random.Random(21)
+    letters = b"abcdefghijklmnopqrstuvwxyz "
+    commands = [Command(sample_text(rng, 600, letters), 8, 600)]
+    for turn in range(10):
+        distance = (50, 300, 1000, 124, 2000)[turn % 5]
+        commands.append(Command(sample_text(rng, 3, letters), rng.randrange(1000, 2000), distance))
+        behind = 3 if turn == 4 else 2
+        for word in range(behind):
+            literals = b"," if turn == 7 and word == 1 else b""
+            length, reference = word_reference(rng, (0, 1, 5, 9, 12))
+            commands.append(Command(literals, length, dictionary=reference))
+    commands.append(Command(b" end", 4, None))
+    builder = StreamBuilder(words=words)
+    mlen = 0
+    for command in commands[:-1]:
+        mlen += len(command.literals)
+        if command.dictionary is None:
+            mlen += command.copy_length
+        else:
+            mlen += fmt.transformed_length(command.copy_length, command.dictionary[1])
+    builder.compressed(MetaBlock(commands), mlen + 4, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+HEADER_MAP_LENGTHS = {tree: min(tree + 1, 15) for tree in range(16)}
+
+
+def long_header_block(coded):
+    """32 literal block types, 16 literal codes of 7 bits or less and a literal map of 2,048 entries.
+
+    coded is the map as sent, move-to-front coded, and its prefix code has lengths 1 to 15, so every
+    entry adds the length of its coded value to the header. Coded values 0 to 15 first put every tree
+    in the map, and the parser reads a move-to-front coded map once.
+    """
+    rng = random.Random(22)
+    letters = b"abcdefghijklmnopqrstuvwxyz ."
+    codes = []
+    for _ in range(16):
+        symbols = set(letters)
+        while len(symbols) < 120:
+            symbols.add(rng.randrange(256))
+        codes.append(limited_lengths({symbol: rng.randrange(1, 40) for symbol in symbols}, 7))
+    text = sample_text(rng, 40, letters)
+    commands = [Command(text, 20, 13), Command(b" end.", 4, None)]
+    modes = [(fmt.CONTEXT_LSB6, fmt.CONTEXT_MSB6, fmt.CONTEXT_UTF8, fmt.CONTEXT_SIGNED)[kind % 4] for kind in range(32)]
+    return MetaBlock(commands, modes=modes, types={"L": 32}, blocks={"L": [(0, 45)]},
+                     literal_map=inverse_move_to_front(coded), literal_codes=codes, map_code=HEADER_MAP_LENGTHS,
+                     map_mtf=True)
+
+
+def long_header(bits):
+    """The first meta-block's header, stream header included, exactly bits long."""
+    values = {length: value for value, length in HEADER_MAP_LENGTHS.items()}
+    size = 2048 - 16
+    # the other entries at coded value 0, whose code is 1 bit long, then the spare bits spread evenly
+    coded = list(range(16)) + [0] * size
+    builder = StreamBuilder()
+    builder.compressed(long_header_block(coded), 65, islast=True)
+    extra, odd = divmod(bits - builder.header_end, size)
+    if extra < 0 or extra + 2 > 15:
+        raise ValueError("a header of %d bits cannot be reached" % bits)
+    for entry in range(size):
+        longer = (entry + 1) * odd // size - entry * odd // size
+        coded[16 + entry] = values[1 + extra + longer]
+    builder = StreamBuilder()
+    builder.compressed(long_header_block(coded), 65, islast=True)
+    if builder.header_end != bits:
+        raise ValueError("header of %d bits, %d intended" % (builder.header_end, bits))
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def header_256():
+    """A first meta-block header of exactly 256 ring words, which ends on the last bit of word 255."""
+    return long_header(256 * 128)
+
+
+def header_257():
+    """As header_256, one bit longer, so that its last bit lies in ring word 256."""
+    return long_header(256 * 128 + 1)
+
+
 CASES = {
     "long_codes": long_codes,
     "shared_table": shared_table,
@@ -1032,4 +1305,15 @@ CASES = {
     "sixteen_long": sixteen_long,
     "single_cut": single_cut,
     "single_last": single_last,
+    "r1_held": held_contexts,
+    "r4_copy": switch_copies,
+    "r4_raw": switch_raw,
+    "header_256": header_256,
+    "header_257": header_257,
+}
+
+# cases whose builders take the bytes of each dictionary word
+WORD_CASES = {
+    "r4_dict": switch_words,
+    "c5_words": words_behind_copies,
 }
