@@ -885,6 +885,26 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  // held context reads, block switches behind copies, words and uncompressed meta-blocks, words behind
+  // long copies, and headers of 256 and 257 ring words. Each header keeps the parser for about 15,000
+  // cycles with its ring full, so no other lane gets a header meanwhile
+  task automatic run_review_cases();
+    u_dict.configure(1, 40, 0, 50, 70, 20);
+    configure_traffic(5, 100);
+    cycle_limit = cycle + 150000;
+    add_named(0, "r1_held");
+    add_named(0, "header_257");
+    add_named(0, "small_q5");
+    add_named(1, "r4_copy");
+    add_named(1, "c5_words");
+    add_named(2, "r4_dict");
+    add_named(2, "header_256");
+    add_named(3, "r4_raw");
+    add_named(3, "r4_dict");
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
   task automatic check_idle_registers_counted();
     int zero [0:3];
     zero = '{0, 0, 0, 0};
@@ -1753,6 +1773,8 @@ module dcmp_tb;
       run_ring_ends();
     else if (test_name == "stream_cuts")
       run_stream_cuts();
+    else if (test_name == "review_cases")
+      run_review_cases();
     else
       fail($sformatf("no run named %s", test_name));
 
