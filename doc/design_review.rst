@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 45 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 52 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A context read that the window read rule still holds back sits ahead of the copy engine's own reads, which are what would let it go. A copy at position 1,000 with distance 130 and length 100 and an idle engine hangs the lane, its ring fills and ``s_axis_tready`` stays low for every TID.
      - high
      - A held context read waits beside the copy engine's reads and never holds them back. It is dropped when a newer one is handed over, at the object's End and on an abort, and the drain answers when it comes first (plan, Window reads).
-     - ``r1_held`` in the lane's unit bench (the three cases of the review, 20 times each, distances 125 to 500). No top-level vector yet.
+     - ``r1_held`` in the lane's unit bench (the three cases of the review, 20 times each, distances 125 to 500). The vector ``r1_held`` in ``review_cases``, with the review's copy and 27 copies at distances 125 to 500 whose context read is held, each reached by an idle copy engine.
    * - C2
      - The plan charged 4 or 5 cycles for every context read, which a read held back by the read rule does not meet.
      - medium
@@ -161,17 +161,17 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A dictionary word, two literals under equal context-map entries, a block switch and a third literal: the third literal takes the word's last bytes from the late dictionary answer instead of the two literals.
      - high
      - Any literal drops the awaited answer. With one literal between, the drain gives the context (plan, Lane pipeline).
-     - ``r4_copy`` and ``r4_raw`` in the lane's unit bench. The dictionary variant has no vector, because the project's stream writer cannot yet make one.
+     - ``r4_copy`` and ``r4_raw`` in the lane's unit bench. The vectors ``r4_copy``, ``r4_raw`` and ``r4_dict`` in ``review_cases``, with one, two or three literals before the switch. The words of ``r4_dict`` take their context from the suffix, the response or both.
    * - C5
      - Two dictionary references in a row. If ``dreq_busy`` fell at the response, the second response would overwrite the first before the copy engine used it.
      - high
      - ``dreq_busy`` falls only when the copy engine frees the buffer, so a second word waits until the first is written out.
-     - Assertion ``release_when_ready`` in the dictionary port. ``dict_words`` and the 552 and 530 words of ``workload2`` and ``workload3``. No vector puts two words behind a long copy.
+     - Assertion ``release_when_ready`` in the dictionary port. ``dict_words`` and the 552 and 530 words of ``workload2`` and ``workload3``. ``c5_words`` in ``review_cases``, with two words right behind each of ten copies of 1,000 to 2,000 bytes, three behind one of them and a literal between the two behind another.
    * - C6
      - A legal header longer than the ring (257 ring words or more) appeared to requeue the lane for ever and stop every TID.
      - high
      - None needed. The parser counts the words that it has asked for from the header's first word and ends the object with FALLBACK when it needs the 257th, as R2 states.
-     - ``long_header`` (321 words, FALLBACK), ``long_header_fits`` (252 words) and ``ring_256`` in the parser's unit bench. A header of exactly 257 words is not tested.
+     - ``long_header`` (321 words, FALLBACK), ``long_header_fits`` (252 words) and ``ring_256`` in the parser's unit bench. In ``review_cases``, ``header_256``, whose header ends on the last bit of ring word 255 and which must decode, and ``header_257``, one bit longer, which must end with FALLBACK.
    * - C7
      - The projected header cycles assumed one table write a cycle, which the table wrappers' read-modify-write cannot give.
      - medium
