@@ -25,7 +25,7 @@ The RTL froze at commit ff7f57d. The rate change of commit 0aaab24 has its reaso
 | Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane; 3 to 4 cycles in simulation where the probe saw every read (the probe misses the context reads, open) | checks-2 |
 | Lane size | about 24,000 cells | 34,212 at synthesis, 38,392 placed | lane-signoff-2 |
 | Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,421 at synthesis, 60,097 placed without fill | top-signoff-2 |
-| 16.1% over the flat design (top 11.3%, lane 18.0%) share | at most 28% | 16.1% over the flat design (top 11.3%, lane 18.0%) | checks-2 |
+| SLVT share | at most 28% | 16.1% over the flat design (top 11.3%, lane 18.0%) | checks-2 |
 | Partition utilization | 54% at the start | 57.0% at global placement (open, `signoff/pending`); 56.4% of the top's rows at the end | CI floorplan check, checks-2 |
 | Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-2 |
 | Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.44%, top 2.19%, sum 2.61% | lane-signoff-2, top-signoff-2, checks-2 |
@@ -45,7 +45,7 @@ It checks the reference model against the stock decoder, runs sign-off's design,
 | `make synth-lane`, `make synth-top` | synthesized netlists and cell counts in `build/lane` and `build/top` |
 | `make place-lane`, `make route-lane`, `make gds-lane`, `make lane-views` | the lane through placement, routing and GDS, and its abstract and timing views |
 | `make place-top`, `make cts-top`, `make route-top`, `make gds-top` | the top's placement with scan, clock trees, routing with its ECO, fill and GDS |
-| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, 16.1% over the flat design (top 11.3%, lane 18.0%) share, IR sum, bus timing, bus plan and port budgets |
+| `make checks-final` | the project's checks on both final layouts: scan flush, flat timing, window reads, four-state reset, utilization, channels, SLVT share, IR sum, bus timing, bus plan and port budgets |
 | `make growth-top` | the top's cells added since synthesis, by kind and cause |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels rebuilt from committed files, both sign-off runs with their figures recorded, the checks and the hand-off |
