@@ -192,3 +192,13 @@ The plan was reviewed against the requirements alone, before any design work, by
      - high
      - None. The integrated bench measures 4.64 bytes a cycle. The context reads' window round trip sets the gap (plan, Rate), and the target stands as an open item.
      - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
+
+Weaknesses of the tests
+-----------------------
+
+The following weaknesses were found while the top-level vectors of ``review_cases`` were written. None is a fault of the design, and none is closed.
+
+- The vectors of ``review_cases`` show that every object decodes, but the top bench does not show that each hazard was reached: nothing counts the late dictionary answers after a first literal (C4) or the context reads that the read rule held back (C1). Only the lane's unit bench measures that timing.
+- ``header_256`` and ``header_257`` carry a literal context map of 2,048 entries with codes of 1 to 15 bits, which keeps the parser about 15,000 cycles with the ring full and no stream transfer. The bench fails a run after 20,000 cycles without a transfer, so a legal header of 256 ring words or fewer can take the parser past the bench's limit, which the design does not promise to meet. A first version of the case that read the map twice took about 23,000 cycles and tripped the limit while the object still decoded correctly.
+- Only a first meta-block's header is tested at the ring's length. The reference model counts a header's length in bits, whereas the Interface counts ring words from the word that holds the header's first bit, so the two differ for a later meta-block whose header starts inside a word, and no vector covers that case.
+- With ``review_cases`` the thirteen bench runs take 34 s together, against the 40 s under which sign-off asks every bench's runs to stay, since gate-level runs and mutants repeat them.
