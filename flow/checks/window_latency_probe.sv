@@ -1,10 +1,13 @@
 `timescale 1ns/1ps
 
 // cycles from the edge that takes the copy engine's decision to send a window read (a copy's read or
-// a context read) to the edge at which the engine takes the returned pair, reads answered in order
+// a context read) to the edge at which the engine takes the returned pair, reads answered in order.
+// A probe further out adds the cycles of the registers between it and the engine as OFFSET
 module window_latency_probe #(
-  parameter int LANE = 0,
-  parameter int LIMIT = 6
+  parameter int    LANE = 0,
+  parameter int    LIMIT = 6,
+  parameter int    OFFSET = 0,
+  parameter string NAME = "window latency"
 ) (
   input logic clk,
   input logic rst,
@@ -48,11 +51,11 @@ module window_latency_probe #(
       if (back === 1'b1) begin
         if (next_count == 0) begin
           if (unasked == 0) begin
-            $display("FAIL window latency lane %0d: an answer at edge %0d with no read out", LANE, cycle);
+            $display("FAIL %s lane %0d: an answer at edge %0d with no read out", NAME, LANE, cycle);
           end
           unasked++;
         end else begin
-          latency = int'(cycle - issued[next_head]);
+          latency = int'(cycle - issued[next_head]) + OFFSET;
           reads++;
           histogram[latency > LIMIT ? LIMIT + 1 : latency]++;
           shortest = (reads == 1 || latency < shortest) ? latency : shortest;
@@ -62,10 +65,10 @@ module window_latency_probe #(
         end
       end
       // a read still out at its last allowed edge is late, and counts once
-      if (next_count > 0 && cycle - issued[next_head] == longint'(LIMIT)) begin
+      if (next_count > 0 && cycle - issued[next_head] + OFFSET == longint'(LIMIT)) begin
         if (late == 0) begin
-          $display("FAIL window latency lane %0d: the read taken at edge %0d is not back after %0d cycles",
-                   LANE, issued[next_head], LIMIT);
+          $display("FAIL %s lane %0d: the read taken at edge %0d is not back after %0d cycles",
+                   NAME, LANE, issued[next_head], LIMIT);
         end
         late++;
       end
@@ -88,13 +91,13 @@ module window_latency_probe #(
       end
     end
     if (reads == 0) begin
-      $display("info  window latency lane %0d: no window read", LANE);
+      $display("info  %s lane %0d: no window read", NAME, LANE);
     end else if (late != 0 || longest > LIMIT || unasked != 0) begin
-      $display("FAIL window latency lane %0d: %0d reads, %0d to %0d cycles, %0d past %0d cycles, %0d answers unasked (cycles:count%s)",
-               LANE, reads, shortest, longest, late, LIMIT, unasked, spread);
+      $display("FAIL %s lane %0d: %0d reads, %0d to %0d cycles, %0d past %0d cycles, %0d answers unasked (cycles:count%s)",
+               NAME, LANE, reads, shortest, longest, late, LIMIT, unasked, spread);
     end else begin
-      $display("PASS window latency lane %0d: %0d reads, %0d to %0d cycles (limit %0d; cycles:count%s)",
-               LANE, reads, shortest, longest, LIMIT, spread);
+      $display("PASS %s lane %0d: %0d reads, %0d to %0d cycles (limit %0d; cycles:count%s)",
+               NAME, LANE, reads, shortest, longest, LIMIT, spread);
     end
   end
 
