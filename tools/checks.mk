@@ -1,6 +1,6 @@
 .PHONY: checks-final checks-early check-inputs check-scan check-flat-timing check-window-read \
-  check-window-latency check-fourstate check-fourstate-rtl check-utilization check-channels check-slvt \
-  check-ir-sum check-estimate-top check-bus-timing check-bus-plan check-budgets
+  check-window-latency check-window-latency-gates check-fourstate check-fourstate-rtl check-utilization \
+  check-channels check-slvt check-ir-sum check-estimate-top check-bus-timing check-bus-plan check-budgets
 
 CHECK_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
@@ -44,7 +44,8 @@ CHECK_ESTIMATED ?=
 CHECK_IDEAL_CLOCKS ?= 0
 
 CHECK_FINAL_TARGETS = check-inputs check-scan check-flat-timing check-window-read check-window-latency \
-  check-fourstate check-utilization check-channels check-slvt check-ir-sum check-bus-plan check-budgets
+  check-window-latency-gates check-fourstate check-utilization check-channels check-slvt check-ir-sum \
+  check-bus-plan check-budgets
 
 # every check on the final layouts, on after a failure; each runs from this file alone
 checks-final:
@@ -142,6 +143,11 @@ check-budgets: check-bus-timing
 check-window-latency:
 	@$(call check_run,window latency,$(CHECK_BUILD)/window_latency.log,\
 	  flow/checks/window_latency.sh $(CHECK_BUILD)/window_latency)
+
+# the same on the final netlists of the lane and the top, over directed and ecc only
+check-window-latency-gates:
+	@$(call check_run,window latency gates,$(CHECK_BUILD)/window_latency_gates.log,\
+	  flow/checks/window_latency.sh $(CHECK_BUILD)/window_latency_gates --netlists $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST))
 
 check-fourstate:
 	@$(call check_run,fourstate,$(CHECK_BUILD)/fourstate.log,\
