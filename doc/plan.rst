@@ -342,6 +342,8 @@ The bay writes every output byte of the lane to the window at the lane's output 
 
 The copy engine uses a returned word pair in the cycle that the lane's input register presents it, unless the pair is flagged uncorrectable. Counted from the engine's decision to read, the data is back in 3 or 4 cycles, within the limit of 6, and an assertion in the copy engine checks every read against 6 cycles.
 
+The window latency check counts the cycles of every read in simulation, on the RTL over every bench run and on the final netlists of the lane and the top over ``directed`` and ``ecc``. The netlists keep only the lane's ports, so there a read is counted from ``win_rd_valid`` at the lane's output to ``win_rsp_valid`` at its input, and the two cycles of the lane's port registers are added. On the RTL, the count at the ports plus two must equal the engine's count for every read.
+
 A context read is a window read of the lane for every rule above. The copy engine sends it only when its pair lies wholly more than 64 positions behind the output position, and it is followed by a free cycle like any other read. A context read that the rule does not yet allow waits beside the copy engine's own reads and never holds them back, so the output position keeps moving and the read goes out later, or the drain answers first. When the rule allows the read at the handover, it goes out in that cycle. Otherwise it goes out in the first free read slot after the rule allows it, ahead of the copy engine's next own read. The copy engine drops a context read that it has not sent when a newer one is handed over, when the object's End is taken, and on an abort. The End waits for every context read already sent, and no context read is sent after the End has been taken.
 
 Each read in flight is marked as a copy read or a context read, and a context read also as current or stale. A newer handover makes every context read in flight stale. Copy reads alone enter the copy's stream buffer. A stale context pair, or one flagged uncorrectable, delivers no bytes, and an uncorrectable context pair ends the object with ECC_ERROR as any window read does. A lane can therefore read one pair twice, once for the context and once for the copy.
