@@ -107,10 +107,11 @@ if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -W
 fi
 echo "info  window latency: built in $((SECONDS - start)) s"
 
-# every port of the netlists must be connected, scan_en and scan_in held low by the bench as on the RTL
-if [ ${#netlists[@]} -ne 0 ] && grep -q 'PINMISSING\|PINNOTFOUND' "$work/build.log"; then
-  echo "FAIL window latency: the bench leaves ports of the netlists open, see $work/build.log"
-  grep -m 5 'PINMISSING\|PINNOTFOUND' "$work/build.log"
+# every port of the top's netlist must be connected, scan_en and scan_in held low by the bench as
+# on the RTL. Cells with an output left open are normal in the netlists and are not looked at
+if [ ${#netlists[@]} -ne 0 ] && grep -q 'PINMISSING: tb/\|PINNOTFOUND' "$work/build.log"; then
+  echo "FAIL window latency: the bench does not match the ports of the netlists, see $work/build.log"
+  grep -m 5 'PINMISSING: tb/\|PINNOTFOUND' "$work/build.log"
   exit 1
 fi
 
