@@ -89,7 +89,6 @@
       "+test=dict_reset",
       "+test=ring_order",
       "+test=ring_ends",
-      "+test=stream_cuts",
       "+test=review_cases"
     ]
   },

@@ -77,7 +77,7 @@
       "+test=dict_reset",
       "+test=ring_order",
       "+test=ring_ends",
-      "+test=stream_cuts"
+      "+test=review_cases"
     ],
     "instance": "dut.u_lane0"
   },

@@ -136,12 +136,12 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A stream ends inside its last input beat. The bytes past the beat's last valid byte reach the lane as zeros, and the lane can emit bytes decoded from them before it ends the object with CORRUPT, so that output is not a prefix of a reference decoder's.
      - low
      - None in the RTL, since carrying the last beat's byte count to the parser and the lane's bit reader needs a lane port. The Interface states exactly which bytes can come out: those that a reference decoder gives for the stream followed by the zero bytes of its last beat, with CORRUPT unless the zeros complete the last meta-block.
-     - ``tail_cut`` in ``stream_cuts``, cut 7 bytes into its last beat, whose output must be a prefix of the decode of ``tail_cut_zeros``.
+     - ``tail_cut`` in ``review_cases``, cut 7 bytes into its last beat, whose output must be a prefix of the decode of ``tail_cut_zeros``.
    * - L10
      - A stream ends exactly at the pad of an uncompressed meta-block, at a beat boundary. The parser started the job, and the lane read the ring past the object's last word. Alone on its TID the lane waited for ever, and with an object behind it the lane emitted that object's first bytes.
      - high
      - The parser ends such an object with CORRUPT, since an uncompressed meta-block holds at least one byte. It also ends an object whose compressed meta-block would start its data at the end of the last word: with CORRUPT when the meta-block is not the last, and with FALLBACK when it is, since a last meta-block whose codes all have a single symbol can legally need no data bits (Interface, AXI4-Stream output).
-     - ``raw_cut`` in ``directed``, on TIDs 0 and 2 (alone on TID 2). ``single_cut`` and ``single_last`` in ``stream_cuts``, alone and three at once, each bounded in cycles from its last beat.
+     - ``raw_cut`` in ``directed``, on TIDs 0 and 2 (alone on TID 2). ``single_cut`` and ``single_last`` in ``review_cases``, alone and three at once, each bounded in cycles from its last beat.
    * - C1
      - A context read that the window read rule still holds back sits ahead of the copy engine's own reads, which are what would let it go. A copy at position 1,000 with distance 130 and length 100 and an idle engine hangs the lane, its ring fills and ``s_axis_tready`` stays low for every TID.
      - high
@@ -201,4 +201,4 @@ The following weaknesses were found while the top-level vectors of ``review_case
 - The vectors of ``review_cases`` show that every object decodes, but the top bench does not show that each hazard was reached: nothing counts the late dictionary answers after a first literal (C4) or the context reads that the read rule held back (C1). Only the lane's unit bench measures that timing.
 - ``header_256`` and ``header_257`` carry a literal context map of 2,048 entries with codes of 1 to 15 bits, which keeps the parser about 15,000 cycles with the ring full and no stream transfer. The bench fails a run after 20,000 cycles without a transfer, so a legal header of 256 ring words or fewer can take the parser past the bench's limit, which the design does not promise to meet. A first version of the case that read the map twice took about 23,000 cycles and tripped the limit while the object still decoded correctly.
 - Only a first meta-block's header is tested at the ring's length. The reference model counts a header's length in bits, whereas the Interface counts ring words from the word that holds the header's first bit, so the two differ for a later meta-block whose header starts inside a word, and no vector covers that case.
-- With ``review_cases`` the thirteen bench runs take 34 s together, against the 40 s under which sign-off asks every bench's runs to stay, since gate-level runs and mutants repeat them.
+- With ``review_cases`` the twelve bench runs take about 34 s together, against the 40 s under which sign-off asks every bench's runs to stay, since gate-level runs and mutants repeat them.

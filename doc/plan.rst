@@ -1249,10 +1249,8 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
      - A metadata block that fills lane 1's ring while lane 0 sends 300 beats
    * - ``ring_ends``
      - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
-   * - ``stream_cuts``
-     - ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``
    * - ``review_cases``
-     - ``r1_held``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with dictionary responses delayed (Design review, C1, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK
+     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with dictionary responses delayed (Design review, C1, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone
 
 Every object must end within the bench's watchdog, and each ``single_cut`` and ``single_last`` object must end within 2,000 cycles of the acceptance of its last beat when it is alone, and within 6,000 when three of them arrive together.
 

@@ -1773,9 +1773,11 @@ module dcmp_tb;
       run_ring_ends();
     else if (test_name == "stream_cuts")
       run_stream_cuts();
-    else if (test_name == "review_cases")
+    else if (test_name == "review_cases") begin
+      // sign-off takes at most 12 runs, so the stream cuts of rows L9 and L10 run here as well
+      run_stream_cuts();
       run_review_cases();
-    else
+    end else
       fail($sformatf("no run named %s", test_name));
 
     cycles(4);
