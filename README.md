@@ -49,7 +49,7 @@ It checks the reference model against the stock decoder, runs sign-off's design,
 | `make growth-top` | the top's cells added since synthesis, by kind and cause |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels rebuilt from committed files, both sign-off runs with their figures recorded, the checks and the hand-off |
-| `make release` | `make signoff`, then each level's run with the release bars (`release-lane`, `release-top`) |
+| `make release` | the parts of `make signoff` and each level's run with the release bars (`release-lane`, `release-top`), with independent parts side by side and each part's log in `build/release` |
 
 `build/` is a folder of results and is never committed. Make it a link to a cache folder if the checkout is small.
 
