@@ -36,8 +36,17 @@ foreach net [$block getNets] {
 save_stage stitched
 
 # port buffers
-# every switching port gets a buffer of its own between it and the logic
+# every switching port gets a buffer of its own between it and the logic. Its net is kept from
+# repair, which otherwise may hang a gate on it beside the buffer (s_axis_tvalid once did)
 buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  if {![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  $net setDoNotTouch 1
+}
 
 # global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
