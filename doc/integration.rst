@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-The layout described here is the routed top of run top-route-1. Its whole sign-off run, top-signoff-1, ended SIGNOFF OPEN on the mutant count and the workload rate, with its timing, layout and power checks passed. The lane inside it is signed off (run lane-signoff-1). Ports and registers are specified in the Interface document.
+Release 1.0 is the routed top of run top-signoff-4, whose whole sign-off run ended SIGNOFF OPEN on the workload rate alone, with the lane inside it signed off (run lane-signoff-3), both in run release-1. The outline, pins, power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them: the port budgets, flat timing and hand-off were measured again in run release-1, while pin positions, clock arrivals and chain lengths come from the earlier runs named beside them and were not re-measured for the release. Ports and registers are specified in the Interface document.
 
 Outline
 -------
@@ -380,7 +380,7 @@ Each port's outside share is set in ``constraints/dcmp_top_func.sdc`` and counts
 
 The scan ports carry no data in ``func``. ``scan_in`` keeps a nominal budget, because a false path from it would leave the first register of each chain unconstrained, and only the paths to ``scan_out`` are false. In ``shift`` each data and scan port takes 2,000 ps of the 10 ns period outside the block, in both directions (``constraints/dcmp_top_shift.sdc``).
 
-In run top-signoff-1 all paths met these budgets at SS, TT and FF, with a worst setup slack of +17.9 ps at SS (inside the parser) and a worst hold slack of +12.3 ps at FF. The tightest port path is the ``m_axis_`` output at +53.6 ps at SS, since its data leaves through the four-way lane select after its registers rather than from a port register. Flat timing of both levels with their netlists and SPEF gave +17.9 ps of setup at SS and +9.1 ps of hold at FF (run checks-1).
+In the top's run of release 1.0 (run top-signoff-4) every path met these budgets at SS, TT and FF, with a worst setup slack of +13.7 ps at SS and a worst hold slack of +10.1 ps at FF. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +11.2 ps of setup at SS, inside ``u_lane0``, and +10.1 ps of hold at FF, inside the parser (run checks-3).
 
 Scan and test
 -------------
@@ -444,7 +444,7 @@ The following parts of the hand-off rest on estimates or on incomplete views.
 - The SRAMs have typical Liberty views only. All corners use them with a 10% derate, early and late, twice the cells' 5%, so each path through a staging, window or table macro is an estimate at SS and FF.
 - The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-1). The chip must merge memories with the same LEF views.
 - SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-1). Power and IR drop are therefore estimates.
-- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-1) gave the same setup slack as the top's run, +17.9 ps at SS, and 9.1 ps of hold at FF inside the lanes against 4.4 ps in the lane's own run. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
+- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-3) gave +11.2 ps of setup at SS inside ``u_lane0``, the lane's own figure, and a worst hold of +10.1 ps at FF in the top's parser. The lane's own run gave +7.1 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
 - The kit has one RC model for extraction, so the three SPEF files of a level carry the same wires, and the slow corner is not timed with maximum RC or the fast corner with minimum RC.
 - The timing models were written with the functional SDC less its driving cells. The model writer leaves out exceptions given with ``-to`` or ``-through``, so the false path to ``scan_out`` in ``func`` must be set again where the models are used.
 - The netlists instantiate the kit's SRAMs. The kit's simulation models OR a write into the old word, so the testbench's models with the same ports (``tb/macros``) stand in for them in simulation (the plan, Units).
@@ -452,7 +452,7 @@ The following parts of the hand-off rest on estimates or on incomplete views.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. No hand-off run from the final layout is recorded yet, so the last column is open.
+``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-1 from the layouts of runs lane-signoff-3 and top-signoff-4 (``make handoff`` at commit b4e432c, 898 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks, and the lane's abstract and Liberty models read 12.8 to 44.5 ps off flat timing at the lane's pins, mostly less slack (the reset input).
 
 .. list-table::
    :header-rows: 1
@@ -464,100 +464,100 @@ Hand-off views
    * - Top GDS with the four lanes merged
      - ``dcmp_top.gds``
      - GDS read in KLayout: one top cell, four instances of ``dcmp_lane`` whose shapes and cells equal those of ``dcmp_lane.gds``, no empty cell but the SRAMs
-     - not yet run
+     - passed: 600,871 cells and 833,277 vias, as the DEF, four lanes equal to the lane GDS, no empty cell but the SRAMs
    * - Lane GDS
      - ``dcmp_lane.gds``
      - GDS read in KLayout: one top cell, no empty cell but the SRAMs
-     - not yet run
+     - passed: 267,533 cells and 455,116 vias, as the DEF, no empty cell but the SRAMs
    * - Top abstract
      - ``dcmp_top.lef``
      - read with the kit's LEF views, the SRAMs' and ``dcmp_lane.lef`` against ``dcmp_top.v``: class BLOCK, size of the layout's outline, one pin of the same direction for each port, two supply pins, blockages inside the L and M1 blocked over all of it, each pin reachable, supply pins open
-     - not yet run
+     - passed: every pin reachable, supply pins open (105 pin shapes end short of the outline)
    * - Lane abstract
      - ``dcmp_lane.lef``
      - as the top abstract, against ``dcmp_lane.v``
-     - not yet run
+     - passed: every pin reachable, supply pins open
    * - Top netlist
      - ``dcmp_top.v``
      - no fill or tap cells, linked by the abstract and timing-model checks
-     - not yet run
+     - passed, linked by the abstract and timing-model checks
    * - Lane netlist
      - ``dcmp_lane.v``
      - no fill or tap cells, linked by the abstract and timing-model checks
-     - not yet run
+     - passed, linked by the abstract and timing-model checks
    * - Top timing model, SS 0.63 V 100 C
      - ``dcmp_top_slow.lib``
      - read in the timer with a wrapper of the netlist's ports: setup, hold and clock-to-output arcs present, operating point equal to the corner's cells, one model pin for each port bit, paths timed through the model under the level's clocks
-     - not yet run
+     - passed: 277 setup, 275 hold and 770 clock-to-output arcs, operating point, pins, paths timed, scan_out arcs kept
    * - Top timing model, FF 0.77 V 0 C
      - ``dcmp_top_fast.lib``
      - as the slow model
-     - not yet run
+     - passed
    * - Top timing model, TT 0.7 V 25 C
      - ``dcmp_top_typical.lib``
      - as the slow model
-     - not yet run
+     - passed
    * - Lane timing model, SS
      - ``dcmp_lane_slow.lib``
      - as the top's slow model, against ``dcmp_lane.v``
-     - not yet run
+     - passed: 348 setup, 348 hold and 232 clock-to-output arcs, operating point, pins, paths timed, scan_out arcs kept
    * - Lane timing model, FF
      - ``dcmp_lane_fast.lib``
      - as the top's slow model, against ``dcmp_lane.v``
-     - not yet run
+     - passed
    * - Lane timing model, TT
      - ``dcmp_lane_typical.lib``
      - as the top's slow model, against ``dcmp_lane.v``
-     - not yet run
+     - passed
    * - Top parasitics, SS
      - ``dcmp_top_slow.spef``
      - read back into the routed database, failing on a driver with loads and no wires
-     - not yet run
+     - passed: 39,902 nets, 44 drivers without wires, none with loads
    * - Top parasitics, FF
      - ``dcmp_top_fast.spef``
      - as the slow file
-     - not yet run
+     - passed, the same file content as the slow one
    * - Top parasitics, TT
      - ``dcmp_top_typical.spef``
      - as the slow file
-     - not yet run
+     - passed, the same file content as the slow one
    * - Lane parasitics, SS
      - ``dcmp_lane_slow.spef``
      - as the top's slow file
-     - not yet run
+     - passed: 62,226 nets, 337 drivers without wires, none with loads
    * - Lane parasitics, FF
      - ``dcmp_lane_fast.spef``
      - as the top's slow file
-     - not yet run
+     - passed, the same file content as the slow one
    * - Lane parasitics, TT
      - ``dcmp_lane_typical.spef``
      - as the top's slow file
-     - not yet run
+     - passed, the same file content as the slow one
    * - Top constraints, functional
      - ``dcmp_top_func.sdc``
      - copied as committed, the file that sign-off's sdc, constrained and exceptions checks read
-     - not yet run
+     - copied at commit b4e432c
    * - Top constraints, shift
      - ``dcmp_top_shift.sdc``
      - as the functional file
-     - not yet run
+     - copied at commit b4e432c
    * - Lane constraints, functional
      - ``dcmp_lane_func.sdc``
      - as the top's functional file
-     - not yet run
+     - copied at commit b4e432c
    * - Lane constraints, shift
      - ``dcmp_lane_shift.sdc``
      - as the top's functional file
-     - not yet run
+     - copied at commit b4e432c
    * - Budgets
      - the SDC files above, the plan (Budgets)
      - flat timing across both levels (``make checks-final``)
-     - not yet run
+     - passed: flat timing on the shipped netlists and SPEF met every path (+11.2 ps setup at SS, +10.1 ps hold at FF), and port budgets of run checks-3 within their shares in every lane but ``u_lane1``'s registered outputs (701.1 ps of 700 at SS, open)
    * - Bus plan
      - the plan (Bus plan)
      - flat timing across both levels (``make checks-final``)
-     - not yet run
+     - written from the release databases in run checks-3, 9 buses, 4 lanes, SS and FF
    * - Manifest
      - ``README.txt``
      - SHA-256 and commit of each file above
-     - not yet run
+     - written, every file at commit b4e432c

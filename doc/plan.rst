@@ -348,6 +348,52 @@ A context read is a window read of the lane for every rule above. The copy engin
 
 Each read in flight is marked as a copy read or a context read, and a context read also as current or stale. A newer handover makes every context read in flight stale. Copy reads alone enter the copy's stream buffer. A stale context pair, or one flagged uncorrectable, delivers no bytes, and an uncorrectable context pair ends the object with ECC_ERROR as any window read does. A lane can therefore read one pair twice, once for the context and once for the copy.
 
+The read was measured on the layouts of run release-1 (``make checks-final``, run checks-3). Flat timing of both levels with their extracted parasitics times each of the read's five register-to-register stages at SS: the engine's decision to the lane's ``win_rd_`` registers (1), those registers to the macros or the bay's held address (2), the held address to the macros in a write slot (3), the macros through the SEC-DED corrector to the lane's ``win_rsp_`` registers (4), and those registers to the copy engine (5). The decision is used 4 or 5 clock edges later in every lane.
+
+.. list-table:: Window read as built, setup slack of each stage at SS (ps), run checks-3
+   :header-rows: 1
+
+   * - Lane
+     - Stage 1
+     - Stage 2
+     - Stage 3
+     - Stage 4
+     - Stage 5
+     - Edges
+     - Cycles in simulation
+   * - ``u_lane0``
+     - 127.2
+     - 394.9
+     - 331.6
+     - 65.6
+     - 185.0
+     - 4 to 5
+     - 3 to 4 (28,191 reads on the RTL); 3 to 4 (2,666 reads on the netlists)
+   * - ``u_lane1``
+     - 127.2
+     - 345.7
+     - 357.3
+     - 120.8
+     - 185.0
+     - 4 to 5
+     - 3 to 4 (27,567 reads on the RTL); 3 to 4 (2,762 reads on the netlists)
+   * - ``u_lane2``
+     - 127.2
+     - 300.8
+     - 297.1
+     - 93.6
+     - 185.0
+     - 4 to 5
+     - 3 to 4 (34,434 reads on the RTL); 3 to 4 (3,539 reads on the netlists)
+   * - ``u_lane3``
+     - 127.2
+     - 222.0
+     - 420.9
+     - 130.6
+     - 185.0
+     - 4 to 5
+     - 3 to 4 (30,477 reads on the RTL); 3 to 4 (2,513 reads on the netlists)
+
 Lane registers
 ~~~~~~~~~~~~~~
 
@@ -1092,7 +1138,7 @@ The top's fill holds decap cells of the regular threshold (DECAPx10 to DECAPx1) 
 Bus plan
 --------
 
-Each lane's buses meet its own bay and the top units, and no bus crosses a partition, so no lane carries a feedthrough and the lane layout is the same in all four places. The ``win_`` and ``out_`` buses cross the bay's gap and the even bank to the logic channel, which both banks face with their pins. The north-edge buses run from the lane to a spine. Lanes 2 and 3 face the south spine, and lanes 0 and 1 reach the west spine through the channels north of them, past their bays. The buses have no register stations so far, and their repeaters are placed by timing repair. Flat timing across both levels has not been run.
+Each lane's buses meet its own bay and the top units, and no bus crosses a partition, so no lane carries a feedthrough and the lane layout is the same in all four places. The ``win_`` and ``out_`` buses cross the bay's gap and the even bank to the logic channel, which both banks face with their pins. The north-edge buses run from the lane to a spine. Lanes 2 and 3 face the south spine, and lanes 0 and 1 reach the west spine through the channels north of them, past their bays. The buses have no register stations between their end registers, and their repeaters are placed by timing repair. The buses as routed in release 1.0, with their layers, end registers, repeaters in each lane and the worst setup and hold slack of each bus in each lane at SS and FF from flat timing of both levels, are given in the document Lane buses. Each port group's outside share as used in each lane, with its margin, is given in the document Lane port budgets as used. The project's checks write both from the final databases (``flow/checks/bus_plan.py`` and ``flow/checks/port_budgets.py`` in ``make checks-final``), and the copies in the repository are those of run checks-3.
 
 .. list-table:: Lane buses (signals from ``dcmp_lane``)
    :header-rows: 1

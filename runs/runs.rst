@@ -226,3 +226,73 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - budget-1
+   * - release-1
+     - both
+     - make release from a clean checkout (lane at 4890ec7, top parts again at b4e432c)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1
+   * - lane-signoff-3
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +7.1
+     - none
+     - drc pass
+     - 34,212 cells at synthesis, 38,789 placed
+     - release-1
+   * - lane-release-1
+     - lane
+     - whole run with the release bars, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +7.1
+     - none
+     - drc pass
+     - 
+     - release-1
+   * - top-signoff-3
+     - top
+     - whole sign-off run at 4890ec7, electrical failed (port_buffers on s_axis_tvalid), stopped before its verdict
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1
+   * - top-signoff-4
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals)
+     - +13.7
+     - 0
+     - +10.1
+     - none
+     - drc pass
+     - 44,358 cells at synthesis, 59,877 placed
+     - release-1
+   * - top-release-1
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (workload goal), 28 checks passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1
+   * - checks-3
+     - both
+     - the project's checks on the release layouts, all pass but the port budgets (u_lane1 outputs 701.1 ps of 700)
+     - +11.2 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 
+     - 
+     - 
+     - release-1

@@ -4,33 +4,44 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Routed top](doc/images/top_final.png)
 
-The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit ca909f1 in run signoff-2 (the layout of run top-signoff-2). The lane's routed layout, made by `make route-lane` in the same run, is in `doc/images/lane_final.png`.
+The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit b4e432c in run release-1 (the layout of run top-signoff-4). The lane's routed layout, made by `make gds-lane` at commit 4890ec7 in the same run, is in `doc/images/lane_final.png`.
 
 ## Status
 
-Both levels were rebuilt from the RTL of the rate change (commit 0aaab24) and given whole sign-off runs in one clean checkout. The lane is signed off: SIGNOFF PASS (run lane-signoff-2, commit e34c714). The top's whole run (run top-signoff-2, commit 10840a5) gave SIGNOFF OPEN, with 27 checks passed and only the workload goal open. Nothing in the commits between e34c714 and 10840a5 is an input of the lane's run but `signoff/pending`, whose new row is a project key.
+Release 1.0 is commit b4e432c, tagged `v1.0`. It is not signed off: the lane gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with every check passed but the workload goal. Both come from one release run in a clean checkout with a build folder of its own (run release-1): `make release` at commit 4890ec7, whose lane parts stand, and the top's parts again at b4e432c after the top's recorded run failed sign-off's port buffer check (the fix keeps each port's net to its buffer, commit b4e432c). The commits between change no input of the lane's runs.
 
-The workload rate rose from 3.20 to 4.64 bytes a cycle (run rate-1), and 6 is still missed. A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because each of its 4,200 early context reads waits for a window round trip (plan, Rate). Two designs were measured, the frozen one and the rate change; a third has not been tried. The lane's cells now take 57.0% of its core at global placement against the plan's 54%, just past the floorplan check's band, and holding 54% needs a larger lane and top outline. Both stand in `signoff/pending` with their figures.
+| Level | Run | Verdict |
+|---|---|---|
+| `dcmp_lane` | lane-signoff-3 (recorded), lane-release-1 (release bars) | SIGNOFF PASS, and SIGNOFF PASS with the release bars |
+| `dcmp_top` | top-signoff-4 (recorded), top-release-1 (release bars) | SIGNOFF OPEN (workload goal); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed |
 
-`make signoff` was run end to end from a clean checkout of commit ca909f1 (run signoff-2). It showed two faults: the lane's sign-off configuration allowed no minimum input delay on the window pair, which its constraints set to 100 ps (fixed in e34c714), and the top's run was stopped by the machine's memory while other runs shared it. The lane and top runs above were then made one after another in a clean checkout, with `make signoff-lane`, `make signoff-top`, `make checks-final` and `make handoff`. The project's checks (run checks-2) passed but for two: the window latency probe does not know the context reads, and the port budgets are overrun by up to 56 ps in `u_lane1`, while flat timing meets every path. Both are listed in `signoff/pending`. The hand-off was not rebuilt to its end from these layouts, and the release runs (`make release-lane`, `make release-top`) and the tag of a release were not made.
+Open, and listed in `signoff/pending` with its figure:
 
-The RTL froze at commit ff7f57d. The rate change of commit 0aaab24 has its reasons in its commit: the workload goal of run top-signoff-1 and review items L10 and C1 to C5. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal.
+- The workload rate is 4.64 bytes a cycle against 6. Three designs have missed it: the frozen one (3.20), the rate change (4.64, built) and a third, a decoder shadow of recent bytes with a literal tree guess, which reaches 5.17 in the model and was not built (plan, Rate). A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because about 4,200 context reads an object each wait for a window round trip that the architecture fixes.
+- The lane's cells take 57.1% of its core at global placement against the plan's 54% start, just past the floorplan check's band. Holding 54% needs a larger lane and top outline than the frozen one.
+
+Also open: the top's survivors of the mutant draw (4 of 30 and 4 of 20, above the bars) have no better test yet, and the weaknesses of the tests listed in the Design review document stand. The port budgets of the registered inputs and the window pair were re-split from flat timing of the rebuilt top (run budget-1), and the window latency probe now counts the context reads. The RTL froze at commit ff7f57d, and the rate change of commit 0aaab24 has its reasons in its commit. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal, which it meets.
 
 ## Targets and results
 
+Figures from run release-1 (lane at commit 4890ec7, top, checks and hand-off at b4e432c).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +14.5 ps, hold +6.4 ps in sign-off; top setup +3.3 ps, hold +12.7 ps in sign-off; flat across both levels setup +4.4 ps and hold +27.4 ps at SS, hold +9.2 ps at FF | lane-signoff-2, top-signoff-2, checks-2 |
-| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run | lane-signoff-2, top-signoff-2 |
-| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane; 3 to 4 cycles in simulation where the probe saw every read (the probe misses the context reads, open) | checks-2 |
-| Lane size | about 24,000 cells | 34,212 at synthesis, 38,392 placed | lane-signoff-2 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,421 at synthesis, 60,097 placed without fill | top-signoff-2 |
-| SLVT share | at most 28% | 16.1% over the flat design (top 11.3%, lane 18.0%) | checks-2 |
-| Partition utilization | 54% at the start | 57.0% at global placement (open, `signoff/pending`); 56.4% of the top's rows at the end | CI floorplan check, checks-2 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-2 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.44%, top 2.19%, sum 2.61% | lane-signoff-2, top-signoff-2, checks-2 |
-| Coverage | 90% of lines and branches | lane 94.7% and 91.6%, top 96.0% and 93.1% | lane-signoff-2, top-signoff-2 |
-| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | lane-signoff-2, top-signoff-2 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +11.2 ps at SS, hold +7.1 ps at FF in sign-off; top setup +13.7 ps, hold +10.1 ps; flat across both levels setup +11.2 ps at SS, hold +27.0 ps at SS and +10.1 ps at FF | lane-signoff-3, top-signoff-4, checks-3 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-3, top-signoff-4 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (plan, Window reads); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL (27,567 to 34,434 reads a lane); 3 to 4 cycles on the final netlists of both levels in `directed` and `ecc` (2,513 to 3,539 reads a lane) | checks-3 |
+| Lane size | about 24,000 cells | 34,212 at synthesis, 38,789 placed | lane-signoff-3 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,358 at synthesis, 59,877 placed without fill | top-signoff-4 |
+| SLVT share | at most 28% | 15.5% over the flat design (top 11.5%, lane 17.0%) | checks-3 |
+| Partition utilization | 54% at the start | 57.1% at global placement (open, `signoff/pending`); 56.4% of the lane's rows at the end (band 50 to 58%) | CI of commit 4890ec7, checks-3 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-3 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.19%, sum 2.59% on VDD and 2.58% on VSS | lane-signoff-3, top-signoff-4, checks-3 |
+| Coverage | 90% of lines and branches | lane 94.8% and 91.7%, top 96.1% and 93.3% | lane-signoff-3, top-signoff-4 |
+| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | lane-signoff-3, top-signoff-4 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane but `u_lane1`'s registered outputs, 701.1 ps of 700 at SS (open, `signoff/pending`), while flat timing meets every path | checks-3 |
+| Die area (goal) | at most 282,778 um2 | 282,777 um2 | top-signoff-4 |
+| Power on the workload | | lane 52.28 mW, top with four lanes 317.84 mW at TT (estimates: typical-only SRAM views) | lane-signoff-3, top-signoff-4 |
 
 ## Building and testing
 
