@@ -851,6 +851,7 @@ module dcmp_tb;
     add_named(0, "raw_cut");
     add_named(0, "small_q5");
     add_named(1, "copy_past_end");
+    add_named(1, "repeat_past_zero");
     add_named(1, "long_lengths");
     add_named(1, "truncated_metadata");
     add_named(1, "dict_words");

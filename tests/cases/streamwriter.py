@@ -123,8 +123,32 @@ def code_length_symbols(lengths, alphabet_size):
     return items
 
 
-def write_complex_code(writer, lengths, alphabet_size):
+def with_repeats(items):
+    """Runs of three to six lengths equal to the last nonzero one as code 16, never two 16s in a row."""
+    coded = []
+    previous = 8
+    position = 0
+    while position < len(items):
+        symbol = items[position][0]
+        run = 0
+        if 0 < symbol < 16 and symbol == previous and (not coded or coded[-1][0] != 16):
+            while position + run < len(items) and items[position + run][0] == symbol and run < 6:
+                run += 1
+        if run >= 3:
+            coded.append((16, run - 3))
+            position += run
+            continue
+        coded.append(items[position])
+        if 0 < symbol < 16:
+            previous = symbol
+        position += 1
+    return coded
+
+
+def write_complex_code(writer, lengths, alphabet_size, repeats=False):
     items = code_length_symbols(lengths, alphabet_size)
+    if repeats:
+        items = with_repeats(items)
     frequencies = {}
     for symbol, _ in items:
         frequencies[symbol] = frequencies.get(symbol, 0) + 1
@@ -138,8 +162,8 @@ def write_complex_code(writer, lengths, alphabet_size):
     length_code = PrefixCode({s: 0 for s in length_lengths} if single else length_lengths)
     for symbol, extra in items:
         length_code.write_symbol(writer, symbol)
-        if symbol == 17:
-            writer.write(extra, 3)
+        if symbol >= 16:
+            writer.write(extra, symbol - 14)
     return PrefixCode(lengths)
 
 
@@ -154,10 +178,10 @@ def write_flat_literal_code(writer):
     return PrefixCode({symbol: 8 for symbol in range(256)})
 
 
-def write_prefix_code(writer, lengths, alphabet_size):
+def write_prefix_code(writer, lengths, alphabet_size, repeats=False):
     if len(lengths) == 1:
         return write_simple_code(writer, list(lengths), alphabet_size)
-    return write_complex_code(writer, lengths, alphabet_size)
+    return write_complex_code(writer, lengths, alphabet_size, repeats)
 
 
 def write_count(writer, value):
@@ -281,7 +305,8 @@ class MetaBlock:
 
     def __init__(self, commands, mode=fmt.CONTEXT_LSB6, literal_map=None, literal_codes=None,
                  command_code=None, distance_code=None, flat_literals=False, modes=None, types=None,
-                 blocks=None, distance_map=None, rle=0, postfix=0, map_code=None, map_mtf=False):
+                 blocks=None, distance_map=None, rle=0, postfix=0, map_code=None, map_mtf=False,
+                 repeat_lengths=False):
         self.commands = commands
         self.modes = modes or [mode]
         self.types = {"L": 1, "I": 1, "D": 1}
@@ -296,6 +321,7 @@ class MetaBlock:
         self.rle = rle
         self.map_code = map_code
         self.map_mtf = map_mtf
+        self.repeat_lengths = repeat_lengths
         # NPOSTFIX only widens the distance alphabet here, so a block with a nonzero value must use
         # implicit distances alone
         self.postfix = postfix
@@ -554,7 +580,7 @@ class StreamBuilder:
             if block.flat_literals:
                 literal_codes.append(write_flat_literal_code(writer))
             elif block.literal_codes:
-                literal_codes.append(write_prefix_code(writer, block.literal_codes[tree], 256))
+                literal_codes.append(write_prefix_code(writer, block.literal_codes[tree], 256, block.repeat_lengths))
             else:
                 used = counts["literal"].get(tree, {32: 1})
                 literal_codes.append(write_prefix_code(writer, limited_lengths(used, 15), 256))
@@ -723,6 +749,22 @@ def flat_code():
     builder = StreamBuilder()
     block = MetaBlock(commands, flat_literals=True)
     builder.compressed(block, len(data) + 32, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def repeat_past_zero():
+    """A literal code whose code 16 repeats the last nonzero length across a run of zeros and a zero.
+
+    The single zero follows a code 17, so it opens a group of the parser's length loop.
+    """
+    rng = random.Random(16)
+    text = sample_text(rng, 500, b" amnopq")
+    commands = [Command(text[:250], 40, 200), Command(text[250:], 4, None)]
+    lengths = {32: 2, 97: 3}
+    lengths.update(dict.fromkeys(range(109, 114), 3))
+    builder = StreamBuilder()
+    block = MetaBlock(commands, literal_codes=[lengths], repeat_lengths=True)
+    builder.compressed(block, len(text) + 40, islast=True)
     return builder.writer.getvalue(), bytes(builder.output)
 
 
@@ -1287,6 +1329,7 @@ CASES = {
     "metadata": metadata_first,
     "flat_code": flat_code,
     "overlap_context": overlap_context,
+    "repeat_past_zero": repeat_past_zero,
     "pool_overflow": pool_overflow,
     "many_codes": many_codes,
     "block_switch": block_switches,
