@@ -921,6 +921,7 @@ module dcmp_tb;
     end
     add_named(1, "overlap_context");
     add_named(3, "shared_table");
+    add_named(2, "postfix_distances");
     u_dict.configure(64, 64, 1, 50, 100, 0);
     configure_traffic(30, 40);
     stall_tid = 1;

@@ -261,12 +261,14 @@ def command_symbol(insert_length, copy_length, implicit=False):
     raise ValueError("no cell for insert %d copy %d" % (insert_length, copy_length))
 
 
-def distance_symbol(distance):
-    """Distance code and extra bits with NPOSTFIX 0 and NDIRECT 0, never a short code."""
-    value = distance + 3
+def distance_symbol(distance, postfix=0):
+    """Distance code and extra bits with NDIRECT 0, never a short code."""
+    low = (distance - 1) & ((1 << postfix) - 1)
+    value = ((distance - 1) >> postfix) + 4
     extra_bits = value.bit_length() - 2
     high = (value >> extra_bits) & 1
-    return 16 + 2 * (extra_bits - 1) + high, value - ((2 + high) << extra_bits), extra_bits
+    code = 16 + ((2 * (extra_bits - 1) + high) << postfix) + low
+    return code, value - ((2 + high) << extra_bits), extra_bits
 
 
 def count_symbol(count):
@@ -322,8 +324,6 @@ class MetaBlock:
         self.map_code = map_code
         self.map_mtf = map_mtf
         self.repeat_lengths = repeat_lengths
-        # NPOSTFIX only widens the distance alphabet here, so a block with a nonzero value must use
-        # implicit distances alone
         self.postfix = postfix
         if len(self.modes) != self.types["L"] or len(self.literal_map) != 64 * self.types["L"] or \
                 len(self.distance_map) != 4 * self.types["D"]:
@@ -458,7 +458,7 @@ class StreamBuilder:
             if not command.implicit:
                 kind = next_type("D")
                 tree = block.distance_map[4 * kind + min(command.copy_length - 2, 3)]
-                add_count(counts["distance"], tree, self.distance_code(command, output, last)[0])
+                add_count(counts["distance"], tree, self.distance_code(command, output, last, block.postfix)[0])
             last = self.copy(command, output, last)
         return counts
 
@@ -486,11 +486,11 @@ class StreamBuilder:
         p2 = output[-2] if len(output) > 1 else 0
         return fmt.literal_context(mode, p1, p2)
 
-    def distance_code(self, command, output, last):
+    def distance_code(self, command, output, last, postfix=0):
         """Distance symbol, extra bits and their count."""
         if command.short is not None:
             return command.short, 0, 0
-        return distance_symbol(self.resolve(command, output, last)[0])
+        return distance_symbol(self.resolve(command, output, last)[0], postfix)
 
     def resolve(self, command, output, last):
         if command.implicit:
@@ -625,7 +625,7 @@ class StreamBuilder:
                 continue
             if not command.implicit:
                 kind = next_type("D")
-                code, extra, extra_bits = self.distance_code(command, output, self.last_distance)
+                code, extra, extra_bits = self.distance_code(command, output, self.last_distance, block.postfix)
                 tree = block.distance_map[4 * kind + min(command.copy_length - 2, 3)]
                 distance_codes[tree].write_symbol(writer, code)
                 writer.write(extra, extra_bits)
@@ -765,6 +765,27 @@ def repeat_past_zero():
     builder = StreamBuilder()
     block = MetaBlock(commands, literal_codes=[lengths], repeat_lengths=True)
     builder.compressed(block, len(text) + 40, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def postfix_distances():
+    """NPOSTFIX 2, with copies at random distances, so the distance codes take every low value."""
+    rng = random.Random(17)
+    output = bytearray(sample_text(rng, 64, b"abcdefghijklmnopqrstuvwxyz "))
+    commands = []
+    literals = bytes(output)
+    while len(output) < 3000:
+        length = rng.randrange(4, 40)
+        distance = rng.randrange(1, min(len(output), 2000) + 1)
+        commands.append(Command(literals, length, distance))
+        for _ in range(length):
+            output.append(output[-distance])
+        literals = sample_text(rng, rng.randrange(0, 24), b"abcdefghijklmnopqrstuvwxyz ")
+        output += literals
+    commands.append(Command(literals, 4, None))
+    builder = StreamBuilder()
+    block = MetaBlock(commands, postfix=2)
+    builder.compressed(block, len(output), islast=True)
     return builder.writer.getvalue(), bytes(builder.output)
 
 
@@ -1330,6 +1351,7 @@ CASES = {
     "flat_code": flat_code,
     "overlap_context": overlap_context,
     "repeat_past_zero": repeat_past_zero,
+    "postfix_distances": postfix_distances,
     "pool_overflow": pool_overflow,
     "many_codes": many_codes,
     "block_switch": block_switches,
