@@ -296,3 +296,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-1
+   * - budget-2
+     - top
+     - route, sign-off timing group
+     - +22.1
+     - 0
+     - +10.0 (FF)
+     - 
+     - 
+     - 
+     - budget-2

@@ -5,6 +5,8 @@ TOP_DESIGN = dcmp_top
 # and one timing view a corner from the lane flow
 TOP_NETLIST ?= build/top/synth.v
 TOP_SDC ?= constraints/dcmp_top_func.sdc
+# repair alone also holds the lane ports to their budgets
+TOP_BUDGET_SDC ?= constraints/dcmp_top_budgets.sdc
 TOP_LANE_VIEWS ?= build/lane/views
 TOP_LANE_LEF = $(TOP_LANE_VIEWS)/dcmp_lane.lef
 TOP_LANE_SLOW_LIB = $(TOP_LANE_VIEWS)/dcmp_lane_slow.lib

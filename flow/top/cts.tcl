@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 read_db $::env(TOP_STAGE_INPUT)
 read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_BUDGET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
@@ -332,6 +333,7 @@ write_def $::env(TOP_BUILD)/cts_tree.def
 
 # port budgets count from the tree's mean arrival from here on
 read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_BUDGET_SDC)
 estimate_parasitics -placement
 set ::env(TOP_SUMMARY_LABEL) "tree built, before repair"
 file delete $::env(TOP_SUMMARY)

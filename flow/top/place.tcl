@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(TOP_STAGE_INPUT)
 read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_BUDGET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTING_LAYERS)

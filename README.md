@@ -18,10 +18,9 @@ Release 1.0 is commit b4e432c, tagged `v1.0`. It is not signed off: the lane giv
 Open, and listed in `signoff/pending` with its figure:
 
 - The workload rate is 4.64 bytes a cycle against 6. Three designs have missed it: the frozen one (3.20), the rate change (4.64, built) and a third, a decoder shadow of recent bytes with a literal tree guess, which reaches 5.17 in the model and was not built (plan, Rate). A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because about 4,200 context reads an object each wait for a window round trip that the architecture fixes.
-- `u_lane1`'s registered outputs use 701.1 ps of their 700 ps outside share at SS on the release top (run checks-3), while flat timing meets every path; every other port group keeps its share in every lane.
 - The lane's cells take 57.1% of its core at global placement against the plan's 54% start, just past the floorplan check's band. Holding 54% needs a larger lane and top outline than the frozen one.
 
-Also open: the top's survivors of the mutant draw (4 of 30 and 4 of 20, above the bars) have no better test yet, and the weaknesses of the tests listed in the Design review document stand. The port budgets of the registered inputs and the window pair were re-split from flat timing of the rebuilt top (run budget-1), and the window latency probe now counts the context reads. The RTL froze at commit ff7f57d, and the rate change of commit 0aaab24 has its reasons in its commit. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal, which it meets.
+Also open: the top's survivors of the mutant draw (4 of 30 and 4 of 20, above the bars) have no better test yet, and the weaknesses of the tests listed in the Design review document stand. The port budgets of the registered inputs and the window pair were re-split from flat timing of the rebuilt top (run budget-1). The miss of `u_lane1`'s registered outputs on the release top (701.1 ps of 700 at SS, run checks-3) was closed at its cause: the top's repair now holds every lane port group to its budget, and a rebuilt top kept every share with at least 81.7 ps to spare (run budget-2). The release's figures below still come from release 1.0, and the window latency probe now counts the context reads. The RTL froze at commit ff7f57d, and the rate change of commit 0aaab24 has its reasons in its commit. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal, which it meets.
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ Figures from run release-1 (lane at commit 4890ec7, top, checks and hand-off at 
 | Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.19%, sum 2.59% on VDD and 2.58% on VSS | lane-signoff-3, top-signoff-4, checks-3 |
 | Coverage | 90% of lines and branches | lane 94.8% and 91.7%, top 96.1% and 93.3% | lane-signoff-3, top-signoff-4 |
 | Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 16 of 20 | lane-signoff-3, top-signoff-4 |
-| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane but `u_lane1`'s registered outputs, 701.1 ps of 700 at SS (open, `signoff/pending`), while flat timing meets every path | checks-3 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane but `u_lane1`'s registered outputs, 701.1 ps of 700 at SS, on the release top; on the top rebuilt with budgeted repair every group within its share, at least 81.7 ps to spare at SS | checks-3, budget-2 |
 | Die area (goal) | at most 282,778 um2 | 282,777 um2 | top-signoff-4 |
 | Power on the workload | | lane 52.28 mW, top with four lanes 317.84 mW at TT (estimates: typical-only SRAM views) | lane-signoff-3, top-signoff-4 |
 
