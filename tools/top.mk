@@ -46,7 +46,7 @@ $(TOP_BUILD)/pdn.def: $(TOP_BUILD)/pdn.odb
 place-top: $(TOP_BUILD)/placed_report.txt $(TOP_BUILD)/placed.png
 
 $(TOP_BUILD)/placed.odb.inputs: $(TOP_BUILD)/pdn.odb flow/top/place.tcl flow/top/load.tcl flow/top/config.mk \
-  flow/scan_stitch.tcl $(TOP_SDC) $(TOP_VIEWS)
+  flow/scan_stitch.tcl $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_VIEWS)
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.odb.inputs
 	$(call top_stage,flow/top/place.tcl,$(TOP_BUILD)/place.log,\
 	  TOP_STAGE_INPUT=$(TOP_BUILD)/pdn.odb TOP_BUILD=$(TOP_BUILD),$(PNR))
@@ -71,7 +71,7 @@ cts-top: $(TOP_BUILD)/cts.odb
 	@cat $(TOP_BUILD)/cts_summary.txt $(TOP_BUILD)/cts_clock.txt
 
 $(TOP_BUILD)/cts.odb.inputs: $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/clock_arrival.tcl flow/top/clock_report.tcl \
-  flow/top/timing_summary.tcl flow/top/load.tcl flow/top/config.mk $(TOP_SDC) $(TOP_VIEWS)
+  flow/top/timing_summary.tcl flow/top/load.tcl flow/top/config.mk $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_VIEWS)
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.odb.inputs
 	$(call top_stage,flow/top/cts.tcl,$(TOP_BUILD)/cts.log,\
 	  TOP_STAGE_INPUT=$(TOP_BUILD)/placed.odb TOP_STAGE_DB=$@ TOP_STAGE_DEF=$(TOP_BUILD)/cts.def \
@@ -82,7 +82,7 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.odb
 # global routing with timing repair on its wires, detailed routing, the routed clock balance and
 # timing repair, fill and the final database, DEF and netlist
 $(TOP_BUILD)/grt.odb.inputs: $(TOP_BUILD)/cts.odb flow/top/global_route.tcl flow/top/clock_arrival.tcl \
-  flow/top/clock_report.tcl flow/top/timing_summary.tcl flow/top/load.tcl flow/top/config.mk $(TOP_SDC) $(TOP_VIEWS)
+  flow/top/clock_report.tcl flow/top/timing_summary.tcl flow/top/load.tcl flow/top/config.mk $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_VIEWS)
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.odb.inputs
 	$(call top_stage,flow/top/global_route.tcl,$(TOP_BUILD)/grt.log,\
 	  TOP_STAGE_INPUT=$(TOP_BUILD)/cts.odb TOP_STAGE_DB=$@ TOP_STAGE_DEF=$(TOP_BUILD)/grt.def \
