@@ -202,3 +202,5 @@ The following weaknesses were found while the top-level vectors of ``review_case
 - ``header_256`` and ``header_257`` carry a literal context map of 2,048 entries with codes of 1 to 15 bits, which keeps the parser about 15,000 cycles with the ring full and no stream transfer. The bench fails a run after 20,000 cycles without a transfer, so a legal header of 256 ring words or fewer can take the parser past the bench's limit, which the design does not promise to meet. A first version of the case that read the map twice took about 23,000 cycles and tripped the limit while the object still decoded correctly.
 - Only a first meta-block's header is tested at the ring's length. The reference model counts a header's length in bits, whereas the Interface counts ring words from the word that holds the header's first bit, so the two differ for a later meta-block whose header starts inside a word, and no vector covers that case.
 - With ``review_cases`` the twelve bench runs take about 34 s together, against the 40 s under which sign-off asks every bench's runs to stay, since gate-level runs and mutants repeat them.
+- The top's survivors of the mutant draw of run top-signoff-4 were traced through the RTL. ``repeat_past_zero`` catches the length loop's ``value != 0`` held at 1 (control draw). Five of the others cannot be seen at the ports, by the reasoning below, and none was proved by a tool. The context map's start on a builder fallback is always followed by the abort in ``S_END``, which clears the map before it writes. ``slot`` of lane 0's block switch only feeds a compare with an even symbol count, so its bit 0 never matters. ``gathered >= 4`` of lane 3's packer reads bit 2 alone. Lane 2's table merge moves the count-down of ``left`` by one cycle, and it is equal at every check since no write lands while the table is busy. The bay's stray write to queue entry 1 during a pop hits only an entry that is invalid or rewritten with the same value. Bit 9 of dispatch's ``base_word`` needs ``mb_done`` while the lane parses, which its registered job cannot give, and no bench run reached that branch. The bit window's ``slot_full[0]`` held at 1 in ``head_dry`` was not settled: it differs only when slot 0 is dry and not full while it is the read slot, and one order of checkpoint, advance and speculation was not ruled out.
+- Of the lane's survivors of run lane-signoff-3, the dictionary port's ``fill`` bit 1 needs a response beat shorter than 8 bytes before the last, which the bench's stand-in never sends, and ``job_position`` only feeds the done position of an end job, which dispatch ignores. The decoder's ``ev_free`` held at 1 was aimed at with ``postfix_distances`` (explicit distance codes with NPOSTFIX 2) and is still not caught. The copy engine's survivors (``direct_issue``, ``read_pair``, ``plan_quiet``, ``object_parity``) and the dictionary port's word address have no case that catches them.

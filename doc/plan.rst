@@ -1278,9 +1278,9 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``workload``
      - The four workload objects, sent beat by beat in turn, with the rate figures
    * - ``directed``
-     - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, and ``dict_end``, whose first meta-block ends on a dictionary reference. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1
+     - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, ``dict_end``, whose first meta-block ends on a dictionary reference, and ``repeat_past_zero``, whose literal code repeats the last nonzero length (code 16) past a zero length that opens a group of the parser's length loop. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1
    * - ``backpressure``
-     - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input
+     - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input, and ``postfix_distances``, a meta-block with NPOSTFIX 2 and explicit distance codes
    * - ``reset_core``
      - ``rst_n`` alone in mid-object at both ``lite_clk`` phases, and the accesses of the first cycle after it
    * - ``reset_lite``
