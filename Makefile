@@ -70,10 +70,11 @@ release-top:
 	signoff run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/dcmp_top-release
 
 # make signoff's parts and both release runs as one command, each part logged in build/release.
-# Parts that need nothing of each other run side by side: the lane's sign-off beside the top's
-# layout, the lane's release run beside the top's sign-off, and the top's release run beside the
-# checks and the hand-off. A side part gets a higher OOM score, so that the machine's memory limit
-# stops it rather than the top's run. Every part runs, and the target fails at the end if any failed
+# Parts that need nothing of each other run side by side: the lane's sign-off and release runs
+# beside the top's layout, and the top's release run beside the checks and the hand-off. The top's
+# sign-off runs alone, because beside it the lane's release run once exceeded the machine's memory.
+# A side part gets a higher OOM score, so that the memory limit stops it rather than the top's run.
+# Every part runs, and the target fails at the end if any failed
 RELEASE_LOGS = build/release
 
 release:
@@ -84,8 +85,8 @@ release:
 	  echo "release: $$name $$result after $$(( $$(date +%s) - start )) s"; }; \
 	side() { echo 500 > /proc/self/oom_score_adj 2>/dev/null; part "$$@"; }; \
 	part lane-layout gds-lane lane-views; \
-	part signoff-lane signoff-lane & side top-layout gds-top & wait; \
-	part signoff-top signoff-top & side release-lane release-lane & wait; \
+	{ part signoff-lane signoff-lane; part release-lane release-lane; } & side top-layout gds-top & wait; \
+	part signoff-top signoff-top; \
 	part release-top release-top & { side checks checks-final; side handoff handoff; } & wait; \
 	if [ -s $(RELEASE_LOGS)/failed ]; then echo "release: failed: $$(tr '\n' ' ' < $(RELEASE_LOGS)/failed)"; exit 1; fi; \
 	echo "release: every part passed"
