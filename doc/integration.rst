@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-Release 1.0 is the routed top of run top-signoff-4, whose whole sign-off run ended SIGNOFF OPEN on the workload rate alone, with the lane inside it signed off (run lane-signoff-3), both in run release-1. The outline, pins, power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them: the port budgets, flat timing and hand-off were measured again in run release-1, while pin positions, clock arrivals and chain lengths come from the earlier runs named beside them and were not re-measured for the release. Ports and registers are specified in the Interface document.
+Release 1.0.1 is the routed top of run top-signoff-5, whose whole sign-off run ended SIGNOFF OPEN on the workload rate alone, with the lane inside it signed off (run lane-signoff-4), both made by one ``make release`` in run release-2. The outline, power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. Pin positions, power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-2, and the outline, the power straps and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
 
 Outline
 -------
@@ -40,7 +40,7 @@ Each edge lies on the 2.16 um grid, which is a whole number of rows, sites and M
 Pins
 ~~~~
 
-The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Positions are pin centres in the final layout of run top-route-1, the layout that run top-signoff-1 read.
+The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Positions are pin centres in the final layout of run release-2, as ``flow/top/pin_positions.py`` reads them from its DEF.
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +54,12 @@ The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Posi
      - 149
      - west edge of the elbow, above ``m_axis_``
      - M4
-     - y 118.19 to 183.28
+     - y 132.40 to 182.60
    * - ``m_axis_``
      - 295
      - west edge of the elbow
      - M4
-     - y 77.29 to 105.52
+     - y 66.73 to 105.52
    * - ``dict_req_``
      - 34
      - notch west edge (x 203.04), from its inner corner up
@@ -74,22 +74,22 @@ The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Posi
      - 106
      - south edge of the elbow, west of bay 2
      - M5
-     - x 4.33 to 125.48
+     - x 4.33 to 125.10
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 41
      - south edge of the elbow, among the ``s_axil_`` pins
      - M5
-     - ``scan_en`` x 86.41, ``scan_in`` x 63.18 to 125.87, ``scan_out`` x 72.49 to 119.82
+     - ``scan_en`` x 86.41, ``scan_in`` x 63.18 to 125.87, ``scan_out`` x 71.34 to 123.76
    * - ``rst_n``, ``lite_rst_n``
      - 2
      - south edge of the elbow
      - M5
-     - x 114.25 and 124.91
+     - x 115.88 and 125.77
    * - ``clk``, ``lite_clk``
      - 2
      - east end of the elbow's south edge, nearest both arms
      - M5
-     - x 135.56 and 125.96
+     - x 134.89 and 125.96
    * - ``VDD``, ``VSS``
      - 22 and 23 straps
      - over the whole L
@@ -169,7 +169,7 @@ The block's grid runs from the cell rails to M9 (``flow/top/pdn.tcl``). Its supp
      - 21.6, VDD and VSS alternating at 10.8
      - the whole L, as the block's supply pins
 
-In the final layout of run top-route-1 the VSS straps on M9 are centred at x = 5.08 + 21.6k um (23 straps, to 480.28) and the VDD straps at x = 15.88 + 21.6k um (22 straps, to 469.48). Straps over the west arm run from y 1.07 to 575.65, and straps over the south arm from y 1.07 to 206.36.
+In the final layouts of runs top-route-1 and release-2 the VSS straps on M9 are centred at x = 5.08 + 21.6k um (23 straps, to 480.28) and the VDD straps at x = 15.88 + 21.6k um (22 straps, to 469.48). Straps over the west arm run from y 1.07 to 575.65, and straps over the south arm from y 1.07 to 206.36.
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +178,22 @@ In the final layout of run top-route-1 the VSS straps on M9 are centred at x = 5
      - Value
      - Limit
      - Run
-   * - Power at TT on the workload, each lane counted at 51.15 mW
-     - 312.7 mW
+   * - Power at TT on the workload, with the four lanes
+     - 318.1 mW
      -
-     - top-signoff-1
+     - top-signoff-5
    * - Static drop in the top, VDD and VSS
-     - 2.13% and 2.14% (14.9 and 15.0 mV)
+     - 2.18% and 2.19% (15.2 and 15.3 mV)
      - 2.5%
-     - top-signoff-1
+     - top-signoff-5
    * - Static drop in the lane, VDD and VSS
-     - 0.386% and 0.407%
+     - 0.412% and 0.392%
      - 0.5%
-     - lane-signoff-1
+     - lane-signoff-4
    * - Sum of both levels, VDD and VSS
-     - 2.52% and 2.55%
+     - 2.59% and 2.58%
      - 3% per rail
-     - checks-1
+     - checks-4
 
 The top's sign-off configuration sets no feed points, so the analysis held each net at the supply along the whole length of its M9 straps. The drop in the bumps, the package and the M9 between two bumps is not in these figures and must come from the chip's share. At the typical 0.7 V the workload draws about 0.45 A. The SRAMs are counted at the specification's figures of 3 mW per 256x64, 4 mW per 256x128 and 5 mW per 2048x39, so the power and the drop are estimates.
 
@@ -211,15 +211,15 @@ Clocks
    * - ``clk``
      - 1.066667 ns (937.5 MHz)
      -
-     - 392.4 / 309.2 / 261.7
-     - 12.1 (limit 53.3)
+     - 420.9 / 322.9 / 267.6
+     - 16.5 (limit 53.3)
    * - ``lite_clk``
      - 2.133333 ns (468.75 MHz)
      - ``clk`` divided by two, each rising edge on every second rising edge of ``clk``
-     - 399.4 / 293.9 / 231.9
-     - 0.8 (limit 106.7)
+     - 421.0 / 310.7 / 246.5
+     - 0.9 (limit 106.7)
 
-The arrival and skew figures are from run top-signoff-1. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
+The arrival and skew figures are from run top-signoff-5. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ Each port's outside share is set in ``constraints/dcmp_top_func.sdc`` and counts
 
 The scan ports carry no data in ``func``. ``scan_in`` keeps a nominal budget, because a false path from it would leave the first register of each chain unconstrained, and only the paths to ``scan_out`` are false. In ``shift`` each data and scan port takes 2,000 ps of the 10 ns period outside the block, in both directions (``constraints/dcmp_top_shift.sdc``).
 
-In the top's run of release 1.0 (run top-signoff-4) every path met these budgets at SS, TT and FF, with a worst setup slack of +13.7 ps at SS and a worst hold slack of +10.1 ps at FF. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +11.2 ps of setup at SS, inside ``u_lane0``, and +10.1 ps of hold at FF, inside the parser (run checks-3).
+In the top's run of release 1.0.1 (run top-signoff-5) every path met these budgets at SS, TT and FF, with a worst setup slack of +22.1 ps at SS and a worst hold slack of +10.0 ps at FF. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +11.2 ps of setup at SS, inside ``u_lane0``, and +10.0 ps of hold at FF, inside the parser (run checks-4).
 
 Scan and test
 -------------
@@ -398,9 +398,9 @@ Scan and test
      - ``clk`` and ``lite_clk`` 10 ns
      - 1
 
-Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,248 at the top (run top-signoff-1) and 6,140 in each lane (the plan, Sizes). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
+Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-5) and 6,334 in each lane (run lane-signoff-4). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
 
-.. list-table:: Chains (scan flush of run checks-1)
+.. list-table:: Chains (scan flush of run checks-4)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -411,17 +411,17 @@ Scan is mux-D, and ``scan_en`` is the only test control. All registers of both l
    * - 0
      - top
      - ``clk``
-     - 3,055
-     - inverted
+     - 3,072
+     - true
    * - 1
      - top
      - ``clk``
-     - 3,056
+     - 3,072
      - true
    * - 2
      - top
      - ``clk``
-     - 3,056
+     - 3,072
      - true
    * - 3
      - top
@@ -431,8 +431,8 @@ Scan is mux-D, and ``scan_en`` is the only test control. All registers of both l
    * - 4 + 4n to 7 + 4n
      - lane n, chains 0 to 3
      - ``clk``
-     - 1,535 each
-     - inverted
+     - 1,583, 1,584, 1,583 and 1,584
+     - inverted, true, inverted and true
 
 The SRAMs are not on the chains and have no built-in self-test. Software can exercise the window's SEC-DED path with the ``ECC_INJECT`` register (the Interface document, AXI4-Lite register block).
 
@@ -442,9 +442,9 @@ Estimates
 The following parts of the hand-off rest on estimates or on incomplete views.
 
 - The SRAMs have typical Liberty views only. All corners use them with a 10% derate, early and late, twice the cells' 5%, so each path through a staging, window or table macro is an estimate at SS and FF.
-- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-1). The chip must merge memories with the same LEF views.
-- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-1). Power and IR drop are therefore estimates.
-- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-3) gave +11.2 ps of setup at SS inside ``u_lane0``, the lane's own figure, and a worst hold of +10.1 ps at FF in the top's parser. The lane's own run gave +7.1 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
+- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-5). The chip must merge memories with the same LEF views.
+- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-5). Power and IR drop are therefore estimates.
+- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-4) gave +11.2 ps of setup at SS inside ``u_lane0``, the lane's own figure, and a worst hold of +10.0 ps at FF in the top's parser. The lane's own run gave +7.1 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
 - The kit has one RC model for extraction, so the three SPEF files of a level carry the same wires, and the slow corner is not timed with maximum RC or the fast corner with minimum RC.
 - The timing models were written with the functional SDC less its driving cells. The model writer leaves out exceptions given with ``-to`` or ``-through``, so the false path to ``scan_out`` in ``func`` must be set again where the models are used.
 - The netlists instantiate the kit's SRAMs. The kit's simulation models OR a write into the old word, so the testbench's models with the same ports (``tb/macros``) stand in for them in simulation (the plan, Units).
@@ -452,7 +452,7 @@ The following parts of the hand-off rest on estimates or on incomplete views.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-1 from the layouts of runs lane-signoff-3 and top-signoff-4 (``make handoff`` at commit b4e432c, 898 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks, and the lane's abstract and Liberty models read 12.8 to 44.5 ps off flat timing at the lane's pins, mostly less slack (the reset input).
+``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-2 from the layouts of runs lane-signoff-4 and top-signoff-5 (``make handoff`` at commit b9ac5c9, 979 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks. Compared pin by pin with flat timing at SS, the lane's abstract and Liberty models read up to 16.5 ps more slack (a hold check of ``u_lane3/mb_done_status[0]``) and up to 47.8 ps less (the setup of ``u_lane1/rst``).
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ Hand-off views
    * - Top GDS with the four lanes merged
      - ``dcmp_top.gds``
      - GDS read in KLayout: one top cell, four instances of ``dcmp_lane`` whose shapes and cells equal those of ``dcmp_lane.gds``, no empty cell but the SRAMs
-     - passed: 600,871 cells and 833,277 vias, as the DEF, four lanes equal to the lane GDS, no empty cell but the SRAMs
+     - passed: 602,080 cells and 818,999 vias, as the DEF, four lanes equal to the lane GDS, no empty cell but the SRAMs
    * - Lane GDS
      - ``dcmp_lane.gds``
      - GDS read in KLayout: one top cell, no empty cell but the SRAMs
@@ -524,7 +524,7 @@ Hand-off views
    * - Lane parasitics, SS
      - ``dcmp_lane_slow.spef``
      - as the top's slow file
-     - passed: 62,226 nets, 337 drivers without wires, none with loads
+     - passed: 61,482 nets, 340 drivers without wires, none with loads
    * - Lane parasitics, FF
      - ``dcmp_lane_fast.spef``
      - as the top's slow file
@@ -536,28 +536,28 @@ Hand-off views
    * - Top constraints, functional
      - ``dcmp_top_func.sdc``
      - copied as committed, the file that sign-off's sdc, constrained and exceptions checks read
-     - copied at commit b4e432c
+     - copied at commit b9ac5c9
    * - Top constraints, shift
      - ``dcmp_top_shift.sdc``
      - as the functional file
-     - copied at commit b4e432c
+     - copied at commit b9ac5c9
    * - Lane constraints, functional
      - ``dcmp_lane_func.sdc``
      - as the top's functional file
-     - copied at commit b4e432c
+     - copied at commit b9ac5c9
    * - Lane constraints, shift
      - ``dcmp_lane_shift.sdc``
      - as the top's functional file
-     - copied at commit b4e432c
+     - copied at commit b9ac5c9
    * - Budgets
      - the SDC files above, the plan (Budgets)
      - flat timing across both levels (``make checks-final``)
-     - passed: flat timing on the shipped netlists and SPEF met every path (+11.2 ps setup at SS, +10.1 ps hold at FF), and port budgets of run checks-3 within their shares in every lane but ``u_lane1``'s registered outputs (701.1 ps of 700 at SS, open)
+     - passed: flat timing on the shipped netlists and SPEF met every path (+11.2 ps setup at SS, +10.0 ps hold at FF), and the port budgets of run checks-4 within their shares in every lane, at least 81.7 ps to spare at SS
    * - Bus plan
      - the plan (Bus plan)
      - flat timing across both levels (``make checks-final``)
-     - written from the release databases in run checks-3, 9 buses, 4 lanes, SS and FF
+     - written from the release databases in run checks-4, 9 buses, 4 lanes, SS and FF
    * - Manifest
      - ``README.txt``
      - SHA-256 and commit of each file above
-     - written, every file at commit b4e432c
+     - written, every file at commit b9ac5c9
