@@ -348,9 +348,9 @@ A context read is a window read of the lane for every rule above. The copy engin
 
 Each read in flight is marked as a copy read or a context read, and a context read also as current or stale. A newer handover makes every context read in flight stale. Copy reads alone enter the copy's stream buffer. A stale context pair, or one flagged uncorrectable, delivers no bytes, and an uncorrectable context pair ends the object with ECC_ERROR as any window read does. A lane can therefore read one pair twice, once for the context and once for the copy.
 
-The read was measured on the layouts of run release-1 (``make checks-final``, run checks-3). Flat timing of both levels with their extracted parasitics times each of the read's five register-to-register stages at SS: the engine's decision to the lane's ``win_rd_`` registers (1), those registers to the macros or the bay's held address (2), the held address to the macros in a write slot (3), the macros through the SEC-DED corrector to the lane's ``win_rsp_`` registers (4), and those registers to the copy engine (5). The decision is used 4 or 5 clock edges later in every lane.
+The read was measured on the layouts of run release-2 (``make checks-final``, run checks-4). Flat timing of both levels with their extracted parasitics times each of the read's five register-to-register stages at SS: the engine's decision to the lane's ``win_rd_`` registers (1), those registers to the macros or the bay's held address (2), the held address to the macros in a write slot (3), the macros through the SEC-DED corrector to the lane's ``win_rsp_`` registers (4), and those registers to the copy engine (5). The decision is used 4 or 5 clock edges later in every lane.
 
-.. list-table:: Window read as built, setup slack of each stage at SS (ps), run checks-3
+.. list-table:: Window read as built, setup slack of each stage at SS (ps), run checks-4
    :header-rows: 1
 
    * - Lane
@@ -363,33 +363,33 @@ The read was measured on the layouts of run release-1 (``make checks-final``, ru
      - Cycles in simulation
    * - ``u_lane0``
      - 127.2
-     - 394.9
-     - 331.6
-     - 65.6
+     - 387.0
+     - 405.2
+     - 149.6
      - 185.0
      - 4 to 5
      - 3 to 4 (28,191 reads on the RTL); 3 to 4 (2,666 reads on the netlists)
    * - ``u_lane1``
      - 127.2
-     - 345.7
-     - 357.3
-     - 120.8
+     - 335.6
+     - 457.3
+     - 186.4
      - 185.0
      - 4 to 5
-     - 3 to 4 (27,567 reads on the RTL); 3 to 4 (2,762 reads on the netlists)
+     - 3 to 4 (27,573 reads on the RTL); 3 to 4 (2,768 reads on the netlists)
    * - ``u_lane2``
      - 127.2
-     - 300.8
-     - 297.1
-     - 93.6
+     - 354.4
+     - 385.3
+     - 168.0
      - 185.0
      - 4 to 5
-     - 3 to 4 (34,434 reads on the RTL); 3 to 4 (3,539 reads on the netlists)
+     - 3 to 4 (34,701 reads on the RTL); 3 to 4 (3,539 reads on the netlists)
    * - ``u_lane3``
      - 127.2
-     - 222.0
-     - 420.9
-     - 130.6
+     - 257.9
+     - 355.6
+     - 192.7
      - 185.0
      - 4 to 5
      - 3 to 4 (30,477 reads on the RTL); 3 to 4 (2,513 reads on the netlists)

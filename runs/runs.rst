@@ -306,3 +306,73 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - budget-2
+   * - release-2
+     - both
+     - make release as one command from a clean checkout of b9ac5c9, 9,105 s; failed parts: the lane's release run (memory limit, made again alone) and the top's release run (workload goal)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-2
+   * - lane-signoff-4
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +7.1
+     - none
+     - drc pass
+     - 34,212 cells at synthesis, 38,789 placed
+     - release-2
+   * - lane-release-2
+     - lane
+     - whole run with the release bars, SIGNOFF PASS (made alone after the first was stopped by the memory limit)
+     - +11.2
+     - 0
+     - +7.1
+     - none
+     - drc pass
+     - 
+     - release-2
+   * - top-signoff-5
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals)
+     - +22.1
+     - 0
+     - +10.0
+     - none
+     - drc pass
+     - 44,358 cells at synthesis, 59,136 placed
+     - release-2
+   * - top-release-2
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (workload goal), 28 checks passed
+     - +22.1
+     - 0
+     - +10.0
+     - none
+     - drc pass
+     - 
+     - release-2
+   * - checks-4
+     - both
+     - the project's checks on the release layouts, all pass
+     - +11.2 (flat)
+     - 0
+     - +10.0 (flat, FF)
+     - 
+     - 
+     - 
+     - release-2
+   * - handoff-2
+     - both
+     - make handoff from the release layouts, every view read back
+     - +11.2 (flat)
+     - 0
+     - +10.0 (flat, FF)
+     - 
+     - 
+     - 
+     - release-2

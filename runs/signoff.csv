@@ -15,16 +15,16 @@ dcmp_lane,timed_endpoints,26596
 dcmp_lane,wire_length_um,284780
 dcmp_top,bench_workload_bytes_per_cycle,4.6353
 dcmp_top,bench_workload_run_bytes_per_cycle,4.1771
-dcmp_top,cell_area_um2,8154.99
+dcmp_top,cell_area_um2,8099.15
 dcmp_top,core_area_um2,280477
 dcmp_top,die_area_um2,282777
 dcmp_top,excepted_endpoints,28
 dcmp_top,exceptions,11
-dcmp_top,hold_slack_ns,0.010081
+dcmp_top,hold_slack_ns,0.010021
 dcmp_top,max_delays_ns,3.2
 dcmp_top,period_ns,1.06667
-dcmp_top,power_mw,317.837
-dcmp_top,setup_slack_ns,0.01372
+dcmp_top,power_mw,318.059
+dcmp_top,setup_slack_ns,0.02214
 dcmp_top,synth_cells,44358
 dcmp_top,timed_endpoints,42658
-dcmp_top,wire_length_um,930476
+dcmp_top,wire_length_um,933118
