@@ -25,9 +25,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # floorplan
 export PRE_FLOORPLAN_TCL = $(REPO)/flow/dont_use.tcl
 # the outline is sized from the synthesized area for 54% at the start. both sides are whole
-# multiples of the site, the row and the M4 to M7 pitches, so that a mirrored copy stays on track
-export DIE_AREA = 0 0 107.136 172.8
-export CORE_AREA = 1.08 1.08 106.056 171.72
+# multiples of the site, the row and the M4 to M7 pitches (1.728 um across, 8.64 um up), so that a
+# mirrored copy stays on track. the height follows the bay's window macros, so the width grew, by
+# three steps from 107.136 um, for the cells of the rate change (plan, Floorplan, Lane)
+export DIE_AREA = 0 0 112.32 172.8
+export CORE_AREA = 1.08 1.08 111.24 171.72
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL = $(REPO)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2

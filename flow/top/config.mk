@@ -26,8 +26,12 @@ TOP_OUTLINE_GRID = 2.16
 TOP_CORE_MARGIN = 1.08
 TOP_WINDOW_GAP = 5.04
 TOP_BAY_CHANNEL = 19.44
-TOP_WEST_SPINE = 28
-TOP_SOUTH_SPINE = 26
+# the spines are what release 1.0.1 (run release-2) used of them: the west spine beside lane 1
+# held almost no cells and under a tenth of its vertical tracks, and the south spine east of the
+# elbow held no cells and its wires in about half its height, so both were narrowed from 28 and
+# 26 um when the lane grew (plan, Floorplan, Top)
+TOP_WEST_SPINE = 21.6
+TOP_SOUTH_SPINE = 21.6
 TOP_SOUTH_STRIP = 6.48
 TOP_LANE_CHANNEL_WEST = 10.8
 TOP_LANE_CHANNEL_SOUTH = 5.04
