@@ -53,6 +53,9 @@ SYNTH_RTL_top = $(TOP_RTL)
 build/lane/synth.v.inputs build/top/synth.v.inputs: tools/synth.tcl flow/cell_counts.tcl
 build/lane/synth.v.inputs: constraints/dcmp_lane_func.sdc $(LANE_RTL)
 build/top/synth.v.inputs: constraints/dcmp_top_func.sdc $(TOP_RTL)
+# tools/synth.tcl times the top against the lane's slow view where one has been built, and treats
+# the lane as a black box without it, so the view is an input of the top's netlist when it exists
+build/top/synth.v.inputs: $(wildcard build/lane/views/dcmp_lane_slow.lib)
 
 build/%/synth.v: build/%/synth.v.inputs
 	@mkdir -p build/$*
