@@ -1040,7 +1040,9 @@ Floorplan
 Lane
 ~~~~
 
-The lane's outline is 107.136 x 172.8 um with a core margin of 1.08 um. It is sized from the synthesized area for 54% utilization at the start (54.1% measured), and its height follows the bay's 166.6 um window macros. With the rate change (commit 0aaab24) the lane's cells and macros take 10,217 um2 of the 17,914 um2 core at global placement, 57.0%, just over the 3-point band of the floorplan check. That stands as an open item: 54% needs a core of about 18,920 um2, and a lane that much larger needs a larger top outline, which the die-area goal of the frozen outline does not allow. Both sides are whole multiples of the site, the row and the M4 to M7 pitches, so that a mirrored copy stays on its tracks.
+The lane's outline is 112.32 x 172.8 um with a core margin of 1.08 um, a core of 110.16 x 170.64 um (18,798 um2). It is sized for 54% utilization at the start as the floorplan check measures it, cells and macros at global placement over the core: 10,210 um2, 54.3% (run lane-outline-1, the CI flow of commit 85c2499). Both sides are whole multiples of the site, the row and the M4 to M7 pitches (1.728 um across, 8.64 um up), so that a mirrored copy stays on its tracks.
+
+The frozen RTL had an outline of 107.136 um by the same height, at 54.1%. The rate change (commit 0aaab24) added about 2,400 cells, which took that core to 57.1% (CI of commit 4890ec7), over the check's band of 3 points. The height follows the bay's 166.6 um window macros, which stand beside the lane's window edge and must fit within its height, and a taller lane would make both arms of the top taller for nothing, so the width grew, by three steps of 1.728 um. The decode channel did not need it: it is sized from the table-loop cells, whose area did not change (2,026 um2, a channel of 23.81 um in both outlines), and the table columns keep their place at the west edge. The added 5.18 um therefore widen the field between the east table column and the window edge, where the copy engine, the history and the port registers stand, and lengthen the north edge, whose buses keep their order over the longer stretch. The east and south pin edges keep their design.
 
 The seven tables stand in two columns at the west edge, four in the west column mirrored so that their pins face east and three in the east column facing west. Between them lies the decode channel, sized from the table-loop cells' area at 60% density and never narrower than 20 um. An inclusive region holds the table-loop cells (``u_decoder`` except ``u_decoder.u_switch``, whose block-switch code storage is off the loop) in that channel, so the loops stay beside their macros while the port registers are pulled to the window edge. The lane routes on M2 to M6.
 
@@ -1067,12 +1069,14 @@ Top
 
 The top's die is the L itself (a DEF DIEAREA polygon), so rows, grid straps and wires end at its edges and nothing enters the notch. Every edge lies on a 2.16 um grid. The outline is derived from the lane's view:
 
-- the west arm is as wide as the core margin, a lane, a bay and a west spine of at least 28 um
-- the south arm is as high as a 6.48 um strip for the lanes' south pins, a lane and a south spine of at least 26 um
+- the west arm is as wide as the core margin, a lane, a bay and a west spine of at least 21.6 um
+- the south arm is as high as a 6.48 um strip for the lanes' south pins, a lane and a south spine of at least 21.6 um
 - the die is as high as the south arm, two lanes, the 10.8 um channel between lanes 0 and 1 and a 12.96 um north strip
 - the die is as wide as the west arm, two lanes, the 5.04 um channel between lanes 2 and 3, a bay, the core margin and two 0.048 um track steps
 
-With the lane's view of 107.136 x 172.8 um the bounding box is 490.32 x 576.72 um, a die area of 282,777 um2 (0.2828 mm2), and the notch runs from (203.04, 207.36) to (490.32, 576.72), 37.5% of the box, which leaves 176,668 um2 for the L. These figures are the outline of the frozen RTL and come from the top's floorplan stage (``make floorplan-top``). The channel check measured 10.8 um between lanes 0 and 1 and 5.06 um between lanes 2 and 3 (run top-place-1), against the 12 um that the requirements allow, and each lane starts at 54% utilization.
+With the lane's view of 112.32 x 172.8 um the bounding box is 498.96 x 570.24 um, a die area of 284,527 um2 (0.2845 mm2), and the notch runs from (200.88, 200.88) to (498.96, 570.24), 38.7% of the box, which leaves 174,428 um2 for the L (run top-outline-1, from the top's floorplan stage, ``make floorplan-top``). The west spine comes out 22.34 um wide after the outline grid and the south spine 21.6 um. The lanes stand 10.8 um apart in the west arm and 5.06 um in the south arm after track alignment, against the 12 um that the requirements allow.
+
+The frozen outline, from a lane of 107.136 um and spines of at least 28 and 26 um, was 490.32 x 576.72 um, 282,777 um2, with the notch at 37.5% of the box. Those spines were read again on the layout of run release-2, by cell area against row area and by routed wire length against track length in 10.8 um bins. Beside lane 1 the west spine held under 5% cells and used under a tenth of its vertical and horizontal tracks, since the buses of lanes 0 and 1 run down over their bays rather than in the spine. Beside lane 0 it held 40 to 65%, the ports and units next to the elbow. East of the elbow the south spine held no cells and its horizontal wires filled one 10.8 um bin to about 40% and the next to under a tenth. Only the corner next to the notch was crowded. Both spines were therefore narrowed to 21.6 um, which takes back 6,970 um2 of the 8,719 um2 that the wider lane adds at the old spines (505.44 x 576.72 um, 291,497 um2), and left the routed top with +28.6 ps of setup slack at SS and +8.9 ps of hold at FF in the flow's own timing, on an earlier top netlist (run top-outline-1). A west spine of 19.44 um with a 10.8 um north strip as well, 282,222 um2 and within the goal, left +2.5 ps of setup with 14 edges over their adjusted capacity at global route (3 with 21.6 um spines), its worst path inside the parser's length loop in the crowded corner, and was not taken (run top-outline-1). The die-area goal of the specification's limits, the frozen outline's 282,778 um2, is therefore exceeded by 1,749 um2 (0.6%) and is listed in ``signoff/pending``. The north strip and the channels were not changed.
 
 .. list-table:: Blocks
    :header-rows: 1

@@ -1,7 +1,7 @@
 release-1
 =========
 
-The release run of both levels from a clean checkout with a build folder of its own: ``make release`` at commit 4890ec7, then, after the top's recorded run failed, the top's parts again at commit b4e432c. The commits between the two change only the top's placement script, which is no input of the lane's runs, so the lane's results stand for commit b4e432c, on which ``v1.0`` is tagged.
+The release run of both levels from a clean checkout with a build folder of its own: ``make release`` at commit 4890ec7, then, after the top's recorded run failed, the top's parts again at commit b4e432c. The commits between the two change only the top's placement script, which is no input of the lane's runs, so the lane's results stand for commit b4e432c, which is release 1.0 (a clone carries no tag for it: releases are named by their commit in the README).
 
 .. list-table::
    :header-rows: 1

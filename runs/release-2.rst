@@ -1,7 +1,7 @@
 release-2
 =========
 
-The release run of both levels as one command: ``make release`` in a clean checkout of commit b9ac5c9 with a build folder of its own, started at 03:08:28 UTC and ended at 05:40:13, 9,105 s in all. The command ran every part of ``make signoff`` (both layouts, both recorded sign-off runs, ``make checks-final`` and ``make handoff``) and both release runs, and ended with ``release: failed: release-lane release-top``. ``v1.0.1`` is tagged on commit b9ac5c9.
+The release run of both levels as one command: ``make release`` in a clean checkout of commit b9ac5c9 with a build folder of its own, started at 03:08:28 UTC and ended at 05:40:13, 9,105 s in all. The command ran every part of ``make signoff`` (both layouts, both recorded sign-off runs, ``make checks-final`` and ``make handoff``) and both release runs, and ended with ``release: failed: release-lane release-top``. Release 1.0.1 is commit b9ac5c9 (a clone carries no tag for it: releases are named by their commit in the README).
 
 .. list-table::
    :header-rows: 1

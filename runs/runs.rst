@@ -376,3 +376,23 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-2
+   * - lane-outline-1
+     - lane
+     - route, views, on the 112.32 x 172.8 um outline; 54.3% at global placement
+     - +9.6
+     - 0
+     - +4.8 (FF)
+     - 1 track on 1 edge in the last pass
+     - 
+     - 38,462 cells at the end
+     - lane-outline-1
+   * - top-outline-1
+     - top
+     - three routed layouts on an earlier top netlist to choose the outline; b (21.6 um spines) taken
+     - +42.1 (a), +28.6 (b), +2.5 (c)
+     - 0
+     - +11.8, +8.9, +12.8 (FF)
+     - 1 to 3, 3, 14 edges at global route
+     - 
+     - 59,089, 59,812, 59,142 cells at global route
+     - top-outline-1
