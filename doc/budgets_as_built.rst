@@ -1,4 +1,4 @@
-.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-2, in run checks-4, and copied here unchanged below this comment.
+.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-3, in run checks-5, and copied here unchanged below this comment.
 
 Lane port budgets as used
 =========================
@@ -16,40 +16,40 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 612.7 (+167.3, ``stg_rsp_data[52]``)
-     - 638.9 (+141.1, ``stg_rsp_data[48]``)
-     - 514.1 (+265.9, ``stg_rsp_data[106]``)
-     - 548.5 (+231.5, ``stg_rsp_data[74]``)
+     - 634.4 (+145.6, ``stg_rsp_data[46]``)
+     - 667.7 (+112.3, ``stg_rsp_data[105]``)
+     - 619.4 (+160.6, ``stg_rsp_data[36]``)
+     - 610.5 (+169.5, ``stg_rsp_data[126]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 519.4 (+180.6, ``mb_done_pos[11]``)
-     - 618.3 (+81.7, ``mb_done_end``)
-     - 534.0 (+166.0, ``out_data[8]``)
-     - 527.6 (+172.4, ``out_valid``)
+     - 550.8 (+149.2, ``mb_done_pos[5]``)
+     - 636.3 (+63.7, ``stg_req_addr[7]``)
+     - 558.1 (+141.9, ``out_data[23]``)
+     - 574.2 (+125.8, ``out_valid``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 574.3 (+225.7, ``dict_rsp_data[2]``)
-     - 676.7 (+123.3, ``dict_rsp_data[4]``)
-     - 437.1 (+362.9, ``scan_in[3]``)
-     - 604.9 (+195.1, ``dict_rsp_data[47]``)
+     - 597.0 (+203.0, ``scan_in[2]``)
+     - 722.0 (+78.0, ``scan_in[2]``)
+     - 438.5 (+361.5, ``scan_in[1]``)
+     - 620.0 (+180.0, ``dict_rsp_data[53]``)
    * - ``win_rd_``
      - 850
-     - 509.1 (+340.9, ``win_rd_addr[5]``)
-     - 539.4 (+310.6, ``win_rd_addr[3]``)
-     - 533.5 (+316.5, ``win_rd_addr[8]``)
-     - 635.4 (+214.6, ``win_rd_addr[9]``)
+     - 522.5 (+327.5, ``win_rd_addr[10]``)
+     - 503.6 (+346.4, ``win_rd_addr[0]``)
+     - 646.4 (+203.6, ``win_rd_valid``)
+     - 645.8 (+204.2, ``win_rd_addr[4]``)
    * - ``win_rsp_``
      - 880
-     - 796.8 (+83.2, ``win_rsp_err``)
-     - 757.9 (+122.1, ``win_rsp_err``)
-     - 777.4 (+102.6, ``win_rsp_err``)
-     - 748.1 (+131.9, ``win_rsp_err``)
+     - 774.2 (+105.8, ``win_rsp_err``)
+     - 767.7 (+112.3, ``win_rsp_err``)
+     - 740.5 (+139.5, ``win_rsp_err``)
+     - 732.9 (+147.1, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 174.8 (+325.2, ``rst``)
-     - 204.0 (+296.0, ``rst``)
-     - 151.0 (+349.0, ``rst``)
-     - 203.7 (+296.3, ``rst``)
+     - 218.3 (+281.7, ``rst``)
+     - 148.0 (+352.0, ``rst``)
+     - 136.6 (+363.4, ``rst``)
+     - 257.5 (+242.5, ``rst``)
 
 .. list-table:: Outside shares at FF (ps)
    :header-rows: 1
@@ -62,37 +62,37 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 341.2 (+438.8, ``stg_rsp_data[52]``)
-     - 371.4 (+408.6, ``stg_rsp_data[32]``)
-     - 277.4 (+502.6, ``stg_rsp_data[22]``)
-     - 300.1 (+479.9, ``stg_rsp_data[74]``)
+     - 342.4 (+437.6, ``stg_rsp_data[46]``)
+     - 372.0 (+408.0, ``stg_rsp_data[105]``)
+     - 374.5 (+405.5, ``stg_rsp_data[36]``)
+     - 324.6 (+455.4, ``stg_rsp_data[126]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 271.0 (+429.0, ``mb_done_pos[9]``)
-     - 372.2 (+327.8, ``mb_done_end``)
-     - 273.2 (+426.8, ``out_data[8]``)
-     - 288.7 (+411.3, ``out_valid``)
+     - 272.2 (+427.8, ``mb_done_pos[5]``)
+     - 372.0 (+328.0, ``stg_req_addr[7]``)
+     - 271.7 (+428.3, ``out_data[23]``)
+     - 280.6 (+419.4, ``dict_req_data[29]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 429.9 (+370.1, ``scan_in[1]``)
-     - 504.9 (+295.1, ``scan_in[0]``)
-     - 378.4 (+421.6, ``scan_in[3]``)
-     - 414.5 (+385.5, ``scan_in[0]``)
+     - 461.3 (+338.7, ``scan_in[2]``)
+     - 545.2 (+254.8, ``scan_in[2]``)
+     - 385.5 (+414.5, ``scan_in[1]``)
+     - 447.7 (+352.3, ``scan_in[2]``)
    * - ``win_rd_``
      - 850
-     - 271.6 (+578.4, ``win_rd_addr[5]``)
-     - 311.2 (+538.8, ``win_rd_addr[5]``)
-     - 293.4 (+556.6, ``win_rd_addr[8]``)
-     - 343.4 (+506.6, ``win_rd_addr[9]``)
+     - 292.9 (+557.1, ``win_rd_addr[6]``)
+     - 295.9 (+554.1, ``win_rd_addr[4]``)
+     - 330.2 (+519.8, ``win_rd_addr[6]``)
+     - 341.4 (+508.6, ``win_rd_addr[4]``)
    * - ``win_rsp_``
      - 880
-     - 577.4 (+302.6, ``win_rsp_err``)
-     - 536.9 (+343.1, ``win_rsp_err``)
-     - 549.8 (+330.2, ``win_rsp_err``)
-     - 537.1 (+342.9, ``win_rsp_err``)
+     - 554.0 (+326.0, ``win_rsp_err``)
+     - 539.2 (+340.8, ``win_rsp_err``)
+     - 547.7 (+332.3, ``win_rsp_err``)
+     - 535.0 (+345.0, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 90.3 (+409.7, ``rst``)
-     - 96.6 (+403.4, ``rst``)
-     - 79.2 (+420.8, ``rst``)
-     - 104.5 (+395.5, ``rst``)
+     - 102.8 (+397.2, ``rst``)
+     - 58.9 (+441.1, ``rst``)
+     - 77.5 (+422.5, ``rst``)
+     - 132.0 (+368.0, ``rst``)

@@ -1,4 +1,4 @@
-.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-2, in run checks-4, and copied here unchanged below this comment.
+.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-3, in run checks-5, and copied here unchanged below this comment.
 
 Lane buses
 ==========
@@ -7,7 +7,7 @@ The buses between each lane and the top as routed, from the top's sign-off run `
 
 No bus has a feedthrough. No port of the lane reaches another of its ports through repeaters alone, and no lane output reaches another lane, because each lane's buses end at its own bay and at the top's units.
 
-The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``scan_en`` are driven once for all four lanes, so the repeaters of their trees are counted in every lane.
+The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``dict_rsp_last``, ``scan_en`` are driven once for all four lanes, so the repeaters of their trees are counted in every lane.
 
 .. list-table:: Buses
    :header-rows: 1
@@ -47,7 +47,7 @@ The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``scan_en`` are driven once fo
      - 66
      - M1, M2, M3, M4, M5, M6, M7
      - out: registers; in: logic, registers
-     - out: logic of u_bayN; in: logic of u_bayN, registers of u_bayN
+     - out: logic of u_bayN; in: logic, logic of u_bayN, registers of u_bayN
    * - ``out_``
      - 39
      - 1
@@ -82,50 +82,50 @@ The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``scan_en`` are driven once fo
      - ``u_lane2``
      - ``u_lane3``
    * - ``stg_``
-     - 1032: 5 BUFx12f_SL, 259 BUFx2_L, 17 BUFx2_R, 439 BUFx2_SL, 20 BUFx3_L, 24 BUFx3_R, 99 BUFx3_SL, 11 BUFx5_R, 15 BUFx5_SL, 12 BUFx6f_SL, 1 BUFx8_SL, 65 INVx1_L, 11 INVx1_R, 39 INVx1_SL, 1 INVx2_L, 14 INVx2_SL
-     - 1341: 7 BUFx12f_SL, 57 BUFx2_L, 16 BUFx2_R, 315 BUFx2_SL, 13 BUFx3_L, 12 BUFx3_R, 637 BUFx3_SL, 1 BUFx4_L, 21 BUFx4f_SL, 2 BUFx5_R, 9 BUFx5_SL, 118 BUFx6f_SL, 3 BUFx8_SL, 2 INVx1_R, 55 INVx1_SL, 1 INVx2_L, 39 INVx2_SL, 17 INVx3_SL, 1 INVx4_L, 12 INVx4_SL, 2 INVx5_SL, 1 INVx6_SL
-     - 729: 110 BUFx2_L, 227 BUFx2_R, 136 BUFx2_SL, 6 BUFx3_L, 65 BUFx3_R, 33 BUFx3_SL, 3 BUFx5_R, 5 BUFx5_SL, 1 BUFx6f_SL, 2 HB1xp67_R, 9 HB2xp67_R, 2 HB3xp67_R, 39 INVx1_L, 47 INVx1_R, 30 INVx1_SL, 3 INVx2_L, 11 INVx2_R
-     - 879: 215 BUFx2_L, 66 BUFx2_R, 276 BUFx2_SL, 14 BUFx3_L, 47 BUFx3_R, 89 BUFx3_SL, 1 BUFx4_L, 4 BUFx4f_R, 19 BUFx5_R, 15 BUFx5_SL, 3 BUFx6f_SL, 74 INVx1_L, 14 INVx1_R, 29 INVx1_SL, 6 INVx2_L, 2 INVx2_R, 5 INVx2_SL
+     - 1030: 4 BUFx12f_SL, 239 BUFx2_L, 17 BUFx2_R, 447 BUFx2_SL, 17 BUFx3_L, 29 BUFx3_R, 85 BUFx3_SL, 1 BUFx4_R, 6 BUFx5_R, 14 BUFx5_SL, 1 BUFx6f_L, 16 BUFx6f_SL, 15 HB1xp67_R, 3 HB2xp67_R, 4 HB3xp67_R, 2 HB4xp67_R, 52 INVx1_L, 11 INVx1_R, 54 INVx1_SL, 1 INVx2_L, 1 INVx2_R, 10 INVx2_SL, 1 INVx3_SL
+     - 1380: 3 BUFx12f_SL, 50 BUFx2_L, 5 BUFx2_R, 317 BUFx2_SL, 5 BUFx3_L, 10 BUFx3_R, 711 BUFx3_SL, 20 BUFx4f_SL, 1 BUFx5_L, 3 BUFx5_R, 25 BUFx5_SL, 100 BUFx6f_SL, 2 INVx1_L, 42 INVx1_SL, 1 INVx2_R, 48 INVx2_SL, 30 INVx3_SL, 4 INVx4_SL, 1 INVx5_SL, 2 INVx6_SL
+     - 723: 128 BUFx2_L, 236 BUFx2_R, 113 BUFx2_SL, 2 BUFx3_L, 75 BUFx3_R, 9 BUFx3_SL, 5 BUFx4_R, 2 BUFx4f_R, 5 BUFx5_R, 4 BUFx5_SL, 1 BUFx6f_R, 5 HB2xp67_R, 6 HB3xp67_R, 2 HB4xp67_R, 8 INVx1_L, 108 INVx1_R, 10 INVx1_SL, 3 INVx2_R, 1 INVx2_SL
+     - 966: 238 BUFx2_L, 61 BUFx2_R, 370 BUFx2_SL, 18 BUFx3_L, 64 BUFx3_R, 45 BUFx3_SL, 1 BUFx4_R, 13 BUFx4f_R, 5 BUFx5_R, 1 BUFx5_SL, 1 BUFx6f_R, 5 HB1xp67_R, 9 HB2xp67_R, 5 HB3xp67_R, 42 INVx1_L, 27 INVx1_R, 57 INVx1_SL, 1 INVx2_L, 3 INVx2_SL
    * - ``tbl_``
-     - 33: 3 BUFx2_R, 1 INVx1_L, 25 INVx1_R, 4 INVx2_R
-     - 52: 7 BUFx2_L, 5 BUFx2_R, 3 BUFx2_SL, 1 BUFx3_L, 5 BUFx3_R, 1 BUFx8_R, 1 INVx1_L, 24 INVx1_R, 3 INVx1_SL, 2 INVx2_R
-     - 35: 4 BUFx2_R, 1 BUFx3_R, 1 INVx1_L, 25 INVx1_R, 2 INVx1_SL, 2 INVx2_R
-     - 105: 6 BUFx2_L, 47 BUFx2_R, 1 BUFx2_SL, 21 BUFx3_R, 2 INVx1_L, 9 INVx1_R, 13 INVx1_SL, 2 INVx2_L, 3 INVx2_R, 1 INVx2_SL
+     - 30: 22 INVx1_R, 1 INVx1_SL, 7 INVx2_R
+     - 37: 3 BUFx2_L, 2 BUFx2_R, 2 BUFx2_SL, 24 INVx1_R, 5 INVx2_R, 1 INVx2_SL
+     - 39: 1 BUFx2_L, 8 BUFx2_R, 24 INVx1_R, 6 INVx2_R
+     - 114: 14 BUFx2_L, 39 BUFx2_R, 8 BUFx2_SL, 1 BUFx3_L, 18 BUFx3_R, 2 BUFx4_R, 1 BUFx4f_R, 1 BUFx6f_R, 2 INVx1_L, 16 INVx1_R, 10 INVx1_SL, 2 INVx2_SL
    * - ``mb_``
-     - 141: 12 BUFx2_L, 41 BUFx2_R, 3 BUFx2_SL, 1 BUFx3_L, 15 BUFx3_R, 3 BUFx4_R, 4 BUFx5_R, 3 HB1xp67_R, 10 HB2xp67_R, 3 HB3xp67_R, 39 INVx1_R, 1 INVx2_L, 6 INVx2_R
-     - 178: 1 BUFx10_R, 35 BUFx2_L, 28 BUFx2_R, 22 BUFx2_SL, 19 BUFx3_R, 9 BUFx3_SL, 3 BUFx4_L, 1 BUFx4_SL, 1 BUFx4f_R, 1 BUFx4f_SL, 3 BUFx5_R, 5 BUFx5_SL, 4 BUFx6f_SL, 2 INVx1_L, 37 INVx1_R, 1 INVx1_SL, 6 INVx2_R
-     - 122: 15 BUFx2_R, 3 BUFx3_R, 2 BUFx5_R, 10 HB1xp67_R, 27 HB2xp67_R, 16 HB3xp67_R, 3 HB4xp67_R, 40 INVx1_R, 6 INVx2_R
-     - 246: 27 BUFx2_L, 109 BUFx2_R, 11 BUFx2_SL, 1 BUFx3_L, 45 BUFx3_R, 1 BUFx3_SL, 2 BUFx4_R, 4 BUFx5_R, 3 INVx1_L, 20 INVx1_R, 19 INVx1_SL, 4 INVx2_SL
+     - 145: 1 BUFx10_R, 1 BUFx12f_SL, 25 BUFx2_L, 41 BUFx2_R, 6 BUFx2_SL, 1 BUFx3_L, 21 BUFx3_R, 1 BUFx4_R, 1 BUFx4f_R, 1 BUFx5_SL, 37 INVx1_R, 9 INVx2_R
+     - 192: 1 BUFx12_R, 34 BUFx2_L, 25 BUFx2_R, 49 BUFx2_SL, 3 BUFx3_L, 7 BUFx3_R, 17 BUFx3_SL, 7 BUFx5_SL, 2 BUFx6f_SL, 1 BUFx8_R, 2 INVx1_L, 37 INVx1_R, 1 INVx1_SL, 6 INVx2_R
+     - 114: 4 BUFx2_L, 35 BUFx2_R, 1 BUFx2_SL, 9 BUFx3_R, 6 HB1xp67_R, 6 HB2xp67_R, 2 HB3xp67_R, 5 HB4xp67_R, 35 INVx1_R, 1 INVx1_SL, 10 INVx2_R
+     - 263: 39 BUFx2_L, 89 BUFx2_R, 32 BUFx2_SL, 1 BUFx3_L, 38 BUFx3_R, 4 BUFx3_SL, 2 BUFx4_R, 3 BUFx5_R, 3 HB1xp67_R, 6 HB2xp67_R, 5 INVx1_L, 33 INVx1_R, 5 INVx1_SL, 2 INVx2_R, 1 INVx2_SL
    * - ``dict_``
-     - 560: 41 BUFx2_L, 74 BUFx2_R, 194 BUFx2_SL, 5 BUFx3_L, 40 BUFx3_R, 86 BUFx3_SL, 2 BUFx4_R, 1 BUFx4_SL, 3 BUFx4f_SL, 2 BUFx5_R, 9 BUFx5_SL, 27 BUFx6f_SL, 1 HB1xp67_R, 4 HB2xp67_R, 1 HB4xp67_R, 8 INVx1_L, 1 INVx1_R, 39 INVx1_SL, 1 INVx2_L, 19 INVx2_SL, 2 INVx3_SL
-     - 851: 3 BUFx12f_SL, 115 BUFx2_L, 61 BUFx2_R, 337 BUFx2_SL, 5 BUFx3_L, 47 BUFx3_R, 161 BUFx3_SL, 1 BUFx4_L, 1 BUFx4_SL, 4 BUFx4f_SL, 2 BUFx5_R, 10 BUFx5_SL, 1 BUFx6f_L, 33 BUFx6f_SL, 9 INVx1_L, 39 INVx1_SL, 1 INVx2_L, 19 INVx2_SL, 2 INVx3_SL
-     - 288: 28 BUFx2_L, 24 BUFx2_R, 17 BUFx2_SL, 7 BUFx3_L, 9 BUFx3_R, 25 BUFx3_SL, 7 BUFx4_R, 1 BUFx4f_SL, 4 BUFx5_R, 5 BUFx5_SL, 7 BUFx6f_SL, 21 HB1xp67_R, 40 HB2xp67_R, 11 HB3xp67_R, 12 HB4xp67_R, 8 INVx1_L, 1 INVx1_R, 39 INVx1_SL, 1 INVx2_L, 19 INVx2_SL, 2 INVx3_SL
-     - 564: 105 BUFx2_L, 115 BUFx2_R, 88 BUFx2_SL, 15 BUFx3_L, 71 BUFx3_R, 54 BUFx3_SL, 1 BUFx4_L, 9 BUFx4_R, 4 BUFx4f_R, 1 BUFx4f_SL, 10 BUFx5_R, 10 BUFx5_SL, 3 BUFx6f_R, 8 BUFx6f_SL, 8 INVx1_L, 1 INVx1_R, 39 INVx1_SL, 1 INVx2_L, 19 INVx2_SL, 2 INVx3_SL
+     - 496: 39 BUFx2_L, 26 BUFx2_R, 158 BUFx2_SL, 5 BUFx3_L, 47 BUFx3_R, 76 BUFx3_SL, 8 BUFx4_R, 1 BUFx4_SL, 1 BUFx4f_SL, 9 BUFx5_SL, 1 BUFx6f_L, 30 BUFx6f_SL, 10 HB1xp67_R, 13 HB2xp67_R, 2 HB3xp67_R, 19 INVx1_L, 32 INVx1_SL, 1 INVx2_R, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
+     - 759: 3 BUFx12f_SL, 75 BUFx2_L, 51 BUFx2_R, 307 BUFx2_SL, 9 BUFx3_L, 49 BUFx3_R, 131 BUFx3_SL, 6 BUFx4_R, 1 BUFx4_SL, 1 BUFx4f_R, 2 BUFx4f_SL, 8 BUFx5_R, 10 BUFx5_SL, 1 BUFx6f_L, 32 BUFx6f_SL, 3 BUFx8_SL, 19 INVx1_L, 1 INVx1_R, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
+     - 277: 31 BUFx2_L, 72 BUFx2_R, 41 BUFx2_SL, 2 BUFx3_L, 16 BUFx3_R, 21 BUFx3_SL, 5 BUFx4_R, 1 BUFx4f_SL, 4 BUFx5_R, 5 BUFx5_SL, 9 BUFx6f_SL, 19 INVx1_L, 1 INVx1_R, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
+     - 671: 118 BUFx2_L, 86 BUFx2_R, 217 BUFx2_SL, 9 BUFx3_L, 46 BUFx3_R, 78 BUFx3_SL, 1 BUFx4_L, 9 BUFx4_R, 1 BUFx4f_L, 3 BUFx4f_R, 1 BUFx4f_SL, 10 BUFx5_R, 12 BUFx5_SL, 1 BUFx6f_R, 9 BUFx6f_SL, 20 INVx1_L, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
    * - ``win_``
-     - 26: 2 BUFx2_R, 1 BUFx3_R, 2 BUFx5_R, 1 BUFx6f_SL, 6 HB1xp67_R, 4 HB2xp67_R, 1 HB3xp67_R, 8 HB4xp67_R, 1 INVx1_R
-     - 32: 1 BUFx2_L, 3 BUFx2_R, 1 BUFx3_R, 2 BUFx5_R, 1 BUFx6f_SL, 10 HB1xp67_R, 3 HB2xp67_R, 1 HB3xp67_R, 9 HB4xp67_R, 1 INVx1_R
-     - 29: 2 BUFx2_R, 3 BUFx3_R, 1 BUFx5_R, 6 HB1xp67_R, 5 HB2xp67_R, 2 HB3xp67_R, 9 HB4xp67_R, 1 INVx1_R
-     - 30: 3 BUFx3_R, 1 BUFx6f_R, 1 BUFx8_R, 7 HB1xp67_R, 8 HB2xp67_R, 1 HB3xp67_R, 8 HB4xp67_R, 1 INVx1_R
+     - 25: 9 BUFx2_L, 1 BUFx2_R, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 2 HB1xp67_R, 8 HB2xp67_R, 1 INVx1_R
+     - 32: 7 BUFx2_L, 1 BUFx2_R, 1 BUFx2_SL, 1 BUFx3_L, 2 BUFx3_R, 1 BUFx6f_SL, 7 HB1xp67_R, 7 HB2xp67_R, 4 HB3xp67_R, 1 INVx1_R
+     - 43: 1 BUFx2_R, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 3 HB1xp67_R, 11 HB2xp67_R, 11 HB3xp67_R, 12 HB4xp67_R, 1 INVx1_R
+     - 64: 8 BUFx2_L, 3 BUFx2_SL, 1 BUFx3_L, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 4 HB1xp67_R, 15 HB2xp67_R, 11 HB3xp67_R, 17 HB4xp67_R, 1 INVx1_R
    * - ``out_``
-     - 93: 1 BUFx10_R, 15 BUFx2_L, 47 BUFx2_R, 6 BUFx3_R, 1 BUFx4_R, 5 BUFx5_R, 6 HB1xp67_R, 8 HB2xp67_R, 3 HB3xp67_R, 1 INVx3_R
-     - 85: 6 BUFx2_L, 26 BUFx2_R, 7 BUFx2_SL, 1 BUFx3_L, 1 BUFx3_R, 1 BUFx4f_R, 3 BUFx5_R, 12 HB1xp67_R, 23 HB2xp67_R, 4 HB3xp67_R, 1 INVx2_R
-     - 125: 1 BUFx10_R, 1 BUFx12f_R, 16 BUFx2_L, 39 BUFx2_R, 3 BUFx2_SL, 15 BUFx3_R, 2 BUFx3_SL, 3 BUFx4_R, 2 BUFx4f_R, 6 BUFx5_R, 2 BUFx6f_R, 2 BUFx8_R, 13 HB1xp67_R, 13 HB2xp67_R, 2 HB3xp67_R, 4 HB4xp67_R, 1 INVx1_R
-     - 170: 1 BUFx10_R, 1 BUFx12f_R, 1 BUFx12f_SL, 14 BUFx2_L, 56 BUFx2_R, 13 BUFx2_SL, 4 BUFx3_L, 21 BUFx3_R, 12 BUFx3_SL, 2 BUFx4_R, 1 BUFx4f_R, 2 BUFx5_R, 2 BUFx8_R, 14 HB1xp67_R, 17 HB2xp67_R, 5 HB3xp67_R, 3 HB4xp67_R, 1 INVx1_R
+     - 83: 2 BUFx10_R, 4 BUFx2_L, 15 BUFx2_R, 10 BUFx3_R, 3 BUFx5_R, 1 BUFx6f_R, 24 HB1xp67_R, 20 HB2xp67_R, 3 HB3xp67_R, 1 INVx2_R
+     - 65: 7 BUFx2_L, 8 BUFx2_R, 6 BUFx2_SL, 10 BUFx3_R, 5 BUFx5_R, 18 HB1xp67_R, 10 HB2xp67_R, 1 INVx2_R
+     - 193: 1 BUFx10_R, 26 BUFx2_L, 46 BUFx2_R, 3 BUFx2_SL, 17 BUFx3_R, 1 BUFx3_SL, 4 BUFx4_R, 1 BUFx4f_R, 3 BUFx5_R, 2 BUFx8_R, 22 HB1xp67_R, 35 HB2xp67_R, 26 HB3xp67_R, 5 HB4xp67_R, 1 INVx3_R
+     - 195: 13 BUFx2_L, 49 BUFx2_R, 4 BUFx2_SL, 6 BUFx3_R, 2 BUFx3_SL, 1 BUFx4_L, 3 BUFx4_R, 2 BUFx4f_R, 4 BUFx5_R, 1 BUFx6f_R, 14 HB1xp67_R, 49 HB2xp67_R, 33 HB3xp67_R, 13 HB4xp67_R, 1 INVx1_R
    * - ``clk``
+     - 7: 4 BUFx16f_L, 2 BUFx4_L, 1 BUFx8_L
+     - 5: 5 BUFx16f_L
+     - 8: 2 BUFx16f_L, 6 BUFx4_L
      - 7: 4 BUFx16f_L, 3 BUFx4_L
-     - 6: 5 BUFx16f_L, 1 BUFx2_L
-     - 9: 1 BUFx12f_L, 2 BUFx16f_L, 6 BUFx4_L
-     - 8: 3 BUFx16f_L, 4 BUFx4_L, 1 BUFx6f_L
    * - ``rst``
      - 1: 1 INVx1_R
-     - 2: 1 BUFx2_R, 1 INVx1_R
      - 1: 1 INVx1_R
-     - 2: 1 BUFx3_L, 1 INVx1_L
+     - 1: 1 INVx1_R
+     - 3: 2 BUFx2_L, 1 INVx1_L
    * - ``scan_``
-     - 21: 5 BUFx2_L, 4 BUFx2_R, 11 BUFx3_R, 1 BUFx5_R
-     - 62: 1 BUFx12f_SL, 7 BUFx2_L, 16 BUFx2_R, 1 BUFx2_SL, 7 BUFx3_R, 10 BUFx3_SL, 1 BUFx4f_SL, 3 BUFx5_R, 5 BUFx6f_R, 11 BUFx6f_SL
-     - 10: 7 BUFx2_R, 2 BUFx3_R, 1 BUFx5_R
-     - 24: 5 BUFx2_L, 8 BUFx2_R, 2 BUFx2_SL, 8 BUFx3_R, 1 BUFx5_R
+     - 25: 2 BUFx2_L, 6 BUFx2_R, 12 BUFx3_R, 5 BUFx5_R
+     - 65: 2 BUFx10_R, 2 BUFx2_L, 10 BUFx2_R, 6 BUFx2_SL, 14 BUFx3_R, 6 BUFx3_SL, 1 BUFx4_R, 10 BUFx5_R, 14 BUFx6f_SL
+     - 12: 2 BUFx2_R, 6 BUFx3_R, 1 BUFx4_R, 3 BUFx5_R
+     - 22: 3 BUFx2_L, 5 BUFx2_R, 2 BUFx2_SL, 1 BUFx3_L, 4 BUFx3_R, 7 BUFx5_R
 
 The worst setup and hold slack of each bus over both directions, in ps. The clock row gives the mean clock arrival at the lane's registers less that at the top's ``clk`` registers.
 
@@ -142,83 +142,83 @@ The worst setup and hold slack of each bus over both directions, in ps. The cloc
      - ``u_lane3`` SS
      - ``u_lane3`` FF
    * - ``stg_``
-     - +231.3 / +136.2
-     - +597.5 / +59.6
-     - +217.6 / +230.2
-     - +573.9 / +101.3
-     - +341.2 / +146.5
-     - +661.9 / +58.3
-     - +294.5 / +208.5
-     - +636.0 / +95.1
+     - +223.1 / +103.5
+     - +602.8 / +37.4
+     - +196.2 / +197.4
+     - +563.1 / +69.1
+     - +234.9 / +255.7
+     - +572.2 / +109.7
+     - +246.6 / +239.9
+     - +620.6 / +99.0
    * - ``tbl_``
-     - +549.1 / +126.6
-     - +784.0 / +63.1
-     - +367.1 / +110.1
-     - +688.8 / +43.1
-     - +591.6 / +123.9
-     - +791.2 / +62.9
-     - +417.1 / +221.5
-     - +718.9 / +111.3
+     - +646.3 / +117.8
+     - +846.0 / +49.1
+     - +439.0 / +110.3
+     - +719.4 / +30.4
+     - +529.2 / +145.9
+     - +762.9 / +76.2
+     - +405.4 / +255.8
+     - +710.9 / +126.8
    * - ``mb_``
-     - +307.5 / +130.0
-     - +671.0 / +64.7
-     - +202.2 / +116.6
-     - +558.1 / +44.6
-     - +496.5 / +123.0
-     - +789.3 / +60.0
-     - +314.5 / +216.9
-     - +666.6 / +90.6
+     - +263.6 / +86.7
+     - +650.5 / +44.5
+     - +199.9 / +83.5
+     - +573.3 / +25.2
+     - +323.6 / +138.1
+     - +719.8 / +75.1
+     - +297.1 / +225.0
+     - +688.8 / +94.8
    * - ``dict_``
-     - +298.0 / +125.7
-     - +634.0 / +43.4
-     - +199.2 / +165.7
-     - +579.3 / +74.7
-     - +502.5 / +149.3
-     - +759.4 / +62.9
-     - +276.0 / +208.8
-     - +630.4 / +96.4
+     - +335.5 / +158.9
+     - +654.6 / +72.8
+     - +225.6 / +156.3
+     - +583.6 / +87.3
+     - +365.8 / +154.6
+     - +725.7 / +90.2
+     - +268.4 / +211.4
+     - +617.8 / +125.4
    * - ``win_``
-     - +150.3 / +144.7
-     - +407.1 / +41.6
-     - +187.1 / +159.1
-     - +445.8 / +62.1
-     - +166.5 / +134.0
-     - +435.0 / +60.3
-     - +192.6 / +165.9
-     - +445.8 / +67.4
+     - +170.6 / +94.1
+     - +432.1 / +56.7
+     - +178.0 / +108.8
+     - +446.1 / +69.1
+     - +208.2 / +202.4
+     - +440.7 / +128.7
+     - +214.3 / +188.8
+     - +452.1 / +97.1
    * - ``out_``
-     - +459.8 / +122.7
-     - +762.7 / +40.4
-     - +283.3 / +145.6
-     - +627.8 / +63.0
-     - +295.0 / +150.5
-     - +666.6 / +58.3
-     - +308.9 / +145.4
-     - +658.5 / +67.9
+     - +376.2 / +104.9
+     - +713.3 / +41.2
+     - +232.2 / +118.8
+     - +585.3 / +57.6
+     - +287.1 / +144.1
+     - +675.4 / +79.4
+     - +258.4 / +195.9
+     - +662.0 / +82.9
    * - ``clk``
-     - clock -14.9
-     - clock -14.3
-     - clock +11.9
-     - clock +13.7
-     - clock +8.9
-     - clock -6.5
-     - clock +13.2
      - clock +3.2
+     - clock +0.0
+     - clock +16.4
+     - clock +22.7
+     - clock +4.1
+     - clock -8.6
+     - clock +4.2
+     - clock -0.3
    * - ``rst``
-     - +421.6 / +138.2
-     - +678.6 / +65.1
-     - +382.3 / +164.4
-     - +668.9 / +68.1
-     - +441.9 / +121.7
-     - +689.9 / +58.1
-     - +390.9 / +168.1
-     - +665.9 / +79.2
+     - +354.4 / +185.6
+     - +679.0 / +80.8
+     - +432.6 / +120.2
+     - +723.3 / +37.5
+     - +446.4 / +112.5
+     - +707.0 / +59.8
+     - +326.4 / +223.0
+     - +648.6 / +108.6
    * - ``scan_``
-     - +342.7 / +165.1
-     - +491.5 / +94.0
-     - +214.7 / +226.5
-     - +407.7 / +132.6
-     - +415.1 / +68.9
-     - +543.0 / +40.7
-     - +340.9 / +140.1
-     - +495.6 / +77.5
+     - +300.7 / +160.5
+     - +502.4 / +87.2
+     - +181.6 / +250.3
+     - +422.0 / +149.9
+     - +438.5 / +74.4
+     - +567.7 / +45.0
+     - +349.4 / +146.8
+     - +517.5 / +84.2

@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-Release 1.0.1 is the routed top of run top-signoff-5, whose whole sign-off run ended SIGNOFF OPEN on the workload rate alone, with the lane inside it signed off (run lane-signoff-4), both made by one ``make release`` in run release-2. The outline, power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. Pin positions, power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-2, and the outline, the power straps and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
+Release 1.1 is the routed top of run top-signoff-6, whose whole sign-off run ended SIGNOFF OPEN on two listed goals alone, the workload rate and the die area, with the lane inside it signed off (run lane-signoff-5), both made by one ``make release`` in run release-3 at commit 85c2499. The outline was derived again in that release from the wider lane (plan, Floorplan); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions, power straps, power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-3, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
 
 Outline
 -------
@@ -17,16 +17,16 @@ The block is delivered in R0 with its origin at the lower-left corner of the bou
      - Value
      - Source
    * - Bounding box
-     - 490.32 x 576.72 um
-     - ``flow/top/floorplan.tcl``, run top-signoff-1
+     - 498.96 x 570.24 um
+     - ``flow/top/floorplan.tcl``, run release-3
    * - Notch
-     - (203.04, 207.36) to (490.32, 576.72), 37.5% of the bounding box
-     - ``flow/top/floorplan.tcl``, run top-signoff-1
+     - (200.88, 200.88) to (498.96, 570.24), 38.7% of the bounding box
+     - ``flow/top/floorplan.tcl``, run release-3
    * - Die area of the bounding box
-     - 282,777 um2
-     - run top-signoff-1
+     - 284,527 um2
+     - run release-3
    * - Area of the L
-     - 176,668 um2
+     - 174,428 um2
      - the plan (Floorplan)
    * - Core margin
      - 1.08 um inside each edge, free of rows and cells
@@ -40,7 +40,7 @@ Each edge lies on the 2.16 um grid, which is a whole number of rows, sites and M
 Pins
 ~~~~
 
-The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Positions are pin centres in the final layout of run release-2, as ``flow/top/pin_positions.py`` reads them from its DEF.
+The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Positions are pin centres in the final layout of run release-3, as ``flow/top/pin_positions.py`` reads them from its DEF.
 
 .. list-table::
    :header-rows: 1
@@ -54,44 +54,44 @@ The pins are set by the top's floorplan stage (``flow/top/floorplan.tcl``). Posi
      - 149
      - west edge of the elbow, above ``m_axis_``
      - M4
-     - y 132.40 to 182.60
+     - y 132.30 to 182.22
    * - ``m_axis_``
      - 295
      - west edge of the elbow
      - M4
-     - y 66.73 to 105.52
+     - y 77.29 to 105.52
    * - ``dict_req_``
      - 34
-     - notch west edge (x 203.04), from its inner corner up
+     - notch west edge (x 200.88), from its inner corner up
      - M4
-     - y 209.39 to 225.23, 0.48 pitch
+     - y 202.91 to 218.75, 0.48 pitch
    * - ``dict_rsp_``
      - 71
-     - notch south edge (y 207.36), from its inner corner east
+     - notch south edge (y 200.88), from its inner corner east
      - M5
-     - x 205.07 to 238.67, 0.48 pitch
+     - x 202.91 to 236.51, 0.48 pitch
    * - ``s_axil_``
      - 106
      - south edge of the elbow, west of bay 2
      - M5
-     - x 4.33 to 125.10
+     - x 4.33 to 123.28
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 41
      - south edge of the elbow, among the ``s_axil_`` pins
      - M5
-     - ``scan_en`` x 86.41, ``scan_in`` x 63.18 to 125.87, ``scan_out`` x 71.34 to 123.76
+     - ``scan_en`` x 73.45, ``scan_in`` x 7.21 to 123.76, ``scan_out`` x 73.55 to 115.98
    * - ``rst_n``, ``lite_rst_n``
      - 2
      - south edge of the elbow
      - M5
-     - x 115.88 and 125.77
+     - x 114.16 and 122.80
    * - ``clk``, ``lite_clk``
      - 2
      - east end of the elbow's south edge, nearest both arms
      - M5
-     - x 134.89 and 125.96
+     - x 132.49 and 123.85
    * - ``VDD``, ``VSS``
-     - 22 and 23 straps
+     - 23 and 23 straps
      - over the whole L
      - M9
      - see Power
@@ -169,7 +169,7 @@ The block's grid runs from the cell rails to M9 (``flow/top/pdn.tcl``). Its supp
      - 21.6, VDD and VSS alternating at 10.8
      - the whole L, as the block's supply pins
 
-In the final layouts of runs top-route-1 and release-2 the VSS straps on M9 are centred at x = 5.08 + 21.6k um (23 straps, to 480.28) and the VDD straps at x = 15.88 + 21.6k um (22 straps, to 469.48). Straps over the west arm run from y 1.07 to 575.65, and straps over the south arm from y 1.07 to 206.36.
+In the final layout of run release-3 the VSS straps on M9 are centred at x = 5.08 + 21.6k um (23 straps, to 480.28) and the VDD straps at x = 15.88 + 21.6k um (23 straps, to 491.08). Straps over the west arm run from y 1.07 to 569.17, and straps over the south arm from y 1.07 to 199.88, one of them to 200.28. On the frozen outline (runs top-route-1 to release-2) there were 22 VDD straps, and the straps ran to y 575.65 and 206.36.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +179,17 @@ In the final layouts of runs top-route-1 and release-2 the VSS straps on M9 are 
      - Limit
      - Run
    * - Power at TT on the workload, with the four lanes
-     - 318.1 mW
+     - 318.5 mW
      -
-     - top-signoff-5
+     - top-signoff-6
    * - Static drop in the top, VDD and VSS
-     - 2.18% and 2.19% (15.2 and 15.3 mV)
+     - 2.20% and 2.18% (15.4 and 15.2 mV)
      - 2.5%
-     - top-signoff-5
+     - top-signoff-6
    * - Static drop in the lane, VDD and VSS
-     - 0.412% and 0.392%
+     - 0.414% and 0.414%
      - 0.5%
-     - lane-signoff-4
+     - lane-signoff-5
    * - Sum of both levels, VDD and VSS
      - 2.59% and 2.58%
      - 3% per rail
@@ -211,15 +211,15 @@ Clocks
    * - ``clk``
      - 1.066667 ns (937.5 MHz)
      -
-     - 420.9 / 322.9 / 267.6
-     - 16.5 (limit 53.3)
+     - 394.7 / 302.4 / 250.0
+     - 20.5 (limit 53.3)
    * - ``lite_clk``
      - 2.133333 ns (468.75 MHz)
      - ``clk`` divided by two, each rising edge on every second rising edge of ``clk``
-     - 421.0 / 310.7 / 246.5
-     - 0.9 (limit 106.7)
+     - 394.6 / 290.0 / 229.4
+     - 0.6 (limit 106.7)
 
-The arrival and skew figures are from run top-signoff-5. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
+The arrival and skew figures are from run top-signoff-6. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +398,7 @@ Scan and test
      - ``clk`` and ``lite_clk`` 10 ns
      - 1
 
-Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-5) and 6,334 in each lane (run lane-signoff-4). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
+Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-6) and 6,334 in each lane (run lane-signoff-5). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
 
 .. list-table:: Chains (scan flush of run checks-4)
    :header-rows: 1
@@ -442,8 +442,8 @@ Estimates
 The following parts of the hand-off rest on estimates or on incomplete views.
 
 - The SRAMs have typical Liberty views only. All corners use them with a 10% derate, early and late, twice the cells' 5%, so each path through a staging, window or table macro is an estimate at SS and FF.
-- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-5). The chip must merge memories with the same LEF views.
-- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-5). Power and IR drop are therefore estimates.
+- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-6). The chip must merge memories with the same LEF views.
+- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-6). Power and IR drop are therefore estimates.
 - The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-4) gave +11.2 ps of setup at SS inside ``u_lane0``, the lane's own figure, and a worst hold of +10.0 ps at FF in the top's parser. The lane's own run gave +7.1 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
 - The kit has one RC model for extraction, so the three SPEF files of a level carry the same wires, and the slow corner is not timed with maximum RC or the fast corner with minimum RC.
 - The timing models were written with the functional SDC less its driving cells. The model writer leaves out exceptions given with ``-to`` or ``-through``, so the false path to ``scan_out`` in ``func`` must be set again where the models are used.

@@ -396,3 +396,73 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 59,089, 59,812, 59,142 cells at global route
      - top-outline-1
+   * - release-3
+     - both
+     - make release as one command from a clean checkout of 85c2499, 8,487 s; failed part: the top's release run (two listed goals)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3
+   * - lane-signoff-5
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +6.7
+     - none
+     - drc pass
+     - 34,212 cells at synthesis, 38,462 at the end
+     - release-3
+   * - lane-release-3
+     - lane
+     - whole run with the release bars, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +6.7
+     - none
+     - drc pass
+     - 
+     - release-3
+   * - top-signoff-6
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals: workload, die area)
+     - +8.4
+     - 0
+     - +13.3
+     - none
+     - drc pass
+     - 44,544 cells at synthesis, 61,076 placed
+     - release-3
+   * - top-release-3
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (the two goals), 28 checks passed
+     - +8.4
+     - 0
+     - +13.3
+     - none
+     - drc pass
+     - 
+     - release-3
+   * - checks-5
+     - both
+     - the project's checks on the release layouts, all pass
+     - +2.8 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 
+     - 
+     - 
+     - release-3
+   * - handoff-3
+     - both
+     - make handoff from the release layouts, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-3

@@ -1,30 +1,30 @@
 name,figure,value
 dcmp_lane,bench_workload_bytes_per_cycle,4.6353
 dcmp_lane,bench_workload_run_bytes_per_cycle,4.1771
-dcmp_lane,cell_area_um2,5475.75
-dcmp_lane,core_area_um2,14715.7
-dcmp_lane,die_area_um2,18513.1
+dcmp_lane,cell_area_um2,5469.35
+dcmp_lane,core_area_um2,15600.3
+dcmp_lane,die_area_um2,19408.9
 dcmp_lane,excepted_endpoints,4
 dcmp_lane,exceptions,3
-dcmp_lane,hold_slack_ns,0.007133
+dcmp_lane,hold_slack_ns,0.00673
 dcmp_lane,period_ns,1.06667
-dcmp_lane,power_mw,52.2798
-dcmp_lane,setup_slack_ns,0.01124
+dcmp_lane,power_mw,52.3696
+dcmp_lane,setup_slack_ns,0.013939
 dcmp_lane,synth_cells,34212
 dcmp_lane,timed_endpoints,26596
-dcmp_lane,wire_length_um,284780
+dcmp_lane,wire_length_um,278432
 dcmp_top,bench_workload_bytes_per_cycle,4.6353
 dcmp_top,bench_workload_run_bytes_per_cycle,4.1771
-dcmp_top,cell_area_um2,8099.15
-dcmp_top,core_area_um2,280477
-dcmp_top,die_area_um2,282777
+dcmp_top,cell_area_um2,8253.02
+dcmp_top,core_area_um2,282222
+dcmp_top,die_area_um2,284527
 dcmp_top,excepted_endpoints,28
 dcmp_top,exceptions,11
-dcmp_top,hold_slack_ns,0.010021
+dcmp_top,hold_slack_ns,0.01334
 dcmp_top,max_delays_ns,3.2
 dcmp_top,period_ns,1.06667
-dcmp_top,power_mw,318.059
-dcmp_top,setup_slack_ns,0.02214
-dcmp_top,synth_cells,44358
+dcmp_top,power_mw,318.484
+dcmp_top,setup_slack_ns,0.00842
+dcmp_top,synth_cells,44544
 dcmp_top,timed_endpoints,42658
-dcmp_top,wire_length_um,933118
+dcmp_top,wire_length_um,954025

@@ -4,46 +4,49 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Routed top](doc/images/top_final.png)
 
-The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit b9ac5c9 in run release-2 (the layout of run top-signoff-5). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
+The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit 85c2499 in run release-3 (the layout of run top-signoff-6). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
 
 ## Status
 
-Release 1.0.1 is commit b9ac5c9, tagged `v1.0.1`. It is not signed off: the lane gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with every check passed but the workload goal. Both verdicts, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-2, 9,105 s). In that command the lane's release run was stopped by the machine's memory limit beside the top's sign-off, and it was made again alone in the same checkout with the same verdict as release 1.0. `make release` now runs it beside the top's layout instead, an order not yet run as one command. Release 1.0 (commit b4e432c, tag `v1.0`, run release-1) was made in parts after a failed top run.
+Release 1.1 is commit 85c2499. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but two listed goals, the workload rate and the die area. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-3, 8,487 s), in the order that the Makefile gives. The release widens the lane to 112.32 x 172.8 um, so that it starts at 54% of its core (54.3% by the floorplan check, was 57.1%), and derives the top's L again from it: 498.96 x 570.24 um, with the west and south spines narrowed to 21.6 um where run release-2 had left them half unused (plan, Floorplan).
 
-| Level | Run | Verdict |
-|---|---|---|
-| `dcmp_lane` | lane-signoff-4 (recorded), lane-release-2 (release bars) | SIGNOFF PASS, and SIGNOFF PASS with the release bars |
-| `dcmp_top` | top-signoff-5 (recorded), top-release-2 (release bars) | SIGNOFF OPEN (workload goal); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed |
+Releases are named by their commit, since a clone carries no tags:
+
+| Release | Commit | Run | `dcmp_lane` | `dcmp_top` |
+|---|---|---|---|---|
+| 1.0 | b4e432c | release-1 (made in parts after a failed top run) | SIGNOFF PASS (lane-signoff-3, lane-release-1) | SIGNOFF OPEN, workload goal (top-signoff-4); SIGNOFF FAIL with the release bars, only the workload goal (top-release-1) |
+| 1.0.1 | b9ac5c9 | release-2 (one `make release`; the lane's release run made again alone) | SIGNOFF PASS (lane-signoff-4, lane-release-2) | SIGNOFF OPEN, workload goal (top-signoff-5); SIGNOFF FAIL with the release bars, only the workload goal (top-release-2) |
+| 1.1 | 85c2499 | release-3 (one `make release`) | SIGNOFF PASS (lane-signoff-5, lane-release-3) | SIGNOFF OPEN, workload and die-area goals (top-signoff-6); SIGNOFF FAIL with the release bars, 28 checks passed and only those two goals failed (top-release-3) |
 
 Open, and listed in `signoff/pending` with its figure:
 
 - The workload rate is 4.64 bytes a cycle against 6. Three designs have missed it: the frozen one (3.20), the rate change (4.64, built) and a third, a decoder shadow of recent bytes with a literal tree guess, which reaches 5.17 in the model and was not built (plan, Rate). A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because about 4,200 context reads an object each wait for a window round trip that the architecture fixes.
-- The lane's cells take 57.1% of its core at global placement against the plan's 54% start, just past the floorplan check's band. Holding 54% needs a larger lane and top outline than the frozen one.
+- The die area is 284,527 um2 against the frozen outline's goal of 282,778 um2, 0.6% over. The wider lane adds 8,719 um2 to the L at the old spines, and narrowing the spines took back 6,970 of them. A narrower west spine that met the goal left 2.5 ps of setup slack in the flow and was not taken (plan, Floorplan, Top; run top-outline-1).
 
-Closed since release 1.0: the port budget miss of `u_lane1`'s registered outputs (701.1 ps of 700 at SS, run checks-3). The top's repair now holds every lane port group to its budget, and every group keeps its share in every lane with at least 81.7 ps to spare at SS (runs budget-2 and checks-4).
+Closed in release 1.1: the lane's start at 54% of its core (it was listed at 57.1%).
 
-Also open: 15 mutant survivors (the top's 4 of 30 and 3 of 20, the lane's 4 of 30 and 4 of 20, all within the bars). One earlier survivor is now caught by a new test, five of the top's were reasoned unobservable at the ports without a proof, and the rest have no test that catches them (Design review, Weaknesses of the tests). The other weaknesses of the tests listed there stand. The RTL froze at commit ff7f57d, and the rate change of commit 0aaab24 has its reasons in its commit. The outline is recorded in the plan (Floorplan): a 490.32 x 576.72 um bounding box, 282,777 um2, with the notch from (203.04, 207.36), and the specification's limits carry it as a goal, which it meets.
+Also open: 15 mutant survivors (the top's 4 of 30 and 3 of 20, the lane's 4 of 30 and 4 of 20, all within the bars). Five of the top's were reasoned unobservable at the ports without a proof, and the rest have no test that catches them (Design review, Weaknesses of the tests). The other weaknesses of the tests listed there stand. The RTL froze at commit ff7f57d, and the rate change of commit 0aaab24 has its reasons in its commit. The repair-only budget file (plan, Budgets) was derived from the flat figures of run checks-3 and was kept: on the new layouts every group stayed within its share in every lane (checks-5), and no new derivation from those figures was made. Not run: a gate-level simulation with cell delays.
 
 ## Targets and results
 
-Figures from run release-2 (commit b9ac5c9).
+Figures from run release-3 (commit 85c2499).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +11.2 ps at SS, hold +7.1 ps at FF in sign-off; top setup +22.1 ps, hold +10.0 ps; flat across both levels setup +11.2 ps at SS, hold +27.0 ps at SS and +10.0 ps at FF | lane-signoff-4, top-signoff-5, checks-4 |
-| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-4, top-signoff-5 |
-| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (plan, Window reads); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL (27,573 to 34,701 reads a lane); 3 to 4 cycles on the final netlists of both levels in `directed` and `ecc` (2,513 to 3,539 reads a lane) | checks-4 |
-| Lane size | about 24,000 cells | 34,212 at synthesis, 38,789 placed | lane-signoff-4 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,358 at synthesis, 59,136 placed without fill | top-signoff-5 |
-| SLVT share | at most 28% | 16.2% over the flat design (top 14.1%, lane 17.0%) | checks-4 |
-| Partition utilization | 54% at the start | 57.1% at global placement (open, `signoff/pending`); 56.4% of the lane's rows at the end (band 50 to 58%) | CI of commit 4890ec7, checks-4 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-4 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.19%, sum 2.59% on VDD and 2.58% on VSS | lane-signoff-4, top-signoff-5, checks-4 |
-| Coverage | 90% of lines and branches | lane 94.8% and 91.7%, top 96.1% and 93.3% | lane-signoff-4, top-signoff-5 |
-| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 17 of 20 | lane-signoff-4, top-signoff-5 |
-| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, at least 81.7 ps to spare at SS and 295.1 ps at FF | checks-4 |
-| Die area (goal) | at most 282,778 um2 | 282,777 um2 | top-signoff-5 |
-| Power on the workload | | lane 52.28 mW, top with four lanes 318.06 mW at TT (estimates: typical-only SRAM views) | lane-signoff-4, top-signoff-5 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +13.9 ps at SS, hold +6.7 ps in sign-off; top setup +8.4 ps at SS (the `dict_rsp_` input to the dispatch register), hold +13.3 ps at FF; flat across both levels setup +2.8 ps at SS (the same `dict_rsp_` path), hold +25.9 ps at SS and +10.1 ps at FF | lane-signoff-5, top-signoff-6, checks-5 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-5, top-signoff-6 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 136.7 ps) and at FF; 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL and on the final netlists of both levels in `directed` and `ecc` | checks-5 |
+| Lane size | about 24,000 cells | 34,212 at synthesis, 38,462 at the end | lane-signoff-5 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,544 at synthesis, 61,076 placed without fill | top-signoff-6 |
+| SLVT share | at most 28% | 14.2% over the flat design (top 15.6%, lane 13.7%) | checks-5 |
+| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check); 53.7% of the lane's rows at the end (band 50 to 58%) | CI of commit 85c2499, checks-5 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-5 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.20%, sum 2.61% on VDD and 2.59% on VSS | lane-signoff-5, top-signoff-6, checks-5 |
+| Coverage | 90% of lines and branches | lane 94.8% and 91.7%, top 96.1% and 93.3% | lane-signoff-5, top-signoff-6 |
+| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 17 of 20 | lane-signoff-5, top-signoff-6 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane | checks-5 |
+| Die area (goal) | at most 282,778 um2 | 284,527 um2 (open, `signoff/pending`) | top-signoff-6 |
+| Power on the workload | | lane 52.37 mW, top with four lanes 318.48 mW at TT (estimates: typical-only SRAM views) | lane-signoff-5, top-signoff-6 |
 
 ## Building and testing
 
