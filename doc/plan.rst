@@ -1142,7 +1142,7 @@ The top's fill holds decap cells of the regular threshold (DECAPx10 to DECAPx1) 
 Bus plan
 --------
 
-Each lane's buses meet its own bay and the top units, and no bus crosses a partition, so no lane carries a feedthrough and the lane layout is the same in all four places. The ``win_`` and ``out_`` buses cross the bay's gap and the even bank to the logic channel, which both banks face with their pins. The north-edge buses run from the lane to a spine. Lanes 2 and 3 face the south spine, and lanes 0 and 1 reach the west spine through the channels north of them, past their bays. The buses have no register stations between their end registers, and their repeaters are placed by timing repair. The buses as routed in release 1.0, with their layers, end registers, repeaters in each lane and the worst setup and hold slack of each bus in each lane at SS and FF from flat timing of both levels, are given in the document Lane buses. Each port group's outside share as used in each lane, with its margin, is given in the document Lane port budgets as used. The project's checks write both from the final databases (``flow/checks/bus_plan.py`` and ``flow/checks/port_budgets.py`` in ``make checks-final``), and the copies in the repository are those of run checks-3.
+Each lane's buses meet its own bay and the top units, and no bus crosses a partition, so no lane carries a feedthrough and the lane layout is the same in all four places. The ``win_`` and ``out_`` buses cross the bay's gap and the even bank to the logic channel, which both banks face with their pins. The north-edge buses run from the lane to a spine. Lanes 2 and 3 face the south spine, and lanes 0 and 1 reach the west spine through the channels north of them, past their bays. The buses have no register stations between their end registers, and their repeaters are placed by timing repair. The buses as routed in release 1.0, with their layers, end registers, repeaters in each lane and the worst setup and hold slack of each bus in each lane at SS and FF from flat timing of both levels, are given in the document Lane buses. Each port group's outside share as used in each lane, with its margin, is given in the document Lane port budgets as used. The project's checks write both from the final databases (``flow/checks/bus_plan.py`` and ``flow/checks/port_budgets.py`` in ``make checks-final``), and the copies in the repository are those of run checks-5.
 
 .. list-table:: Lane buses (signals from ``dcmp_lane``)
    :header-rows: 1
