@@ -178,10 +178,17 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
 }
 close $out
 
+# the constraints again on the routed wires, so that the port delays count from the register
+# nearest the mean arrival as extraction finds it, and not from the one nearest it on a database
+# without wires, read above for the clocks alone
+extract_parasitics -for_timing -ext_model_file $rules
+read_sdc $::env(TOP_SDC)
+
 # timing on the routed wires
 # the hold buffers stay allowed for the setup repair here too, which adds few cells on routed wires
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(TOP_BUILD)/eco_drc.rpt]
 
 set violations 0

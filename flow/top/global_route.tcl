@@ -2,8 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 read_db $::env(TOP_STAGE_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-read_sdc $::env(TOP_BUDGET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_ROUTING_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
@@ -16,6 +14,13 @@ foreach {layer adjustment} $::env(TOP_GRT_ADJUSTMENTS) {
 set congestion $::env(TOP_BUILD)/grt_congestion
 global_route -congestion_report_file $congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the constraints only now, on the global routes: their port delays count from the register whose
+# clock arrives nearest the mean, and read on a database without wires they took an SRAM's clock
+# pin that arrives 18 to 24 ps before the mean on these routes, so hold repair put up to five
+# buffers too many on the port paths (release 1.1, the dictionary response path)
+read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_BUDGET_SDC)
 file delete $::env(TOP_SUMMARY)
 set ::env(TOP_SUMMARY_LABEL) "global routes, before repair"
 source [file join [file dirname [info script]] timing_summary.tcl]
