@@ -112,6 +112,12 @@ TOP_GRT_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25
 # routed clock balance
 # rounds of pad changes, each routed and extracted again
 TOP_ECO_ROUNDS = 2
+# the routed repair aims for the setup and hold margins that the release holds at sign-off, with a
+# little in hand: at no setup margin it kept 0.6 ps by its own extraction, and sign-off's found a
+# miss of 5.7 ps on a port register's path into the bay, whose buffer hold repair had sized down.
+# A hold margin of 10 ps left 12.6 ps at FF, and one of 15 ps took 1,220 hold buffers
+TOP_ECO_SETUP_MARGIN = 25
+TOP_ECO_HOLD_MARGIN = 12
 
 # fill
 # decap cells of the regular threshold, for their lower leakage, within 10 um of every lane and

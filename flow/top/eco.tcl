@@ -187,7 +187,7 @@ read_sdc $::env(TOP_SDC)
 # timing on the routed wires
 # the hold buffers stay allowed for the setup repair here too, which adds few cells on routed wires
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_routed_timing -hold_margin $::env(TOP_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(TOP_BUILD)/eco_drc.rpt]
 
