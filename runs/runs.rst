@@ -466,3 +466,23 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-3
+   * - top-dict-1
+     - top
+     - route and sign-off timing from release-3's clock tree, with the constraints read once wires are priced
+     - +39.1
+     - 0
+     - +13.2 (FF)
+     - 
+     - 
+     - 59,978 cells after global-route repair
+     - top-dict-1
+   * - top-dict-2
+     - top
+     - route with the budget file derived from top-dict-1, three routed-repair settings; sign-off timing of c
+     - +53.1 (c); flow's -5.7 (a, b)
+     - 0 (c)
+     - +14.0 (FF, c)
+     - 
+     - 
+     - 547 hold buffers in the routed repair (c)
+     - top-dict-2
