@@ -1,4 +1,4 @@
-.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-3, in run checks-5, and copied here unchanged below this comment.
+.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-4, in run checks-6, and copied here unchanged below this comment.
 
 Lane port budgets as used
 =========================
@@ -16,40 +16,40 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 634.4 (+145.6, ``stg_rsp_data[46]``)
-     - 667.7 (+112.3, ``stg_rsp_data[105]``)
-     - 619.4 (+160.6, ``stg_rsp_data[36]``)
-     - 610.5 (+169.5, ``stg_rsp_data[126]``)
+     - 609.7 (+170.3, ``stg_rsp_data[60]``)
+     - 606.1 (+173.9, ``stg_rsp_data[52]``)
+     - 532.3 (+247.7, ``stg_rsp_data[16]``)
+     - 607.5 (+172.5, ``stg_rsp_data[27]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 550.8 (+149.2, ``mb_done_pos[5]``)
-     - 636.3 (+63.7, ``stg_req_addr[7]``)
-     - 558.1 (+141.9, ``out_data[23]``)
-     - 574.2 (+125.8, ``out_valid``)
+     - 526.5 (+173.5, ``stg_req_addr[4]``)
+     - 674.5 (+25.5, ``mb_done_pos[1]``)
+     - 516.4 (+183.6, ``out_data[16]``)
+     - 557.4 (+142.6, ``dict_req_data[10]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 597.0 (+203.0, ``scan_in[2]``)
-     - 722.0 (+78.0, ``scan_in[2]``)
-     - 438.5 (+361.5, ``scan_in[1]``)
-     - 620.0 (+180.0, ``dict_rsp_data[53]``)
+     - 559.2 (+240.8, ``dict_rsp_data[17]``)
+     - 673.6 (+126.4, ``dict_rsp_data[14]``)
+     - 455.8 (+344.2, ``scan_in[1]``)
+     - 630.3 (+169.7, ``dict_rsp_count[0]``)
    * - ``win_rd_``
      - 850
-     - 522.5 (+327.5, ``win_rd_addr[10]``)
-     - 503.6 (+346.4, ``win_rd_addr[0]``)
-     - 646.4 (+203.6, ``win_rd_valid``)
-     - 645.8 (+204.2, ``win_rd_addr[4]``)
+     - 551.8 (+298.2, ``win_rd_addr[9]``)
+     - 511.9 (+338.1, ``win_rd_valid``)
+     - 506.1 (+343.9, ``win_rd_valid``)
+     - 549.6 (+300.4, ``win_rd_valid``)
    * - ``win_rsp_``
      - 880
-     - 774.2 (+105.8, ``win_rsp_err``)
-     - 767.7 (+112.3, ``win_rsp_err``)
-     - 740.5 (+139.5, ``win_rsp_err``)
-     - 732.9 (+147.1, ``win_rsp_err``)
+     - 771.6 (+108.4, ``win_rsp_err``)
+     - 730.0 (+150.0, ``win_rsp_err``)
+     - 746.1 (+133.9, ``win_rsp_err``)
+     - 732.3 (+147.7, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 218.3 (+281.7, ``rst``)
-     - 148.0 (+352.0, ``rst``)
-     - 136.6 (+363.4, ``rst``)
-     - 257.5 (+242.5, ``rst``)
+     - 236.0 (+264.0, ``rst``)
+     - 165.7 (+334.3, ``rst``)
+     - 134.5 (+365.5, ``rst``)
+     - 221.7 (+278.3, ``rst``)
 
 .. list-table:: Outside shares at FF (ps)
    :header-rows: 1
@@ -62,37 +62,37 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 342.4 (+437.6, ``stg_rsp_data[46]``)
-     - 372.0 (+408.0, ``stg_rsp_data[105]``)
-     - 374.5 (+405.5, ``stg_rsp_data[36]``)
-     - 324.6 (+455.4, ``stg_rsp_data[126]``)
+     - 326.0 (+454.0, ``stg_rsp_data[74]``)
+     - 352.9 (+427.1, ``stg_rsp_data[113]``)
+     - 274.3 (+505.7, ``stg_rsp_data[16]``)
+     - 351.4 (+428.6, ``stg_rsp_data[27]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 272.2 (+427.8, ``mb_done_pos[5]``)
-     - 372.0 (+328.0, ``stg_req_addr[7]``)
-     - 271.7 (+428.3, ``out_data[23]``)
-     - 280.6 (+419.4, ``dict_req_data[29]``)
+     - 265.2 (+434.8, ``stg_req_addr[4]``)
+     - 386.2 (+313.8, ``mb_done_pos[1]``)
+     - 261.9 (+438.1, ``out_data[23]``)
+     - 276.1 (+423.9, ``dict_req_data[20]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 461.3 (+338.7, ``scan_in[2]``)
-     - 545.2 (+254.8, ``scan_in[2]``)
-     - 385.5 (+414.5, ``scan_in[1]``)
-     - 447.7 (+352.3, ``scan_in[2]``)
+     - 448.1 (+351.9, ``scan_in[1]``)
+     - 530.3 (+269.7, ``scan_in[1]``)
+     - 395.0 (+405.0, ``scan_in[1]``)
+     - 435.0 (+365.0, ``scan_in[1]``)
    * - ``win_rd_``
      - 850
-     - 292.9 (+557.1, ``win_rd_addr[6]``)
-     - 295.9 (+554.1, ``win_rd_addr[4]``)
-     - 330.2 (+519.8, ``win_rd_addr[6]``)
-     - 341.4 (+508.6, ``win_rd_addr[4]``)
+     - 307.3 (+542.7, ``win_rd_addr[9]``)
+     - 295.0 (+555.0, ``win_rd_addr[4]``)
+     - 283.2 (+566.8, ``win_rd_addr[1]``)
+     - 287.5 (+562.5, ``win_rd_valid``)
    * - ``win_rsp_``
      - 880
-     - 554.0 (+326.0, ``win_rsp_err``)
-     - 539.2 (+340.8, ``win_rsp_err``)
-     - 547.7 (+332.3, ``win_rsp_err``)
-     - 535.0 (+345.0, ``win_rsp_err``)
+     - 554.3 (+325.7, ``win_rsp_err``)
+     - 509.5 (+370.5, ``win_rsp_err``)
+     - 532.6 (+347.4, ``win_rsp_err``)
+     - 528.3 (+351.7, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 102.8 (+397.2, ``rst``)
-     - 58.9 (+441.1, ``rst``)
-     - 77.5 (+422.5, ``rst``)
-     - 132.0 (+368.0, ``rst``)
+     - 111.5 (+388.5, ``rst``)
+     - 56.8 (+443.2, ``rst``)
+     - 71.0 (+429.0, ``rst``)
+     - 110.8 (+389.2, ``rst``)

@@ -1,4 +1,4 @@
-.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-3, in run checks-5, and copied here unchanged below this comment.
+.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-4, in run checks-6, and copied here unchanged below this comment.
 
 Lane buses
 ==========
@@ -63,7 +63,7 @@ The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``dict_rsp_last``, ``scan_en``
    * - ``rst``
      - 0
      - 1
-     - M1, M2, M3, M4, M5
+     - M1, M2, M3, M4, M5, M6
      - in: logic, logic of u_cmd_fifo, logic of u_copy_engine, logic of u_decoder, logic of u_dict_port
      - in: registers of u_reset_sync
    * - ``scan_``
@@ -82,37 +82,37 @@ The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``dict_rsp_last``, ``scan_en``
      - ``u_lane2``
      - ``u_lane3``
    * - ``stg_``
-     - 1030: 4 BUFx12f_SL, 239 BUFx2_L, 17 BUFx2_R, 447 BUFx2_SL, 17 BUFx3_L, 29 BUFx3_R, 85 BUFx3_SL, 1 BUFx4_R, 6 BUFx5_R, 14 BUFx5_SL, 1 BUFx6f_L, 16 BUFx6f_SL, 15 HB1xp67_R, 3 HB2xp67_R, 4 HB3xp67_R, 2 HB4xp67_R, 52 INVx1_L, 11 INVx1_R, 54 INVx1_SL, 1 INVx2_L, 1 INVx2_R, 10 INVx2_SL, 1 INVx3_SL
-     - 1380: 3 BUFx12f_SL, 50 BUFx2_L, 5 BUFx2_R, 317 BUFx2_SL, 5 BUFx3_L, 10 BUFx3_R, 711 BUFx3_SL, 20 BUFx4f_SL, 1 BUFx5_L, 3 BUFx5_R, 25 BUFx5_SL, 100 BUFx6f_SL, 2 INVx1_L, 42 INVx1_SL, 1 INVx2_R, 48 INVx2_SL, 30 INVx3_SL, 4 INVx4_SL, 1 INVx5_SL, 2 INVx6_SL
-     - 723: 128 BUFx2_L, 236 BUFx2_R, 113 BUFx2_SL, 2 BUFx3_L, 75 BUFx3_R, 9 BUFx3_SL, 5 BUFx4_R, 2 BUFx4f_R, 5 BUFx5_R, 4 BUFx5_SL, 1 BUFx6f_R, 5 HB2xp67_R, 6 HB3xp67_R, 2 HB4xp67_R, 8 INVx1_L, 108 INVx1_R, 10 INVx1_SL, 3 INVx2_R, 1 INVx2_SL
-     - 966: 238 BUFx2_L, 61 BUFx2_R, 370 BUFx2_SL, 18 BUFx3_L, 64 BUFx3_R, 45 BUFx3_SL, 1 BUFx4_R, 13 BUFx4f_R, 5 BUFx5_R, 1 BUFx5_SL, 1 BUFx6f_R, 5 HB1xp67_R, 9 HB2xp67_R, 5 HB3xp67_R, 42 INVx1_L, 27 INVx1_R, 57 INVx1_SL, 1 INVx2_L, 3 INVx2_SL
+     - 968: 1 BUFx10_L, 2 BUFx12_R, 3 BUFx12f_L, 7 BUFx12f_SL, 152 BUFx2_L, 13 BUFx2_R, 92 BUFx2_SL, 299 BUFx3_L, 27 BUFx3_R, 129 BUFx3_SL, 1 BUFx4f_L, 3 BUFx5_L, 17 BUFx5_R, 31 BUFx5_SL, 2 BUFx6f_L, 28 BUFx6f_SL, 2 BUFx8_SL, 9 HB1xp67_R, 11 HB2xp67_R, 8 HB3xp67_R, 1 HB4xp67_R, 46 INVx1_L, 12 INVx1_R, 53 INVx1_SL, 4 INVx2_L, 15 INVx2_SL
+     - 1412: 5 BUFx12f_SL, 1 BUFx2_L, 2 BUFx2_R, 18 BUFx2_SL, 40 BUFx3_L, 8 BUFx3_R, 815 BUFx3_SL, 15 BUFx4f_SL, 6 BUFx5_R, 25 BUFx5_SL, 1 BUFx6f_L, 345 BUFx6f_SL, 1 BUFx8_SL, 1 INVx1_L, 42 INVx1_SL, 1 INVx2_R, 43 INVx2_SL, 1 INVx3_L, 28 INVx3_SL, 4 INVx4_L, 10 INVx4_SL
+     - 706: 89 BUFx2_L, 238 BUFx2_R, 130 BUFx2_SL, 3 BUFx3_L, 79 BUFx3_R, 15 BUFx3_SL, 5 BUFx4_R, 3 BUFx4f_R, 6 BUFx5_R, 2 BUFx6f_SL, 6 HB2xp67_R, 17 INVx1_L, 101 INVx1_R, 7 INVx1_SL, 1 INVx2_L, 2 INVx2_R, 2 INVx2_SL
+     - 783: 1 BUFx10_L, 2 BUFx12f_L, 1 BUFx12f_SL, 64 BUFx2_L, 47 BUFx2_R, 151 BUFx2_SL, 31 BUFx3_L, 76 BUFx3_R, 207 BUFx3_SL, 2 BUFx4_L, 1 BUFx4_SL, 2 BUFx4f_L, 4 BUFx4f_R, 2 BUFx5_L, 16 BUFx5_R, 27 BUFx5_SL, 2 BUFx6f_L, 12 BUFx6f_SL, 1 BUFx8_SL, 1 HB1xp67_R, 1 HB1xp67_SL, 1 HB2xp67_R, 1 HB4xp67_R, 49 INVx1_L, 24 INVx1_R, 43 INVx1_SL, 2 INVx2_L, 11 INVx2_SL, 1 INVx4_L
    * - ``tbl_``
-     - 30: 22 INVx1_R, 1 INVx1_SL, 7 INVx2_R
-     - 37: 3 BUFx2_L, 2 BUFx2_R, 2 BUFx2_SL, 24 INVx1_R, 5 INVx2_R, 1 INVx2_SL
-     - 39: 1 BUFx2_L, 8 BUFx2_R, 24 INVx1_R, 6 INVx2_R
-     - 114: 14 BUFx2_L, 39 BUFx2_R, 8 BUFx2_SL, 1 BUFx3_L, 18 BUFx3_R, 2 BUFx4_R, 1 BUFx4f_R, 1 BUFx6f_R, 2 INVx1_L, 16 INVx1_R, 10 INVx1_SL, 2 INVx2_SL
+     - 30: 23 INVx1_R, 1 INVx1_SL, 6 INVx2_R
+     - 40: 8 BUFx2_L, 2 BUFx2_R, 23 INVx1_R, 1 INVx1_SL, 1 INVx2_L, 5 INVx2_R
+     - 37: 1 BUFx2_L, 6 BUFx2_R, 23 INVx1_R, 7 INVx2_R
+     - 116: 18 BUFx2_L, 43 BUFx2_R, 2 BUFx2_SL, 20 BUFx3_R, 1 BUFx4_R, 2 BUFx5_R, 3 INVx1_L, 20 INVx1_R, 5 INVx1_SL, 2 INVx2_L
    * - ``mb_``
-     - 145: 1 BUFx10_R, 1 BUFx12f_SL, 25 BUFx2_L, 41 BUFx2_R, 6 BUFx2_SL, 1 BUFx3_L, 21 BUFx3_R, 1 BUFx4_R, 1 BUFx4f_R, 1 BUFx5_SL, 37 INVx1_R, 9 INVx2_R
-     - 192: 1 BUFx12_R, 34 BUFx2_L, 25 BUFx2_R, 49 BUFx2_SL, 3 BUFx3_L, 7 BUFx3_R, 17 BUFx3_SL, 7 BUFx5_SL, 2 BUFx6f_SL, 1 BUFx8_R, 2 INVx1_L, 37 INVx1_R, 1 INVx1_SL, 6 INVx2_R
-     - 114: 4 BUFx2_L, 35 BUFx2_R, 1 BUFx2_SL, 9 BUFx3_R, 6 HB1xp67_R, 6 HB2xp67_R, 2 HB3xp67_R, 5 HB4xp67_R, 35 INVx1_R, 1 INVx1_SL, 10 INVx2_R
-     - 263: 39 BUFx2_L, 89 BUFx2_R, 32 BUFx2_SL, 1 BUFx3_L, 38 BUFx3_R, 4 BUFx3_SL, 2 BUFx4_R, 3 BUFx5_R, 3 HB1xp67_R, 6 HB2xp67_R, 5 INVx1_L, 33 INVx1_R, 5 INVx1_SL, 2 INVx2_R, 1 INVx2_SL
+     - 139: 1 BUFx12_R, 29 BUFx2_L, 46 BUFx2_R, 3 BUFx2_SL, 10 BUFx3_R, 1 BUFx4_R, 2 BUFx5_R, 1 BUFx6f_R, 38 INVx1_R, 8 INVx2_R
+     - 185: 1 BUFx10_R, 1 BUFx12_R, 1 BUFx12f_SL, 23 BUFx2_L, 20 BUFx2_R, 11 BUFx2_SL, 37 BUFx3_L, 12 BUFx3_R, 18 BUFx3_SL, 3 BUFx5_R, 5 BUFx5_SL, 6 BUFx6f_SL, 1 BUFx8_L, 2 INVx1_L, 33 INVx1_R, 3 INVx1_SL, 8 INVx2_R
+     - 102: 9 BUFx2_L, 33 BUFx2_R, 2 BUFx2_SL, 5 BUFx3_R, 1 BUFx5_R, 4 HB2xp67_R, 2 HB4xp67_R, 34 INVx1_R, 1 INVx1_SL, 11 INVx2_R
+     - 265: 39 BUFx2_L, 109 BUFx2_R, 22 BUFx2_SL, 2 BUFx3_L, 40 BUFx3_R, 5 BUFx3_SL, 1 BUFx4_R, 1 BUFx5_R, 5 INVx1_L, 37 INVx1_R, 3 INVx1_SL, 1 INVx2_L
    * - ``dict_``
-     - 496: 39 BUFx2_L, 26 BUFx2_R, 158 BUFx2_SL, 5 BUFx3_L, 47 BUFx3_R, 76 BUFx3_SL, 8 BUFx4_R, 1 BUFx4_SL, 1 BUFx4f_SL, 9 BUFx5_SL, 1 BUFx6f_L, 30 BUFx6f_SL, 10 HB1xp67_R, 13 HB2xp67_R, 2 HB3xp67_R, 19 INVx1_L, 32 INVx1_SL, 1 INVx2_R, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
-     - 759: 3 BUFx12f_SL, 75 BUFx2_L, 51 BUFx2_R, 307 BUFx2_SL, 9 BUFx3_L, 49 BUFx3_R, 131 BUFx3_SL, 6 BUFx4_R, 1 BUFx4_SL, 1 BUFx4f_R, 2 BUFx4f_SL, 8 BUFx5_R, 10 BUFx5_SL, 1 BUFx6f_L, 32 BUFx6f_SL, 3 BUFx8_SL, 19 INVx1_L, 1 INVx1_R, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
-     - 277: 31 BUFx2_L, 72 BUFx2_R, 41 BUFx2_SL, 2 BUFx3_L, 16 BUFx3_R, 21 BUFx3_SL, 5 BUFx4_R, 1 BUFx4f_SL, 4 BUFx5_R, 5 BUFx5_SL, 9 BUFx6f_SL, 19 INVx1_L, 1 INVx1_R, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
-     - 671: 118 BUFx2_L, 86 BUFx2_R, 217 BUFx2_SL, 9 BUFx3_L, 46 BUFx3_R, 78 BUFx3_SL, 1 BUFx4_L, 9 BUFx4_R, 1 BUFx4f_L, 3 BUFx4f_R, 1 BUFx4f_SL, 10 BUFx5_R, 12 BUFx5_SL, 1 BUFx6f_R, 9 BUFx6f_SL, 20 INVx1_L, 32 INVx1_SL, 16 INVx2_SL, 1 INVx3_SL, 1 INVx4_SL
+     - 505: 2 BUFx12f_SL, 51 BUFx2_L, 72 BUFx2_R, 30 BUFx2_SL, 76 BUFx3_L, 17 BUFx3_R, 84 BUFx3_SL, 3 BUFx4_R, 1 BUFx4f_SL, 1 BUFx5_L, 6 BUFx5_R, 6 BUFx5_SL, 1 BUFx6f_L, 58 BUFx6f_SL, 8 HB1xp67_R, 12 HB2xp67_R, 3 HB3xp67_R, 4 HB4xp67_R, 22 INVx1_L, 31 INVx1_SL, 4 INVx2_L, 11 INVx2_SL, 2 INVx3_SL
+     - 783: 6 BUFx12f_SL, 104 BUFx2_L, 82 BUFx2_R, 60 BUFx2_SL, 153 BUFx3_L, 61 BUFx3_R, 147 BUFx3_SL, 2 BUFx4_R, 1 BUFx4f_SL, 1 BUFx5_L, 8 BUFx5_R, 6 BUFx5_SL, 1 BUFx6f_L, 81 BUFx6f_SL, 22 INVx1_L, 1 INVx1_R, 30 INVx1_SL, 4 INVx2_L, 11 INVx2_SL, 2 INVx3_SL
+     - 286: 35 BUFx2_L, 78 BUFx2_R, 18 BUFx2_SL, 18 BUFx3_L, 14 BUFx3_R, 27 BUFx3_SL, 5 BUFx4_R, 7 BUFx5_R, 7 BUFx5_SL, 7 BUFx6f_SL, 22 INVx1_L, 1 INVx1_R, 30 INVx1_SL, 4 INVx2_L, 11 INVx2_SL, 2 INVx3_SL
+     - 610: 2 BUFx12f_L, 95 BUFx2_L, 84 BUFx2_R, 96 BUFx2_SL, 34 BUFx3_L, 59 BUFx3_R, 107 BUFx3_SL, 3 BUFx4_L, 16 BUFx4_R, 5 BUFx4f_R, 16 BUFx5_R, 17 BUFx5_SL, 1 BUFx6f_R, 5 BUFx6f_SL, 23 INVx1_L, 30 INVx1_SL, 4 INVx2_L, 11 INVx2_SL, 2 INVx3_SL
    * - ``win_``
-     - 25: 9 BUFx2_L, 1 BUFx2_R, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 2 HB1xp67_R, 8 HB2xp67_R, 1 INVx1_R
-     - 32: 7 BUFx2_L, 1 BUFx2_R, 1 BUFx2_SL, 1 BUFx3_L, 2 BUFx3_R, 1 BUFx6f_SL, 7 HB1xp67_R, 7 HB2xp67_R, 4 HB3xp67_R, 1 INVx1_R
-     - 43: 1 BUFx2_R, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 3 HB1xp67_R, 11 HB2xp67_R, 11 HB3xp67_R, 12 HB4xp67_R, 1 INVx1_R
-     - 64: 8 BUFx2_L, 3 BUFx2_SL, 1 BUFx3_L, 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 4 HB1xp67_R, 15 HB2xp67_R, 11 HB3xp67_R, 17 HB4xp67_R, 1 INVx1_R
+     - 32: 3 BUFx2_L, 1 BUFx2_R, 10 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 10 HB1xp67_R, 5 HB2xp67_R, 1 INVx2_R
+     - 48: 1 BUFx2_R, 6 BUFx3_L, 2 BUFx3_R, 1 BUFx6f_SL, 13 HB1xp67_R, 13 HB2xp67_R, 9 HB3xp67_R, 2 HB4xp67_R, 1 INVx1_R
+     - 18: 2 BUFx3_R, 1 BUFx5_R, 1 BUFx6f_SL, 5 HB1xp67_R, 4 HB2xp67_R, 3 HB3xp67_R, 1 HB4xp67_R, 1 INVx1_R
+     - 50: 4 BUFx2_L, 1 BUFx2_R, 2 BUFx2_SL, 5 BUFx3_L, 9 BUFx3_R, 1 BUFx4f_R, 1 BUFx5_R, 1 BUFx6f_SL, 4 HB1xp67_R, 10 HB2xp67_R, 5 HB3xp67_R, 6 HB4xp67_R, 1 INVx1_R
    * - ``out_``
-     - 83: 2 BUFx10_R, 4 BUFx2_L, 15 BUFx2_R, 10 BUFx3_R, 3 BUFx5_R, 1 BUFx6f_R, 24 HB1xp67_R, 20 HB2xp67_R, 3 HB3xp67_R, 1 INVx2_R
-     - 65: 7 BUFx2_L, 8 BUFx2_R, 6 BUFx2_SL, 10 BUFx3_R, 5 BUFx5_R, 18 HB1xp67_R, 10 HB2xp67_R, 1 INVx2_R
-     - 193: 1 BUFx10_R, 26 BUFx2_L, 46 BUFx2_R, 3 BUFx2_SL, 17 BUFx3_R, 1 BUFx3_SL, 4 BUFx4_R, 1 BUFx4f_R, 3 BUFx5_R, 2 BUFx8_R, 22 HB1xp67_R, 35 HB2xp67_R, 26 HB3xp67_R, 5 HB4xp67_R, 1 INVx3_R
-     - 195: 13 BUFx2_L, 49 BUFx2_R, 4 BUFx2_SL, 6 BUFx3_R, 2 BUFx3_SL, 1 BUFx4_L, 3 BUFx4_R, 2 BUFx4f_R, 4 BUFx5_R, 1 BUFx6f_R, 14 HB1xp67_R, 49 HB2xp67_R, 33 HB3xp67_R, 13 HB4xp67_R, 1 INVx1_R
+     - 116: 1 BUFx10_R, 1 BUFx12f_R, 3 BUFx2_L, 21 BUFx2_R, 11 BUFx3_R, 4 BUFx5_R, 20 HB1xp67_R, 42 HB2xp67_R, 7 HB3xp67_R, 5 HB4xp67_R, 1 INVx2_R
+     - 97: 7 BUFx2_L, 9 BUFx2_R, 5 BUFx3_L, 10 BUFx3_R, 4 BUFx5_R, 23 HB1xp67_R, 35 HB2xp67_R, 3 HB3xp67_R, 1 INVx2_R
+     - 116: 1 BUFx10_R, 27 BUFx2_L, 58 BUFx2_R, 3 BUFx2_SL, 1 BUFx3_L, 11 BUFx3_R, 4 BUFx4_R, 5 HB1xp67_R, 4 HB2xp67_R, 1 HB3xp67_R, 1 INVx2_R
+     - 143: 2 BUFx10_R, 1 BUFx12f_SL, 8 BUFx2_L, 49 BUFx2_R, 6 BUFx2_SL, 15 BUFx3_R, 6 BUFx3_SL, 3 BUFx4_R, 3 BUFx5_R, 1 BUFx6f_R, 9 HB1xp67_R, 31 HB2xp67_R, 7 HB3xp67_R, 1 HB4xp67_R, 1 INVx1_L
    * - ``clk``
-     - 7: 4 BUFx16f_L, 2 BUFx4_L, 1 BUFx8_L
+     - 7: 4 BUFx16f_L, 2 BUFx4_L, 1 BUFx5_L
      - 5: 5 BUFx16f_L
      - 8: 2 BUFx16f_L, 6 BUFx4_L
      - 7: 4 BUFx16f_L, 3 BUFx4_L
@@ -120,12 +120,12 @@ The inputs ``dict_rsp_count``, ``dict_rsp_data``, ``dict_rsp_last``, ``scan_en``
      - 1: 1 INVx1_R
      - 1: 1 INVx1_R
      - 1: 1 INVx1_R
-     - 3: 2 BUFx2_L, 1 INVx1_L
+     - 2: 1 BUFx3_L, 1 INVx1_L
    * - ``scan_``
-     - 25: 2 BUFx2_L, 6 BUFx2_R, 12 BUFx3_R, 5 BUFx5_R
-     - 65: 2 BUFx10_R, 2 BUFx2_L, 10 BUFx2_R, 6 BUFx2_SL, 14 BUFx3_R, 6 BUFx3_SL, 1 BUFx4_R, 10 BUFx5_R, 14 BUFx6f_SL
-     - 12: 2 BUFx2_R, 6 BUFx3_R, 1 BUFx4_R, 3 BUFx5_R
-     - 22: 3 BUFx2_L, 5 BUFx2_R, 2 BUFx2_SL, 1 BUFx3_L, 4 BUFx3_R, 7 BUFx5_R
+     - 33: 2 BUFx2_L, 9 BUFx2_R, 12 BUFx3_R, 7 BUFx5_R, 3 BUFx8_R
+     - 69: 1 BUFx10_R, 3 BUFx12f_SL, 6 BUFx2_L, 11 BUFx2_R, 12 BUFx3_R, 14 BUFx3_SL, 1 BUFx4_R, 8 BUFx5_R, 11 BUFx6f_SL, 2 BUFx8_R
+     - 13: 1 BUFx2_R, 9 BUFx3_R, 1 BUFx4_R, 2 BUFx5_R
+     - 23: 2 BUFx2_L, 2 BUFx2_R, 2 BUFx2_SL, 6 BUFx3_R, 2 BUFx3_SL, 1 BUFx4_R, 1 BUFx4f_L, 6 BUFx5_R, 1 BUFx6f_R
 
 The worst setup and hold slack of each bus over both directions, in ps. The clock row gives the mean clock arrival at the lane's registers less that at the top's ``clk`` registers.
 
@@ -142,83 +142,83 @@ The worst setup and hold slack of each bus over both directions, in ps. The cloc
      - ``u_lane3`` SS
      - ``u_lane3`` FF
    * - ``stg_``
-     - +223.1 / +103.5
-     - +602.8 / +37.4
-     - +196.2 / +197.4
-     - +563.1 / +69.1
-     - +234.9 / +255.7
-     - +572.2 / +109.7
-     - +246.6 / +239.9
-     - +620.6 / +99.0
+     - +255.9 / +135.0
+     - +618.8 / +52.5
+     - +248.6 / +193.9
+     - +562.6 / +60.4
+     - +329.8 / +204.1
+     - +675.1 / +89.3
+     - +265.2 / +163.8
+     - +600.9 / +79.9
    * - ``tbl_``
-     - +646.3 / +117.8
-     - +846.0 / +49.1
-     - +439.0 / +110.3
-     - +719.4 / +30.4
-     - +529.2 / +145.9
-     - +762.9 / +76.2
-     - +405.4 / +255.8
-     - +710.9 / +126.8
+     - +595.7 / +144.1
+     - +819.7 / +59.3
+     - +342.0 / +122.2
+     - +679.3 / +22.3
+     - +549.2 / +129.6
+     - +796.2 / +55.7
+     - +394.3 / +262.6
+     - +726.4 / +100.7
    * - ``mb_``
-     - +263.6 / +86.7
-     - +650.5 / +44.5
-     - +199.9 / +83.5
-     - +573.3 / +25.2
-     - +323.6 / +138.1
-     - +719.8 / +75.1
-     - +297.1 / +225.0
-     - +688.8 / +94.8
+     - +286.5 / +120.9
+     - +656.9 / +60.3
+     - +167.0 / +85.3
+     - +552.5 / +17.4
+     - +403.7 / +121.2
+     - +732.3 / +55.0
+     - +314.9 / +184.5
+     - +680.5 / +93.6
    * - ``dict_``
-     - +335.5 / +158.9
-     - +654.6 / +72.8
-     - +225.6 / +156.3
-     - +583.6 / +87.3
-     - +365.8 / +154.6
-     - +725.7 / +90.2
-     - +268.4 / +211.4
-     - +617.8 / +125.4
+     - +318.6 / +123.1
+     - +665.2 / +57.6
+     - +219.8 / +153.9
+     - +608.3 / +93.5
+     - +429.0 / +116.8
+     - +730.6 / +56.3
+     - +240.6 / +265.9
+     - +615.9 / +147.1
    * - ``win_``
-     - +170.6 / +94.1
-     - +432.1 / +56.7
-     - +178.0 / +108.8
-     - +446.1 / +69.1
-     - +208.2 / +202.4
-     - +440.7 / +128.7
-     - +214.3 / +188.8
-     - +452.1 / +97.1
+     - +176.0 / +131.1
+     - +433.1 / +73.8
+     - +215.8 / +174.5
+     - +475.4 / +70.7
+     - +200.2 / +86.8
+     - +454.8 / +51.0
+     - +215.0 / +132.3
+     - +458.8 / +58.6
    * - ``out_``
-     - +376.2 / +104.9
-     - +713.3 / +41.2
-     - +232.2 / +118.8
-     - +585.3 / +57.6
-     - +287.1 / +144.1
-     - +675.4 / +79.4
-     - +258.4 / +195.9
-     - +662.0 / +82.9
+     - +357.2 / +120.1
+     - +702.3 / +49.5
+     - +236.4 / +143.3
+     - +577.0 / +63.6
+     - +317.0 / +117.6
+     - +685.1 / +46.5
+     - +316.7 / +150.1
+     - +676.3 / +69.8
    * - ``clk``
-     - clock +3.2
-     - clock +0.0
-     - clock +16.4
-     - clock +22.7
-     - clock +4.1
-     - clock -8.6
-     - clock +4.2
-     - clock -0.3
+     - clock -13.0
+     - clock -4.1
+     - clock +23.8
+     - clock +37.9
+     - clock -1.2
+     - clock -4.1
+     - clock -10.6
+     - clock -2.6
    * - ``rst``
-     - +354.4 / +185.6
-     - +679.0 / +80.8
-     - +432.6 / +120.2
-     - +723.3 / +37.5
-     - +446.4 / +112.5
-     - +707.0 / +59.8
-     - +326.4 / +223.0
-     - +648.6 / +108.6
+     - +338.4 / +203.3
+     - +670.6 / +89.5
+     - +413.5 / +136.0
+     - +724.4 / +34.2
+     - +448.3 / +112.1
+     - +713.2 / +54.5
+     - +364.1 / +192.3
+     - +670.1 / +90.6
    * - ``scan_``
-     - +300.7 / +160.5
-     - +502.4 / +87.2
-     - +181.6 / +250.3
-     - +422.0 / +149.9
-     - +438.5 / +74.4
-     - +567.7 / +45.0
-     - +349.4 / +146.8
-     - +517.5 / +84.2
+     - +349.3 / +159.8
+     - +509.2 / +90.2
+     - +237.7 / +233.4
+     - +427.3 / +125.7
+     - +430.6 / +78.2
+     - +560.0 / +46.3
+     - +375.0 / +130.9
+     - +525.3 / +77.7

@@ -486,3 +486,73 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 547 hold buffers in the routed repair (c)
      - top-dict-2
+   * - release-4
+     - both
+     - one make release at commit ac05f0d; failed only on the top's workload goal
+     - +53.1 (top)
+     - 0
+     - +14.0 (top, FF)
+     - none
+     - drc pass
+     - 
+     - release-4
+   * - lane-signoff-6
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +6.7
+     - none
+     - drc pass
+     - 34,212 cells at synthesis, 38,462 at the end
+     - release-4
+   * - lane-release-4
+     - lane
+     - whole run with the release bars, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +6.7
+     - none
+     - drc pass
+     - 
+     - release-4
+   * - top-signoff-7
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals: workload)
+     - +53.1
+     - 0
+     - +14.0
+     - none
+     - drc pass
+     - 44,544 cells at synthesis, 60,525 placed
+     - release-4
+   * - top-release-4
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (the workload goal), 28 checks passed
+     - +53.1
+     - 0
+     - +14.0
+     - none
+     - drc pass
+     - 
+     - release-4
+   * - checks-6
+     - both
+     - the project's checks on the release layouts, all pass
+     - +13.9 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - 
+     - 
+     - 
+     - release-4
+   * - handoff-4
+     - both
+     - make handoff from the release layouts, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-4

@@ -15,16 +15,16 @@ dcmp_lane,timed_endpoints,26596
 dcmp_lane,wire_length_um,278432
 dcmp_top,bench_workload_bytes_per_cycle,4.6353
 dcmp_top,bench_workload_run_bytes_per_cycle,4.1771
-dcmp_top,cell_area_um2,8253.02
+dcmp_top,cell_area_um2,8271.92
 dcmp_top,core_area_um2,282222
 dcmp_top,die_area_um2,284527
 dcmp_top,excepted_endpoints,28
 dcmp_top,exceptions,11
-dcmp_top,hold_slack_ns,0.01334
+dcmp_top,hold_slack_ns,0.014013
 dcmp_top,max_delays_ns,3.2
 dcmp_top,period_ns,1.06667
-dcmp_top,power_mw,318.484
-dcmp_top,setup_slack_ns,0.00842
+dcmp_top,power_mw,318.456
+dcmp_top,setup_slack_ns,0.053128
 dcmp_top,synth_cells,44544
 dcmp_top,timed_endpoints,42658
-dcmp_top,wire_length_um,954025
+dcmp_top,wire_length_um,958921
