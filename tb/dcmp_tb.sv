@@ -893,6 +893,9 @@ module dcmp_tb;
     u_dict.configure(1, 40, 0, 50, 70, 20);
     configure_traffic(5, 100);
     cycle_limit = cycle + 150000;
+    // responses longer than their words, which every object here decodes without their extra bytes
+    u_dict.long_percent = 100;
+    add_named(0, "dict_long");
     add_named(0, "r1_held");
     add_named(0, "header_257");
     add_named(0, "small_q5");
@@ -903,6 +906,7 @@ module dcmp_tb;
     add_named(3, "r4_raw");
     add_named(3, "r4_dict");
     wait_done();
+    u_dict.long_percent = 0;
     check_idle_registers_counted();
   endtask
 
@@ -1375,7 +1379,51 @@ module dcmp_tb;
                        window_corrected[t] - corrected[t], window_uncorrectable[t] - uncorrectable[t]));
     end
     check_counters(window_corrected, window_uncorrectable);
+
+    // an abort after the decoder has left the object
+    abort_behind(0, 1, 0);
+    check_counters(window_corrected, window_uncorrectable);
     check_lane_status();
+  endtask
+
+  // A double error in the last copy of tail_copy, read only once the decoder has gone on to the
+  // objects behind it: m_axis_tready is held low inside the copy, which stops the copy's reads, and
+  // the error is armed before it rises again. The error must end tail_copy alone. The parity of the
+  // lane's objects since rst_n decides which object the copy engine's abort names, so odd_parity puts
+  // tail_copy on an odd count, and skip puts an empty object between, which gives the next object
+  // the parity of tail_copy
+  task automatic abort_behind(input int tid, input bit odd_parity, input bit skip);
+    int index;
+    int object;
+    int applied;
+    if ((object_total[tid] % 2 == 1) != odd_parity)
+      add_named(tid, "empty");
+    object = object_total[tid];
+    find_case("tail_copy", index);
+    add_object(tid, index, ECC_ERROR);
+    if (skip)
+      add_named(tid, "empty");
+    add_named(tid, "small_q5");
+    while (sink_object[tid] < object || sink_offset[tid] < 1800)
+      @(posedge clk);
+    hold_ready = 1;
+    while (source_object[tid] < object_total[tid])
+      @(posedge clk);
+    cycles(3000);
+
+    applied = fakeram7_2048x39_faults::applied[tid][0];
+    fakeram7_2048x39_faults::flip[tid][0] = 39'h3;
+    fakeram7_2048x39_faults::flip[tid][1] = '0;
+    fakeram7_2048x39_faults::armed[tid][0] = 1;
+    fakeram7_2048x39_faults::armed[tid][1] = 1;
+    hold_ready = 0;
+    while (fakeram7_2048x39_faults::applied[tid][0] == applied)
+      @(posedge clk);
+    if (sink_object[tid] != object)
+      fail($sformatf("tid %0d: the double error was read after tail_copy had ended", tid));
+    $display("tid %0d: double error read at tail_copy byte %0d, %0d objects behind it", tid, sink_offset[tid],
+             object_total[tid] - object - 1);
+    wait_done();
   endtask
 
   task automatic run_registers();
@@ -1775,7 +1823,19 @@ module dcmp_tb;
       run_ring_ends();
     else if (test_name == "stream_cuts")
       run_stream_cuts();
-    else if (test_name == "review_cases") begin
+    else if (test_name == "abort_two_ahead") begin
+      // fails on the current design: the abort of one object also ends the one two objects later
+      u_dict.configure(4, 30, 0, 20, 70, 20);
+      cycle_limit = cycle + 100000;
+      abort_behind(0, 0, 1);
+    end else if (test_name == "long_responses") begin
+      // fails on the current design: a literal after a word takes its context from the extra bytes
+      u_dict.configure(4, 30, 0, 20, 70, 20);
+      u_dict.long_percent = 100;
+      cycle_limit = cycle + 100000;
+      add_named(0, "small_q11");
+      wait_done();
+    end else if (test_name == "review_cases") begin
       // sign-off takes at most 12 runs, so the stream cuts of rows L9 and L10 run here as well
       run_stream_cuts();
       run_review_cases();

@@ -37,12 +37,14 @@ module tb_dict_unit #(
   int split_percent;
   int ready_percent;
   int gap_percent;
+  int long_percent;
 
   // accepted requests, answered in order
   int     queue_entry [0:QUEUE_DEPTH-1];
   longint queue_accept [0:QUEUE_DEPTH-1];
   longint queue_start [0:QUEUE_DEPTH-1];
   int     queue_beats [0:QUEUE_DEPTH-1];
+  int     queue_bytes [0:QUEUE_DEPTH-1];
   int     queue_head;
   int     queue_used;
   int     beat_index;
@@ -61,6 +63,7 @@ module tb_dict_unit #(
     split_percent = 0;
     ready_percent = 100;
     gap_percent = 0;
+    long_percent = 0;
     queue_head = 0;
     queue_used = 0;
     beat_index = 0;
@@ -172,6 +175,7 @@ module tb_dict_unit #(
     int beats;
     int lead;
     int tail;
+    int size;
     requests = requests + 1;
     if ($isunknown(word)) begin
       report("request word has unknown bits");
@@ -191,8 +195,12 @@ module tb_dict_unit #(
       report("more than four requests outstanding");
       return;
     end
-    beats = entry_length[entry] == 0 ? 1 : (entry_length[entry] + 7) / 8;
-    if (entry_length[entry] % 8 == 0 && entry_length[entry] > 0 && $urandom_range(99) < split_percent)
+    // a longer response carries random bytes after the word, which the lane must drop
+    size = entry_length[entry];
+    if ($urandom_range(99) < long_percent)
+      size = 48 + $urandom_range(16);
+    beats = size == 0 ? 1 : (size + 7) / 8;
+    if (size % 8 == 0 && size > 0 && $urandom_range(99) < split_percent)
       beats = beats + 1;
     latency = latency_min + $urandom_range(latency_max - latency_min);
     if (latency < beats)
@@ -203,22 +211,29 @@ module tb_dict_unit #(
     lead = latency - beats;
     queue_start[tail] = cycle + longint'(lead);
     queue_beats[tail] = beats;
+    queue_bytes[tail] = size;
     queue_used = queue_used + 1;
   endtask
 
   task automatic drive_beat();
     int entry;
     int left;
+    int position;
     bit last;
+    logic [63:0] data;
     entry = queue_entry[queue_head];
-    left = entry_length[entry] - beat_index * 8;
+    left = queue_bytes[queue_head] - beat_index * 8;
     if (left < 0)
       left = 0;
     last = beat_index == queue_beats[queue_head] - 1;
+    data = {$urandom, $urandom};
+    for (int i = 0; i < 8; i++) begin
+      position = 8 * beat_index + i;
+      if (position < entry_length[entry])
+        data[8 * i +: 8] = entry_bytes[entry * 6 + position / 8][8 * (position % 8) +: 8];
+    end
     rsp_valid <= 1'b1;
-    rsp_data <= entry_bytes[entry * 6 + (beat_index < 6 ? beat_index : 5)];
-    if (left == 0)
-      rsp_data <= {$urandom, $urandom};
+    rsp_data <= data;
     rsp_count <= 4'(last ? left : 8);
     rsp_last <= last;
     if (last) begin

@@ -1147,6 +1147,15 @@ def held_contexts():
     return builder.writer.getvalue(), bytes(builder.output)
 
 
+def tail_copy():
+    """800 literals, then a copy of 3,000 bytes at distance 700 that ends the object."""
+    rng = random.Random(23)
+    commands = [Command(sample_text(rng, 800, b"abcdefghijklmnopqrstuvwxyz "), 3000, 700)]
+    builder = StreamBuilder()
+    builder.compressed(MetaBlock(commands), 3800, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
 def switch_blocks(commands, equal):
     """Literal block runs: type 0 for the first equal[i] literals of command i, type 1 for the rest."""
     runs = []
@@ -1371,6 +1380,7 @@ CASES = {
     "single_cut": single_cut,
     "single_last": single_last,
     "r1_held": held_contexts,
+    "tail_copy": tail_copy,
     "r4_copy": switch_copies,
     "r4_raw": switch_raw,
     "header_256": header_256,
