@@ -20,7 +20,15 @@ TABLES = 6
 FIRST_LEVEL_BITS = 7
 FIRST_LEVEL_WORDS = 1 << FIRST_LEVEL_BITS
 HEADER_RING_BITS = 4096 * 8
+RING_WORD_BITS = 128
 HISTORY_BYTES = 64
+
+# window reads of the lane (plan, Window reads and Lane pipeline): copies of distance 125 or more read
+# word pairs of 8 bytes, a context read is handed over for such a copy that does not overlap itself,
+# and the read rule lets it out once the output is 9 pairs past the pair of the copy's last byte
+WINDOW_DISTANCE = 125
+WINDOW_PAIRS = 2048
+CLEARANCE_PAIRS = 9
 
 CATEGORIES = ("L", "I", "D")
 
@@ -327,6 +335,9 @@ class DictionaryReference:
     data: bytes
     position: int
     meta_block: int
+    # stream bit after the first literal that follows a word whose context the lane awaits from its
+    # response, else 0
+    literal_end: int = 0
 
 
 @dataclass
@@ -340,6 +351,9 @@ class Result:
     references: list
     meta_blocks_started: int
     stream_bytes: int
+    # held context reads (1, pair address, reads of that address without it) and dictionary references
+    # in order (2, request word, literal end)
+    hazards: list = field(default_factory=list)
 
     @property
     def dictionary_entries(self):
@@ -373,6 +387,12 @@ class Decoder:
         self.distances = list(fmt.INITIAL_DISTANCES)
         self.last_from_copy = False
         self.word_knowledge = {}
+        # window reads by pair address, context reads that may touch each address, and the pairs of
+        # the context reads that the read rule holds back at their handover
+        self.window_reads = {}
+        self.context_pairs = {}
+        self.held_pairs = []
+        self.awaiting = None
 
     def flag_fallback(self, block, reason):
         if block is not None:
@@ -401,8 +421,11 @@ class Decoder:
         if self.fallback is not None:
             status = FALLBACK
             output, reason, started = decoded[:self.fallback[0]], self.fallback[1], self.fallback[2]
+        hazards = [(1, address, self.window_reads.get(address, 0) + self.context_pairs.get(address, 0) - 1)
+                   for address in self.held_pairs]
+        hazards += [(2, reference.request, reference.literal_end) for reference in self.references]
         return Result(status, output, decoded, reason, self.wbits, self.meta_blocks, self.references, started,
-                      (self.reader.pos + 7) // 8)
+                      (self.reader.pos + 7) // 8, hazards)
 
     def decode_stream(self):
         reader = self.reader
@@ -466,6 +489,7 @@ class Decoder:
         reader.skip(8 * block.mlen)
         self.output += reader.data[byte:byte + block.mlen]
         self.last_from_copy = False
+        self.awaiting = None
 
     def decode_compressed(self, block, start):
         reader = self.reader
@@ -524,8 +548,12 @@ class Decoder:
             distance_codes.append(code)
             self.note_table_code(block, code, 5 if tree < MAX_DISTANCE_CODES else None)
         block.header_bits = reader.pos - start
-        if block.header_bits > HEADER_RING_BITS:
-            self.flag_fallback(block, "header of %d bits does not fit the staging ring" % block.header_bits)
+        # the ring counts whole words from the one that holds the header's first bit, and an object
+        # starts on a word
+        span = reader.pos - start // RING_WORD_BITS * RING_WORD_BITS
+        if span > HEADER_RING_BITS:
+            self.flag_fallback(block, "header of %d bits from the start of its first ring word does not fit the "
+                                      "staging ring" % span)
 
         # literal context-map rows whose entries differ
         literal_rows_differ = [len(set(literal_map[64 * t:64 * t + 64])) > 1 for t in range(block.nbltypes["L"])]
@@ -577,6 +605,9 @@ class Decoder:
                     block.context_waits += 1
                 self.last_from_copy = False
                 value, length = literal_codes[literal_map[64 * literal_type + context]].decode(reader)
+                if self.awaiting is not None:
+                    self.awaiting.literal_end = reader.pos
+                    self.awaiting = None
                 if length > FIRST_LEVEL_BITS:
                     block.second_level += 1
                 output.append(value)
@@ -603,6 +634,8 @@ class Decoder:
             if distance > max_distance:
                 self.dictionary_word(block, copy_length, distance, max_distance, end)
             else:
+                self.awaiting = None
+                self.note_window(len(output), copy_length, distance, literal_rows_differ[current["L"]])
                 if distance_code != 0:
                     self.distances = [distance] + self.distances[:3]
                 if len(output) + copy_length > end:
@@ -655,7 +688,10 @@ class Decoder:
                 raise KnownTextMismatch("dictionary table gives %d bytes for request %08x" % (len(data), request))
         else:
             data = self.lookup_known(position, size, length, index, transform)
-        self.references.append(DictionaryReference(request, data, position, block.index))
+        reference = DictionaryReference(request, data, position, block.index)
+        self.references.append(reference)
+        # a suffix of two bytes or more gives the context at once, else the lane awaits the response
+        self.awaiting = reference if size >= 2 and len(fmt.TRANSFORMS[transform][2]) < 2 else None
         block.dictionary_references += 1
         self.output += data
 
@@ -677,6 +713,23 @@ class Decoder:
                 if known.setdefault(slot, value) != value:
                     raise KnownTextMismatch("dictionary word %d/%d seen with two different bytes" % (length, index))
         return data
+
+    def note_window(self, position, length, distance, rows_differ):
+        if distance < WINDOW_DISTANCE:
+            return
+        for pair in range((position - distance) >> 3, ((position + length - 1 - distance) >> 3) + 1):
+            address = pair % WINDOW_PAIRS
+            self.window_reads[address] = self.window_reads.get(address, 0) + 1
+        if distance < length:
+            return
+        last = position + length - 1 - distance
+        pairs = [last >> 3] + ([(last >> 3) - 1] if last % 8 == 0 else [])
+        for pair in pairs:
+            address = pair % WINDOW_PAIRS
+            self.context_pairs[address] = self.context_pairs.get(address, 0) + 1
+        # the copy engine's output position at the handover is the copy's position or less
+        if rows_differ and (position >> 3) < (last >> 3) + CLEARANCE_PAIRS:
+            self.held_pairs.append((last >> 3) % WINDOW_PAIRS)
 
     def read_context_map(self, block, size, trees):
         reader = self.reader

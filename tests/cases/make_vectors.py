@@ -138,6 +138,8 @@ def vector_files(case, result):
         case.name + ".out.hex": hex_lines(result.output, 2),
         case.name + ".info.hex": hex_lines(info, 8),
         case.name + ".dict.hex": hex_lines(words, 16),
+        case.name + ".hazards.hex": hex_lines([len(result.hazards)] + [value for record in result.hazards
+                                                                         for value in record], 8),
     }
 
 

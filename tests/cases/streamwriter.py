@@ -586,12 +586,18 @@ class StreamBuilder:
                 literal_codes.append(write_prefix_code(writer, limited_lengths(used, 15), 256))
         command_codes = []
         for kind in range(block.types["I"]):
-            lengths = block.command_code if block.command_code and kind == 0 else \
-                limited_lengths(counts["command"].get(kind, {128: 1}), 15)
+            if isinstance(block.command_code, list):
+                lengths = block.command_code[kind]
+            else:
+                lengths = block.command_code if block.command_code and kind == 0 else \
+                    limited_lengths(counts["command"].get(kind, {128: 1}), 15)
             command_codes.append(write_prefix_code(writer, lengths, 704))
         distance_codes = []
         for tree in range(distance_trees):
-            lengths = block.distance_code or limited_lengths(counts["distance"].get(tree, {16: 1}), 15)
+            if isinstance(block.distance_code, list):
+                lengths = block.distance_code[tree]
+            else:
+                lengths = block.distance_code or limited_lengths(counts["distance"].get(tree, {16: 1}), 15)
             distance_codes.append(write_prefix_code(writer, lengths, 16 + (48 << block.postfix)))
         self.header_end = len(writer.bits)
 
@@ -1268,6 +1274,30 @@ def switch_words(words):
     return builder.writer.getvalue(), bytes(builder.output)
 
 
+def late_words(words):
+    """Words that leave the context to their response, each followed by 40 literals under equal entries.
+
+    A block switch and literals under unequal context-map entries follow. The decoder takes the 40
+    literals while the copy engine waits for the word's response, so every answer comes after the
+    first literal, which drops it.
+    """
+    rng = random.Random(25)
+    commands = [Command(sample_text(rng, 300, SWITCH_BYTES), 50, 100)]
+    equal = [2]
+    for _ in range(24):
+        literals = sample_text(rng, 40 + rng.randrange(1, 4), SWITCH_BYTES)
+        length, reference = word_reference(rng, (0, 1, 9))
+        commands.append(Command(literals, length, dictionary=reference))
+        equal.append(40)
+    commands.append(Command(b"end.", 4, None))
+    equal.append(2)
+    builder = StreamBuilder(words=words)
+    mlen = 350 + sum(len(c.literals) + fmt.transformed_length(c.copy_length, c.dictionary[1])
+                     for c in commands[1:-1]) + 4
+    builder.compressed(switch_block(commands, equal), mlen, islast=True)
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
 def words_behind_copies(words):
     """Two dictionary words right behind each long copy, then three, and two with a literal between."""
     rng = random.Random(21)
@@ -1320,24 +1350,70 @@ def long_header_block(coded):
                      map_mtf=True)
 
 
-def long_header(bits):
-    """The first meta-block's header, stream header included, exactly bits long."""
+LEAD_TEXT = b"a first meta-block, "
+
+
+def long_header(bits, lead=False):
+    """A meta-block whose header ends bits after the start of the ring word that holds its first bit.
+
+    The first meta-block's header includes the stream header and starts at bit 0. With lead, a short
+    meta-block comes first, so that the long header starts inside a ring word.
+    """
     values = {length: value for value, length in HEADER_MAP_LENGTHS.items()}
     size = 2048 - 16
+
+    def build(coded):
+        builder = StreamBuilder()
+        if lead:
+            builder.compressed(MetaBlock([Command(LEAD_TEXT, 4, None)]), len(LEAD_TEXT))
+        start = len(builder.writer.bits)
+        builder.compressed(long_header_block(coded), 65, islast=True)
+        return builder, start, builder.header_end - start // 128 * 128
+
     # the other entries at coded value 0, whose code is 1 bit long, then the spare bits spread evenly
     coded = list(range(16)) + [0] * size
-    builder = StreamBuilder()
-    builder.compressed(long_header_block(coded), 65, islast=True)
-    extra, odd = divmod(bits - builder.header_end, size)
+    builder, start, span = build(coded)
+    if lead and start % 128 == 0:
+        raise ValueError("the long header starts on a ring word boundary")
+    extra, odd = divmod(bits - span, size)
     if extra < 0 or extra + 2 > 15:
         raise ValueError("a header of %d bits cannot be reached" % bits)
     for entry in range(size):
         longer = (entry + 1) * odd // size - entry * odd // size
         coded[16 + entry] = values[1 + extra + longer]
+    builder, start, span = build(coded)
+    if span != bits:
+        raise ValueError("header span of %d bits, %d intended" % (span, bits))
+    return builder.writer.getvalue(), bytes(builder.output)
+
+
+def heavy_header():
+    """A header that keeps the parser long for its size: every code, type and map entry the bounds allow.
+
+    32 literal and 32 distance block types, 4 insert-and-copy types and NPOSTFIX 3. The context maps
+    have all 2,048 and 128 entries, nearly all 0 with a 1-bit code, and are sent without IMTF, so the
+    parser reads each of them twice. Half of the 16 literal codes and of the 4 insert-and-copy and 4
+    distance codes have 256 symbols of 8 bits, which fill the 512 pool entries of every table, and
+    the other half 128 symbols of 7 bits, one table write for each.
+    """
+    text = b"a long header. "
+    flat = {symbol: 8 for symbol in range(256)}
+    literal_codes = [flat if tree % 4 < 2 else {symbol: 7 for symbol in range(128)} for tree in range(16)]
+    command = command_symbol(len(text), 4)
+    symbols = [command] + [symbol for symbol in range(704) if symbol != command][:255]
+    command_codes = [{symbol: 8 for symbol in symbols}, {symbol: 8 for symbol in range(448, 704)},
+                     {symbol: 7 for symbol in range(576, 704)}, {symbol: 7 for symbol in range(128, 256)}]
+    distance_codes = [flat, flat, {symbol: 7 for symbol in range(272, 400)}, {symbol: 7 for symbol in range(128)}]
+    literal_map = [0] * 2048
+    literal_map[-15:] = range(1, 16)
+    distance_map = [0] * 128
+    distance_map[-3:] = range(1, 4)
+    block = MetaBlock([Command(text, 4, None)], modes=[fmt.CONTEXT_LSB6] * 32, types={"L": 32, "I": 4, "D": 32},
+                      blocks={"L": [(0, 1 << 16)], "I": [(0, 1 << 16)], "D": [(0, 1 << 16)]},
+                      literal_map=literal_map, distance_map=distance_map, literal_codes=literal_codes,
+                      command_code=command_codes, distance_code=distance_codes, postfix=3)
     builder = StreamBuilder()
-    builder.compressed(long_header_block(coded), 65, islast=True)
-    if builder.header_end != bits:
-        raise ValueError("header of %d bits, %d intended" % (builder.header_end, bits))
+    builder.compressed(block, len(text), islast=True)
     return builder.writer.getvalue(), bytes(builder.output)
 
 
@@ -1349,6 +1425,16 @@ def header_256():
 def header_257():
     """As header_256, one bit longer, so that its last bit lies in ring word 256."""
     return long_header(256 * 128 + 1)
+
+
+def header_offset_256():
+    """A second meta-block header that starts inside a ring word and ends on the last bit of the 256th word from there."""
+    return long_header(256 * 128, lead=True)
+
+
+def header_offset_257():
+    """As header_offset_256, one bit longer, so that the header spans 257 ring words."""
+    return long_header(256 * 128 + 1, lead=True)
 
 
 CASES = {
@@ -1385,10 +1471,14 @@ CASES = {
     "r4_raw": switch_raw,
     "header_256": header_256,
     "header_257": header_257,
+    "header_offset_256": header_offset_256,
+    "header_offset_257": header_offset_257,
+    "heavy_header": heavy_header,
 }
 
 # cases whose builders take the bytes of each dictionary word
 WORD_CASES = {
     "r4_dict": switch_words,
     "c5_words": words_behind_copies,
+    "late_words": late_words,
 }
