@@ -8,6 +8,12 @@ module dcmp_tb;
   localparam int OUT_POOL = 1 << 19;
   localparam string VECTORS = "tests/cases/vectors/";
 
+  // the longest parse of a legal header (plan, Header parse time). A header that the ring cannot
+  // complete is requeued, and a full ring of another lane can then be parsed next, so two parses
+  // may pass without a stream transfer, and the limit adds a fifth of one as margin
+  localparam int HEADER_CYCLES = 47000;
+  localparam int HANG_CYCLES = 2 * HEADER_CYCLES + HEADER_CYCLES / 5;
+
   localparam int OK = 0;
   localparam int FALLBACK = 1;
   localparam int CORRUPT = 2;
@@ -159,6 +165,16 @@ module dcmp_tb;
   int     dict_errors;
   int     lite_errors;
   int     stray_at_release;
+
+  // hazard records of a case: kind 1 a held context read (pair address, reads of that address
+  // without it), kind 2 a dictionary reference (request word, stream bit after the first literal
+  // that follows a word whose answer the lane awaits, or 0)
+  localparam int MAX_HAZARDS = 256;
+  logic [31:0] hazard_buffer [0:3*MAX_HAZARDS];
+  int          hazard_total;
+  int          hazard_kind [0:MAX_HAZARDS-1];
+  logic [31:0] hazard_a [0:MAX_HAZARDS-1];
+  logic [31:0] hazard_b [0:MAX_HAZARDS-1];
 
   // read faults in the window macros, with the reads that the bays must count
   int     fault_corrected [0:3];
@@ -886,17 +902,140 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  task automatic load_hazards(input string name);
+    for (int i = 0; i <= 3 * MAX_HAZARDS; i++)
+      hazard_buffer[i] = '0;
+    $readmemh({VECTORS, name, ".hazards.hex"}, hazard_buffer);
+    hazard_total = int'(hazard_buffer[0]);
+    if (hazard_total > MAX_HAZARDS)
+      fail($sformatf("%s: %0d hazard records", name, hazard_total));
+    for (int i = 0; i < hazard_total; i++) begin
+      hazard_kind[i] = int'(hazard_buffer[1 + 3 * i]);
+      hazard_a[i] = hazard_buffer[2 + 3 * i];
+      hazard_b[i] = hazard_buffer[3 + 3 * i];
+    end
+  endtask
+
+  // The two hazards of the review, measured at the macros and the dictionary port while held_name
+  // decodes on held_tid and word_name on word_tid, with no other object in flight.
+  //
+  // A context read that the read rule holds at its handover (the model lists the copies whose pair
+  // lies within 9 pairs of their own position) is counted once its pair is read more often than
+  // the copies' own reads and the other context reads can account for.
+  //
+  // A word answer is late when the lane has already taken the first literal after the word. A
+  // staging read of ring word w shows that every bit before word w - 1 was taken, since the bit
+  // reader asks for a word only when it holds at most the one before. So the answer is counted
+  // late when the lane's ring is read at the word after the literal's end no later than the
+  // response's last beat reaches the port
+  task automatic hazard_phase(input int held_tid, input string held_name, input int word_tid, input string word_name);
+    int reads_before [0:2047];
+    int held_seen;
+    int held_candidates;
+    int word_seen;
+    int word_candidates;
+    int base;
+    int top;
+    int ring_reads;
+    int requests;
+    int answers;
+    int word;
+    int offset;
+    int index;
+    longint reached [0:255];
+    longint answered [0:MAX_HAZARDS-1];
+    logic [31:0] asked [0:MAX_HAZARDS-1];
+
+    find_case(word_name, index);
+    if (case_in_length[index] > 4096)
+      fail($sformatf("%s is longer than the staging ring", word_name));
+    for (int a = 0; a < 2048; a++)
+      reads_before[a] = fakeram7_2048x39_faults::address_reads[held_tid][a];
+    base = source_beats[word_tid] % 256;
+    top = -1;
+    requests = 0;
+    answers = 0;
+    ring_reads = fakeram_256x128_reads::reads[word_tid];
+    add_named(held_tid, held_name);
+    add_named(word_tid, word_name);
+    while (!all_done()) begin
+      @(posedge clk);
+      if (dict_req_valid && dict_req_ready && requests < MAX_HAZARDS) begin
+        asked[requests] = dict_req_data;
+        requests = requests + 1;
+      end
+      if (dict_rsp_valid && dict_rsp_last && answers < MAX_HAZARDS) begin
+        answered[answers] = cycle;
+        answers = answers + 1;
+      end
+      // the parser also reads the ring for the header, before the lane's first request
+      if (fakeram_256x128_reads::reads[word_tid] != ring_reads) begin
+        ring_reads = fakeram_256x128_reads::reads[word_tid];
+        word = (int'(fakeram_256x128_reads::address[word_tid]) - base + 256) % 256;
+        if (requests > 0 && word > top) begin
+          for (int w = top + 1; w <= word; w++)
+            reached[w] = cycle;
+          top = word;
+        end
+      end
+    end
+    cycles(4);
+
+    load_hazards(held_name);
+    held_seen = 0;
+    held_candidates = 0;
+    for (int i = 0; i < hazard_total; i++) begin
+      if (hazard_kind[i] == 1) begin
+        held_candidates = held_candidates + 1;
+        offset = int'(hazard_a[i]);
+        if (fakeram7_2048x39_faults::address_reads[held_tid][offset] - reads_before[offset] > int'(hazard_b[i]))
+          held_seen = held_seen + 1;
+      end
+    end
+
+    load_hazards(word_name);
+    word_seen = 0;
+    word_candidates = 0;
+    word = 0;
+    for (int i = 0; i < hazard_total; i++) begin
+      if (hazard_kind[i] == 2) begin
+        if (word >= requests || asked[word] !== hazard_a[i])
+          fail($sformatf("%s: dictionary request %0d is not the model's %08h", word_name, word, hazard_a[i]));
+        if (hazard_b[i] != 0) begin
+          word_candidates = word_candidates + 1;
+          offset = int'((hazard_b[i] + 127) / 128) + 1;
+          if (offset <= top && word < answers && reached[offset] <= answered[word])
+            word_seen = word_seen + 1;
+        end
+        word = word + 1;
+      end
+    end
+
+    $display("%s: %0d of %0d context reads held back by the read rule were sent", held_name, held_seen, held_candidates);
+    $display("%s: %0d of %0d awaited word answers came after the first literal", word_name, word_seen, word_candidates);
+    $display("FIGURE review_held_context_reads %0d", held_seen);
+    $display("FIGURE review_late_word_answers %0d", word_seen);
+    if (held_seen == 0)
+      fail($sformatf("%s reached no context read held back by the read rule", held_name));
+    if (word_seen == 0)
+      fail($sformatf("%s reached no word answer after a first literal", word_name));
+  endtask
+
   // held context reads, block switches behind copies, words and uncompressed meta-blocks, words behind
   // long copies, and headers of 256 and 257 ring words. Each header keeps the parser for about 15,000
   // cycles with its ring full, so no other lane gets a header meanwhile
   task automatic run_review_cases();
-    u_dict.configure(1, 40, 0, 50, 70, 20);
-    configure_traffic(5, 100);
     cycle_limit = cycle + 150000;
-    // responses longer than their words, which every object here decodes without their extra bytes
+
+    // answers near the 64 cycles that the unit may take, so the lane meets them late
+    u_dict.configure(48, 60, 0, 50, 100, 0);
+    configure_traffic(5, 100);
+    hazard_phase(0, "r1_held", 2, "late_words");
+    u_dict.configure(1, 40, 0, 50, 70, 20);
+
+    // responses longer than their words, which none of these objects takes a literal context from
     u_dict.long_percent = 100;
     add_named(0, "dict_long");
-    add_named(0, "r1_held");
     add_named(0, "header_257");
     add_named(0, "small_q5");
     add_named(1, "r4_copy");
@@ -1604,6 +1743,18 @@ module dcmp_tb;
     add_named(3, "shared_table");
     wait_done();
     check_idle_registers_counted();
+
+    // headers that keep the parser long: later headers that start inside a ring word and span
+    // 256 and 257 words from there, and one near the longest parse of any header
+    add_named(1, "header_offset_256");
+    add_named(1, "small_q5");
+    add_named(3, "header_offset_257");
+    add_named(3, "small_q5");
+    add_named(0, "heavy_header");
+    add_named(0, "small_q5");
+    add_named(2, "context_wait");
+    wait_done();
+    check_idle_registers_counted();
   endtask
 
   // the object must end within limit cycles of the acceptance of its last beat
@@ -1781,7 +1932,7 @@ module dcmp_tb;
     last_s_last = 1'b0;
     cycle_limit = 100000;
     idle_cycles = 0;
-    hang_limit = 20000;
+    hang_limit = HANG_CYCLES;
     stray_at_release = 0;
 
     // both resets from power-on at their minimum lengths, together, or one after the other for

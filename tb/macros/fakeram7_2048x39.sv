@@ -1,11 +1,12 @@
-// read faults for the bench, one armed mask for each bank of each bay, and the SEC-DED class of
-// every word read: 0 clean, 1 corrected, 2 uncorrectable
+// read faults for the bench, one armed mask for each bank of each bay, the SEC-DED class of every
+// word read (0 clean, 1 corrected, 2 uncorrectable), and the reads of each word pair
 package fakeram7_2048x39_faults;
   logic [38:0] flip [4][2] = '{default: '{default: '0}};
   bit          armed [4][2] = '{default: '{default: 1'b0}};
   int          applied [4][2] = '{default: '{default: 0}};
   int          reads [4][2] = '{default: '{default: 0}};
   int          read_class [4][2] = '{default: '{default: 0}};
+  int          address_reads [4][2048] = '{default: '{default: 0}};
 
   // data bits under each check bit of the Hsiao (39,32) code
   localparam logic [31:0] CHECK_ROWS [7] = '{
@@ -71,6 +72,8 @@ module fakeram7_2048x39 (
         fakeram7_2048x39_faults::armed[bay][bank] = 0;
         fakeram7_2048x39_faults::read_class[bay][bank] = fakeram7_2048x39_faults::word_class(mem[addr_in] ^ fault);
         fakeram7_2048x39_faults::reads[bay][bank] = fakeram7_2048x39_faults::reads[bay][bank] + 1;
+        if (bank == 0)
+          fakeram7_2048x39_faults::address_reads[bay][addr_in] = fakeram7_2048x39_faults::address_reads[bay][addr_in] + 1;
         rd_out <= mem[addr_in] ^ fault;
       end else begin
         rd_out <= mem[addr_in];
