@@ -531,6 +531,61 @@ The parser reads the stream header and each meta-block header of the granted lan
 - An object whose last meta-block is empty (ISLASTEMPTY) or a metadata block is ended by a kind 2 job with status OK, whose ``mb_pos`` is the bit after that meta-block. Any other kind 2 job has the position where parsing stopped as its ``mb_pos``, or ``grant_pos`` for a lane granted to end a corrupt object.
 - Metadata bytes are skipped by dispatch, and the parser does not check that they are present.
 
+Header parse time
+~~~~~~~~~~~~~~~~~
+
+The parser's time for one header is set by the accepted bounds rather than by the header's length. Every costly part of a header is limited in number, and its cheapest coding takes one bit or none, so a header at all the limits fits in about 700 bytes, far inside the ring. The table gives each part at its limit, with the cycles that the RTL spends on it.
+
+.. list-table:: Longest parse of one header
+   :header-rows: 1
+
+   * - Part
+     - Largest count
+     - Cycles each
+     - Cycles
+   * - Context map entries, read twice when IMTF is clear
+     - 2 x (2,048 + 128)
+     - 4
+     - 17,408
+   * - First-level table writes of a prefix code
+     - 24 codes
+     - 256
+     - 6,144
+   * - Pool entries
+     - 6 x 512
+     - 2
+     - 6,144
+   * - Set-up and row scan of a prefix code
+     - 24 codes
+     - 250
+     - 6,000
+   * - Code lengths, two passes at two a cycle
+     - 2 x 8,992
+     - 0.5
+     - 8,992
+   * - Block-switch and context-map codes
+     - 8 codes
+     - 150
+     - 1,200
+   * - Fields, code length codes, seeks and hand-offs
+     - 
+     - 
+     - 2,000
+   * - Table busy counts left by another lane's last write
+     - 
+     - 
+     - 127
+   * - Total
+     - 
+     - 
+     - 48,015
+
+A context map entry sent as a single value takes 4 cycles: ``S_MAP_DECODE`` waits one cycle for the map unit's held push and one for its write of the value, decodes in the third, and ``S_MAP_SYMBOL`` takes the symbol in the fourth. The length of the entry's code does not change this, and a run of zeros costs less for each entry. A prefix code's 128 first-level words are written one a write at 2 cycles, or by fills, which keep each table of the group busy for 64 cycles (literal group) or 128 (command group) in all. Each pool entry keeps its home table busy for 2 cycles, and a table holds at most 512. A code has at most 256 lengths for each of 16 literal codes, 704 for each of 4 insert-and-copy codes and 520 for each of 4 distance codes (NDIRECT 120 and NPOSTFIX 3). The lengths are counted in full for both passes, although the builder's writes hide most of the second. The set-up and the other parts are taken from the parser's states in a simulation of ``heavy_header``, which measured 34 to 189 cycles for a code's set-up and row scan beyond its writes, the most for a code of 704 lengths, and 1,272 cycles for the fields and hand-offs.
+
+``heavy_header`` keeps every limit of the table but the code lengths (6,043 of 8,992) and NDIRECT, in 674 bytes. Alone on a lane, its first output byte comes 33,528 cycles after its last beat, 70% of the bound. ``header_256``, whose 32,768 bits go mostly to a map read once, takes about 15,000.
+
+A header that its ring cannot complete is requeued, and when another lane's full ring holds up the input, dispatch grants that lane next. Two parses can therefore pass without a stream transfer. The bench fails a run after 105,600 cycles without one: two parses of 48,000 cycles, the bound rounded up, and a fifth of one as margin.
+
 Window store
 ~~~~~~~~~~~~
 
