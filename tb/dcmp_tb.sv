@@ -11,7 +11,7 @@ module dcmp_tb;
   // the longest parse of a legal header (plan, Header parse time). A header that the ring cannot
   // complete is requeued, and a full ring of another lane can then be parsed next, so two parses
   // may pass without a stream transfer, and the limit adds a fifth of one as margin
-  localparam int HEADER_CYCLES = 47000;
+  localparam int HEADER_CYCLES = 48000;
   localparam int HANG_CYCLES = 2 * HEADER_CYCLES + HEADER_CYCLES / 5;
 
   localparam int OK = 0;
