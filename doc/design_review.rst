@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 52 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10, and the bench cases written for the mutant survivors of runs lane-signoff-5 and top-signoff-6 added T1 and T2. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 59 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A context read that the window read rule still holds back sits ahead of the copy engine's own reads, which are what would let it go. A copy at position 1,000 with distance 130 and length 100 and an idle engine hangs the lane, its ring fills and ``s_axis_tready`` stays low for every TID.
      - high
      - A held context read waits beside the copy engine's reads and never holds them back. It is dropped when a newer one is handed over, at the object's End and on an abort, and the drain answers when it comes first (plan, Window reads).
-     - ``r1_held`` in the lane's unit bench (the three cases of the review, 20 times each, distances 125 to 500). The vector ``r1_held`` in ``review_cases``, with the review's copy and 27 copies at distances 125 to 500 whose context read is held, each reached by an idle copy engine.
+     - ``r1_held`` in the lane's unit bench (the three cases of the review, 20 times each, distances 125 to 500). The vector ``r1_held`` in ``review_cases``, with the review's copy and 27 copies at distances 125 to 500 whose context read is held, each reached by an idle copy engine, and whose held reads the run counts (``FIGURE review_held_context_reads``).
    * - C2
      - The plan charged 4 or 5 cycles for every context read, which a read held back by the read rule does not meet.
      - medium
@@ -161,7 +161,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A dictionary word, two literals under equal context-map entries, a block switch and a third literal: the third literal takes the word's last bytes from the late dictionary answer instead of the two literals.
      - high
      - Any literal drops the awaited answer. With one literal between, the drain gives the context (plan, Lane pipeline).
-     - ``r4_copy`` and ``r4_raw`` in the lane's unit bench. The vectors ``r4_copy``, ``r4_raw`` and ``r4_dict`` in ``review_cases``, with one, two or three literals before the switch. The words of ``r4_dict`` take their context from the suffix, the response or both.
+     - ``r4_copy`` and ``r4_raw`` in the lane's unit bench. The vectors ``r4_copy``, ``r4_raw`` and ``r4_dict`` in ``review_cases``, with one, two or three literals before the switch. The words of ``r4_dict`` take their context from the suffix, the response or both. ``late_words`` in ``review_cases``, whose answers come after the literals behind each word, counted by the run (``FIGURE review_late_word_answers``).
    * - C5
      - Two dictionary references in a row. If ``dreq_busy`` fell at the response, the second response would overwrite the first before the copy engine used it.
      - high
@@ -171,7 +171,7 @@ The plan was reviewed against the requirements alone, before any design work, by
      - A legal header longer than the ring (257 ring words or more) appeared to requeue the lane for ever and stop every TID.
      - high
      - None needed. The parser counts the words that it has asked for from the header's first word and ends the object with FALLBACK when it needs the 257th, as R2 states.
-     - ``long_header`` (321 words, FALLBACK), ``long_header_fits`` (252 words) and ``ring_256`` in the parser's unit bench. In ``review_cases``, ``header_256``, whose header ends on the last bit of ring word 255 and which must decode, and ``header_257``, one bit longer, which must end with FALLBACK.
+     - ``long_header`` (321 words, FALLBACK), ``long_header_fits`` (252 words) and ``ring_256`` in the parser's unit bench. In ``review_cases``, ``header_256``, whose header ends on the last bit of ring word 255 and which must decode, and ``header_257``, one bit longer, which must end with FALLBACK. In ``ring_order``, ``header_offset_256`` and ``header_offset_257``, the same for a later header that starts inside a ring word.
    * - C7
      - The projected header cycles assumed one table write a cycle, which the table wrappers' read-modify-write cannot give.
      - medium
@@ -192,15 +192,26 @@ The plan was reviewed against the requirements alone, before any design work, by
      - high
      - None. The integrated bench measures 4.64 bytes a cycle. The context reads' window round trip sets the gap (plan, Rate), and the target stands as an open item.
      - ``FIGURE workload_bytes_per_cycle`` in ``workload``.
+   * - T1
+     - An uncorrectable read in the last copy of an object, after the decoder has gone on past an empty object to the next. The copy engine names the aborted object by its parity bit alone, which the object two on shares, so the decoder ends that object with ECC_ERROR although none of its reads failed.
+     - medium
+     - None yet. The decoder can be up to 15 Ends ahead of the copy engine (``ends_pending``), so the abort needs a wider object tag, or the decoder could take an abort only while it has no End pending.
+     - ``abort_two_ahead``, a run outside the twelve of sign-off, which fails on the present RTL (``small_q5`` ends with ECC_ERROR after 28 bytes).
+   * - T2
+     - A dictionary response longer than its word, for a word that leaves the literal context to its response. The lane takes the context bytes from the last two bytes of the response, so the literals after the word decode with the wrong context, where the Interface says only that the extra bytes are dropped.
+     - medium
+     - None yet. Either the dictionary port keeps the bytes at the word's length for ``drsp_tail``, or the Interface states that the literal contexts after a longer response are undefined, as it does for a shorter one.
+     - ``long_responses``, a run outside the twelve of sign-off, which fails on the present RTL (``small_q11`` with every answer longer than its word makes a request that no case holds). ``workload2`` on its own fails at its byte 63.
 
 Weaknesses of the tests
 -----------------------
 
-The following weaknesses were found while the top-level vectors of ``review_cases`` were written. None is a fault of the design, and none is closed.
+The following weaknesses were found while the top-level vectors of ``review_cases`` were written. Later bench work closed the first three and shortened the list of survivors. None of them is a fault of the design.
 
-- The vectors of ``review_cases`` show that every object decodes, but the top bench does not show that each hazard was reached: nothing counts the late dictionary answers after a first literal (C4) or the context reads that the read rule held back (C1). Only the lane's unit bench measures that timing.
-- ``header_256`` and ``header_257`` carry a literal context map of 2,048 entries with codes of 1 to 15 bits, which keeps the parser about 15,000 cycles with the ring full and no stream transfer. The bench fails a run after 20,000 cycles without a transfer, so a legal header of 256 ring words or fewer can take the parser past the bench's limit, which the design does not promise to meet. A first version of the case that read the map twice took about 23,000 cycles and tripped the limit while the object still decoded correctly.
-- Only a first meta-block's header is tested at the ring's length. The reference model counts a header's length in bits, whereas the Interface counts ring words from the word that holds the header's first bit, so the two differ for a later meta-block whose header starts inside a word, and no vector covers that case.
-- With ``review_cases`` the twelve bench runs take about 34 s together, against the 40 s under which sign-off asks every bench's runs to stay, since gate-level runs and mutants repeat them.
+- The top bench counts both hazards of ``review_cases`` in two lower bounds (plan, Verification). ``r1_held`` and ``late_words`` run alone on lanes 0 and 2 for this, and ``review_cases`` fails when either count is zero. Run bench-2 counted 28 of the 28 held context reads of ``r1_held`` (C1) and 23 of the 24 late word answers of ``late_words`` (C4). The hazards that ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` reach are not counted, because their lanes run together and the bench cannot tell whose request it sees. With answers 1 to 40 cycles late, ``r4_dict`` alone gave 1 of 15 in a simulation, since the decoder stops at the next word well before the ring word that would show the literal was taken.
+- The bench's stall limit now follows from the longest parse of a legal header, 48,015 cycles at the accepted bounds (plan, Header parse time), and ``heavy_header``, which takes 33,528, decodes in ``ring_order``. With the old limit of 20,000 cycles ``ring_order`` failed on it.
+- ``header_offset_256`` and ``header_offset_257`` test a later meta-block header at the ring's length counted from a word offset. The model counted the header in bits from its first bit and gave OK for ``header_offset_257``, where the Interface and the design give FALLBACK after the first meta-block's 20 bytes. The model was wrong and now counts from the start of the ring word that holds the header's first bit.
+- The twelve bench runs took 27.6 s together in run bench-2, against the 40 s of sign-off's limit. They now have 16.8% more cycles, which at the rate of the same check before the new cases would be about 33 s (bench-2).
 - The top's survivors of the mutant draw of run top-signoff-4 were traced through the RTL. ``repeat_past_zero`` catches the length loop's ``value != 0`` held at 1 (control draw). Five of the others cannot be seen at the ports, by the reasoning below, and none was proved by a tool. The context map's start on a builder fallback is always followed by the abort in ``S_END``, which clears the map before it writes. ``slot`` of lane 0's block switch only feeds a compare with an even symbol count, so its bit 0 never matters. ``gathered >= 4`` of lane 3's packer reads bit 2 alone. Lane 2's table merge moves the count-down of ``left`` by one cycle, and it is equal at every check since no write lands while the table is busy. The bay's stray write to queue entry 1 during a pop hits only an entry that is invalid or rewritten with the same value. Bit 9 of dispatch's ``base_word`` needs ``mb_done`` while the lane parses, which its registered job cannot give, and no bench run reached that branch. The bit window's ``slot_full[0]`` held at 1 in ``head_dry`` was not settled: it differs only when slot 0 is dry and not full while it is the read slot, and one order of checkpoint, advance and speculation was not ruled out.
-- Of the lane's survivors of run lane-signoff-3, the dictionary port's ``fill`` bit 1 needs a response beat shorter than 8 bytes before the last, which the bench's stand-in never sends, and ``job_position`` only feeds the done position of an end job, which dispatch ignores. The decoder's ``ev_free`` held at 1 was aimed at with ``postfix_distances`` (explicit distance codes with NPOSTFIX 2) and is still not caught. The copy engine's survivors (``direct_issue``, ``read_pair``, ``plan_quiet``, ``object_parity``) and the dictionary port's word address have no case that catches them.
+- Of the lane's survivors of run lane-signoff-3, the dictionary port's ``fill`` bit 1 needs a response beat shorter than 8 bytes before the last, which the bench's stand-in never sends, and ``job_position`` only feeds the done position of an end job, which dispatch ignores.
+- Of the lane's survivors of run lane-signoff-5 that an input sequence might show, the copy engine's ``object_parity`` held at 0 is caught by the abort of ``tail_copy`` at the end of ``ecc``: the next object, of parity 0, then takes the abort as its own. The dictionary port's word address with bit 2 inverted is the spill of byte 5 into word 3, which goes to word 7 and is lost. Only a beat of fewer than 8 bytes before the last spills, which the Interface does not allow, so no legal input shows it. A stand-in whose first beat holds 6 bytes catches it in ``directed``, since the port packs short beats densely, but the Interface does not promise that packing. The longer answers of ``review_cases`` catch the same inversion in the direct writes to words 4 and 5, which a compliant answer of at most 37 bytes never reaches. The other four cannot change an output, by the reasoning below, which no tool has proved. The decoder's ``ev_free`` held at 1 in the capture of ``ev_low`` only lets ``ev_low`` follow the table while a distance event waits. A distance event never waits: it loads only when the event register is free, which needs the command event before it accepted with no command pending, and only an accepted copy makes a command, so it is accepted in the next cycle unless a fault or an abort cancels it. ``direct_issue`` without ``!abort`` needs a context request while the copy engine aborts. In the aborted object the decoder's ``abort_match`` keeps every command back, and in any later object ``ends_pending`` counts the aborted object's End, which goes out in the cycle before the abort falls. Bit 24 of ``read_pair`` feeds only the headroom of the assertion ``window_read_clearance``, since the read address is bits 10:0 and the count carries only upward. ``plan_quiet`` of an End held at 0 outside an abort lets an End go with a window read in flight. Only context reads can be, and one goes out either at its handover, before its copy is taken, or in the first free slot after the read rule allows it, at least 45 bytes before its copy's last byte, so it returns in 3 or 4 cycles while the End is still behind the copy.

@@ -1327,7 +1327,7 @@ Verification
 
 The testbench ``dcmp_tb`` is written from the Interface document. It drives every port of ``dcmp_top`` and checks every output byte against the reference model's output for its case, the status of every object, the handshake rules of all four ports, the quiet periods of both resets and the registers. A stand-in for the dictionary and transform unit answers from each case's dictionary file in request order, within 64 cycles. The bench's models of the window macros can invert any bits of the next read of either bank of a bay, which reaches every data and check bit of the SEC-DED code, whereas ``ECC_INJECT`` reaches only data bits 0 and 1.
 
-A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 20,000 cycles while objects are in flight. Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
+A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 105,600 cycles while objects are in flight, the time of two of the longest header parses and a fifth of one (Header parse time). Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1347,17 +1347,23 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``reset_both``
      - The resets apart at power-on, both and each alone in mid-traffic while register accesses wait, and a reset in each cycle of the register transfers between the clocks
    * - ``ecc``
-     - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay
+     - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay. Last, a double error in the final copy of ``tail_copy`` on lane 0, read only once the decoder has gone on to the object behind it, which must decode
    * - ``registers``
      - Reset values, access rules, a write and a read started together, exact object counts, the busy bit and counter clears
    * - ``dict_reset``
      - ``rst_n`` while a dictionary response is due, with the unit kept out of reset
    * - ``ring_order``
-     - A metadata block that fills lane 1's ring while lane 0 sends 300 beats
+     - A metadata block that fills lane 1's ring while lane 0 sends 300 beats. Then ``header_offset_256`` and ``header_offset_257``, whose second headers start inside a ring word and span 256 and 257 ring words from there, and ``heavy_header``, whose parse comes near the longest
    * - ``ring_ends``
      - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
    * - ``review_cases``
-     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with dictionary responses delayed (Design review, C1, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone
+     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone
+
+``review_cases`` prints the number of context reads that the read rule held back and that later went out (``FIGURE review_held_context_reads``) and of dictionary answers that came after the lane had taken the first literal behind their word (``FIGURE review_late_word_answers``), and fails when either is zero. The bench sees neither inside the lane, so both are inferred from the macro models and the dictionary port, with the hazard records that the model writes for each case. A held read counts once its word pair is read more often than the object's copies and its other context reads can account for. An answer counts as late when the lane's staging ring is read at the word after the one holding the literal's last bit no later than the response's last beat reaches the port, since the bit reader asks for a ring word only when it holds at most the word before it. Both counts are therefore lower bounds.
+
+The dictionary stand-in can answer with more bytes than the word holds, 48 to 64 in all, which the lane must drop. ``review_cases`` uses such answers only for objects that take no literal context from a dictionary response (Design review, T2).
+
+Two runs outside the twelve keep cases that fail on the present RTL (Design review, T1 and T2): ``abort_two_ahead``, an abort of ``tail_copy`` after the decoder has gone two objects on, and ``long_responses``, ``small_q11`` with every answer longer than its word.
 
 Every object must end within the bench's watchdog, and each ``single_cut`` and ``single_last`` object must end within 2,000 cycles of the acceptance of its last beat when it is alone, and within 6,000 when three of them arrive together.
 
