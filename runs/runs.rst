@@ -466,3 +466,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-3
+   * - bench-2
+     - both
+     - RTL simulation and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench runs 27.6 s; mutants lane 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20
+     - bench-2
