@@ -120,7 +120,6 @@ module dcmp_lane
   logic                 engine_drained;
   logic [15:0]          engine_last_bytes;
   logic                 ecc_abort;
-  logic                 ecc_abort_parity;
   logic                 engine_end;
   logic                 context_request;
   logic [27:0]          context_position;
@@ -183,7 +182,6 @@ module dcmp_lane
     .engine_drained    (engine_drained),
     .engine_last_bytes (engine_last_bytes),
     .ecc_abort         (ecc_abort),
-    .ecc_abort_parity  (ecc_abort_parity),
     .engine_end        (engine_end),
     .context_request   (context_request),
     .context_position  (context_position),
@@ -216,7 +214,6 @@ module dcmp_lane
     .drained           (engine_drained),
     .last_bytes        (engine_last_bytes),
     .ecc_abort         (ecc_abort),
-    .ecc_abort_parity  (ecc_abort_parity),
     .object_end        (engine_end),
     .context_request   (context_request),
     .context_position  (context_position),

@@ -10,7 +10,6 @@ module lane_copy_engine
   output logic                 drained,
   output logic [15:0]          last_bytes,
   output logic                 ecc_abort,
-  output logic                 ecc_abort_parity,
   output logic                 object_end,
 
   input  logic                 context_request,
@@ -73,7 +72,6 @@ module lane_copy_engine
 
   // command fields
   logic [1:0]  cmd_kind;
-  logic        cmd_parity;
   logic [2:0]  cmd_literal_count;
   logic [31:0] cmd_literals;
   logic [24:0] cmd_length;
@@ -82,7 +80,6 @@ module lane_copy_engine
   logic [1:0]  cmd_status;
 
   assign cmd_kind = cmd_data[43:42];
-  assign cmd_parity = cmd_data[41];
   assign cmd_literal_count = cmd_data[34:32];
   assign cmd_literals = cmd_data[31:0];
   assign cmd_length = cmd_data[38:14];
@@ -92,14 +89,13 @@ module lane_copy_engine
 
   // verilator lint_off UNUSEDSIGNAL
   logic unused_command_bits;
-  assign unused_command_bits = ^cmd_data[40:39];
+  assign unused_command_bits = ^cmd_data[41:39];
   // verilator lint_on UNUSEDSIGNAL
 
   // command stage state
   logic        take;
   logic        reading;
   logic        end_wait;
-  logic        object_parity;
   logic [27:0] issue_position;
   logic [24:0] read_pair;
   logic [24:0] read_limit;
@@ -111,7 +107,6 @@ module lane_copy_engine
 
   // output stage state
   logic        abort;
-  logic        abort_parity;
   logic        started;
   logic [24:0] remaining;
   logic [2:0]  stream_offset;
@@ -297,13 +292,11 @@ module lane_copy_engine
       read_gap <= 1'b0;
       read_allowed <= 1'b0;
       issue_position <= '0;
-      object_parity <= 1'b0;
     end else begin
       read_gap <= read_issue || context_issue || (take && !idle_take);
       read_allowed <= (read_margin >= 0) || (take && idle_take);
 
       if (take) begin
-        object_parity <= cmd_parity;
         case (cmd_kind)
           CMD_END: issue_position <= '0;
           CMD_COPY: issue_position <= position_after_copy;
@@ -604,7 +597,6 @@ module lane_copy_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       abort <= 1'b0;
-      abort_parity <= 1'b0;
       started <= 1'b0;
       residue_count <= '0;
       out_position <= '0;
@@ -627,7 +619,6 @@ module lane_copy_engine
         abort <= 1'b0;
       end else if (win_rsp_valid && win_rsp_err && !abort) begin
         abort <= 1'b1;
-        abort_parity <= object_parity;
       end
 
       if (op_pop) begin
@@ -737,7 +728,6 @@ module lane_copy_engine
 
   assign drained = !cmd_valid && !reading && (op_count == 3'd0) && (residue_count == 2'd0);
   assign ecc_abort = abort;
-  assign ecc_abort_parity = abort_parity;
 
   // history and window stream
   lane_copy_history u_history (

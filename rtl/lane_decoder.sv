@@ -32,7 +32,6 @@ module lane_decoder
   input  logic                 engine_drained,
   input  logic [15:0]          engine_last_bytes,
   input  logic                 ecc_abort,
-  input  logic                 ecc_abort_parity,
   input  logic                 engine_end,
   output logic                 context_request,
   output logic [27:0]          context_position,
@@ -336,7 +335,7 @@ module lane_decoder
   switch_phase_t  switch_phase;
   command_state_t stage;
 
-  logic        parity;
+  logic [3:0]  ends_pending;
   logic        abort_match;
   logic        job_start;
   logic        start_compressed;
@@ -384,7 +383,9 @@ module lane_decoder
   logic        word_tail_known;
   logic [15:0] word_tail;
 
-  assign abort_match = ecc_abort && (ecc_abort_parity == parity);
+  // the copy engine holds an abort until the aborted object's End goes out, so an abort seen
+  // with an End pending belongs to an earlier object
+  assign abort_match = ecc_abort && (ends_pending == 4'd0);
   assign job_start = mb_valid && (stage == CS_IDLE);
   assign start_compressed = job_start && (mb_kind == JOB_COMPRESSED) && !abort_match;
   assign start_uncompressed = job_start && (mb_kind == JOB_UNCOMPRESSED) && !abort_match;
@@ -1356,7 +1357,6 @@ module lane_decoder
   logic        cancel_now;
   logic [27:0] fetch_position;
   logic [27:0] copy_last;
-  logic [3:0]  ends_pending;
 
   assign command_emit = command_pending && (pack_count == 3'd0) && cmd_ready;
   assign ev_accept = ev_valid && (stage == CS_RUN) && (!command_pending || command_emit);
@@ -1427,7 +1427,7 @@ module lane_decoder
             stage_fault_now = 1'b1;
           end else begin
             command_create = 1'b1;
-            command_next = {CMD_COPY, parity, 2'd0, copy_pending, copy_distance};
+            command_next = {CMD_COPY, 3'd0, copy_pending, copy_distance};
             push_distance = (ev_kind == EV_DISTANCE) && (ev_code != 10'd0);
             if (ends_after_copy) begin
               stage_next = CS_FINISH;
@@ -1462,7 +1462,7 @@ module lane_decoder
         end else if (!dreq_busy && (!command_pending || command_emit)) begin
           word_send = 1'b1;
           command_create = 1'b1;
-          command_next = {CMD_DICTIONARY, parity, 35'd0, word_size};
+          command_next = {CMD_DICTIONARY, 36'd0, word_size};
           if ({19'd0, word_size} == remaining) begin
             cancel_now = 1'b1;
             stage_next = CS_FINISH;
@@ -1491,7 +1491,7 @@ module lane_decoder
       CS_END: begin
         if (!end_queued && !command_pending && (pack_count == 3'd0)) begin
           command_create = 1'b1;
-          command_next = {CMD_END, parity, 39'd0, abort_match ? STATUS_ECC_ERROR : stage_status};
+          command_next = {CMD_END, 40'd0, abort_match ? STATUS_ECC_ERROR : stage_status};
         end else if (end_queued && command_emit) begin
           stage_next = CS_IDLE;
         end
@@ -1547,7 +1547,6 @@ module lane_decoder
   always_ff @(posedge clk) begin
     if (rst) begin
       stage <= CS_IDLE;
-      parity <= 1'b0;
       command_pending <= 1'b0;
       end_queued <= 1'b0;
       mb_done <= 1'b0;
@@ -1559,10 +1558,6 @@ module lane_decoder
       pushed <= cmd_valid && cmd_ready;
       dreq_valid <= word_send;
       ends_pending <= ends_pending + 4'(object_reset) - 4'(engine_end);
-
-      if (object_reset) begin
-        parity <= !parity;
-      end
 
       if (command_create) begin
         command_pending <= 1'b1;
@@ -1694,7 +1689,7 @@ module lane_decoder
   assign pack_base = pack_emit_now ? 3'd0 : pack_count;
 
   assign cmd_valid = pack_emit || (command_pending && (pack_count == 3'd0));
-  assign cmd_data = pack_emit ? {CMD_LITERALS, parity, 6'd0, pack_count, pack_bytes} : command_data;
+  assign cmd_data = pack_emit ? {CMD_LITERALS, 7'd0, pack_count, pack_bytes} : command_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
