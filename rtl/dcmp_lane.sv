@@ -129,6 +129,7 @@ module dcmp_lane
   // decoder and copy engine to dictionary port
   logic         dreq_valid;
   logic [31:0]  dreq_data;
+  logic [5:0]   dreq_size;
   logic         dreq_busy;
   logic         drsp_done;
   logic [15:0]  drsp_tail;
@@ -189,6 +190,7 @@ module dcmp_lane
     .context_bytes     (context_bytes),
     .dreq_valid        (dreq_valid),
     .dreq_data         (dreq_data),
+    .dreq_size         (dreq_size),
     .dreq_busy         (dreq_busy),
     .drsp_done         (drsp_done),
     .drsp_tail         (drsp_tail)
@@ -241,6 +243,7 @@ module dcmp_lane
     .rst             (rst),
     .dreq_valid      (dreq_valid),
     .dreq_data       (dreq_data),
+    .dreq_size       (dreq_size),
     .dreq_busy       (dreq_busy),
     .drsp_done       (drsp_done),
     .drsp_tail       (drsp_tail),

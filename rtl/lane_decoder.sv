@@ -40,6 +40,7 @@ module lane_decoder
 
   output logic                 dreq_valid,
   output logic [31:0]          dreq_data,
+  output logic [5:0]           dreq_size,
   input  logic                 dreq_busy,
   input  logic                 drsp_done,
   input  logic [15:0]          drsp_tail
@@ -1582,6 +1583,7 @@ module lane_decoder
 
     if (word_send) begin
       dreq_data <= word_request;
+      dreq_size <= word_size;
     end
 
     if (start_compressed || start_uncompressed) begin

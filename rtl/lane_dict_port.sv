@@ -4,6 +4,7 @@ module lane_dict_port (
 
   input  logic        dreq_valid,
   input  logic [31:0] dreq_data,
+  input  logic [5:0]  dreq_size,
   output logic        dreq_busy,
   output logic        drsp_done,
   output logic [15:0] drsp_tail,
@@ -27,6 +28,7 @@ module lane_dict_port (
   logic          busy;
   logic          waiting;
   logic [5:0]    fill;
+  logic [5:0]    size;
   logic [63:0]   words [WORDS];
 
   logic          accept;
@@ -38,6 +40,7 @@ module lane_dict_port (
   logic [15:0]   placed_mask;
   logic [6:0]    total;
   logic [5:0]    fill_next;
+  logic [6:0]    last_offset;
 
   // request
   assign accept = dreq_valid && !busy;
@@ -80,25 +83,26 @@ module lane_dict_port (
   always_ff @(posedge clk) begin
     if (accept) begin
       fill <= '0;
+      size <= dreq_size;
     end else if (beat) begin
       fill <= fill_next;
     end
   end
 
-  // last two bytes of the response, the last in bits 7:0
+  // last two bytes of the word, the last in bits 7:0; they are taken at the word's length, so
+  // that the extra bytes of a longer response do not reach the literal context
+  assign last_offset = {1'b0, size} - {1'b0, fill} - 7'd1;
+
   always_ff @(posedge clk) begin
-    if (beat) begin
-      case (beat_count)
-        4'd0: drsp_tail <= drsp_tail;
-        4'd1: drsp_tail <= {drsp_tail[7:0], dict_rsp_data[7:0]};
-        4'd2: drsp_tail <= {dict_rsp_data[7:0], dict_rsp_data[15:8]};
-        4'd3: drsp_tail <= {dict_rsp_data[15:8], dict_rsp_data[23:16]};
-        4'd4: drsp_tail <= {dict_rsp_data[23:16], dict_rsp_data[31:24]};
-        4'd5: drsp_tail <= {dict_rsp_data[31:24], dict_rsp_data[39:32]};
-        4'd6: drsp_tail <= {dict_rsp_data[39:32], dict_rsp_data[47:40]};
-        4'd7: drsp_tail <= {dict_rsp_data[47:40], dict_rsp_data[55:48]};
-        default: drsp_tail <= {dict_rsp_data[55:48], dict_rsp_data[63:56]};
-      endcase
+    for (int lane = 0; lane < 8; lane++) begin
+      if (beat && (4'(lane) < beat_count)) begin
+        if (last_offset == 7'(lane)) begin
+          drsp_tail[7:0] <= dict_rsp_data[8*lane +: 8];
+        end
+        if (last_offset == 7'(lane + 1)) begin
+          drsp_tail[15:8] <= dict_rsp_data[8*lane +: 8];
+        end
+      end
     end
   end
 
