@@ -195,13 +195,13 @@ The plan was reviewed against the requirements alone, before any design work, by
    * - T1
      - An uncorrectable read in the last copy of an object, after the decoder has gone on past an empty object to the next. The copy engine names the aborted object by its parity bit alone, which the object two on shares, so the decoder ends that object with ECC_ERROR although none of its reads failed.
      - medium
-     - None yet. The decoder can be up to 15 Ends ahead of the copy engine (``ends_pending``), so the abort needs a wider object tag, or the decoder could take an abort only while it has no End pending.
-     - ``abort_two_ahead``, a run outside the twelve of sign-off, which fails on the present RTL (``small_q5`` ends with ECC_ERROR after 28 bytes).
+     - The decoder takes an abort as its own only while no End is pending (``ends_pending`` of 0). The copy engine holds the abort until the aborted object's End is sent, so a pending End always belongs to that object or a later one, however far ahead the decoder runs. The parity bit of the commands and ``ecc_abort_parity`` were removed.
+     - ``abort_two_ahead``, a run outside the twelve of sign-off. Before the fix ``small_q5`` ended with ECC_ERROR after 28 bytes.
    * - T2
      - A dictionary response longer than its word, for a word that leaves the literal context to its response. The lane takes the context bytes from the last two bytes of the response, so the literals after the word decode with the wrong context, where the Interface says only that the extra bytes are dropped.
      - medium
-     - None yet. Either the dictionary port keeps the bytes at the word's length for ``drsp_tail``, or the Interface states that the literal contexts after a longer response are undefined, as it does for a shorter one.
-     - ``long_responses``, a run outside the twelve of sign-off, which fails on the present RTL (``small_q11`` with every answer longer than its word makes a request that no case holds). ``workload2`` on its own fails at its byte 63.
+     - The decoder sends the word's byte count with the request (``dreq_size``), and the dictionary port takes ``drsp_tail`` from the word's last two bytes, found in the response by that count. The extra bytes of a longer response are now dropped from the literal context as they are from the output, and a compliant response gives the same bytes in the same cycle as before.
+     - ``long_responses``, a run outside the twelve of sign-off, with ``small_q11`` and every answer longer than its word. Before the fix it made a request that no case holds, and ``workload2`` on its own failed at its byte 63.
 
 Weaknesses of the tests
 -----------------------
