@@ -454,7 +454,7 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
 
    * - Bits 43:42
      - Command
-     - Bits 40:0
+     - Bits 41:0
    * - 0
      - Literals
      - Count (1 to 4) in bits 34:32, bytes in bits 31:0, the first in bits 7:0
@@ -468,7 +468,7 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
      - End
      - Status in bits 1:0
 
-Bit 41 of every command is the object parity, which flips after each End. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
+Bits that a command does not use are 0. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
 
 The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary word the bytes are unknown, and a literal whose block type has unequal context-map entries waits until one of the sources below delivers them. With equal entries the context does not matter, and decoding goes on. The insert-and-copy symbol that follows a copy is decoded during the wait.
 
@@ -495,11 +495,11 @@ For a context read the decoder computes the position of the copy's last byte as 
 
 Whichever source delivers first is used. An answer belongs to the last copy or word before it, and is used only while no literal has come after that copy or word. A literal, a new copy or word, the start of an uncompressed meta-block and the End of the object each drop the answer that the decoder awaits. The answer survives ``mb_done`` between two compressed meta-blocks of one object, because the context runs on across them. When one literal under equal entries follows the copy or word, the next literal's context is that literal and the word's last byte, which no early source gives, and the decoder waits for the drain. The decoder reads ``drained`` only when it has no command pending and pushed none in the previous cycle, because the flag does not yet reflect a command written in that cycle.
 
-On a dictionary reference the decoder takes the word's length from the transform (prefix length, bytes omitted and suffix length, RFC 7932 section 8, in a table of 121 entries) and checks it against the meta-block's remaining length. A word that runs past MLEN ends the object with CORRUPT and sends no request. Otherwise, once ``dreq_busy`` is low and the command port is free, the decoder sends the request (``dreq_valid``, ``dreq_data`` as at the top) and queues the dictionary command with that byte count in the same cycle, without waiting for the response. The count gives the output position and the meta-block's remaining length.
+On a dictionary reference the decoder takes the word's length from the transform (prefix length, bytes omitted and suffix length, RFC 7932 section 8, in a table of 121 entries) and checks it against the meta-block's remaining length. A word that runs past MLEN ends the object with CORRUPT and sends no request. Otherwise, once ``dreq_busy`` is low and the command port is free, the decoder sends the request (``dreq_valid``, ``dreq_data`` as at the top) and queues the dictionary command with that byte count in the same cycle, without waiting for the response. The count gives the output position and the meta-block's remaining length. The decoder also hands the count to the dictionary port with the request (``dreq_size``), and the port takes ``drsp_tail`` from the word's last two bytes, found in the response by that count, so the extra bytes of a longer response never reach the literal context.
 
 The dictionary port holds one response in a buffer of six words of 8 bytes. ``dreq_busy`` rises when the port accepts a request and falls only when the copy engine frees the buffer with ``dbuf_release``, so a second word waits until the first has been written out, and no response overwrites one still unused. The copy engine starts a dictionary command only once the port holds the whole response (``dbuf_ready``), reads it through ``dbuf_index`` and ``dbuf_data`` (in the same cycle), and frees the buffer when it has written the word. A dictionary command that the copy engine drops after an abort also waits for ``dbuf_ready`` before it frees the buffer, because the unit answers every accepted request.
 
-When the copy engine receives an uncorrectable window word, from a copy read or a context read, it sends no further byte of the object, raises ``ecc_abort`` with the object's parity, drops any context read that it has not yet sent, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read that it has sent for the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
+When the copy engine receives an uncorrectable window word, from a copy read or a context read, it sends no further byte of the object, raises ``ecc_abort``, drops any context read that it has not yet sent, and replaces the status of the object's End with ECC_ERROR. The decoder takes the abort as its own only while every End that it has queued has been sent (``ends_pending`` of 0), because the abort stays up until the aborted object's End is sent, and any End still pending is that object's or a later one's. It then stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read that it has sent for the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
 
 Top datapath
 ------------
@@ -1363,7 +1363,7 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
 
 The dictionary stand-in can answer with more bytes than the word holds, 48 to 64 in all, which the lane must drop. ``review_cases`` uses such answers only for objects that take no literal context from a dictionary response (Design review, T2).
 
-Two runs outside the twelve keep cases that fail on the present RTL (Design review, T1 and T2): ``abort_two_ahead``, an abort of ``tail_copy`` after the decoder has gone two objects on, and ``long_responses``, ``small_q11`` with every answer longer than its word.
+Two runs outside the twelve keep the cases of the faults T1 and T2 (Design review), which they showed before the fixes: ``abort_two_ahead``, an abort of ``tail_copy`` after the decoder has gone two objects on, and ``long_responses``, ``small_q11`` with every answer longer than its word.
 
 Every object must end within the bench's watchdog, and each ``single_cut`` and ``single_last`` object must end within 2,000 cycles of the acceptance of its last beat when it is alone, and within 6,000 when three of them arrive together.
 
