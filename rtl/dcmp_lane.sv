@@ -120,7 +120,6 @@ module dcmp_lane
   logic                 engine_drained;
   logic [15:0]          engine_last_bytes;
   logic                 ecc_abort;
-  logic                 ecc_abort_parity;
   logic                 engine_end;
   logic                 context_request;
   logic [27:0]          context_position;
@@ -130,6 +129,7 @@ module dcmp_lane
   // decoder and copy engine to dictionary port
   logic         dreq_valid;
   logic [31:0]  dreq_data;
+  logic [5:0]   dreq_size;
   logic         dreq_busy;
   logic         drsp_done;
   logic [15:0]  drsp_tail;
@@ -183,7 +183,6 @@ module dcmp_lane
     .engine_drained    (engine_drained),
     .engine_last_bytes (engine_last_bytes),
     .ecc_abort         (ecc_abort),
-    .ecc_abort_parity  (ecc_abort_parity),
     .engine_end        (engine_end),
     .context_request   (context_request),
     .context_position  (context_position),
@@ -191,6 +190,7 @@ module dcmp_lane
     .context_bytes     (context_bytes),
     .dreq_valid        (dreq_valid),
     .dreq_data         (dreq_data),
+    .dreq_size         (dreq_size),
     .dreq_busy         (dreq_busy),
     .drsp_done         (drsp_done),
     .drsp_tail         (drsp_tail)
@@ -216,7 +216,6 @@ module dcmp_lane
     .drained           (engine_drained),
     .last_bytes        (engine_last_bytes),
     .ecc_abort         (ecc_abort),
-    .ecc_abort_parity  (ecc_abort_parity),
     .object_end        (engine_end),
     .context_request   (context_request),
     .context_position  (context_position),
@@ -244,6 +243,7 @@ module dcmp_lane
     .rst             (rst),
     .dreq_valid      (dreq_valid),
     .dreq_data       (dreq_data),
+    .dreq_size       (dreq_size),
     .dreq_busy       (dreq_busy),
     .drsp_done       (drsp_done),
     .drsp_tail       (drsp_tail),
