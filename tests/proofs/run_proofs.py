@@ -15,19 +15,22 @@ EXPECTED = {"survivor": "PASS", "control": "FAIL"}
 
 
 def make_mutant(proof, task, folder):
-    spec = proof[task]
+    changes = proof[task] if isinstance(proof[task], list) else [proof[task]]
     folder.mkdir(parents=True, exist_ok=True)
+    strays = [change["file"] for change in changes if change["file"] not in proof["files"]]
+    if strays:
+        raise RuntimeError("changes to files outside the proof: " + " ".join(strays))
     modules = []
     for name in proof["files"]:
         modules += re.findall(r"^\s*module\s+(\w+)", (ROOT / "rtl" / name).read_text(), re.M)
 
     for name in proof["files"]:
         lines = (ROOT / "rtl" / name).read_text().splitlines(keepends=True)
-        if name == spec["file"]:
-            line = lines[spec["line"] - 1]
-            if line.count(spec["before"]) != 1:
-                raise RuntimeError("{}:{} does not hold '{}' exactly once".format(name, spec["line"], spec["before"]))
-            lines[spec["line"] - 1] = line.replace(spec["before"], spec["after"])
+        for change in [change for change in changes if change["file"] == name]:
+            line = lines[change["line"] - 1]
+            if line.count(change["before"]) != 1:
+                raise RuntimeError("{}:{} does not hold '{}' exactly once".format(name, change["line"], change["before"]))
+            lines[change["line"] - 1] = line.replace(change["before"], change["after"])
         text = "".join(lines)
 
         # the mutant's modules get their own names, so both copies can stand in one miter
@@ -77,7 +80,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     parser.add_argument("-j", "--jobs", type=int, default=4)
-    parser.add_argument("--survivors-only", action="store_true")
+    parser.add_argument("--controls", action="store_true", help="run the control mutants, which must fail")
     parser.add_argument("--build", default=str(ROOT / "build" / "proofs"))
     arguments = parser.parse_args()
 
@@ -86,7 +89,7 @@ def main():
     unknown = [name for name in names if name not in table]
     if unknown:
         sys.exit("unknown proofs: " + " ".join(unknown))
-    tasks = ["survivor"] if arguments.survivors_only else ["survivor", "control"]
+    tasks = ["control"] if arguments.controls else ["survivor"]
 
     build = Path(arguments.build)
     if shutil.which("sby") is None:

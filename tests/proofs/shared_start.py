@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import re
 import sys
 
 # flip-flops with an enable or reset keep their own value when held, so dffunmap must run first
@@ -44,7 +45,6 @@ class Netlist:
 
     def binary(self, kind, a, b):
         y = self.new_bits(1)
-        width = max(len(a), len(b))
         self.add(kind,
                  {"A_SIGNED": parameter(0), "B_SIGNED": parameter(0), "A_WIDTH": parameter(len(a)),
                   "B_WIDTH": parameter(len(b)), "Y_WIDTH": parameter(1)},
@@ -80,12 +80,19 @@ def bit_names(nets):
     return names
 
 
+def partner_name(name):
+    # instances of the mutant start with gate, and memory ports add names such as $\gate.data$rdreg[0]$q
+    for prefix in ("gate", "$\\gate"):
+        if name.startswith(prefix):
+            return prefix.replace("gate", "gold") + name[len(prefix):]
+    return None
+
+
 def gold_bit(nets, names, bit):
     for name, index in names.get(bit, []):
-        if name.startswith("gate."):
-            partner = nets.get("gold." + name[len("gate."):])
-            if partner and isinstance(partner["bits"][index], int):
-                return partner["bits"][index]
+        partner = nets.get(partner_name(name) or "")
+        if partner and isinstance(partner["bits"][index], int):
+            return partner["bits"][index]
     return None
 
 
@@ -105,34 +112,48 @@ def main():
     if others:
         sys.exit("shared_start: run memory_map and dffunmap first, found " + ", ".join(others))
 
-    # start state
+    # start state: a pair of flip-flops shows one free value in the first step, while both hold
+    # zero underneath, so the two copies stay equal from the first step on
+    flip_flop_of = {}
+    in_gate = set()
+    for name, cell in cells.items():
+        if cell["type"] in FLIP_FLOPS:
+            for position, bit in enumerate(cell["connections"]["Q"]):
+                if isinstance(bit, int):
+                    flip_flop_of[bit] = (cell, position)
+                    if re.search(r"(^|[\\$])gate[._]", name):
+                        in_gate.add(bit)
+
+    def hide(bit):
+        cell, position = flip_flop_of[bit]
+        raw = netlist.new_bits(1)[0]
+        cell["connections"]["Q"][position] = raw
+        netlist.nets["$shared_start$raw${}".format(raw)] = {
+            "hide_name": 1, "bits": [raw], "attributes": {"init": "0"}}
+        return raw
+
     tied = free = 0
-    for name, cell in list(cells.items()):
-        if cell["type"] not in FLIP_FLOPS:
+    for bit in list(flip_flop_of):
+        partner = gold_bit(nets, names, bit)
+        if partner is None or partner == bit:
+            if bit in in_gate or any(partner_name(n) for n, _ in names.get(bit, [])):
+                free += 1
             continue
-        q = cell["connections"]["Q"]
-        raw, gold, out = [], [], []
-        for position, bit in enumerate(q):
-            partner = gold_bit(nets, names, bit) if isinstance(bit, int) else None
-            if partner is None or partner == bit:
-                if any(n.startswith("gate.") for n, _ in names.get(bit, [])):
-                    free += 1
-                continue
-            fresh = netlist.new_bits(1)[0]
-            q[position] = fresh
-            raw.append(fresh)
-            gold.append(partner)
-            out.append(bit)
-        if out:
-            netlist.mux(raw, gold, first, out)
-            tied += len(out)
+        start = netlist.new_bits(1)
+        netlist.nets["$shared_start$value${}".format(start[0])] = {"hide_name": 1, "bits": start, "attributes": {}}
+        netlist.mux([hide(bit)], start, first, [bit])
+        if partner in flip_flop_of:
+            netlist.mux([hide(partner)], start, first, [partner])
+        else:
+            netlist.buffer([partner], start)
+        tied += 1
 
     # macros
     macros = 0
-    for name in [n for n, c in cells.items() if n.startswith("gate.") and c["type"] in modules
+    for name in [n for n, c in cells.items() if partner_name(n) and c["type"] in modules
                  and modules[c["type"]].get("attributes", {}).get("blackbox")]:
         cell = cells.pop(name)
-        partner = cells.get("gold." + name[len("gate."):])
+        partner = cells.get(partner_name(name))
         if partner is None or partner["type"] != cell["type"]:
             sys.exit("shared_start: no original for macro " + name)
         directions = modules[cell["type"]]["ports"]
@@ -155,17 +176,19 @@ def main():
             condition = ["1"]
             for bit in same.values():
                 condition = netlist.binary("$logic_and", condition, bit)
-        netlist.check(condition, "shared macro " + name[len("gate."):])
+        netlist.check(condition, "shared macro " + name[len("gate"):].lstrip("._"))
         macros += 1
 
     # the original macros leave their outputs undriven, for setundef to make free
-    for name in [n for n, c in cells.items() if n.startswith("gold.") and c["type"] in modules
+    for name in [n for n, c in cells.items() if c["type"] in modules
                  and modules[c["type"]].get("attributes", {}).get("blackbox")]:
         del cells[name]
     for name in [n for n, m in modules.items() if m.get("attributes", {}).get("blackbox")]:
         del modules[name]
 
     print("shared_start: {} flip-flop bits tied, {} left free, {} macros shared".format(tied, free, macros))
+    if free:
+        sys.exit("shared_start: flip-flops of the mutant without a partner in the original")
     json.dump(design, open(target, "w"), indent=1)
 
 
