@@ -1,5 +1,5 @@
 .PHONY: all ci synth-lane synth-top place-lane cts-lane route-lane gds-lane lane-views ci-flow equivalence-lane \
-  signoff signoff-lane signoff-top release release-lane release-top
+  signoff signoff-lane signoff-top release release-lane release-top proofs proofs-controls
 
 all: place-lane
 
@@ -33,6 +33,13 @@ ci-flow: lane-ci
 
 # the netlist of ci-flow proved equal to the RTL
 equivalence-lane: lane-equivalence
+
+# the mutant survivors' proofs, and their control mutants, which must each give a counterexample
+proofs:
+	python3 tests/proofs/run_proofs.py -j 4
+
+proofs-controls:
+	python3 tests/proofs/run_proofs.py --controls -j 4
 
 # the checks of every landing; the README's test command
 ci:

@@ -20,7 +20,6 @@ module decoder_job_position
   input  logic         engine_drained,
   input  logic [15:0]  engine_last_bytes,
   input  logic         ecc_abort,
-  input  logic         ecc_abort_parity,
   input  logic         engine_end,
   input  logic         context_valid,
   input  logic [15:0]  context_bytes,
@@ -48,6 +47,7 @@ module decoder_job_position
     logic [27:0]          context_position;
     logic                 dreq_valid;
     logic [31:0]          dreq_data;
+    logic [5:0]           dreq_size;
   } ports_t;
 
   ports_t      gold, gate;
@@ -65,12 +65,13 @@ module decoder_job_position
     .mb_done_end      (gold.mb_done_end),
     .cmd_valid        (gold.cmd_valid),
     .cmd_data         (gold.cmd_data),
-    .cmd_ready, .engine_drained, .engine_last_bytes, .ecc_abort, .ecc_abort_parity, .engine_end,
+    .cmd_ready, .engine_drained, .engine_last_bytes, .ecc_abort, .engine_end,
     .context_request  (gold.context_request),
     .context_position (gold.context_position),
     .context_valid, .context_bytes,
     .dreq_valid       (gold.dreq_valid),
     .dreq_data        (gold.dreq_data),
+    .dreq_size        (gold.dreq_size),
     .dreq_busy, .drsp_done, .drsp_tail
   );
 
@@ -86,12 +87,13 @@ module decoder_job_position
     .mb_done_end      (gate.mb_done_end),
     .cmd_valid        (gate.cmd_valid),
     .cmd_data         (gate.cmd_data),
-    .cmd_ready, .engine_drained, .engine_last_bytes, .ecc_abort, .ecc_abort_parity, .engine_end,
+    .cmd_ready, .engine_drained, .engine_last_bytes, .ecc_abort, .engine_end,
     .context_request  (gate.context_request),
     .context_position (gate.context_position),
     .context_valid, .context_bytes,
     .dreq_valid       (gate.dreq_valid),
     .dreq_data        (gate.dreq_data),
+    .dreq_size        (gate.dreq_size),
     .dreq_busy, .drsp_done, .drsp_tail
   );
 

@@ -3,6 +3,7 @@ module dict_port_fill (
   input  logic        rst,
   input  logic        dreq_valid,
   input  logic [31:0] dreq_data,
+  input  logic [5:0]  dreq_size,
   input  logic        dict_rsp_valid,
   input  logic [63:0] dict_rsp_data,
   input  logic [3:0]  dict_rsp_count,
@@ -26,7 +27,7 @@ module dict_port_fill (
   logic        gold_dbuf_ready, gate_dbuf_ready;
 
   lane_dict_port gold (
-    .clk, .rst, .dreq_valid, .dreq_data,
+    .clk, .rst, .dreq_valid, .dreq_data, .dreq_size,
     .dreq_busy      (gold_dreq_busy),
     .drsp_done      (gold_drsp_done),
     .drsp_tail      (gold_drsp_tail),
@@ -39,7 +40,7 @@ module dict_port_fill (
   );
 
   lane_dict_port_mutant gate (
-    .clk, .rst, .dreq_valid, .dreq_data,
+    .clk, .rst, .dreq_valid, .dreq_data, .dreq_size,
     .dreq_busy      (gate_dreq_busy),
     .drsp_done      (gate_drsp_done),
     .drsp_tail      (gate_drsp_tail),
