@@ -215,3 +215,56 @@ The following weaknesses were found while the top-level vectors of ``review_case
 - The top's survivors of the mutant draw of run top-signoff-4 were traced through the RTL. ``repeat_past_zero`` catches the length loop's ``value != 0`` held at 1 (control draw). Five of the others cannot be seen at the ports, by the reasoning below, and none was proved by a tool. The context map's start on a builder fallback is always followed by the abort in ``S_END``, which clears the map before it writes. ``slot`` of lane 0's block switch only feeds a compare with an even symbol count, so its bit 0 never matters. ``gathered >= 4`` of lane 3's packer reads bit 2 alone. Lane 2's table merge moves the count-down of ``left`` by one cycle, and it is equal at every check since no write lands while the table is busy. The bay's stray write to queue entry 1 during a pop hits only an entry that is invalid or rewritten with the same value. Bit 9 of dispatch's ``base_word`` needs ``mb_done`` while the lane parses, which its registered job cannot give, and no bench run reached that branch. The bit window's ``slot_full[0]`` held at 1 in ``head_dry`` was not settled: it differs only when slot 0 is dry and not full while it is the read slot, and one order of checkpoint, advance and speculation was not ruled out.
 - Of the lane's survivors of run lane-signoff-3, the dictionary port's ``fill`` bit 1 needs a response beat shorter than 8 bytes before the last, which the bench's stand-in never sends, and ``job_position`` only feeds the done position of an end job, which dispatch ignores.
 - Of the lane's survivors of run lane-signoff-5 that an input sequence might show, the copy engine's ``object_parity`` held at 0 is caught by the abort of ``tail_copy`` at the end of ``ecc``: the next object, of parity 0, then takes the abort as its own. The dictionary port's word address with bit 2 inverted is the spill of byte 5 into word 3, which goes to word 7 and is lost. Only a beat of fewer than 8 bytes before the last spills, which the Interface does not allow, so no legal input shows it. A stand-in whose first beat holds 6 bytes catches it in ``directed``, since the port packs short beats densely, but the Interface does not promise that packing. The longer answers of ``review_cases`` catch the same inversion in the direct writes to words 4 and 5, which a compliant answer of at most 37 bytes never reaches. The other four cannot change an output, by the reasoning below, which no tool has proved. The decoder's ``ev_free`` held at 1 in the capture of ``ev_low`` only lets ``ev_low`` follow the table while a distance event waits. A distance event never waits: it loads only when the event register is free, which needs the command event before it accepted with no command pending, and only an accepted copy makes a command, so it is accepted in the next cycle unless a fault or an abort cancels it. ``direct_issue`` without ``!abort`` needs a context request while the copy engine aborts. In the aborted object the decoder's ``abort_match`` keeps every command back, and in any later object ``ends_pending`` counts the aborted object's End, which goes out in the cycle before the abort falls. Bit 24 of ``read_pair`` feeds only the headroom of the assertion ``window_read_clearance``, since the read address is bits 10:0 and the count carries only upward. ``plan_quiet`` of an End held at 0 outside an abort lets an End go with a window read in flight. Only context reads can be, and one goes out either at its handover, before its copy is taken, or in the first free slot after the read rule allows it, at least 45 bytes before its copy's last byte, so it returns in 3 or 4 cycles while the End is still behind the copy.
+
+- The lane fix of row T1 removed ``object_parity``, so that survivor is gone. On the fixed RTL the lane's draw at the present seed leaves ``fill`` bit 1 and the word address of the dictionary port and ``job_position`` in the full draw (27 of 30 caught), and ``read_pair``, ``plan_quiet`` and ``ev_free`` in the control draw (17 of 20), in a mutant check of commit 4a3b9f0 outside any release run.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The survivors that the review held unreachable are checked by the proofs in ``tests/proofs`` (``make proofs``, and ``make proofs-controls`` for their controls). Each compares a module with a copy that carries the mutant, with every output compared in every cycle after a reset, both copies starting from one arbitrary state and sharing each macro, whose contents are not modelled. Each proof was also run on a control mutant of the same module that changes an output, and every control but one gave a counterexample. Times are from ``tests/proofs/run_proofs.py -j 4`` at commit 46293f1 of the proofs, and for the two lane proofs again on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof
+     - Assumption
+     - Verdict
+   * - Dictionary port ``fill[1]``
+     - ``dict_port_fill``
+     - every beat but the last holds 8 bytes (Interface)
+     - proved, 18.8 s on the fixed RTL
+   * - Decoder ``job_position`` bit 4
+     - ``decoder_job_position``, ``dispatch_done_position``
+     - J for the dispatch half
+     - proved, 101.5 s on the fixed RTL and 8.9 s
+   * - Context map start on a builder fallback
+     - ``parser_context_map``
+     - none
+     - undecided after 180 s, and after 1,500 s
+   * - Bit window ``head_dry``
+     - ``window_loop_head_dry``
+     - A
+     - proved, 26.1 s
+   * - Block switch ``slot_zero[0]``
+     - ``block_switch_slot``
+     - none
+     - proved, 40.6 s
+   * - Packer ``gathered[1]``
+     - ``out_packer_gathered``
+     - none
+     - proved, 3.1 s
+   * - Table merge
+     - ``table_merge``
+     - none
+     - counterexample at step 3
+   * - Bay ``queue_addr``
+     - ``window_bay_queue``
+     - none
+     - proved, 2.2 s
+   * - Dispatch ``base_word`` bit 9
+     - ``dispatch_base_word``
+     - J
+     - proved, 5.2 s
+
+Assumption J is that the parser answers each grant once and that a lane reports a job done only after the parser's job result for that lane. Assumption A is that the parser starts the bit window only outside a length loop. Neither is proved. ``parser_window_start``, which should prove A, is undecided after 180 s, and its control timed out as well, so it was never seen to fail. The whole-parser proof of ``head_dry`` is undecided too, so the bit window's open order is settled only under A. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot. The table merge mutant steps ``word`` as well as ``left``, so each later word of a fill is written with the previous word's other fields. That differs at the table's ports whenever those fields differed before the fill, and no case yet shows whether a stream reaches it. A proved survivor still counts as a survivor in sign-off's figures.
