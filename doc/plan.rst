@@ -454,7 +454,7 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
 
    * - Bits 43:42
      - Command
-     - Bits 40:0
+     - Bits 41:0
    * - 0
      - Literals
      - Count (1 to 4) in bits 34:32, bytes in bits 31:0, the first in bits 7:0
@@ -468,7 +468,7 @@ The decoder (``lane_decoder``, with the bit reader and the seven table wrappers)
      - End
      - Status in bits 1:0
 
-Bit 41 of every command is the object parity, which flips after each End. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
+Bits that a command does not use are 0. A copy never reaches past the bytes already produced, since its distance is at most the output position (RFC 7932, section 9.2), but it may overlap the bytes that it produces itself.
 
 The decoder tracks the two last output bytes for the literal context. After a copy or a dictionary word the bytes are unknown, and a literal whose block type has unequal context-map entries waits until one of the sources below delivers them. With equal entries the context does not matter, and decoding goes on. The insert-and-copy symbol that follows a copy is decoded during the wait.
 
@@ -495,11 +495,11 @@ For a context read the decoder computes the position of the copy's last byte as 
 
 Whichever source delivers first is used. An answer belongs to the last copy or word before it, and is used only while no literal has come after that copy or word. A literal, a new copy or word, the start of an uncompressed meta-block and the End of the object each drop the answer that the decoder awaits. The answer survives ``mb_done`` between two compressed meta-blocks of one object, because the context runs on across them. When one literal under equal entries follows the copy or word, the next literal's context is that literal and the word's last byte, which no early source gives, and the decoder waits for the drain. The decoder reads ``drained`` only when it has no command pending and pushed none in the previous cycle, because the flag does not yet reflect a command written in that cycle.
 
-On a dictionary reference the decoder takes the word's length from the transform (prefix length, bytes omitted and suffix length, RFC 7932 section 8, in a table of 121 entries) and checks it against the meta-block's remaining length. A word that runs past MLEN ends the object with CORRUPT and sends no request. Otherwise, once ``dreq_busy`` is low and the command port is free, the decoder sends the request (``dreq_valid``, ``dreq_data`` as at the top) and queues the dictionary command with that byte count in the same cycle, without waiting for the response. The count gives the output position and the meta-block's remaining length.
+On a dictionary reference the decoder takes the word's length from the transform (prefix length, bytes omitted and suffix length, RFC 7932 section 8, in a table of 121 entries) and checks it against the meta-block's remaining length. A word that runs past MLEN ends the object with CORRUPT and sends no request. Otherwise, once ``dreq_busy`` is low and the command port is free, the decoder sends the request (``dreq_valid``, ``dreq_data`` as at the top) and queues the dictionary command with that byte count in the same cycle, without waiting for the response. The count gives the output position and the meta-block's remaining length. The decoder also hands the count to the dictionary port with the request (``dreq_size``), and the port takes ``drsp_tail`` from the word's last two bytes, found in the response by that count, so the extra bytes of a longer response never reach the literal context.
 
 The dictionary port holds one response in a buffer of six words of 8 bytes. ``dreq_busy`` rises when the port accepts a request and falls only when the copy engine frees the buffer with ``dbuf_release``, so a second word waits until the first has been written out, and no response overwrites one still unused. The copy engine starts a dictionary command only once the port holds the whole response (``dbuf_ready``), reads it through ``dbuf_index`` and ``dbuf_data`` (in the same cycle), and frees the buffer when it has written the word. A dictionary command that the copy engine drops after an abort also waits for ``dbuf_ready`` before it frees the buffer, because the unit answers every accepted request.
 
-When the copy engine receives an uncorrectable window word, from a copy read or a context read, it sends no further byte of the object, raises ``ecc_abort`` with the object's parity, drops any context read that it has not yet sent, and replaces the status of the object's End with ECC_ERROR. If the decoder is still in that object, it stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read that it has sent for the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
+When the copy engine receives an uncorrectable window word, from a copy read or a context read, it sends no further byte of the object, raises ``ecc_abort``, drops any context read that it has not yet sent, and replaces the status of the object's End with ECC_ERROR. The decoder takes the abort as its own only while every End that it has queued has been sent (``ends_pending`` of 0), because the abort stays up until the aborted object's End is sent, and any End still pending is that object's or a later one's. It then stops, answers its job with ECC_ERROR and ``mb_done_end``, and queues the End. The copy engine sends the End only once every window read that it has sent for the object has returned, and ``ecc_abort`` falls in the cycle after the End is sent, so no late read of the object can reach the next one.
 
 Top datapath
 ------------
@@ -530,6 +530,61 @@ The parser reads the stream header and each meta-block header of the granted lan
 - A FALLBACK for a pool overflow in one code wins over a CORRUPT or a requeue met in the next code.
 - An object whose last meta-block is empty (ISLASTEMPTY) or a metadata block is ended by a kind 2 job with status OK, whose ``mb_pos`` is the bit after that meta-block. Any other kind 2 job has the position where parsing stopped as its ``mb_pos``, or ``grant_pos`` for a lane granted to end a corrupt object.
 - Metadata bytes are skipped by dispatch, and the parser does not check that they are present.
+
+Header parse time
+~~~~~~~~~~~~~~~~~
+
+The parser's time for one header is set by the accepted bounds rather than by the header's length. Every costly part of a header is limited in number, and its cheapest coding takes one bit or none, so a header at all the limits fits in about 700 bytes, far inside the ring. The table gives each part at its limit, with the cycles that the RTL spends on it.
+
+.. list-table:: Longest parse of one header
+   :header-rows: 1
+
+   * - Part
+     - Largest count
+     - Cycles each
+     - Cycles
+   * - Context map entries, read twice when IMTF is clear
+     - 2 x (2,048 + 128)
+     - 4
+     - 17,408
+   * - First-level table writes of a prefix code
+     - 24 codes
+     - 256
+     - 6,144
+   * - Pool entries
+     - 6 x 512
+     - 2
+     - 6,144
+   * - Set-up and row scan of a prefix code
+     - 24 codes
+     - 250
+     - 6,000
+   * - Code lengths, two passes at two a cycle
+     - 2 x 8,992
+     - 0.5
+     - 8,992
+   * - Block-switch and context-map codes
+     - 8 codes
+     - 150
+     - 1,200
+   * - Fields, code length codes, seeks and hand-offs
+     - 
+     - 
+     - 2,000
+   * - Table busy counts left by another lane's last write
+     - 
+     - 
+     - 127
+   * - Total
+     - 
+     - 
+     - 48,015
+
+A context map entry sent as a single value takes 4 cycles: ``S_MAP_DECODE`` waits one cycle for the map unit's held push and one for its write of the value, decodes in the third, and ``S_MAP_SYMBOL`` takes the symbol in the fourth. The length of the entry's code does not change this, and a run of zeros costs less for each entry. A prefix code's 128 first-level words are written one a write at 2 cycles, or by fills, which keep each table of the group busy for 64 cycles (literal group) or 128 (command group) in all. Each pool entry keeps its home table busy for 2 cycles, and a table holds at most 512. A code has at most 256 lengths for each of 16 literal codes, 704 for each of 4 insert-and-copy codes and 520 for each of 4 distance codes (NDIRECT 120 and NPOSTFIX 3). The lengths are counted in full for both passes, although the builder's writes hide most of the second. The set-up and the other parts are taken from the parser's states in a simulation of ``heavy_header``, which measured 34 to 189 cycles for a code's set-up and row scan beyond its writes, the most for a code of 704 lengths, and 1,272 cycles for the fields and hand-offs.
+
+``heavy_header`` keeps every limit of the table but the code lengths (6,043 of 8,992) and NDIRECT, in 674 bytes. Alone on a lane, its first output byte comes 33,528 cycles after its last beat, 70% of the bound. ``header_256``, whose 32,768 bits go mostly to a map read once, takes about 15,000.
+
+A header that its ring cannot complete is requeued, and when another lane's full ring holds up the input, dispatch grants that lane next. Two parses can therefore pass without a stream transfer. The bench fails a run after 105,600 cycles without one: two parses of 48,000 cycles, the bound rounded up, and a fifth of one as margin.
 
 Window store
 ~~~~~~~~~~~~
@@ -1272,7 +1327,7 @@ Verification
 
 The testbench ``dcmp_tb`` is written from the Interface document. It drives every port of ``dcmp_top`` and checks every output byte against the reference model's output for its case, the status of every object, the handshake rules of all four ports, the quiet periods of both resets and the registers. A stand-in for the dictionary and transform unit answers from each case's dictionary file in request order, within 64 cycles. The bench's models of the window macros can invert any bits of the next read of either bank of a bay, which reaches every data and check bit of the SEC-DED code, whereas ``ECC_INJECT`` reaches only data bits 0 and 1.
 
-A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 20,000 cycles while objects are in flight. Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
+A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 105,600 cycles while objects are in flight, the time of two of the longest header parses and a fifth of one (Header parse time). Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1292,17 +1347,23 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``reset_both``
      - The resets apart at power-on, both and each alone in mid-traffic while register accesses wait, and a reset in each cycle of the register transfers between the clocks
    * - ``ecc``
-     - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay
+     - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay. Last, a double error in the final copy of ``tail_copy`` on lane 0, read only once the decoder has gone on to the object behind it, which must decode
    * - ``registers``
      - Reset values, access rules, a write and a read started together, exact object counts, the busy bit and counter clears
    * - ``dict_reset``
      - ``rst_n`` while a dictionary response is due, with the unit kept out of reset
    * - ``ring_order``
-     - A metadata block that fills lane 1's ring while lane 0 sends 300 beats
+     - A metadata block that fills lane 1's ring while lane 0 sends 300 beats. Then ``header_offset_256`` and ``header_offset_257``, whose second headers start inside a ring word and span 256 and 257 ring words from there, and ``heavy_header``, whose parse comes near the longest
    * - ``ring_ends``
      - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
    * - ``review_cases``
-     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with dictionary responses delayed (Design review, C1, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone
+     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone
+
+``review_cases`` prints the number of context reads that the read rule held back and that later went out (``FIGURE review_held_context_reads``) and of dictionary answers that came after the lane had taken the first literal behind their word (``FIGURE review_late_word_answers``), and fails when either is zero. The bench sees neither inside the lane, so both are inferred from the macro models and the dictionary port, with the hazard records that the model writes for each case. A held read counts once its word pair is read more often than the object's copies and its other context reads can account for. An answer counts as late when the lane's staging ring is read at the word after the one holding the literal's last bit no later than the response's last beat reaches the port, since the bit reader asks for a ring word only when it holds at most the word before it. Both counts are therefore lower bounds.
+
+The dictionary stand-in can answer with more bytes than the word holds, 48 to 64 in all, which the lane must drop. ``review_cases`` uses such answers only for objects that take no literal context from a dictionary response (Design review, T2).
+
+Two runs outside the twelve keep the cases of the faults T1 and T2 (Design review), which they showed before the fixes: ``abort_two_ahead``, an abort of ``tail_copy`` after the decoder has gone two objects on, and ``long_responses``, ``small_q11`` with every answer longer than its word.
 
 Every object must end within the bench's watchdog, and each ``single_cut`` and ``single_last`` object must end within 2,000 cycles of the acceptance of its last beat when it is alone, and within 6,000 when three of them arrive together.
 

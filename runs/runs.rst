@@ -549,6 +549,9 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
    * - handoff-4
      - both
      - make handoff from the release layouts, built and read back
+   * - bench-2
+     - both
+     - RTL simulation and mutants
      - 
      - 
      - 
@@ -556,3 +559,25 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-4
+     - bench runs 27.6 s; mutants lane 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20
+     - bench-2
+   * - lane-fix-1
+     - lane
+     - route, views and sign-off timing with the fixes of T1 and T2; electrical group failed (one pin without its buffer)
+     - +22.8
+     - 0
+     - +6.3 (FF)
+     - 
+     - 
+     - 34,252 cells at synthesis, 39,716 at the end
+     - lane-fix-1
+   * - proofs-1
+     - both
+     - proofs of the mutant survivors: eight proved, three undecided, one counterexample
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proofs-1
