@@ -81,7 +81,6 @@ def main():
     parser.add_argument("names", nargs="*")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--controls", action="store_true", help="run the control mutants, which must fail")
-    parser.add_argument("--build", default=str(ROOT / "build" / "proofs"))
     arguments = parser.parse_args()
 
     table = tomllib.loads((PROOFS / "mutants.toml").read_text())
@@ -91,7 +90,8 @@ def main():
         sys.exit("unknown proofs: " + " ".join(unknown))
     tasks = ["control"] if arguments.controls else ["survivor"]
 
-    build = Path(arguments.build)
+    # the .sby files name the mutants' copies under build/proofs, so the folder is fixed
+    build = ROOT / "build" / "proofs"
     if shutil.which("sby") is None:
         sys.exit("sby not found")
 
