@@ -9,3 +9,32 @@ set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.25
+
+# port buffers
+# the repairs after global routing may remove a buffer whose removal helps a path, and on one run
+# (lane-fix-1) that left an input register driven straight from its pin, against the electrical
+# rule that every port meets a buffer first. Each signal input's single buffer or inverter is kept
+# from here on; it is already placed beside its pin, and the repairs may still move or size
+# nothing else on the port's net
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  set master [$inst getMaster]
+  if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::info FLW 981 "$kept input port buffers kept through the repairs"
