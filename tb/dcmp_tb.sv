@@ -1047,6 +1047,40 @@ module dcmp_tb;
     wait_done();
     u_dict.long_percent = 0;
     check_idle_registers_counted();
+    run_seed_cases();
+  endtask
+
+  // Far copies each followed by literals, alone, so that each literal context comes from the copy's
+  // context read. The bound lies between the decode with those answers (5,048 cycles after the last
+  // beat) and one that waits for the copy engine's drain at each copy, which takes 1,100 cycles more.
+  localparam int CONTEXT_ANSWER_LIMIT = 5600;
+
+  task automatic run_seed_cases();
+    int lone_order [0:3];
+    lone_order = '{2, 3, 1, 0};
+    configure_traffic(5, 100);
+    add_watched(0, "context_wait", -1, CONTEXT_ANSWER_LIMIT);
+    wait_done();
+
+    // lone objects on TIDs 2, 3, 1 and 0, so that the output port turns one, two and three TIDs on
+    // with no other beat waiting
+    foreach (lone_order[step]) begin
+      add_named(lone_order[step], "dict_words");
+      wait_done();
+    end
+
+    // on TID 3: a header cut on a beat boundary, and a header of the whole ring behind an object,
+    // whose data starts at the ring base's own address
+    add_watched(3, "single_cut", -1, 6000);
+    add_named(3, "small_q5");
+    add_named(3, "header_256");
+    add_named(3, "dict_words");
+    add_named(2, "metadata_across");
+    add_named(2, "long_then_short");
+    add_named(1, "short_then_long");
+    add_named(1, "long_then_short");
+    wait_done();
+    check_idle_registers_counted();
   endtask
 
   task automatic check_idle_registers_counted();
