@@ -899,6 +899,13 @@ module dcmp_tb;
     add_named(0, "sixteen_codes");
     add_named(1, "sixteen_codes");
     wait_done();
+
+    // switch codes of 1 to 15 bits, of one length and of 34 symbols, on the lanes 2 and 3
+    configure_traffic(5, 100);
+    add_named(2, "switch_deep");
+    add_named(3, "switch_deep");
+    cycle_limit = cycle + 200000;
+    wait_done();
     check_idle_registers_counted();
   endtask
 

@@ -10,6 +10,7 @@ sys.path.insert(0, HERE)
 import brotli  # noqa: E402
 
 import streamwriter  # noqa: E402
+import switch_cases  # noqa: E402
 import textgen  # noqa: E402
 from model.brotli_model import OK, KnownTextMismatch, decode  # noqa: E402
 
@@ -96,7 +97,7 @@ def build_cases():
     cases.append(Case("random", compress(noise, 5), noise, "3 KiB of random bytes"))
     cases.append(Case("repeat", compress(b"a" * 6144, 5), b"a" * 6144, "6 KiB of one byte"))
 
-    for name, build in streamwriter.CASES.items():
+    for name, build in list(streamwriter.CASES.items()) + list(switch_cases.CASES.items()):
         stream, intended = build()
         cases.append(Case(name, stream, intended, build.__doc__.splitlines()[0]))
         if name == "metadata":
