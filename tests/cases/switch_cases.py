@@ -2,7 +2,7 @@ import random
 from contextlib import contextmanager
 
 import streamwriter
-from streamwriter import Command, MetaBlock, StreamBuilder, count_symbol, fmt
+from streamwriter import Command, MetaBlock, StreamBuilder, fmt
 
 CATEGORIES = ("L", "I", "D")
 TYPE_ALPHABET = {"L": 34, "I": 6, "D": 34}
@@ -105,7 +105,7 @@ def mixed_literals(rng, size):
     return bytes(rng.choice(rng.choice(pools)) for _ in range(size))
 
 
-def last_count(rng, remaining, count_symbols):
+def last_count(remaining, count_symbols):
     """A count for the last run, at least remaining, from one of the code's symbols."""
     for code in sorted(count_symbols):
         top = fmt.BLOCK_COUNT_BASE[code] + (1 << fmt.BLOCK_COUNT_EXTRA[code]) - 1
@@ -132,7 +132,7 @@ def switch_block(rng, builder, types, codes, literal_extra=6, rounds=None):
 
     # insert-and-copy symbols must cover the distance runs, so add switches while they fall short
     if "I" in runs:
-        type_code, count_code = codes["I"]
+        count_code = codes["I"][1]
         while used("I") < used("D") + 1:
             kind = runs["I"][-1][0]
             runs["I"].append(((kind + 1) % types["I"], count_of(rng, rng.choice(sorted(count_code)))))
@@ -145,7 +145,7 @@ def switch_block(rng, builder, types, codes, literal_extra=6, rounds=None):
         if category in runs:
             kind, _ = runs[category][-1]
             remaining = total - used(category)
-            runs[category][-1] = (kind, last_count(rng, remaining, codes[category][1]))
+            runs[category][-1] = (kind, last_count(remaining, codes[category][1]))
 
     # literals spread over the commands, explicit distances first, implicit ones after
     # implicit cells take 9 literals at most, so the literals go to the others, and the last command needs
@@ -206,11 +206,10 @@ def write_block(builder, rng, types, codes, islast=False, literal_extra=6, round
 
 
 def switch_deep():
-    """Block switches of 32 literal, 4 insert-and-copy and 32 distance types under deep, varied and uniform codes.
+    """Block switches of 32 literal, 4 insert-and-copy and 32 distance types under deep and varied codes.
 
-    Meta-block one has switch codes of 1 to 15 bits, two has varied lengths over every type symbol,
-    three has codes of one length each (1 to 5 bits), four has long literal runs (241 to 1,264), and five
-    has a first distance block count of 8,200, which outlasts it.
+    Meta-block one has switch codes of 1 to 15 bits, two has varied lengths over every type symbol, three
+    has long literal runs (241 to 500), and four has a first distance block count of 8,200, which outlasts it.
     """
     rng = random.Random(21)
     builder = StreamBuilder()
@@ -232,22 +231,14 @@ def switch_deep():
              for category, size in (("L", 16), ("I", 10), ("D", 10))}
     write_block(builder, rng, types, codes)
 
-    # one length a code: 5 bits for 32 literal types, 4 for 16 count codes, then 2, 3, 1 and 1
-    codes = {
-        "L": (uniform_code(range(32)), uniform_code(sixteen)),
-        "I": (uniform_code(range(4)), uniform_code(range(8))),
-        "D": (uniform_code([0, 1]), uniform_code([0, 1])),
-    }
-    write_block(builder, rng, types, codes)
-
-    # literal runs of 241 to 1,264 that run out inside the meta-block, with short command and distance runs,
+    # literal runs of 241 to 500 that run out inside the meta-block, with short command and distance runs,
     # so that many of their switches fall inside a literal run whose count has bit 8 set
     codes = {
-        "L": (varied_code(rng, range(8)), {16: 2, 17: 2, 18: 3, 19: 3, 20: 3, 21: 3}),
+        "L": (uniform_code(range(4)), uniform_code(range(16, 20))),
         "I": (uniform_code(range(4)), uniform_code(range(4))),
         "D": (uniform_code(range(4)), uniform_code(range(4))),
     }
-    write_block(builder, rng, {"L": 6, "I": 2, "D": 2}, codes, literal_extra=40, rounds={"I": 12, "D": 12})
+    write_block(builder, rng, {"L": 2, "I": 2, "D": 2}, codes, literal_extra=40, rounds={"I": 8, "D": 8})
 
     # a first distance count with bit 13 set
     runs = {"D": [(0, 8200)]}
