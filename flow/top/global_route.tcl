@@ -27,7 +27,7 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 
 # electrical and timing repair on the global routes, each followed by legal placement and the
 # routes of the nets that it touched
-repair_design
+repair_design -case_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${congestion}_repair_design.rpt

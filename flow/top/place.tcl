@@ -54,10 +54,37 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
 save_stage global_placed
 
 # electrical repair and legal placement
-# scan_en is held by case analysis and gets its buffer tree only with -case_ports
+# scan_en is held by case analysis and gets its buffer tree only with -case_ports. The repair aims
+# 15% under the slew limit, since this is the scan enable tree's last repair and sign-off's
+# extraction read its slews up to 8% above the flow's estimates
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 15
 detailed_placement
+
+# the scan enable tree keeps the sizes that this repair gave it. Later repairs see it held by
+# case analysis and sized its buffers down (one from x8 to x2, leaving 28 scan enables at 349 ps
+# against the 320 ps limit in sign-off's extraction)
+set tree [list [[ord::get_db_block] findBTerm scan_en]]
+set kept 0
+while {[llength $tree] > 0} {
+  set object [lindex $tree 0]
+  set tree [lrange $tree 1 end]
+  set net [$object getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    incr kept
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend tree $output
+      }
+    }
+  }
+}
+utl::info FLW 982 "$kept buffers of the scan enable tree kept at their sizes"
 save_stage repaired
 
 # setup repair
