@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10, and the bench cases written for the mutant survivors of runs lane-signoff-5 and top-signoff-6 added T1 and T2. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 59 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10, and the bench cases written for the mutant survivors of runs lane-signoff-5 and top-signoff-6 added T1 and T2. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 63 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ The survivors that the review held unreachable are checked by the proofs in ``te
    * - Table merge
      - ``table_merge``
      - none
-     - counterexample at step 3
+     - proved, 6.9 s, for the mutant in the logic of ``left`` alone
    * - Bay ``queue_addr``
      - ``window_bay_queue``
      - none
@@ -267,4 +267,111 @@ The survivors that the review held unreachable are checked by the proofs in ``te
      - J
      - proved, 5.2 s
 
-Assumption J is that the parser answers each grant once and that a lane reports a job done only after the parser's job result for that lane. Assumption A is that the parser starts the bit window only outside a length loop. Neither is proved. ``parser_window_start``, which should prove A, is undecided after 180 s, and its control timed out as well, so it was never seen to fail. The whole-parser proof of ``head_dry`` is undecided too, so the bit window's open order is settled only under A. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot. The table merge mutant steps ``word`` as well as ``left``, so each later word of a fill is written with the previous word's other fields. That differs at the table's ports whenever those fields differed before the fill, and no case yet shows whether a stream reaches it. A proved survivor still counts as a survivor in sign-off's figures.
+Assumption J is that the parser answers each grant once and that a lane reports a job done only after the parser's job result for that lane. Assumption A is that the parser starts the bit window only outside a length loop. Neither is proved. ``parser_window_start``, which should prove A, is undecided after 180 s, and its control timed out as well, so it was never seen to fail. The whole-parser proof of ``head_dry`` is undecided too, so the bit window's open order is settled only under A. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot. The first table merge proof gave its mutant to ``word`` as well as ``left``, so each later word of a fill was written with the previous word's other fields, and it gave a counterexample at the table's ports. Sign-off's mutant changes the condition in the logic of ``left`` alone, as its report says. The proof now carries that mutant, in which ``left`` counts down in the read cycle before each merge rather than in the merge itself, so it holds the same value at every merge that ends the fill. It is proved, and its control still gives a counterexample. A proved survivor still counts as a survivor in sign-off's figures.
+
+Draws with seeds 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case above was written against the draw of sign-off's default seed. The mutant check was then run once with ``--seed 2`` and once with ``--seed 3`` at both levels on commit 431be8a (run seeds-1), and all four full draws fell below sign-off's 85% (lane 25 and 22 of 30, top 24 and 22 of 30), while every control draw met its 70%. The survivors were taken in turn. Two cases were added for them: ``switch_deep`` at the end of ``directed`` (block switches of 32 literal, 4 command and 32 distance types, with switch codes of 1 to 15 bits, literal runs that end inside the meta-block and a first distance count of 8,200), and the last part of ``review_cases`` (a bound of 5,600 cycles from ``context_wait``'s last input beat to its end, which takes 5,048, and cut, whole-ring and dictionary objects on TID 3). Catches were seen in simulations of sign-off's own mutant builds of the two draws. Reasons marked as reasoned were not proved by a tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Case, or why none
+   * - lane 2, 3
+     - literal context, bit 2 of ``p2`` inverted in the compare ``p2 <= 15`` of the signed mode
+     - None can exist: bits 7 to 4 alone decide the compare.
+   * - lane 2, 14
+     - copy engine, ``context_low_bad`` cleared to 1 on a low context answer
+     - ``review_cases``, the bound on ``context_wait``
+   * - lane 2, 16
+     - copy engine, ``plan_quiet`` after a residue
+     - Reasoned as for the default draw's ``plan_quiet`` above.
+   * - lane 2, 18
+     - bit reader, bit 94 of ``wide_code`` inverted in the shift
+     - Reasoned: the bit reaches the window only after a command with 25 or more extra bits, and the next symbol reads only window bits 0 to 30, which are refilled from the word pair in that cycle.
+   * - lane 2, 21, lane 3, 21, top 2, 21, top 3, 3
+     - dictionary port, spill of a short beat (a word address bit, ``placed_mask``, the word compare)
+     - Each needs a response beat shorter than 8 bytes before the last, which the Interface forbids (as the default draw's word address).
+   * - lane 2, 91
+     - decoder, ``expect_window`` held at 0
+     - ``review_cases``, the bound on ``context_wait``
+   * - lane 2, 92
+     - decoder, ``stage == CS_WORD`` held at 0 in ``cancel_now``
+     - Open. It needs an uncorrectable window read while a dictionary word waits; no case found.
+   * - lane 2, 95
+     - decoder, ``hold_requests`` held at 0
+     - Open. It needs a read-ahead of more than one ring word while a word that ends the meta-block waits; slow dictionary answers did not show it.
+   * - lane 2, 96
+     - copy engine, bit 18 of ``read_pair`` inverted in the count
+     - Reasoned as for bit 24 above: the read address is bits 10 to 0 and the count carries only upward.
+   * - lane 2, 97
+     - block switch, the write of a block count held at 0
+     - ``switch_deep``
+   * - lane 3, 13
+     - table 0's macro enable held at 1
+     - Reasoned: the extra reads come only while the decoder is idle or copies an uncompressed block, and no output takes them.
+   * - lane 3, 14
+     - decoder, bit 13 of the first distance count held at 0
+     - ``switch_deep``
+   * - lane 3, 16
+     - block switch, bit 11 of ``distance`` held at 0 in ``hit_zero``
+     - Reasoned: for a complete code the distance from a length's first code is at most 34, and the parser refuses incomplete codes.
+   * - lane 3, 23, top 3, 14
+     - block switch, ``code_counts`` of one length held at 0 in ``single``
+     - Reasoned: ``single`` changes only for a code whose codewords all have one length of 10 or 12 bits, which no complete code of at most 34 symbols has. The element order of the array in the netlist was read, not proved.
+   * - lane 3, 26
+     - decoder, ``symbol_release`` on a word that ends the object
+     - Reasoned: ``cancel_now`` is set in the same cycle, and ``symbol_halt`` overrides the release.
+   * - lane 3, 27
+     - block switch, bit 1 of ``symbol_zero`` held at 0
+     - ``switch_deep``
+   * - lane 3, 28
+     - decoder, address bit 0 of the second context mode word held at 1
+     - Seen only at the lane's ports: the parser writes the mode words in order while the lane waits, so word 1 overwrites the copy before any read, and with 8 literal types or fewer a higher type is a switch fault.
+   * - lane 3, 102
+     - block switch, the block compare inverted in the count write
+     - ``switch_deep``
+   * - lane 3, 106
+     - decoder, bit 8 of ``literal_count`` held at 0 while switch extra bits wait
+     - Open. It depends on the bit reader's timing: a larger early form of ``switch_deep`` caught it once, and the committed form does not.
+   * - top 2, 4, top 2, 108, top 3, 21
+     - dispatch, the ``PARSING`` and ``RESULT_METADATA`` matches of ``done_early_end_next`` and ``base_set``
+     - Open. Objects of a long and a short meta-block and a metadata header across a ring word (``review_cases``) gave the same cycles; whether a lane can end a job before the parser's result was not settled.
+   * - top 2, 7
+     - dictionary arbiter, bit 6 of the drain count held at 1
+     - Reasoned: the count then runs from 65 to 127 and 64, the same 64 steps.
+   * - top 2, 9
+     - lane 3's block switch, the length compare of its count
+     - ``switch_deep``
+   * - top 2, 15
+     - lane 3's packer, bit 1 of ``flush_status`` held at 0
+     - Open. A CORRUPT end waits for the packed bytes, so it carries none; an ECC_ERROR end with bytes still packed on TID 3 was not tried.
+   * - top 2, 18
+     - ring 3, bit 1 of the request address inverted in ``lane_at_base``
+     - ``review_cases``, the TID 3 objects
+   * - top 2, 92, top 3, 94
+     - lane 2's block switch, the block compare of the symbol write held at 0 and at 1
+     - ``switch_deep``
+   * - top 2, 98
+     - length loop, ``staged_valid`` held at 1 in ``new_run_value``
+     - Reasoned: the staged value differs from the run value only after a spill, and no group is taken until that run ends.
+   * - top 3, 10
+     - lane 1's distance decode, ``word_bits == 0`` held at 0
+     - Reasoned: a word length outside 4 to 24 is a fault before the word stage.
+   * - top 3, 12
+     - ring 3, ``rsp_last`` held at 0
+     - ``review_cases``, the cut header on TID 3
+   * - top 3, 25
+     - output merge, a lane's beat held invalid in ``found``
+     - Reasoned: only the turn between two lanes that both hold a beat changes, and the bench checks each stream's bytes, not the order of beats between streams.
+   * - top 3, 100
+     - lane 1's packer, the reset value of ``flush_pending``
+     - The reset value is already 0.
+   * - top 3, 13, 24, 99, 105, 107
+     - parser ``outputs_idle``, arbiter ``older[1]``, lane 1's ``command_invalid``, the window's ``at_limit``, lane 0's ``switch_fault``
+     - Open, not traced for lack of time.
+
+The new cases catch 11 of the 42 survivors. Twelve remain open, five of them not traced and seven traced only in part, and the other 19 are reasoned, need a beat that the Interface forbids, or cannot change the result. The caught counts of the two draws on the bench with these cases are in run seeds-1.
