@@ -581,3 +581,33 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - proofs-1
+   * - seeds-1
+     - both
+     - mutant checks with seeds 2 and 3; every full draw under the bar (lane 25 and 22 of 30, top 24 and 22 of 30)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - seeds-1
+   * - lane-fix-2
+     - lane
+     - route, views and sign-off timing with the input buffers kept; timing group passed
+     - +22.4
+     - 0
+     - +10.2 (FF)
+     - none
+     - not run
+     - 34,252 cells at synthesis, 39,367 at the end
+     - top-scan-1
+   * - top-scan-1
+     - top
+     - four layouts on lane-fix-2 and sign-off timing; the last passed the electrical group
+     - +34.8
+     - 0
+     - +14.4 (FF)
+     - none
+     - not run
+     - 60,900 cells at the end (flow's count)
+     - top-scan-1
