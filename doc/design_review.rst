@@ -287,8 +287,8 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - copy engine, ``context_low_bad`` cleared to 1 on a low context answer
      - ``review_cases``, the bound on ``context_wait``
    * - lane 2, 16
-     - copy engine, ``plan_quiet`` after a residue
-     - Reasoned as for the default draw's ``plan_quiet`` above.
+     - copy engine, ``plan_quiet`` held at 1 after a residue
+     - ``review_cases``, in the check of commit b7b1cf0, although no part of it was written for this mutant and the review had taken it for the default draw's ``plan_quiet``
    * - lane 2, 18
      - bit reader, bit 94 of ``wide_code`` inverted in the shift
      - Reasoned: the bit reaches the window only after a command with 25 or more extra bits, and the next symbol reads only window bits 0 to 30, which are refilled from the word pair in that cycle.
@@ -374,4 +374,4 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - parser ``outputs_idle``, arbiter ``older[1]``, lane 1's ``command_invalid``, the window's ``at_limit``, lane 0's ``switch_fault``
      - Open, not traced for lack of time.
 
-The new cases catch 11 of the 42 survivors. Twelve remain open, five of them not traced and seven traced only in part, and the other 19 are reasoned, need a beat that the Interface forbids, or cannot change the result. The caught counts of the two draws on the bench with these cases are in run seeds-1.
+The mutant checks of both draws at commit b7b1cf0 (run seeds-1) confirm that the new cases catch 12 of the 42 survivors, the 11 they were written for and lane 2's number 16. Twelve remain open, five of them not traced and seven traced only in part, and the other 18 are reasoned, need a beat that the Interface forbids, or cannot change the result. The seed 2 draws now meet both bars at both levels. The seed 3 full draws still miss them (lane 24 and top 23 of 30). The caught counts of the two draws on the bench with these cases are in run seeds-1.

@@ -9,25 +9,41 @@ Every test of the benches was written against the draw of sign-off's default see
    :header-rows: 1
 
    * - Level and seed
-     - Full draw
-     - Control draw
-   * - Lane, default seed (CI of commit 431be8a)
-     - 27 of 30, 90.0%
-     - 17 of 20, 85%
+     - Full draw, commit 431be8a
+     - Control draw, commit 431be8a
+     - Full draw, commit b7b1cf0
+     - Control draw, commit b7b1cf0
+   * - Lane, default seed
+     - 27 of 30, 90.0% (CI)
+     - 17 of 20, 85% (CI)
+     - in release-5
+     - in release-5
    * - Lane, seed 2
      - 25 of 30, 83.3%, fails
      - 15 of 20, 75%
+     - 27 of 30, 90.0%
+     - 17 of 20, 85%
    * - Lane, seed 3
      - 22 of 30, 73.3%, fails
      - 18 of 20, 90% (one more proved equivalent by sign-off)
-   * - Top, default seed (CI of commit 431be8a)
-     - 26 of 30, 86.7%
-     - 17 of 20, 85%
+     - 24 of 30, 80.0%, fails
+     - 19 of 20, 95% (one more proved equivalent)
+   * - Top, default seed
+     - 26 of 30, 86.7% (CI)
+     - 17 of 20, 85% (CI)
+     - in release-5
+     - in release-5
    * - Top, seed 2
      - 24 of 30, 80.0%, fails (two more proved equivalent by sign-off)
      - 17 of 20, 85%
+     - 26 of 30, 86.7% (two more proved equivalent)
+     - 18 of 20, 90%
    * - Top, seed 3
      - 22 of 30, 73.3%, fails (one more set aside by sign-off's rule and redrawn)
      - 15 of 20, 75% (one more proved equivalent by sign-off)
+     - 23 of 30, 76.7%, fails (one more set aside)
+     - 16 of 20, 80% (one more proved equivalent)
 
 All four new full draws miss the bar, and every control draw meets its own. Of the 42 survivors, 14 lie in the block switch, the literal context and the decoder's block counts, where the benches run few block types, short block counts and no literal block type above 7. The rest spread over the copy engine, the dictionary port and arbiter, the parser's window, dispatch and the output merge. Each survivor, with the case written for it or the reason that none was, is in the design review (Weaknesses of the tests, Draws with seeds 2 and 3).
+
+The same four checks ran again at commit b7b1cf0, which adds ``switch_deep`` and the last part of ``review_cases`` for these survivors, in a clean clone with ``-j 2`` under ``nice`` beside release-5 (1,015, 1,178, 2,271 and 2,733 s). Each catch that the design review gives for a new case showed up, and one more: the lane's seed 2 number 16 (``plan_quiet`` held at 1 after a residue) fell to ``review_cases``. The seed 2 draws now meet both bars at both levels, and the seed 3 full draws still miss, the lane by two mutants and the top by three.
