@@ -611,3 +611,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - not run
      - 60,900 cells at the end (flow's count)
      - top-scan-1
+   * - proofs-2
+     - both
+     - proofs of the mutant survivors: ten proved, assumption A among them, two whole-parser proofs undecided, every control gave a counterexample
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - proofs-2
