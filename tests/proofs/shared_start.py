@@ -98,6 +98,7 @@ def gold_bit(nets, names, bit):
 
 def main():
     source, target, top = sys.argv[1], sys.argv[2], sys.argv[3]
+    check_pairs = "--check-pairs" in sys.argv[4:]
     design = json.load(open(source))
     modules = design["modules"]
     netlist = Netlist(modules[top])
@@ -133,6 +134,7 @@ def main():
         return raw
 
     tied = free = 0
+    pairs = {}
     for bit in list(flip_flop_of):
         partner = gold_bit(nets, names, bit)
         if partner is None or partner == bit:
@@ -147,6 +149,16 @@ def main():
         else:
             netlist.buffer([partner], start)
         tied += 1
+        name = next((n for n, _ in names.get(bit, []) if partner_name(n)), str(bit))
+        gate_bits, gold_bits = pairs.setdefault(name, ([], []))
+        gate_bits.append(bit)
+        gold_bits.append(partner)
+
+    # with --check-pairs every pair must still hold one value after the first step
+    if check_pairs:
+        for name, (gate_bits, gold_bits) in sorted(pairs.items()):
+            same = netlist.binary("$eq", gate_bits, gold_bits)
+            netlist.check(netlist.binary("$logic_or", first, same), "same value " + name)
 
     # macros
     macros = 0
@@ -186,7 +198,8 @@ def main():
     for name in [n for n, m in modules.items() if m.get("attributes", {}).get("blackbox")]:
         del modules[name]
 
-    print("shared_start: {} flip-flop bits tied, {} left free, {} macros shared".format(tied, free, macros))
+    print("shared_start: {} flip-flop bits tied, {} left free, {} macros shared, {} pairs checked".format(
+        tied, free, macros, len(pairs) if check_pairs else 0))
     if free:
         sys.exit("shared_start: flip-flops of the mutant without a partner in the original")
     json.dump(design, open(target, "w"), indent=1)

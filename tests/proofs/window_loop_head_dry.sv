@@ -19,8 +19,7 @@ module window_loop_head_dry (
   input  logic         replay,
   input  logic         row_full,
   input  logic [9:0]   alphabet,
-  input  logic         abort,
-  input  logic         reset_replay
+  input  logic         abort
 );
 
   (* keep *) logic started = 1'b0;
@@ -58,13 +57,6 @@ module window_loop_head_dry (
   } ports_t;
 
   ports_t       gold, gate;
-
-  // In the reset cycle the copies' head_dry can differ in an arbitrary start state. A starving
-  // front state then holds every window and loop input but replay, and loop_start is low in
-  // both copies, so the mutant copy takes its own replay there.
-  logic         gate_replay;
-
-  assign gate_replay = (first && !loop_start) ? reset_replay : replay;
   logic [149:0] gold_counts, gate_counts;
 
   dcmp_parser_bit_window gold_window (
@@ -141,7 +133,7 @@ module window_loop_head_dry (
     .have         (gate.have),
     .clc_start,
     .hskip        (gate.bits[1:0]),
-    .loop_start, .replay (gate_replay), .row_full, .alphabet, .abort,
+    .loop_start, .replay, .row_full, .alphabet, .abort,
     .take_valid   (gate.loop_take_valid),
     .take         (gate.loop_take),
     .speculate    (gate.speculate),
@@ -162,8 +154,8 @@ module window_loop_head_dry (
   always_comb begin
     if (first) assume (rst);
 
-    // The parser starts the window only outside a length loop, which parser_window_start proves
-    // from the cycle after reset on. The reset cycle is left free, since its start state is arbitrary.
+    // The parser starts the window only outside a length loop. parser_window_start proves it from
+    // the cycle after reset on, so the reset cycle is left free.
     if (start && !first) assume (!gold.speculate);
 
     if (!first) begin
