@@ -221,7 +221,7 @@ The following weaknesses were found while the top-level vectors of ``review_case
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors that the review held unreachable are checked by the proofs in ``tests/proofs`` (``make proofs``, and ``make proofs-controls`` for their controls). Each compares a module with a copy that carries the mutant, with every output compared in every cycle after a reset, both copies starting from one arbitrary state and sharing each macro, whose contents are not modelled. ``parser_window_start`` instead proves a property of one copy of the parser, assumption A below. Each proof was also run on a control mutant of the same module that changes an output, and every control gave a counterexample in run proofs-2. Times are from ``tests/proofs/run_proofs.py -j 4`` at commit 46293f1 of the proofs, and for the two lane proofs again on the fixed RTL.
+The survivors that the review held unreachable are checked by the proofs in ``tests/proofs`` (``make proofs``, and ``make proofs-controls`` for their controls). Each compares a module with a copy that carries the mutant, with every output compared in every cycle after a reset, both copies starting from one arbitrary state and sharing each macro, whose contents are not modelled. ``parser_window_start`` instead proves a property of one copy of the parser, assumption A below, and ``parser_head_dry_reset`` checks the reset cycle alone. Each proof was also run on a control mutant of the same module that changes an output, and every control gave a counterexample in run proofs-2. Times are from ``tests/proofs/run_proofs.py -j 4`` at commit 46293f1 of the proofs, and for the two lane proofs again on the fixed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +243,9 @@ The survivors that the review held unreachable are checked by the proofs in ``te
      - none
      - undecided after 180 s, and after 1,500 s
    * - Bit window ``head_dry``
-     - ``window_loop_head_dry``, ``parser_window_start``
+     - ``window_loop_head_dry``, ``parser_window_start``, ``parser_head_dry_reset``
      - A, proved by ``parser_window_start``
-     - proved, 22.6 s and 4.3 s (run proofs-2), with the reset cycle read from the RTL. ``parser_head_dry`` over the whole parser is undecided
+     - proved, 17.2 s, 4.4 s and 90.6 s (run proofs-2), with their composition argued. ``parser_head_dry`` over the whole parser is undecided
    * - Block switch ``slot_zero[0]``
      - ``block_switch_slot``
      - none
@@ -269,7 +269,7 @@ The survivors that the review held unreachable are checked by the proofs in ``te
 
 Assumption J is that the parser answers each grant once and that a lane reports a job done only after the parser's job result for that lane. It is not proved.
 
-Assumption A is that the parser starts the bit window only outside a length loop, in every cycle after the reset cycle. ``parser_window_start`` proves it over the whole parser by induction of depth 2 in the SMT solver (4.3 s in run proofs-2), where PDR had been undecided after 180 s (run proofs-1). The window is started only in ``S_IDLE`` on a grant and in ``S_SEEK``, and the length loop speculates only in its loop phase. That phase is entered from ``S_LOOP_WAIT`` and from the skip before a replay, and a job ended inside it always aborts, which resets the loop. The property alone is not inductive (its induction fails in 6 s in run proofs-2), so five helper invariants are asserted and proved with it.
+Assumption A is that the parser starts the bit window only outside a length loop, in every cycle after the reset cycle. ``parser_window_start`` proves it over the whole parser by induction of depth 2 in the SMT solver (4.4 s in run proofs-2), where PDR had been undecided after 180 s (run proofs-1). The window is started only in ``S_IDLE`` on a grant and in ``S_SEEK``, and the length loop speculates only in its loop phase. That phase is entered from ``S_LOOP_WAIT`` and from the skip before a replay, and a job ended inside it always aborts, which resets the loop. The property alone is not inductive (its induction fails in 6 s, run proofs-2), so five helper invariants are asserted and proved with it.
 
 .. list-table::
    :header-rows: 1
@@ -287,13 +287,13 @@ Assumption A is that the parser starts the bit window only outside a length loop
    * - in ``S_SEND`` the loop phase is held only while ``aborting`` is set
      - such an end aborts in the first cycle of ``S_SEND``
 
-The control of ``parser_window_start`` lets the loop speculate while idle as well, and gives a counterexample at step 1 in 6 s. With the helpers left out, the same control fails the property itself at step 1.
+The control of ``parser_window_start`` lets the loop speculate while idle as well, and gives a counterexample at step 1 in 4.1 s. With the helpers left out, the same control fails the property itself at step 1.
 
-With A proved, the ``head_dry`` survivor is settled by composition, and the bit window's open order with it. ``window_loop_head_dry`` leaves free every input that the parser drives into the window and the loop, shares each of them between the two copies, and compares every output of both. The rest of the parser is the same logic in both copies, with one start state and no combinational loop, so equal window and loop outputs give equal parser outputs. For this, A must hold for the original copy's own ``speculate``, in every cycle after the reset cycle, from any start state and for any inputs of the parser, which is what ``parser_window_start`` proves. ``window_loop_head_dry`` therefore assumes A only from the second cycle on. In the reset cycle the two copies' ``head_dry`` can still differ from an arbitrary start state. A starving front state then differs from a running one only in the loop's ``replay`` input, with ``loop_start`` low in both, and in the end fields, which registers take only outside reset. The proof gives the mutant copy its own ``replay`` in that cycle, and it is still proved (22.6 s). The step from the front state machine to those two differences was read from the RTL and is not checked by a tool. The whole-parser proof ``parser_head_dry`` is still undecided after 180 s. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot.
+With A proved, the ``head_dry`` survivor is settled by three proofs together, and the bit window's open order with it. In the reset cycle the two parsers' ``head_dry`` can differ from an arbitrary start state. ``parser_head_dry_reset`` shows that every register of the two parsers (2,862 flip-flop bits) still holds one value in the second cycle. From there on ``window_loop_head_dry`` applies. It leaves free every input that the parser drives into the window and the loop, shares each of them between the two copies, compares every output of both, and assumes A from the second cycle on. ``head_dry`` is only an output of the window, so both copies of the window and loop take the same state from the reset cycle, and that proof's start covers every state that the parser holds after it. The rest of the parser is the same logic in both copies, in one state and with no combinational loop, so equal window and loop outputs give equal parser outputs. For this, A must hold for the original copy's own ``speculate`` in every cycle after the reset cycle, from any start state and for any inputs of the parser, which is what ``parser_window_start`` proves. The composition of the three proofs is argued here and not checked by a tool. The whole-parser proof ``parser_head_dry`` is still undecided after 180 s. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot.
 
 The first table merge proof gave its mutant to ``word`` as well as ``left``, so each later word of a fill was written with the previous word's other fields, and it gave a counterexample at the table's ports. Sign-off's mutant changes the condition in the logic of ``left`` alone, as its report says. The proof now carries that mutant, in which ``left`` counts down in the read cycle before each merge rather than in the merge itself, so it holds the same value at every merge that ends the fill. It is proved, and its control still gives a counterexample. A proved survivor still counts as a survivor in sign-off's figures.
 
-``parser_context_map`` is still undecided. Its mutant starts the context map only in the cycle that the front state machine first sees a builder fallback. The job then ends, and the abort two cycles later clears the map's active state, while every map register that the abort leaves is set again by the next start or written before it is next read. The restart can therefore change an output only if the original map would still write a word in those two cycles. The only map that is still written while a later code is read and built is a zero-filled distance map (one distance tree), of up to 32 words at two cycles each, and a fallback needs a code whose second-level entries overflow the builder's pool of 512. So the survivor turns on whether the first literal code can overflow the pool within about 64 cycles of the distance map's start. This was read from the RTL and is neither proved nor shown by a trace. A bounded check of that race, or a case that builds it, is open.
+``parser_context_map`` is still undecided. Its mutant starts the context map only in the cycle that the front state machine first sees a builder fallback. The job then ends, and the abort two cycles later clears the map's active state, while every map register that the abort leaves is set again by the next start or written before it is next read. The restart can therefore change an output only if the original map would still write a word in those two cycles. The only map that is still written while a later code is read and built is a zero-filled distance map (one distance tree), of up to 32 words. A fallback needs a code whose second-level entries overflow the builder's pool of 512. Map words wait behind every builder write, so the table writes of an earlier code, a simple literal code for example, can hold the map back while an overflowing command code is read, and the race looks reachable at the parser's table port. This was read from the RTL and is neither proved nor shown by a trace. A BMC search from reset for its start (a fallback seen while the map is active and not done) found none within 60 cycles in 400 s (run proofs-2), which says little, since such a trace is far longer. A case that builds the race, or a proof that rules it out, is open.
 
 Draws with seeds 2 and 3
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -613,7 +613,7 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - top-scan-1
    * - proofs-2
      - both
-     - proofs of the mutant survivors: ten proved, assumption A among them, two whole-parser proofs undecided, every control gave a counterexample
+     - proofs of the mutant survivors: eleven proved, assumption A and the reset cycle of head_dry among them, two whole-parser proofs undecided, every control gave a counterexample
      - 
      - 
      - 
