@@ -289,7 +289,7 @@ Assumption A is that the parser starts the bit window only outside a length loop
 
 The control of ``parser_window_start`` lets the loop speculate while idle as well, and gives a counterexample at step 1 in 4.1 s. With the helpers left out, the same control fails the property itself at step 1.
 
-With A proved, the ``head_dry`` survivor is settled by three proofs together, and the bit window's open order with it. In the reset cycle the two parsers' ``head_dry`` can differ from an arbitrary start state. ``parser_head_dry_reset`` shows that every register of the two parsers (2,862 flip-flop bits) still holds one value in the second cycle. From there on ``window_loop_head_dry`` applies. It leaves free every input that the parser drives into the window and the loop, shares each of them between the two copies, compares every output of both, and assumes A from the second cycle on. ``head_dry`` is only an output of the window, so both copies of the window and loop take the same state from the reset cycle, and that proof's start covers every state that the parser holds after it. The rest of the parser is the same logic in both copies, in one state and with no combinational loop, so equal window and loop outputs give equal parser outputs. For this, A must hold for the original copy's own ``speculate`` in every cycle after the reset cycle, from any start state and for any inputs of the parser, which is what ``parser_window_start`` proves. The composition of the three proofs is argued here and not checked by a tool. The whole-parser proof ``parser_head_dry`` is still undecided after 180 s. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot.
+With A proved, the ``head_dry`` survivor is settled by three proofs together, and the bit window's open order with it. In the reset cycle the two parsers' ``head_dry`` can differ from an arbitrary start state. ``parser_head_dry_reset`` shows that every register of the two parsers (2,862 flip-flop bits) still holds one value in the second cycle. From there on ``window_loop_head_dry`` applies. It leaves free every input that the parser drives into the window and the loop, shares each of them between the two copies, compares every output of both, and assumes A from the second cycle on. ``head_dry`` is only an output of the window, so both copies of the window and loop take the same state from the reset cycle, and that proof's start covers every state that the parser holds after it. The rest of the parser is the same logic in both copies, in one state and with no combinational loop (the SCC pass of ``parser_head_dry_reset`` finds none), so equal window and loop outputs give equal parser outputs. For this, A must hold for the original copy's own ``speculate`` in every cycle after the reset cycle, from any start state and for any inputs of the parser, which is what ``parser_window_start`` proves. The composition of the three proofs is argued here and not checked by a tool. The whole-parser proof ``parser_head_dry`` is still undecided after 180 s. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot.
 
 The first table merge proof gave its mutant to ``word`` as well as ``left``, so each later word of a fill was written with the previous word's other fields, and it gave a counterexample at the table's ports. Sign-off's mutant changes the condition in the logic of ``left`` alone, as its report says. The proof now carries that mutant, in which ``left`` counts down in the read cycle before each merge rather than in the merge itself, so it holds the same value at every merge that ends the fill. It is proved, and its control still gives a counterexample. A proved survivor still counts as a survivor in sign-off's figures.
 

@@ -34,7 +34,7 @@ Cause and fix
 
 PDR on the whole parser was undecided for ``parser_window_start`` after 180 s in run proofs-1. The property holds for a simple reason. The window is started only in ``S_IDLE`` and ``S_SEEK``, the loop speculates only in its loop phase, and that phase is held only in ``S_SKIP``, ``S_LOOP``, ``S_END`` and ``S_SEND``. The property alone is not inductive, because an arbitrary state can hold the loop phase in ``S_IDLE``. Five helper invariants make it so, each asserted beside the property, and the copy's probe outputs carry the states and registers that they name. The proof is now 2-step induction in the SMT solver (Yices). Its old control let the loop speculate in the done phase, which a trace reaches only after a whole first pass of a code. The new control lets it speculate while idle, which a grant meets in the first cycle. Its counterexample breaks the first helper (line 55), which every break of the property also breaks in the same step, and without the helpers the property itself fails at step 1 (below).
 
-``window_loop_head_dry`` assumed A in every cycle, the reset cycle too, which ``parser_window_start`` does not prove. It now assumes A from the second cycle on. The reset cycle is covered by ``parser_head_dry_reset`` instead, the ``head_dry`` miter over the whole parser run for two cycles, in which ``shared_start.py --check-pairs`` asserts that all 2,862 flip-flop bits (352 registers) of the two copies agree in the second cycle. Its control resets ``map_active`` to 1 in the mutant copy.
+``window_loop_head_dry`` assumed A in every cycle, the reset cycle too, which ``parser_window_start`` does not prove. It now assumes A from the second cycle on. The reset cycle is covered by ``parser_head_dry_reset`` instead, the ``head_dry`` miter over the whole parser run for two cycles, in which ``shared_start.py --check-pairs`` asserts that all 2,862 flip-flop bits (352 registers) of the two copies agree in the second cycle. Its control resets ``map_active`` to 1 in the mutant copy. Its model preparation finds no logic loop in the two parsers (``Found 0 SCCs in module parser_miter``), which the composition in the design review needs.
 
 .. list-table::
    :header-rows: 1
