@@ -154,8 +154,9 @@ module window_loop_head_dry (
   always_comb begin
     if (first) assume (rst);
 
-    // the parser starts the window only outside a length loop
-    if (start) assume (!gold.speculate);
+    // The parser starts the window only outside a length loop. parser_window_start proves it from
+    // the cycle after reset on, so the reset cycle is left free.
+    if (start && !first) assume (!gold.speculate);
 
     if (!first) begin
       assert (gold == gate);
