@@ -257,7 +257,7 @@ The survivors that the review held unreachable are checked by the proofs in ``te
    * - Table merge
      - ``table_merge``
      - none
-     - proved, 6.9 s, for the mutant in the logic of ``left`` alone
+     - counterexample at step 3; caught by ``switch_deep``
    * - Bay ``queue_addr``
      - ``window_bay_queue``
      - none
@@ -291,7 +291,7 @@ The control of ``parser_window_start`` lets the loop speculate while idle as wel
 
 With A proved, the ``head_dry`` survivor is settled by three proofs together, and the bit window's open order with it. In the reset cycle the two parsers' ``head_dry`` can differ from an arbitrary start state. ``parser_head_dry_reset`` shows that every register of the two parsers (2,862 flip-flop bits) still holds one value in the second cycle. From there on ``window_loop_head_dry`` applies. It leaves free every input that the parser drives into the window and the loop, shares each of them between the two copies, compares every output of both, and assumes A from the second cycle on. ``head_dry`` is only an output of the window, so both copies of the window and loop take the same state from the reset cycle, and that proof's start covers every state that the parser holds after it. The rest of the parser is the same logic in both copies, in one state and with no combinational loop (the SCC pass of ``parser_head_dry_reset`` finds none), so equal window and loop outputs give equal parser outputs. For this, A must hold for the original copy's own ``speculate`` in every cycle after the reset cycle, from any start state and for any inputs of the parser, which is what ``parser_window_start`` proves. The composition of the three proofs is argued here and not checked by a tool. The whole-parser proof ``parser_head_dry`` is still undecided after 180 s. Without A the window and length loop give a counterexample: the window is started in the cycle that the loop fires a group, the checkpoint keeps slot 1 of the old window while the start resets both pointers to slot 0, a dry answer lands in slot 0, and the group's advance then frees slot 0 while it is the read slot.
 
-The first table merge proof gave its mutant to ``word`` as well as ``left``, so each later word of a fill was written with the previous word's other fields, and it gave a counterexample at the table's ports. Sign-off's mutant changes the condition in the logic of ``left`` alone, as its report says. The proof now carries that mutant, in which ``left`` counts down in the read cycle before each merge rather than in the merge itself, so it holds the same value at every merge that ends the fill. It is proved, and its control still gives a counterexample. A proved survivor still counts as a survivor in sign-off's figures.
+The table merge mutant steps ``word`` as well as ``left``, so each later word of a fill is written with the previous word's other fields, and the proof gives a counterexample at the table's ports. The four fields of a word hold entries of different trees of the table (the write's slot), so a stream needs several trees in one table to show it. ``switch_deep`` has such tables, and sign-off's draw in release-5 catches the mutant in ``directed``. The review's earlier reasoning for it, that ``left`` is equal at every check, was wrong, because it left ``word`` out. A proof with the mutant in ``left`` alone, as sign-off's report names the logic, was proved for a time, but it modelled another mutant than the one that sign-off draws, and it was taken back. A proved survivor still counts as a survivor in sign-off's figures.
 
 ``parser_context_map`` is still undecided. Its mutant starts the context map only in the cycle that the front state machine first sees a builder fallback. The job then ends, and the abort two cycles later clears the map's active state, while every map register that the abort leaves is set again by the next start or written before it is next read. The restart can therefore change an output only if the original map would still write a word in those two cycles. The only map that is still written while a later code is read and built is a zero-filled distance map (one distance tree), of up to 32 words. A fallback needs a code whose second-level entries overflow the builder's pool of 512. Map words wait behind every builder write, so the table writes of an earlier code, a simple literal code for example, can hold the map back while an overflowing command code is read, and the race looks reachable at the parser's table port. This was read from the RTL and is neither proved nor shown by a trace. A BMC search from reset for its start (a fallback seen while the map is active and not done) found none within 60 cycles in 400 s (run proofs-2), which says little, since such a trace is far longer. A case that builds the race, or a proof that rules it out, is open.
 

@@ -87,3 +87,5 @@ Open
 ``parser_head_dry`` and ``parser_context_map`` are still undecided over the whole parser. The ``head_dry`` survivor is settled by ``parser_window_start``, ``parser_head_dry_reset`` and ``window_loop_head_dry`` together, by a composition that is argued in the design review and not checked by a tool. The context map survivor is not settled. The design review (Weaknesses of the tests, Proofs of the survivors) gives the race on which it turns. The BMC search above says little about it, since such a trace is far longer than 60 cycles.
 
 Before the helper invariants, the three whole-parser proofs ran once more with their time limit raised to 3,600 s in a scratch clone of commit 431be8a (``abc scorr; pdr`` and ``abc pdr`` as committed then), and the old control of ``parser_window_start`` after them. All four ended at the limit undecided (3,601.3 to 3,602.2 s), so a longer limit does not settle them with that engine.
+
+The ``table_merge`` line above is void. Its mutant then changed ``left`` alone, after sign-off's report, which names the logic of ``left``. Sign-off's own mutant is caught by ``switch_deep`` in release-5, so it moves ``word`` as well, and the proof now carries the first form again and gives a counterexample at step 3 (1.3 s, commit of this note). It no longer stands for a survivor.
