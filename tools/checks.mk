@@ -144,7 +144,10 @@ check-window-latency:
 	@$(call check_run,window latency,$(CHECK_BUILD)/window_latency.log,\
 	  flow/checks/window_latency.sh $(CHECK_BUILD)/window_latency)
 
-# the same on the final netlists of the lane and the top, over directed and ecc only
+# the same on the final netlists of the lane and the top, over directed and ecc only. The netlist
+# runs took 791 s in release-4, and switch_deep then doubled directed, so that with the build the
+# check passed the common limit in release-5
+check-window-latency-gates: CHECK_TIMEOUT = 3600
 check-window-latency-gates:
 	@$(call check_run,window latency gates,$(CHECK_BUILD)/window_latency_gates.log,\
 	  flow/checks/window_latency.sh $(CHECK_BUILD)/window_latency_gates --netlists $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST))
