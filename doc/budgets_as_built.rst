@@ -1,4 +1,4 @@
-.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-4, in run checks-6, and copied here unchanged below this comment.
+.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-5, in run checks-7, and copied here unchanged below this comment.
 
 Lane port budgets as used
 =========================
@@ -16,40 +16,40 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 609.7 (+170.3, ``stg_rsp_data[60]``)
-     - 606.1 (+173.9, ``stg_rsp_data[52]``)
-     - 532.3 (+247.7, ``stg_rsp_data[16]``)
-     - 607.5 (+172.5, ``stg_rsp_data[27]``)
+     - 615.4 (+164.6, ``stg_rsp_data[19]``)
+     - 635.1 (+144.9, ``stg_rsp_data[12]``)
+     - 578.1 (+201.9, ``stg_rsp_data[31]``)
+     - 558.4 (+221.6, ``stg_rsp_data[44]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 526.5 (+173.5, ``stg_req_addr[4]``)
-     - 674.5 (+25.5, ``mb_done_pos[1]``)
-     - 516.4 (+183.6, ``out_data[16]``)
-     - 557.4 (+142.6, ``dict_req_data[10]``)
+     - 506.6 (+193.4, ``mb_done_end``)
+     - 609.3 (+90.7, ``mb_done_pos[9]``)
+     - 464.1 (+235.9, ``out_data[19]``)
+     - 564.2 (+135.8, ``dict_req_data[2]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 559.2 (+240.8, ``dict_rsp_data[17]``)
-     - 673.6 (+126.4, ``dict_rsp_data[14]``)
-     - 455.8 (+344.2, ``scan_in[1]``)
-     - 630.3 (+169.7, ``dict_rsp_count[0]``)
+     - 551.0 (+249.0, ``scan_in[1]``)
+     - 641.5 (+158.5, ``scan_in[0]``)
+     - 490.9 (+309.1, ``scan_in[0]``)
+     - 562.7 (+237.3, ``dict_rsp_last``)
    * - ``win_rd_``
      - 850
-     - 551.8 (+298.2, ``win_rd_addr[9]``)
-     - 511.9 (+338.1, ``win_rd_valid``)
-     - 506.1 (+343.9, ``win_rd_valid``)
-     - 549.6 (+300.4, ``win_rd_valid``)
+     - 535.1 (+314.9, ``win_rd_valid``)
+     - 434.9 (+415.1, ``win_rd_addr[1]``)
+     - 524.1 (+325.9, ``win_rd_valid``)
+     - 592.9 (+257.1, ``win_rd_addr[2]``)
    * - ``win_rsp_``
      - 880
-     - 771.6 (+108.4, ``win_rsp_err``)
-     - 730.0 (+150.0, ``win_rsp_err``)
-     - 746.1 (+133.9, ``win_rsp_err``)
-     - 732.3 (+147.7, ``win_rsp_err``)
+     - 766.4 (+113.6, ``win_rsp_err``)
+     - 746.3 (+133.7, ``win_rsp_err``)
+     - 771.2 (+108.8, ``win_rsp_err``)
+     - 750.0 (+130.0, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 236.0 (+264.0, ``rst``)
-     - 165.7 (+334.3, ``rst``)
-     - 134.5 (+365.5, ``rst``)
-     - 221.7 (+278.3, ``rst``)
+     - 193.8 (+306.2, ``rst``)
+     - 170.2 (+329.8, ``rst``)
+     - 137.8 (+362.2, ``rst``)
+     - 232.7 (+267.3, ``rst``)
 
 .. list-table:: Outside shares at FF (ps)
    :header-rows: 1
@@ -62,37 +62,37 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 326.0 (+454.0, ``stg_rsp_data[74]``)
-     - 352.9 (+427.1, ``stg_rsp_data[113]``)
-     - 274.3 (+505.7, ``stg_rsp_data[16]``)
-     - 351.4 (+428.6, ``stg_rsp_data[27]``)
+     - 337.3 (+442.7, ``stg_rsp_data[19]``)
+     - 357.7 (+422.3, ``stg_rsp_data[12]``)
+     - 343.4 (+436.6, ``stg_rsp_data[31]``)
+     - 301.9 (+478.1, ``stg_rsp_data[44]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 265.2 (+434.8, ``stg_req_addr[4]``)
-     - 386.2 (+313.8, ``mb_done_pos[1]``)
-     - 261.9 (+438.1, ``out_data[23]``)
-     - 276.1 (+423.9, ``dict_req_data[20]``)
+     - 282.1 (+417.9, ``mb_done_end``)
+     - 389.3 (+310.7, ``mb_done_end``)
+     - 246.5 (+453.5, ``out_data[5]``)
+     - 294.2 (+405.8, ``out_status[1]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 448.1 (+351.9, ``scan_in[1]``)
-     - 530.3 (+269.7, ``scan_in[1]``)
-     - 395.0 (+405.0, ``scan_in[1]``)
-     - 435.0 (+365.0, ``scan_in[1]``)
+     - 438.2 (+361.8, ``scan_in[1]``)
+     - 508.4 (+291.6, ``scan_in[0]``)
+     - 409.9 (+390.1, ``scan_in[0]``)
+     - 412.4 (+387.6, ``scan_in[2]``)
    * - ``win_rd_``
      - 850
-     - 307.3 (+542.7, ``win_rd_addr[9]``)
-     - 295.0 (+555.0, ``win_rd_addr[4]``)
-     - 283.2 (+566.8, ``win_rd_addr[1]``)
-     - 287.5 (+562.5, ``win_rd_valid``)
+     - 265.3 (+584.7, ``win_rd_valid``)
+     - 263.3 (+586.7, ``win_rd_addr[6]``)
+     - 269.7 (+580.3, ``win_rd_addr[4]``)
+     - 318.1 (+531.9, ``win_rd_addr[2]``)
    * - ``win_rsp_``
      - 880
-     - 554.3 (+325.7, ``win_rsp_err``)
-     - 509.5 (+370.5, ``win_rsp_err``)
-     - 532.6 (+347.4, ``win_rsp_err``)
-     - 528.3 (+351.7, ``win_rsp_err``)
+     - 555.0 (+325.0, ``win_rsp_err``)
+     - 520.4 (+359.6, ``win_rsp_err``)
+     - 546.5 (+333.5, ``win_rsp_err``)
+     - 538.1 (+341.9, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 111.5 (+388.5, ``rst``)
-     - 56.8 (+443.2, ``rst``)
-     - 71.0 (+429.0, ``rst``)
-     - 110.8 (+389.2, ``rst``)
+     - 89.3 (+410.7, ``rst``)
+     - 67.2 (+432.8, ``rst``)
+     - 67.2 (+432.8, ``rst``)
+     - 102.0 (+398.0, ``rst``)

@@ -549,6 +549,13 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
    * - handoff-4
      - both
      - make handoff from the release layouts, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-4
    * - bench-2
      - both
      - RTL simulation and mutants
@@ -557,8 +564,6 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - 
-     - 
-     - release-4
      - bench runs 27.6 s; mutants lane 26 of 30 and 17 of 20, top 26 of 30 and 17 of 20
      - bench-2
    * - lane-fix-1
@@ -621,3 +626,83 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - proofs-2
+   * - release-5
+     - both
+     - one make release at commit b7b1cf0; failed on the top's workload goal and on the netlist window-latency check's time-out
+     - +34.8 (top)
+     - 0
+     - +14.4 (top, FF)
+     - none
+     - drc pass
+     - 
+     - release-5
+   * - lane-signoff-7
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.2
+     - none
+     - drc pass
+     - 34,252 cells at synthesis, 39,367 at the end
+     - release-5
+   * - lane-release-5
+     - lane
+     - whole run with the release bars, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.2
+     - none
+     - drc pass
+     - 
+     - release-5
+   * - top-signoff-8
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals: workload)
+     - +34.8
+     - 0
+     - +14.4
+     - none
+     - drc pass
+     - 44,558 cells at synthesis, 61,550 placed
+     - release-5
+   * - top-release-5
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (the workload goal), 28 checks passed
+     - +34.8
+     - 0
+     - +14.4
+     - none
+     - drc pass
+     - 
+     - release-5
+   * - checks-7
+     - both
+     - the project's checks on the release layouts; all pass but the netlist window latency (time-out at 1,800 s)
+     - +23.0 (flat)
+     - 0
+     - +10.2 (flat, FF)
+     - 
+     - 
+     - 
+     - release-5
+   * - window-gates-1
+     - both
+     - the netlist window latency again on release-5's netlists with a 5,400 s limit; passed in 1,958 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-5
+   * - handoff-5
+     - both
+     - make handoff from the release layouts, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-5

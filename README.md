@@ -4,11 +4,11 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Routed top](doc/images/top_final.png)
 
-The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit ac05f0d in run release-4 (the layout of run top-signoff-7). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
+The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit b7b1cf0 in run release-5 (the layout of run top-signoff-8). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
 
 ## Status
 
-Release 1.2 is commit ac05f0d. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but one listed goal, the workload rate. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-4, 10,608 s), in the order that the Makefile gives. The release mends the top's worst setup path of release 1.1, the `dict_rsp_` inputs into the dispatch's response register. The global-route and routed-repair stages read the constraints before any wire was priced, so the ports' delays counted from an SRAM's clock pin that arrives early, and hold repair put up to seven hold cells (470 ps at SS) on those inputs (run top-dict-1). With the constraints read on the priced wires, the budget file derived again from flat timing, and the routed repair aiming for the release's margins, the top has +53.1 ps of setup at SS and +14.0 ps of hold at FF, and flat timing +13.9 ps of setup (runs top-dict-2, release-4). The top's die-area goal in the specification's limits now carries the derived L (284,528 um2 at most), and the design meets it with 284,527 um2.
+Release 1.3 is commit b7b1cf0. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but one listed goal, the workload rate. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-5, 10,899 s), in the order that the Makefile gives. In that run the project's checks failed on one check, the window latency on the netlists, which stopped at its 1,800 s limit after `switch_deep` doubled its `directed` run. Run again on the same netlists with a longer limit it passed in 1,958 s (run window-gates-1), and the check now has 3,600 s of its own, but `make checks-final` has not passed at the release commit in one run. The release takes up the weaknesses of the tests. Bench cases and proofs take the mutant survivors in turn, and the mutant check ran on two new draws (seeds 2 and 3) at both levels. Two lane faults that the new cases found are fixed in the RTL (design review, rows T1 and T2): an ECC abort could end the next good object two ahead, and a dictionary response longer than its word set the literal context. The fixes cost 40 cells at synthesis. The lane's layout now keeps every input's pin buffer through the repairs after global routing, and the top's scan enable tree is repaired with margin at placement and keeps its sizes (run top-scan-1). The top has +34.8 ps of setup at SS and +14.4 ps of hold at FF, and flat timing +23.0 ps of setup.
 
 Releases are named by their commit, since a clone carries no tags:
 
@@ -18,36 +18,44 @@ Releases are named by their commit, since a clone carries no tags:
 | 1.0.1 | b9ac5c9 | release-2 (one `make release`; the lane's release run made again alone) | SIGNOFF PASS (lane-signoff-4, lane-release-2) | SIGNOFF OPEN, workload goal (top-signoff-5); SIGNOFF FAIL with the release bars, only the workload goal (top-release-2) |
 | 1.1 | 85c2499 | release-3 (one `make release`) | SIGNOFF PASS (lane-signoff-5, lane-release-3) | SIGNOFF OPEN, workload and die-area goals (top-signoff-6); SIGNOFF FAIL with the release bars, 28 checks passed and only those two goals failed (top-release-3) |
 | 1.2 | ac05f0d | release-4 (one `make release`) | SIGNOFF PASS (lane-signoff-6, lane-release-4) | SIGNOFF OPEN, workload goal (top-signoff-7); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed (top-release-4) |
+| 1.3 | b7b1cf0 | release-5 (one `make release`) | SIGNOFF PASS (lane-signoff-7, lane-release-5) | SIGNOFF OPEN, workload goal (top-signoff-8); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed (top-release-5) |
 
 Open, and listed in `signoff/pending` with its figure:
 
 - The workload rate is 4.64 bytes a cycle against 6. Three designs have missed it: the frozen one (3.20), the rate change (4.64, built) and a third, a decoder shadow of recent bytes with a literal tree guess, which reaches 5.17 in the model and was not built (plan, Rate). A quality-11 lane needs about 80,000 cycles for its object against the 62,300 that 6 bytes a cycle need, because about 4,200 context reads an object each wait for a window round trip that the architecture fixes.
-Closed in release 1.2: the die-area goal (the limits now equal the specification's lock, and its row left `signoff/pending`), and the top's setup margin, back from +8.4 to +53.1 ps at SS (release 1.0.1 had +22.1), with flat setup from +2.8 to +13.9 ps (release 1.0.1 had +11.2). Closed in release 1.1: the lane's start at 54% of its core.
 
-Also open in release 1.2: 15 mutant survivors (the top's 4 of 30 and 3 of 20, the lane's 4 of 30 and 4 of 20, all within the bars), and the other weaknesses of the tests listed in the design review (Weaknesses of the tests). The RTL of release 1.2 is that of release 1.1. Not run: a gate-level simulation with cell delays.
+Closed in release 1.3: the survivors of the default draws each have a case, a proof, or a line in the design review on why neither was found (Weaknesses of the tests), the bit window's open order is settled by proofs, the bench's stall limit follows from the longest header parse, and the hazard counts are printed. Closed in release 1.2: the die-area goal, and the top's setup margin. Closed in release 1.1: the lane's start at 54% of its core.
 
-After release 1.2, and not yet in any release run, main carries the work toward release 1.3: bench cases for the survivors, the hazard counts, a later header at a word offset, the stall limit derived from the longest header parse (run bench-2), proofs of survivors in `tests/proofs` (`make proofs`; eight proved, three of them under assumptions that are not proved, three undecided and one counterexample, listed in the design review), and the fixes of two lane faults that the new cases found (design review, rows T1 and T2). The lane with the fixes was laid out once (run lane-fix-1: +22.8 ps setup and +6.3 ps hold, but one input register left without its pin buffer), and neither level has been signed off on it. The proofs are not part of CI, because three of them end undecided.
+Also open in release 1.3, outside sign-off's pending list since no bar of sign-off fails on them:
+
+- Mutants of the default draws: the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), the top's context map start, `head_dry`, block switch slot and packer (full draw) and window bay and dispatch base (control draw). Seven of the twelve are proved not to change an output (`make proofs`, run proofs-2). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair`, `plan_quiet` and `ev_free` are reasoned, not proved, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
+- The draws with seeds 2 and 3, which no test was first written against (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review.
+- The proofs are not part of CI, because two whole-parser proofs end undecided and the table merge proof gives a counterexample (its mutant is now caught by `switch_deep`).
+- `make checks-final` at the release commit: every check passed in run checks-7 but the window latency on the netlists, which timed out there and passed on its own with a longer limit (window-gates-1).
+- The twelve bench runs took 35.3 s in the top's recorded run, against sign-off's 40 s, on a loaded machine.
+- Not run: a gate-level simulation with cell delays.
 
 ## Targets and results
 
-Figures from run release-4 (commit ac05f0d).
+Figures from run release-5 (commit b7b1cf0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +13.9 ps at SS, hold +6.7 ps in sign-off; top setup +53.1 ps at SS (inside the parser's length loop), hold +14.0 ps at FF; flat across both levels setup +13.9 ps at SS (inside `u_lane0`), hold +25.9 ps at SS and +10.1 ps at FF | lane-signoff-6, top-signoff-7, checks-6 |
-| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-6, top-signoff-7 |
-| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 136.7 ps) and at FF; 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL and on the final netlists of both levels in `directed` and `ecc` | checks-6 |
-| Lane size | about 24,000 cells | 34,212 at synthesis, 38,462 at the end | lane-signoff-6 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,544 at synthesis, 60,525 placed without fill | top-signoff-7 |
-| SLVT share | at most 28% | 14.2% over the flat design (top 15.4%, lane 13.7%) | checks-6 |
-| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.7% of the lane's rows at the end (band 50 to 58%) | checks-6 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-6 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.20%, sum 2.61% on VDD and 2.59% on VSS | lane-signoff-6, top-signoff-7, checks-6 |
-| Coverage | 90% of lines and branches | lane 94.8% and 91.7%, top 96.1% and 93.3% | lane-signoff-6, top-signoff-7 |
-| Mutants | 85% of the full draw, 70% of the control | lane 26 of 30 and 16 of 20, top 26 of 30 and 17 of 20 | lane-signoff-6, top-signoff-7 |
-| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 25.5 ps at SS (`u_lane1`'s registered outputs) | checks-6 |
-| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-7 |
-| Power on the workload | | lane 52.37 mW, top with four lanes 318.46 mW at TT (estimates: typical-only SRAM views) | lane-signoff-6, top-signoff-7 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +22.4 ps at SS (an input port), hold +10.2 ps at FF; top setup +34.8 ps at SS (inside the parser's length loop), hold +14.4 ps at FF; flat across both levels setup +23.0 ps at SS (inside `u_lane1`), hold +27.2 ps at SS and +10.2 ps at FF | lane-signoff-7, top-signoff-8, checks-7 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-7, top-signoff-8 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 167.1 ps) and at FF (least 39.2 ps); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL; and on the final netlists of both levels in `directed` and `ecc` | checks-7, window-gates-1 |
+| Lane size | about 24,000 cells | 34,252 at synthesis, 39,367 at the end | lane-signoff-7 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,558 at synthesis, 61,550 placed without fill | top-signoff-8 |
+| SLVT share | at most 28% | 18.3% over the flat design (top 17.3%, lane 18.7%) | checks-7 |
+| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.8% of the lane's rows at the end (band 50 to 58%) | checks-7 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-7 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.43%, top 2.20%, sum 2.63% on VDD and 2.59% on VSS | lane-signoff-7, top-signoff-8, checks-7 |
+| Coverage | 90% of lines and branches | lane 94.9% and 92.0%, top 96.4% and 93.9% | lane-signoff-7, top-signoff-8 |
+| Mutants | 85% of the full draw, 70% of the control | lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20; with seed 2 lane 27 and 17, top 26 and 18; with seed 3 lane 24 and 19, top 23 and 16 (full draws under the bar) | lane-signoff-7, top-signoff-8, seeds-1 |
+| Bench time | 40 s for the twelve runs | 35.3 s in the top's recorded run | top-signoff-8 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 90.7 ps at SS (`u_lane1`'s registered outputs) | checks-7 |
+| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-8 |
+| Power on the workload | | lane 52.44 mW, top with four lanes 318.61 mW at TT (estimates: typical-only SRAM views) | lane-signoff-7, top-signoff-8 |
 
 ## Building and testing
 
