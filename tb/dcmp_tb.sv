@@ -1055,6 +1055,67 @@ module dcmp_tb;
     u_dict.long_percent = 0;
     check_idle_registers_counted();
     run_seed_cases();
+    run_decoder_waits();
+  endtask
+
+  // switch_stall is held after this beat, which holds the last bit of a command block count code
+  // at bit 58 of its ring word
+  localparam int SWITCH_STALL_BEATS = 13;
+
+  // Decoder stages that wait on each other. word_end_wait ends its first meta-block on a word that
+  // waits for a far copy to go out, while the decoder reads past the meta-block into the next ring
+  // word. switch_stall leaves the lane short of bits while a command block count waits for its extra
+  // bits. corrupt_carry ends CORRUPT on TID 3 with three literals in the end transfer, behind 502
+  // bytes. The uncorrectable read in word_end_wait's far copy comes while its last word waits, and no
+  // dictionary request may follow it.
+  task automatic run_decoder_waits();
+    int index;
+    int object;
+    int applied;
+    int requests;
+    int beats;
+    configure_traffic(0, 100);
+    fork
+      watch_window_reads();
+    join_none
+    add_named(1, "word_end_wait");
+    add_named(3, "corrupt_carry");
+    add_named(3, "small_q5");
+    wait_done();
+
+    beats = source_beats[0];
+    source_budget[0] = SWITCH_STALL_BEATS;
+    add_named(0, "switch_stall");
+    while (source_beats[0] - beats < SWITCH_STALL_BEATS)
+      @(posedge clk);
+    cycles(300);
+    source_budget[0] = -1;
+    wait_done();
+
+    // the far copy of word_end_wait runs from output byte 319 to 1,519
+    find_case("word_end_wait", index);
+    object = object_total[2];
+    add_object(2, index, ECC_ERROR);
+    add_named(2, "empty");
+    while (sink_object[2] < object || sink_offset[2] < 700)
+      @(posedge clk);
+    applied = fakeram7_2048x39_faults::applied[2][0];
+    fakeram7_2048x39_faults::flip[2][0] = 39'h3;
+    fakeram7_2048x39_faults::flip[2][1] = '0;
+    fakeram7_2048x39_faults::armed[2][0] = 1;
+    fakeram7_2048x39_faults::armed[2][1] = 1;
+    while (fakeram7_2048x39_faults::applied[2][0] == applied)
+      @(posedge clk);
+    requests = u_dict.requests;
+    while (sink_object[2] <= object)
+      @(posedge clk);
+    if (u_dict.requests != requests)
+      fail($sformatf("tid 2 object %0d (word_end_wait): %0d dictionary requests after its uncorrectable read",
+                     object, u_dict.requests - requests));
+    wait_done();
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+    check_counters(window_corrected, window_uncorrectable);
+    check_lane_status();
   endtask
 
   // Far copies each followed by literals, alone, so that each literal context comes from the copy's
