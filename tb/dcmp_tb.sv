@@ -1059,8 +1059,9 @@ module dcmp_tb;
   endtask
 
   // switch_stall is held after this beat, which holds the last bit of a command block count code
-  // at bit 58 of its ring word
+  // at bit 58 of its ring word, until its output has passed 160 of the 195 bytes before that switch
   localparam int SWITCH_STALL_BEATS = 13;
+  localparam int SWITCH_STALL_OUT = 160;
 
   // Decoder stages that wait on each other. word_end_wait ends its first meta-block on a word that
   // waits for a far copy to go out, while the decoder reads past the meta-block into the next ring
@@ -1086,9 +1087,9 @@ module dcmp_tb;
     beats = source_beats[0];
     source_budget[0] = SWITCH_STALL_BEATS;
     add_named(0, "switch_stall");
-    while (source_beats[0] - beats < SWITCH_STALL_BEATS)
+    while (source_beats[0] - beats < SWITCH_STALL_BEATS || sink_offset[0] < SWITCH_STALL_OUT)
       @(posedge clk);
-    cycles(300);
+    cycles(200);
     source_budget[0] = -1;
     wait_done();
 
