@@ -326,10 +326,10 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - ``review_cases``, the bound on ``context_wait``
    * - lane 2, 92
      - decoder, ``stage == CS_WORD`` held at 0 in ``cancel_now``
-     - Open. It needs an uncorrectable window read while a dictionary word waits; no case found.
+     - ``review_cases``, ``word_end_wait`` with a double error in its far copy, read while its last word waits for the word before it to go out. The mutant sends that word to the dictionary port after the abort, and the bench counts the request.
    * - lane 2, 95
      - decoder, ``hold_requests`` held at 0
-     - Open. It needs a read-ahead of more than one ring word while a word that ends the meta-block waits; slow dictionary answers did not show it.
+     - ``review_cases``, ``word_end_wait``: its first meta-block ends in the last bit of a ring word on a word whose transform lengthens it. The read-ahead past the end enters the next ring word while the word waits, the mutant asks for the word after that, which frees the ring word holding the end, and the ring's base check fails when the lane answers with that position.
    * - lane 2, 96
      - copy engine, bit 18 of ``read_pair`` inverted in the count
      - Reasoned as for bit 24 above: the read address is bits 10 to 0 and the count carries only upward.
@@ -362,7 +362,7 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - ``switch_deep``
    * - lane 3, 106
      - decoder, bit 8 of ``literal_count`` held at 0 while switch extra bits wait
-     - Open. It depends on the bit reader's timing: a larger early form of ``switch_deep`` caught it once, and the committed form does not.
+     - ``review_cases``, ``switch_stall``. The mutant acts only while a command or distance switch waits for its count's extra bits with fewer than 70 bits in hand and a literal count of 256 to 511 runs. The case's command count code ends at bit 58 of a ring word while 325 literals of the first block are left, and the bench holds the input after that ring word, so the literal switch comes 256 literals early.
    * - top 2, 4, top 2, 108, top 3, 21
      - dispatch, the ``PARSING`` and ``RESULT_METADATA`` matches of ``done_early_end_next`` and ``base_set``
      - Open. Objects of a long and a short meta-block and a metadata header across a ring word (``review_cases``) gave the same cycles; whether a lane can end a job before the parser's result was not settled.
@@ -374,7 +374,7 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - ``switch_deep``
    * - top 2, 15
      - lane 3's packer, bit 1 of ``flush_status`` held at 0
-     - Open. A CORRUPT end waits for the packed bytes, so it carries none; an ECC_ERROR end with bytes still packed on TID 3 was not tried.
+     - ``review_cases``, ``corrupt_carry`` on TID 3. Its last three literals and the CORRUPT end reach the copy engine while a copy of 400 bytes still goes out, so the end carries the literals, and with two bytes carried in the packer the end takes the packer's second cycle. An ECC_ERROR end never carries bytes, because the copy engine drops its residue on an abort.
    * - top 2, 18
      - ring 3, bit 1 of the request address inverted in ``lane_at_base``
      - ``review_cases``, the TID 3 objects
@@ -396,8 +396,16 @@ Every case above was written against the draw of sign-off's default seed. The mu
    * - top 3, 100
      - lane 1's packer, the reset value of ``flush_pending``
      - The reset value is already 0.
-   * - top 3, 13, 24, 99, 105, 107
-     - parser ``outputs_idle``, arbiter ``older[1]``, lane 1's ``command_invalid``, the window's ``at_limit``, lane 0's ``switch_fault``
+   * - top 3, 13, 24, 105
+     - parser ``outputs_idle``, arbiter ``older[1]``, the window's ``at_limit``
      - Open, not traced for lack of time.
+   * - top 3, 99
+     - lane 1's ``command_invalid``, a first-level pointer of length 0 no longer refused
+     - Reasoned: the code builder writes first-level pointers with lengths 1 to 8 alone (the group lengths 8 to 15 less 7), and the parser sends the job only once every table write has ended, so each first-level word that the decoder reads in its command type's field is a leaf or such a pointer. A pointer read from the pool is refused by its own term.
+   * - top 3, 107
+     - lane 0's ``switch_fault``, the check of a block type against NBLTYPES held at 0
+     - Reasoned: a type code has NBLTYPES + 2 symbols, the parser refuses a simple code's symbol outside the alphabet and a complex code whose lengths run past it, so every decoded type is below NBLTYPES, and symbols 0 and 1 give a type below it too.
 
 The mutant checks of both draws at commit b7b1cf0 (run seeds-1) confirm that the new cases catch 12 of the 42 survivors, the 11 they were written for and lane 2's number 16. Twelve remain open, five of them not traced and seven traced only in part, and the other 18 are reasoned, need a beat that the Interface forbids, or cannot change the result. The seed 2 draws now meet both bars at both levels. The seed 3 full draws still miss them (lane 24 and top 23 of 30). The caught counts of the two draws on the bench with these cases are in run seeds-1.
+
+The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL, and the run passes without them. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them.
