@@ -1059,7 +1059,8 @@ module dcmp_tb;
   endtask
 
   // switch_stall is held after this beat, which holds the last bit of a command block count code
-  // at bit 58 of its ring word, until its output has passed 160 of the 195 bytes before that switch
+  // at bit 58 of its ring word, until its output has passed 160 of the 195 bytes before that switch.
+  // Both numbers come from switch_stall_hold in the case builders
   localparam int SWITCH_STALL_BEATS = 13;
   localparam int SWITCH_STALL_OUT = 160;
 

@@ -36,7 +36,11 @@ def word_end_wait(words):
 
 
 class CountMarks:
-    """Stream bit positions after each block count code, with the code that was used."""
+    """Stream bit positions after each block count code, with the code that was used.
+
+    The stream writer writes block counts through its module's write_block_count, so that function is
+    replaced while one meta-block is written and put back after.
+    """
 
     def __init__(self):
         self.marks = []
@@ -56,7 +60,7 @@ class CountMarks:
 
 
 def switch_stall_stream(seed):
-    """Two literal and two command block types, and the ring word where a command count code ends at bit 59."""
+    """Two literal and two command block types, with a command count code that ends at bit 58 of a ring word."""
     rng = random.Random(seed)
     commands = []
     produced = 0
@@ -93,12 +97,13 @@ def switch_stall_stream(seed):
         # the literal count keeps bit 8 while 144 or fewer of the first block's 400 literals are out
         if position % RING_BITS == RING_BITS - READER_FLOOR + 1 and literals_before < 140 \
                 and position > builder.header_end + 4 * RING_BITS:
-            return builder.writer.getvalue(), bytes(builder.output), position // RING_BITS + 1
+            before = sum(len(command.literals) + command.copy_length for command in commands[:taken])
+            return builder.writer.getvalue(), bytes(builder.output), position // RING_BITS + 1, before
     return None
 
 
 def switch_stall():
-    """Command block switches under a literal block count of 400, one of whose count codes ends at bit 59 of a ring word.
+    """Command block switches under a literal block count of 400, one of whose count codes ends at bit 58 of a ring word.
 
     The bench holds the input after that ring word, so the decoder waits for the count's extra bits
     with fewer than 70 bits in hand.
@@ -107,16 +112,19 @@ def switch_stall():
         found = switch_stall_stream(seed)
         if found:
             return found[0], found[1]
-    raise ValueError("no seed puts a command count code at bit 59")
+    raise ValueError("no seed ends a command count code at bit 58")
 
 
-def switch_stall_beats():
-    """Input beats of switch_stall up to the ring word of the count code."""
+def switch_stall_hold():
+    """Input beats of switch_stall up to the ring word of the count code, and its output bytes before that switch.
+
+    The bench's SWITCH_STALL_BEATS and SWITCH_STALL_OUT come from these.
+    """
     for seed in range(50, 400):
         found = switch_stall_stream(seed)
         if found:
-            return found[2]
-    raise ValueError("no seed puts a command count code at bit 59")
+            return found[2], found[3]
+    raise ValueError("no seed ends a command count code at bit 58")
 
 
 def corrupt_carry():
