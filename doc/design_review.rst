@@ -408,4 +408,4 @@ Every case above was written against the draw of sign-off's default seed. The mu
 
 The mutant checks of both draws at commit b7b1cf0 (run seeds-1) confirm that the new cases catch 12 of the 42 survivors, the 11 they were written for and lane 2's number 16. Twelve remain open, five of them not traced and seven traced only in part, and the other 18 are reasoned, need a beat that the Interface forbids, or cannot change the result. The seed 2 draws now meet both bars at both levels. The seed 3 full draws still miss them (lane 24 and top 23 of 30). The caught counts of the two draws on the bench with these cases are in run seeds-1.
 
-The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL, and the run passes without them. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them.
+The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL. Each also failed in sign-off's own mutant builds of its draw from the check at commit b7b1cf0, rebuilt with this bench, and those builds pass the run with no mutant selected. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them.
