@@ -1055,6 +1055,25 @@ module dcmp_tb;
     u_dict.long_percent = 0;
     check_idle_registers_counted();
     run_seed_cases();
+    run_overrun_cases();
+  endtask
+
+  // Metadata whose data runs 4 bytes into the ring word after its object's last one, with the next
+  // object on the same TID, whose byte 4 reads as an empty last meta-block. The skip must stop at
+  // the object's last word, so a ring base that trails the header after the metadata result shows
+  // as an OK end in place of CORRUPT.
+  task automatic run_overrun_cases();
+    configure_traffic(5, 100);
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, "metadata_overrun");
+      add_named(t, "overrun_next");
+    end
+
+    // the last code of this header sends the window back to the header's last ring word, whose
+    // read is still out while the parser waits for bits
+    add_named(2, "header_256_replay");
+    wait_done();
+    check_idle_registers_counted();
   endtask
 
   // Far copies each followed by literals, alone, so that each literal context comes from the copy's
