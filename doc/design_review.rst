@@ -363,9 +363,12 @@ Every case above was written against the draw of sign-off's default seed. The mu
    * - lane 3, 106
      - decoder, bit 8 of ``literal_count`` held at 0 while switch extra bits wait
      - ``review_cases``, ``switch_stall``. The mutant acts only while a command or distance switch waits for its count's extra bits with fewer than 70 bits in hand and a literal count of 256 to 511 runs. The case's command count code ends at bit 58 of a ring word while 325 literals of the first block are left, and the bench holds the input after that ring word, so the literal switch comes 256 literals early.
-   * - top 2, 4, top 2, 108, top 3, 21
-     - dispatch, the ``PARSING`` and ``RESULT_METADATA`` matches of ``done_early_end_next`` and ``base_set``
-     - Open. Objects of a long and a short meta-block and a metadata header across a ring word (``review_cases``) gave the same cycles; whether a lane can end a job before the parser's result was not settled.
+   * - top 2, 4
+     - dispatch, the ``PARSING`` match of ``done_early_end_next``
+     - Reasoned: the early end is read only when a lane's ``mb_done`` comes while dispatch is in PARSING. The parser raises the job and its result in the same cycle, so dispatch is in JOB before the job has passed the port registers into the lane, and the decoder leaves idle only on a job and answers it with one ``mb_done``. The mutant passes ``review_cases`` with the same cycles.
+   * - top 2, 108, top 3, 21
+     - dispatch, the ``RESULT_METADATA`` and ``PARSING`` matches of ``base_set`` (lanes 1 and 3)
+     - ``review_cases``, ``metadata_overrun`` on every TID. Its metadata header ends one ring word before the metadata's data starts, so with the base not set on the result the skip looks for the object's last word one word late, runs 4 bytes into ``overrun_next`` and reads its byte 4 as an empty last meta-block. The object then ends OK in place of CORRUPT.
    * - top 2, 7
      - dictionary arbiter, bit 6 of the drain count held at 1
      - Reasoned: the count then runs from 65 to 127 and 64, the same 64 steps.
@@ -396,9 +399,15 @@ Every case above was written against the draw of sign-off's default seed. The mu
    * - top 3, 100
      - lane 1's packer, the reset value of ``flush_pending``
      - The reset value is already 0.
-   * - top 3, 13, 24, 105
-     - parser ``outputs_idle``, arbiter ``older[1]``, the window's ``at_limit``
-     - Open, not traced for lack of time.
+   * - top 3, 13
+     - parser, the list term of ``outputs_idle`` held at 1
+     - Reasoned: the term is read only by the send. The list is loaded only when empty and never in the state before the send, which is entered only from the end state, so queued entries at the send always come with a table write granted in the cycle before or still waiting, and those writes drop only on reset, abort (which clears the list on the same edge) or a code start, which the end and send states never make. The mutant passes ``review_cases`` with the same cycles.
+   * - top 3, 24
+     - dictionary arbiter, bit 0 of ``older[1]`` inverted
+     - Open. No byte of a stream can change: only which of lanes 0 and 1 is sent first when both wait, and the order buffer returns each response to its own lane, which has one request out at a time. The Interface does give that order, oldest request first and the lowest lane first on a tie, but the bench does not check the order of the dictionary requests, so this is a hole in the bench.
+   * - top 3, 105
+     - bit window, ``outstanding`` held at 0 in ``at_limit``
+     - ``review_cases``, ``header_256_replay`` on TID 2. Its last complex code sends the window back to ring word 255 for the second pass while that word's read is still out, and the mutant then takes the empty window for the ring's limit and ends the header with FALLBACK.
    * - top 3, 99
      - lane 1's ``command_invalid``, a first-level pointer of length 0 no longer refused
      - Reasoned: the code builder writes first-level pointers with lengths 1 to 8 alone (the group lengths 8 to 15 less 7), and the parser sends the job only once every table write has ended, so each first-level word that the decoder reads in its command type's field is a leaf or such a pointer. A pointer read from the pool is refused by its own term.
@@ -408,4 +417,4 @@ Every case above was written against the draw of sign-off's default seed. The mu
 
 The mutant checks of both draws at commit b7b1cf0 (run seeds-1) confirm that the new cases catch 12 of the 42 survivors, the 11 they were written for and lane 2's number 16. Twelve remain open, five of them not traced and seven traced only in part, and the other 18 are reasoned, need a beat that the Interface forbids, or cannot change the result. The seed 2 draws now meet both bars at both levels. The seed 3 full draws still miss them (lane 24 and top 23 of 30). The caught counts of the two draws on the bench with these cases are in run seeds-1.
 
-The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL. Each also failed in sign-off's own mutant builds of its draw from the check at commit b7b1cf0, rebuilt with this bench, and those builds pass the run with no mutant selected. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them.
+The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL. Each also failed in sign-off's own mutant builds of its draw from the check at commit b7b1cf0, rebuilt with this bench, and those builds pass the run with no mutant selected. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them. The overrun objects and ``header_256_replay`` at the very end of ``review_cases`` were added in the same way for the top's survivors: top 2 number 108 and top 3 numbers 21 and 105, each seen to fail with a hand-applied mutant and in sign-off's mutant build of its draw. Top 2 number 4 and top 3 number 13 are reasoned from the RTL, not proved. Top 3 number 24 changes no stream but breaks the Interface's order of dictionary requests, which the bench does not check. No survivor of the two draws is left untraced.
