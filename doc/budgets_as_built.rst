@@ -1,4 +1,4 @@
-.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-5, in run checks-7, and copied here unchanged below this comment.
+.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-6, in run checks-8, and copied here unchanged below this comment.
 
 Lane port budgets as used
 =========================

@@ -1,4 +1,4 @@
-.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-5, in run checks-7, and copied here unchanged below this comment.
+.. Written by flow/checks/bus_plan.py (make check-bus-plan) from the databases of run release-6, in run checks-8, and copied here unchanged below this comment.
 
 Lane buses
 ==========

@@ -211,12 +211,12 @@ The following weaknesses were found while the top-level vectors of ``review_case
 - The top bench counts both hazards of ``review_cases`` in two lower bounds (plan, Verification). ``r1_held`` and ``late_words`` run alone on lanes 0 and 2 for this, and ``review_cases`` fails when either count is zero. Run bench-2 counted 28 of the 28 held context reads of ``r1_held`` (C1) and 23 of the 24 late word answers of ``late_words`` (C4). The hazards that ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` reach are not counted, because their lanes run together and the bench cannot tell whose request it sees. With answers 1 to 40 cycles late, ``r4_dict`` alone gave 1 of 15 in a simulation, since the decoder stops at the next word well before the ring word that would show the literal was taken.
 - The bench's stall limit now follows from the longest parse of a legal header, 48,015 cycles at the accepted bounds (plan, Header parse time), and ``heavy_header``, which takes 33,528, decodes in ``ring_order``. With the old limit of 20,000 cycles ``ring_order`` failed on it.
 - ``header_offset_256`` and ``header_offset_257`` test a later meta-block header at the ring's length counted from a word offset. The model counted the header in bits from its first bit and gave OK for ``header_offset_257``, where the Interface and the design give FALLBACK after the first meta-block's 20 bytes. The model was wrong and now counts from the start of the ring word that holds the header's first bit.
-- The twelve bench runs took 27.6 s together in run bench-2, against the 40 s of sign-off's limit. With ``switch_deep`` and the last part of ``review_cases`` they took 35.3 s in the top's recorded run of release-5, on a loaded machine, and 26.2 s in a bench check on a quieter one before that last part (about 0.6 s). The margin to the limit now depends on the load, and no run was shortened to widen it.
+- The twelve bench runs took 27.6 s together in run bench-2, against the 40 s of sign-off's limit. With ``switch_deep`` and the last part of ``review_cases`` they took 35.3 s in the top's recorded run of release-5, on a loaded machine, and 26.2 s in a bench check on a quieter one before that last part (about 0.6 s). They took 33.7 s in the top's recorded run of release-6. The margin to the limit depends on the load, and no run was shortened to widen it.
 - The top's survivors of the mutant draw of run top-signoff-4 were traced through the RTL. ``repeat_past_zero`` catches the length loop's ``value != 0`` held at 1 (control draw). Five of the others cannot be seen at the ports, by the reasoning below, and none was proved by a tool. The context map's start on a builder fallback is always followed by the abort in ``S_END``, which clears the map before it writes. ``slot`` of lane 0's block switch only feeds a compare with an even symbol count, so its bit 0 never matters. ``gathered >= 4`` of lane 3's packer reads bit 2 alone. Lane 2's table merge moves the count-down of ``left`` by one cycle, and it is equal at every check since no write lands while the table is busy. The bay's stray write to queue entry 1 during a pop hits only an entry that is invalid or rewritten with the same value. Bit 9 of dispatch's ``base_word`` needs ``mb_done`` while the lane parses, which its registered job cannot give, and no bench run reached that branch. The bit window's ``slot_full[0]`` held at 1 in ``head_dry`` was not settled: it differs only when slot 0 is dry and not full while it is the read slot, and one order of checkpoint, advance and speculation was not ruled out.
 - Of the lane's survivors of run lane-signoff-3, the dictionary port's ``fill`` bit 1 needs a response beat shorter than 8 bytes before the last, which the bench's stand-in never sends, and ``job_position`` only feeds the done position of an end job, which dispatch ignores.
 - Of the lane's survivors of run lane-signoff-5 that an input sequence might show, the copy engine's ``object_parity`` held at 0 is caught by the abort of ``tail_copy`` at the end of ``ecc``: the next object, of parity 0, then takes the abort as its own. The dictionary port's word address with bit 2 inverted is the spill of byte 5 into word 3, which goes to word 7 and is lost. Only a beat of fewer than 8 bytes before the last spills, which the Interface does not allow, so no legal input shows it. A stand-in whose first beat holds 6 bytes catches it in ``directed``, since the port packs short beats densely, but the Interface does not promise that packing. The longer answers of ``review_cases`` catch the same inversion in the direct writes to words 4 and 5, which a compliant answer of at most 37 bytes never reaches. The other four cannot change an output, by the reasoning below, which no tool has proved. The decoder's ``ev_free`` held at 1 in the capture of ``ev_low`` only lets ``ev_low`` follow the table while a distance event waits. A distance event never waits: it loads only when the event register is free, which needs the command event before it accepted with no command pending, and only an accepted copy makes a command, so it is accepted in the next cycle unless a fault or an abort cancels it. ``direct_issue`` without ``!abort`` needs a context request while the copy engine aborts. In the aborted object the decoder's ``abort_match`` keeps every command back, and in any later object ``ends_pending`` counts the aborted object's End, which goes out in the cycle before the abort falls. Bit 24 of ``read_pair`` feeds only the headroom of the assertion ``window_read_clearance``, since the read address is bits 10:0 and the count carries only upward. ``plan_quiet`` of an End held at 0 outside an abort lets an End go with a window read in flight. Only context reads can be, and one goes out either at its handover, before its copy is taken, or in the first free slot after the read rule allows it, at least 45 bytes before its copy's last byte, so it returns in 3 or 4 cycles while the End is still behind the copy.
 
-- The lane fix of row T1 removed ``object_parity``, so that survivor is gone. On the fixed RTL the lane's draw at the present seed leaves ``fill`` bit 1 and the word address of the dictionary port and ``job_position`` in the full draw (27 of 30 caught), and ``read_pair``, ``plan_quiet`` and ``ev_free`` in the control draw (17 of 20), in a mutant check of commit 4a3b9f0 outside any release run. Release-5 gave the same survivors and counts at both levels' default draws but one: the top's table merge mutant of the control draw falls to ``switch_deep`` (top 26 of 30 and 18 of 20, lane 27 of 30 and 17 of 20).
+- The lane fix of row T1 removed ``object_parity``, so that survivor is gone. On the fixed RTL the lane's draw at the present seed leaves ``fill`` bit 1 and the word address of the dictionary port and ``job_position`` in the full draw (27 of 30 caught), and ``read_pair``, ``plan_quiet`` and ``ev_free`` in the control draw (17 of 20), in a mutant check of commit 4a3b9f0 outside any release run. Release-5 gave the same survivors and counts at both levels' default draws but one: the top's table merge mutant of the control draw falls to ``switch_deep`` (top 26 of 30 and 18 of 20, lane 27 of 30 and 17 of 20). Release-6, made from the same RTL and bench, gave the same, but in lane-signoff-8 sign-off's own equivalence proof settled ``ev_free`` within its time of about a minute and a redrawn mutant was caught (18 of 20). In lane-release-6 that proof did not finish in time (17 of 20).
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-Release 1.3 is the routed top of run top-signoff-8, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-7), both made by one ``make release`` in run release-5 at commit b7b1cf0. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-5, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
+Release 1.3 is the routed top of run top-signoff-9, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-8), both made by one ``make release`` in run release-6 at commit b5b5f8e. Its layouts equal those of release-5 (commit b7b1cf0, the same RTL and flow), which was made again because its project checks had timed out. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-6, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
 
 Outline
 -------
@@ -181,19 +181,19 @@ In the final layout of run release-3 the VSS straps on M9 are centred at x = 5.0
    * - Power at TT on the workload, with the four lanes
      - 318.6 mW
      -
-     - top-signoff-8
+     - top-signoff-9
    * - Static drop in the top, VDD and VSS
      - 2.20% and 2.18% (15.4 mV on VDD)
      - 2.5%
-     - top-signoff-8
+     - top-signoff-9
    * - Static drop in the lane, VDD and VSS
      - 0.426% and 0.407%
      - 0.5%
-     - lane-signoff-7
+     - lane-signoff-8
    * - Sum of both levels, VDD and VSS
      - 2.63% and 2.59%
      - 3% per rail
-     - checks-7
+     - checks-8
 
 The top's sign-off configuration sets no feed points, so the analysis held each net at the supply along the whole length of its M9 straps. The drop in the bumps, the package and the M9 between two bumps is not in these figures and must come from the chip's share. At the typical 0.7 V the workload draws about 0.45 A. The SRAMs are counted at the specification's figures of 3 mW per 256x64, 4 mW per 256x128 and 5 mW per 2048x39, so the power and the drop are estimates.
 
@@ -219,7 +219,7 @@ Clocks
      - 398.7 / 293.4 / 232.1
      - 0.9 (limit 106.7)
 
-The arrival and skew figures are from run top-signoff-8. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
+The arrival and skew figures are from run top-signoff-9. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ Each port's outside share is set in ``constraints/dcmp_top_func.sdc`` and counts
 
 The scan ports carry no data in ``func``. ``scan_in`` keeps a nominal budget, because a false path from it would leave the first register of each chain unconstrained, and only the paths to ``scan_out`` are false. In ``shift`` each data and scan port takes 2,000 ps of the 10 ns period outside the block, in both directions (``constraints/dcmp_top_shift.sdc``).
 
-In the top's run of release 1.3 (run top-signoff-8) every path met these budgets at SS, TT and FF, with a worst setup slack of +34.8 ps at SS, inside the parser's length loop, and a worst hold slack of +14.4 ps at FF, on a scan input of ``u_ring0``. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +23.0 ps of setup at SS, inside ``u_lane1``, and +10.2 ps of hold at FF, inside ``u_lane0`` (run checks-7).
+In the top's run of release 1.3 (run top-signoff-9) every path met these budgets at SS, TT and FF, with a worst setup slack of +34.8 ps at SS, inside the parser's length loop, and a worst hold slack of +14.4 ps at FF, on a scan input of ``u_ring0``. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +23.0 ps of setup at SS, inside ``u_lane1``, and +10.2 ps of hold at FF, inside ``u_lane0`` (run checks-8).
 
 Scan and test
 -------------
@@ -398,9 +398,9 @@ Scan and test
      - ``clk`` and ``lite_clk`` 10 ns
      - 1
 
-Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-8) and 6,334 in each lane (run lane-signoff-7). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
+Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-9) and 6,334 in each lane (run lane-signoff-8). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
 
-.. list-table:: Chains (scan flush of run checks-7)
+.. list-table:: Chains (scan flush of run checks-8)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -442,9 +442,9 @@ Estimates
 The following parts of the hand-off rest on estimates or on incomplete views.
 
 - The SRAMs have typical Liberty views only. All corners use them with a 10% derate, early and late, twice the cells' 5%, so each path through a staging, window or table macro is an estimate at SS and FF.
-- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-8). The chip must merge memories with the same LEF views.
-- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-8). Power and IR drop are therefore estimates.
-- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-7) gave +23.0 ps of setup at SS inside ``u_lane1``, and a worst hold of +10.2 ps at FF inside ``u_lane0``, the lane's own figure. The lane's own run gave +22.4 ps of setup at SS, on an input port, and +10.2 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
+- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-9). The chip must merge memories with the same LEF views.
+- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-9). Power and IR drop are therefore estimates.
+- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-8) gave +23.0 ps of setup at SS inside ``u_lane1``, and a worst hold of +10.2 ps at FF inside ``u_lane0``, the lane's own figure. The lane's own run gave +22.4 ps of setup at SS, on an input port, and +10.2 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
 - The kit has one RC model for extraction, so the three SPEF files of a level carry the same wires, and the slow corner is not timed with maximum RC or the fast corner with minimum RC.
 - The timing models were written with the functional SDC less its driving cells. The model writer leaves out exceptions given with ``-to`` or ``-through``, so the false path to ``scan_out`` in ``func`` must be set again where the models are used.
 - The netlists instantiate the kit's SRAMs. The kit's simulation models OR a write into the old word, so the testbench's models with the same ports (``tb/macros``) stand in for them in simulation (the plan, Units).
@@ -452,7 +452,7 @@ The following parts of the hand-off rest on estimates or on incomplete views.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-5 from the layouts of runs lane-signoff-7 and top-signoff-8 (``make handoff`` at commit b7b1cf0, run handoff-5, 1,098 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks. Compared pin by pin with flat timing at SS (3,696 lane pin checks), the lane's abstract and Liberty models read up to 13.7 ps more slack (a hold check of ``u_lane2/mb_done``) and up to 54.7 ps less (a setup check of ``u_lane1/rst``), and at FF up to 9.2 ps more and 30.9 ps less.
+``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-6 from the layouts of runs lane-signoff-8 and top-signoff-9 (``make handoff`` at commit b5b5f8e, run handoff-6, 929 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks. Compared pin by pin with flat timing at SS (3,696 lane pin checks), the lane's abstract and Liberty models read up to 13.7 ps more slack (a hold check of ``u_lane2/mb_done``) and up to 54.7 ps less (a setup check of ``u_lane1/rst``), and at FF up to 9.2 ps more and 30.9 ps less.
 
 .. list-table::
    :header-rows: 1
@@ -536,28 +536,28 @@ Hand-off views
    * - Top constraints, functional
      - ``dcmp_top_func.sdc``
      - copied as committed, the file that sign-off's sdc, constrained and exceptions checks read
-     - copied at commit b7b1cf0
+     - copied at commit b5b5f8e
    * - Top constraints, shift
      - ``dcmp_top_shift.sdc``
      - as the functional file
-     - copied at commit b7b1cf0
+     - copied at commit b5b5f8e
    * - Lane constraints, functional
      - ``dcmp_lane_func.sdc``
      - as the top's functional file
-     - copied at commit b7b1cf0
+     - copied at commit b5b5f8e
    * - Lane constraints, shift
      - ``dcmp_lane_shift.sdc``
      - as the top's functional file
-     - copied at commit b7b1cf0
+     - copied at commit b5b5f8e
    * - Budgets
      - the SDC files above, the plan (Budgets)
      - flat timing across both levels (``make checks-final``)
-     - passed: flat timing on the shipped netlists and SPEF met every path (+23.0 ps setup at SS, +10.2 ps hold at FF), and the port budgets of run checks-7 within their shares in every lane, at least 90.7 ps to spare at SS
+     - passed: flat timing on the shipped netlists and SPEF met every path (+23.0 ps setup at SS, +10.2 ps hold at FF), and the port budgets of run checks-8 within their shares in every lane, at least 90.7 ps to spare at SS
    * - Bus plan
      - the plan (Bus plan)
      - flat timing across both levels (``make checks-final``)
-     - written from the release databases in run checks-7, 9 buses, 4 lanes, SS and FF
+     - written from the release databases in run checks-8, 9 buses, 4 lanes, SS and FF
    * - Manifest
      - ``README.txt``
      - SHA-256 and commit of each file above
-     - written, every file at commit b7b1cf0
+     - written, every file at commit b5b5f8e

@@ -706,3 +706,73 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-5
+   * - release-6
+     - both
+     - one make release at commit b5b5f8e; failed on the top's workload goal alone, every other part passed, make checks-final among them
+     - +34.8 (top)
+     - 0
+     - +14.4 (top, FF)
+     - none
+     - drc pass
+     - 
+     - release-6
+   * - lane-signoff-8
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.2
+     - none
+     - drc pass
+     - 34,252 cells at synthesis, 39,367 at the end
+     - release-6
+   * - lane-release-6
+     - lane
+     - whole run with the release bars, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.2
+     - none
+     - drc pass
+     - 
+     - release-6
+   * - top-signoff-9
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals: workload)
+     - +34.8
+     - 0
+     - +14.4
+     - none
+     - drc pass
+     - 44,558 cells at synthesis, 61,550 placed
+     - release-6
+   * - top-release-6
+     - top
+     - whole run with the release bars, SIGNOFF FAIL (the workload goal), 28 checks passed
+     - +34.8
+     - 0
+     - +14.4
+     - none
+     - drc pass
+     - 
+     - release-6
+   * - checks-8
+     - both
+     - the project's checks on the release layouts, all passed, the netlist window latency in 1,428 s
+     - +23.0 (flat)
+     - 0
+     - +10.2 (flat, FF)
+     - 
+     - 
+     - 
+     - release-6
+   * - handoff-6
+     - both
+     - make handoff from the release layouts, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-6

@@ -4,11 +4,11 @@ Newburgh-DCMP is a four-lane Brotli (RFC 7932) stream decompressor for a content
 
 ![Routed top](doc/images/top_final.png)
 
-The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit b7b1cf0 in run release-5 (the layout of run top-signoff-8). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
+The picture is the routed top as a placement-density map: lanes 0 and 1 in the west arm, lanes 2 and 3 in the south arm, each lane's window bay beside its window edge, the staging macros at the west of the elbow, and the notch at the north-east left free for the dictionary and transform unit. It was made by `make gds-top` at commit b5b5f8e in run release-6 (the layout of run top-signoff-9, equal to release-5's). The lane's routed layout, made by `make gds-lane` in the same run, is in `doc/images/lane_final.png`.
 
 ## Status
 
-Release 1.3 is commit b7b1cf0. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but one listed goal, the workload rate. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-5, 10,899 s), in the order that the Makefile gives. In that run the project's checks failed on one check, the window latency on the netlists, which stopped at its 1,800 s limit after `switch_deep` doubled its `directed` run. Run again on the same netlists with a longer limit it passed in 1,958 s (run window-gates-1), and the check now has 3,600 s of its own, but `make checks-final` has not passed at the release commit in one run. The release takes up the weaknesses of the tests. Bench cases and proofs take the mutant survivors in turn, and the mutant check ran on two new draws (seeds 2 and 3) at both levels. Two lane faults that the new cases found are fixed in the RTL (design review, rows T1 and T2): an ECC abort could end the next good object two ahead, and a dictionary response longer than its word set the literal context. The fixes cost 40 cells at synthesis. The lane's layout now keeps every input's pin buffer through the repairs after global routing, and the top's scan enable tree is repaired with margin at placement and keeps its sizes (run top-scan-1). The top has +34.8 ps of setup at SS and +14.4 ps of hold at FF, and flat timing +23.0 ps of setup.
+Release 1.3 is commit b5b5f8e. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but one listed goal, the workload rate. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-6, 10,465 s), in the order that the Makefile gives, and every part but the top's release run, which fails on the workload goal alone, passed. The release was first made at commit b7b1cf0 (run release-5), where the project's checks stopped on the time limit of the window latency on the netlists. That check now has 3,600 s of its own and took 1,428 s. The RTL, bench, constraints and flow of b5b5f8e are those of b7b1cf0, and both layouts came out the same. The release takes up the weaknesses of the tests. Bench cases and proofs take the mutant survivors in turn, and the mutant check ran on two new draws (seeds 2 and 3) at both levels. Two lane faults that the new cases found are fixed in the RTL (design review, rows T1 and T2): an ECC abort could end the next good object two ahead, and a dictionary response longer than its word set the literal context. The fixes cost 40 cells at synthesis. The lane's layout now keeps every input's pin buffer through the repairs after global routing, and the top's scan enable tree is repaired with margin at placement and keeps its sizes (run top-scan-1). The top has +34.8 ps of setup at SS and +14.4 ps of hold at FF, and flat timing +23.0 ps of setup.
 
 Releases are named by their commit, since a clone carries no tags:
 
@@ -18,7 +18,7 @@ Releases are named by their commit, since a clone carries no tags:
 | 1.0.1 | b9ac5c9 | release-2 (one `make release`; the lane's release run made again alone) | SIGNOFF PASS (lane-signoff-4, lane-release-2) | SIGNOFF OPEN, workload goal (top-signoff-5); SIGNOFF FAIL with the release bars, only the workload goal (top-release-2) |
 | 1.1 | 85c2499 | release-3 (one `make release`) | SIGNOFF PASS (lane-signoff-5, lane-release-3) | SIGNOFF OPEN, workload and die-area goals (top-signoff-6); SIGNOFF FAIL with the release bars, 28 checks passed and only those two goals failed (top-release-3) |
 | 1.2 | ac05f0d | release-4 (one `make release`) | SIGNOFF PASS (lane-signoff-6, lane-release-4) | SIGNOFF OPEN, workload goal (top-signoff-7); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed (top-release-4) |
-| 1.3 | b7b1cf0 | release-5 (one `make release`) | SIGNOFF PASS (lane-signoff-7, lane-release-5) | SIGNOFF OPEN, workload goal (top-signoff-8); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed (top-release-5) |
+| 1.3 | b5b5f8e | release-6 (one `make release`, with `make checks-final` passing; first made at b7b1cf0 in release-5, whose checks timed out) | SIGNOFF PASS (lane-signoff-8, lane-release-6) | SIGNOFF OPEN, workload goal (top-signoff-9); SIGNOFF FAIL with the release bars, 28 checks passed and only the workload goal failed (top-release-6) |
 
 Open, and listed in `signoff/pending` with its figure:
 
@@ -28,34 +28,33 @@ Closed in release 1.3: the survivors of the default draws each have a case, a pr
 
 Also open in release 1.3, outside sign-off's pending list since no bar of sign-off fails on them:
 
-- Mutants of the default draws: the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), the top's context map start, `head_dry`, block switch slot and packer (full draw) and window bay and dispatch base (control draw). Seven of the twelve are proved not to change an output (`make proofs`, run proofs-2). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair`, `plan_quiet` and `ev_free` are reasoned, not proved, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
+- Mutants of the default draws: the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), the top's context map start, `head_dry`, block switch slot and packer (full draw) and window bay and dispatch base (control draw). Seven of the twelve are proved not to change an output (`make proofs`, run proofs-2). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was proved equivalent by sign-off's own check in lane-signoff-8 but not within its time in lane-release-6, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
 - The draws with seeds 2 and 3, which no test was first written against (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review.
 - The proofs are not part of CI, because two whole-parser proofs end undecided and the table merge proof gives a counterexample (its mutant is now caught by `switch_deep`).
-- `make checks-final` at the release commit: every check passed in run checks-7 but the window latency on the netlists, which timed out there and passed on its own with a longer limit (window-gates-1).
-- The twelve bench runs took 35.3 s in the top's recorded run, against sign-off's 40 s, on a loaded machine.
+- The twelve bench runs took 33.7 s in the top's recorded run (top-signoff-9), against sign-off's 40 s.
 - Not run: a gate-level simulation with cell delays.
 
 ## Targets and results
 
-Figures from run release-5 (commit b7b1cf0).
+Figures from run release-6 (commit b5b5f8e).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +22.4 ps at SS (an input port), hold +10.2 ps at FF; top setup +34.8 ps at SS (inside the parser's length loop), hold +14.4 ps at FF; flat across both levels setup +23.0 ps at SS (inside `u_lane1`), hold +27.2 ps at SS and +10.2 ps at FF | lane-signoff-7, top-signoff-8, checks-7 |
-| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-7, top-signoff-8 |
-| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 167.1 ps) and at FF (least 39.2 ps); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL; and on the final netlists of both levels in `directed` and `ecc` | checks-7, window-gates-1 |
-| Lane size | about 24,000 cells | 34,252 at synthesis, 39,367 at the end | lane-signoff-7 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,558 at synthesis, 61,550 placed without fill | top-signoff-8 |
-| SLVT share | at most 28% | 18.3% over the flat design (top 17.3%, lane 18.7%) | checks-7 |
-| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.8% of the lane's rows at the end (band 50 to 58%) | checks-7 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-7 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.43%, top 2.20%, sum 2.63% on VDD and 2.59% on VSS | lane-signoff-7, top-signoff-8, checks-7 |
-| Coverage | 90% of lines and branches | lane 94.9% and 92.0%, top 96.4% and 93.9% | lane-signoff-7, top-signoff-8 |
-| Mutants | 85% of the full draw, 70% of the control | lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20; with seed 2 lane 27 and 17, top 26 and 18; with seed 3 lane 24 and 19, top 23 and 16 (full draws under the bar) | lane-signoff-7, top-signoff-8, seeds-1 |
-| Bench time | 40 s for the twelve runs | 35.3 s in the top's recorded run | top-signoff-8 |
-| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 90.7 ps at SS (`u_lane1`'s registered outputs) | checks-7 |
-| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-8 |
-| Power on the workload | | lane 52.44 mW, top with four lanes 318.61 mW at TT (estimates: typical-only SRAM views) | lane-signoff-7, top-signoff-8 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +22.4 ps at SS (an input port), hold +10.2 ps at FF; top setup +34.8 ps at SS (inside the parser's length loop), hold +14.4 ps at FF; flat across both levels setup +23.0 ps at SS (inside `u_lane1`), hold +27.2 ps at SS and +10.2 ps at FF | lane-signoff-8, top-signoff-9, checks-8 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-8, top-signoff-9 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 167.1 ps) and at FF (least 39.2 ps); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL; and on the final netlists of both levels in `directed` and `ecc` | checks-8 |
+| Lane size | about 24,000 cells | 34,252 at synthesis, 39,367 at the end | lane-signoff-8 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 44,558 at synthesis, 61,550 placed without fill | top-signoff-9 |
+| SLVT share | at most 28% | 18.3% over the flat design (top 17.3%, lane 18.7%) | checks-8 |
+| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.8% of the lane's rows at the end (band 50 to 58%) | checks-8 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-8 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.43%, top 2.20%, sum 2.63% on VDD and 2.59% on VSS | lane-signoff-8, top-signoff-9, checks-8 |
+| Coverage | 90% of lines and branches | lane 94.9% and 92.0%, top 96.4% and 93.9% | lane-signoff-8, top-signoff-9 |
+| Mutants | 85% of the full draw, 70% of the control | lane 27 of 30 and 18 of 20 (17 of 20 in lane-release-6, where sign-off's proof of `ev_free` did not finish in its time), top 26 of 30 and 18 of 20; with seed 2 lane 27 and 17, top 26 and 18; with seed 3 lane 24 and 19, top 23 and 16 (full draws under the bar) | lane-signoff-8, top-signoff-9, seeds-1 |
+| Bench time | 40 s for the twelve runs | 33.7 s in the top's recorded run | top-signoff-9 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 90.7 ps at SS (`u_lane1`'s registered outputs) | checks-8 |
+| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-9 |
+| Power on the workload | | lane 52.44 mW, top with four lanes 318.61 mW at TT (estimates: typical-only SRAM views) | lane-signoff-8, top-signoff-9 |
 
 ## Building and testing
 
