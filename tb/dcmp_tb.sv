@@ -1136,7 +1136,11 @@ module dcmp_tb;
     // read is still out while the parser waits for bits
     add_named(2, "header_256_replay");
     wait_done();
-    check_idle_registers_counted();
+
+    // the counters still hold the reads of the decoder waits' double error
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID");
+    check_counters(window_corrected, window_uncorrectable);
+    check_lane_status();
   endtask
 
   // Far copies each followed by literals, alone, so that each literal context comes from the copy's
