@@ -176,6 +176,15 @@ module dcmp_tb;
   logic [31:0] hazard_a [0:MAX_HAZARDS-1];
   logic [31:0] hazard_b [0:MAX_HAZARDS-1];
 
+  // request order at the dictionary port: each lane's word, and the lanes in the order that their
+  // requests were made, while armed
+  logic [31:0] order_word [0:3];
+  int          order_lane [0:3];
+  int          order_total;
+  int          order_sent;
+  bit          order_armed;
+  logic [63:0] order_line [0:6];
+
   // read faults in the window macros, with the reads that the bays must count
   int     fault_corrected [0:3];
   int     fault_uncorrectable [0:3];
@@ -427,6 +436,33 @@ module dcmp_tb;
     end
   endtask
 
+  function automatic int order_owner(input logic [31:0] word);
+    for (int lane = 0; lane < 4; lane++)
+      if (order_word[lane] == word)
+        return lane;
+    return -1;
+  endfunction
+
+  task automatic check_order();
+    int lane;
+    int expected;
+    lane = order_owner(dict_req_data);
+    if (order_sent >= order_total) begin
+      fail($sformatf("dictionary request %08h at cycle %0d after the %0d requests of the order case",
+                     dict_req_data, cycle, order_total));
+      return;
+    end
+    expected = order_lane[order_sent];
+    if (lane < 0)
+      fail($sformatf("dictionary request %08h at cycle %0d is no lane's word of the order case", dict_req_data, cycle));
+    else if (lane != expected)
+      fail($sformatf("dictionary request order: lane %0d's request left the port at cycle %0d while lane %0d's, made earlier, was still waiting",
+                     lane, cycle, expected));
+    else
+      $display("order: lane %0d's request left the port at cycle %0d", lane, cycle);
+    order_sent = order_sent + 1;
+  endtask
+
   task automatic check_beat();
     int t;
     int index;
@@ -635,6 +671,8 @@ module dcmp_tb;
     end else begin
       if (armed && m_axis_tvalid && m_axis_tready)
         check_beat();
+      if (order_armed && dict_req_valid === 1'b1 && dict_req_ready)
+        check_order();
       feed_input();
     end
     last_s_stalled = rst_n && s_axis_tvalid && s_axis_tready !== 1'b1;
@@ -1057,6 +1095,55 @@ module dcmp_tb;
     run_seed_cases();
     run_decoder_waits();
     run_overrun_cases();
+    run_order_cases();
+  endtask
+
+  task automatic set_order_word(input int lane, input string name);
+    $readmemh({VECTORS, name, ".dict.hex"}, order_line, 0, 6);
+    order_word[lane] = order_line[0][31:0];
+  endtask
+
+  // Lone words on lanes 2, 1 and 0 while the unit holds dict_req_ready low. Lane 2's request waits at
+  // the port, and lane 1's and lane 0's in the arbiter until the unit takes requests again. Lane 0's
+  // object starts 500 cycles more after lane 1's than lane 2's took from its start to the port, so
+  // lane 1's request is the older one. The second round releases the port one cycle later, so that a
+  // fault of the age bits that turns over every cycle is met on both phases.
+  task automatic run_order_cases();
+    longint start;
+    longint reached;
+    configure_traffic(0, 100);
+    u_dict.configure(16, 16, 0, 0, 100, 0);
+    set_order_word(0, "order_third");
+    set_order_word(1, "order_second");
+    set_order_word(2, "order_first");
+    order_word[3] = '1;
+    order_lane = '{2, 1, 0, 3};
+    order_total = 3;
+    for (int round = 0; round < 2; round++) begin
+      order_sent = 0;
+      order_armed = 1;
+      u_dict.hold_requests = 1;
+      add_named(2, "order_first");
+      start = cycle;
+      while (dict_req_valid !== 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > 20000) begin
+          show_state();
+          fail("lane 2's request of the order case did not reach the port within 20,000 cycles");
+        end
+      end
+      reached = cycle - start;
+      $display("order round %0d: lane 2's request at the port %0d cycles after its object was queued", round, reached);
+      add_named(1, "order_second");
+      cycles(int'(reached) + 500);
+      add_named(0, "order_third");
+      cycles(int'(reached) + 500 + round);
+      u_dict.hold_requests = 0;
+      wait_done();
+      if (order_sent != order_total)
+        fail($sformatf("order case round %0d: %0d of %0d requests left the port", round, order_sent, order_total));
+      order_armed = 0;
+    end
   endtask
 
   // switch_stall is held after this beat, which holds the last bit of a command block count code
@@ -2061,6 +2148,9 @@ module dcmp_tb;
     idle_cycles = 0;
     hang_limit = HANG_CYCLES;
     stray_at_release = 0;
+    order_armed = 0;
+    order_total = 0;
+    order_sent = 0;
 
     // both resets from power-on at their minimum lengths, together, or one after the other for
     // reset_both, where each acts on its own clock domain's start state

@@ -38,6 +38,7 @@ module tb_dict_unit #(
   int ready_percent;
   int gap_percent;
   int long_percent;
+  int hold_requests;
 
   // accepted requests, answered in order
   int     queue_entry [0:QUEUE_DEPTH-1];
@@ -64,6 +65,7 @@ module tb_dict_unit #(
     ready_percent = 100;
     gap_percent = 0;
     long_percent = 0;
+    hold_requests = 0;
     queue_head = 0;
     queue_used = 0;
     beat_index = 0;
@@ -284,7 +286,9 @@ module tb_dict_unit #(
         rsp_last <= 1'($urandom);
       end
 
-      if (one_at_a_time != 0)
+      if (hold_requests != 0)
+        req_ready <= 1'b0;
+      else if (one_at_a_time != 0)
         req_ready <= queue_used == 0 && !(req_valid === 1'b1 && req_ready);
       else if (ready_percent >= 100)
         req_ready <= 1'b1;
