@@ -404,7 +404,7 @@ Every case above was written against the draw of sign-off's default seed. The mu
      - Reasoned: the term is read only by the send. The list is loaded only when empty and never in the state before the send, which is entered only from the end state, so queued entries at the send always come with a table write granted in the cycle before or still waiting, and those writes drop only on reset, abort (which clears the list on the same edge) or a code start, which the end and send states never make. The mutant passes ``review_cases`` with the same cycles.
    * - top 3, 24
      - dictionary arbiter, bit 0 of ``older[1]`` inverted
-     - ``review_cases``, the order rounds. No byte of a stream can change, only which of lanes 0 and 1 is sent first when both wait, because the order buffer returns each response to its own lane. The rounds hold lane 2's request at the port while lane 1's and then lane 0's are made 1,000 cycles apart. With the mutant, ``older[1][0]`` turns over in each cycle in which lane 1 makes no request, so at every other release lane 0 counts as oldest and its request leaves first. The two rounds release one cycle apart for this. The run fails in the first round with the mutant applied by hand to a copy of the RTL and in the second in sign-off's mutant build (run order-1).
+     - ``review_cases``, the order rounds. No byte of a stream can change, only which of lanes 0 and 1 is sent first when both wait, because the order buffer returns each response to its own lane. The rounds hold lane 2's request at the port while lane 1's and then lane 0's are made 1,000 cycles apart. With the mutant, ``older[1][0]`` turns over in each cycle in which lane 1 makes no request, so at every other release lane 0 counts as oldest and its request leaves first. The two rounds release one cycle apart for this. The run fails in the first round with the mutant applied by hand to a copy of the RTL, and in the second in sign-off's mutant build and in sign-off's check of the draw (run seeds-2).
    * - top 3, 105
      - bit window, ``outstanding`` held at 0 in ``at_limit``
      - ``review_cases``, ``header_256_replay`` on TID 2. Its last complex code sends the window back to ring word 255 for the second pass while that word's read is still out, and the mutant then takes the empty window for the ring's limit and ends the header with FALLBACK.
@@ -417,4 +417,4 @@ Every case above was written against the draw of sign-off's default seed. The mu
 
 The mutant checks of both draws at commit b7b1cf0 (run seeds-1) confirm that the new cases catch 12 of the 42 survivors, the 11 they were written for and lane 2's number 16. Twelve remain open, five of them not traced and seven traced only in part, and the other 18 are reasoned, need a beat that the Interface forbids, or cannot change the result. The seed 2 draws now meet both bars at both levels. The seed 3 full draws still miss them (lane 24 and top 23 of 30). The caught counts of the two draws on the bench with these cases are in run seeds-1.
 
-The decoder waits at the end of ``review_cases`` (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) were added later for four of the open survivors: lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15. Each of the four was seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL. Each also failed in sign-off's own mutant builds of its draw from the check at commit b7b1cf0, rebuilt with this bench, and those builds pass the run with no mutant selected. Sign-off's mutant check has not been run on these cases, so the draws' caught counts above are unchanged. Top 3 numbers 99 and 107 are reasoned above, and no case can reach them. The overrun objects and ``header_256_replay`` at the very end of ``review_cases`` were added in the same way for the top's survivors: top 2 number 108 and top 3 numbers 21 and 105, each seen to fail with a hand-applied mutant and in sign-off's mutant build of its draw. Top 2 number 4 and top 3 number 13 are reasoned from the RTL, not proved. Top 3 number 24 changes no stream but breaks the Interface's order of dictionary requests. The order rounds at the very end of ``review_cases`` check that order where the bench sets it. They catch the mutant applied by hand to a copy of the RTL and in sign-off's mutant build of the draw rebuilt with this bench, which passes the run with no mutant selected. Sign-off's mutant check has not been run on them, so the draw's caught count above is unchanged. The bench does not check the order in the other runs, because it cannot see when a lane makes its request. No survivor of the two draws is left untraced.
+After release 1.3, cases at the end of ``review_cases`` took up the survivors that stayed open: the decoder waits (``word_end_wait``, ``switch_stall`` and ``corrupt_carry``) for lane 2 numbers 92 and 95, lane 3 number 106 and top 2 number 15, the overrun objects and ``header_256_replay`` for top 2 number 108 and top 3 numbers 21 and 105, and the order rounds for top 3 number 24. Each was first seen to fail ``review_cases`` with its mutant applied by hand to a copy of the RTL and in sign-off's mutant build of its draw rebuilt with the bench, and those builds pass the run with no mutant selected. Sign-off's mutant check then caught every one of the eight in its draw (run seeds-2): seed 2 gives lane 27 of 30 and 19 of 20 and top 27 of 30 and 19 of 20, and seed 3 lane 24 of 30 and 20 of 20 and top 25 of 30 and 17 of 20, so both seed 3 full draws still miss the bar. The order rounds check the order of dictionary requests only where the bench sets it, because the bench cannot see when a lane makes its request. Top 3 numbers 99 and 107 are reasoned above and no case can reach them, and top 2 number 4 and top 3 number 13 are reasoned from the RTL, not proved. No survivor of the two draws is left untraced.

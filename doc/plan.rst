@@ -1361,7 +1361,7 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
 
 ``review_cases`` prints the number of context reads that the read rule held back and that later went out (``FIGURE review_held_context_reads``) and of dictionary answers that came after the lane had taken the first literal behind their word (``FIGURE review_late_word_answers``), and fails when either is zero. The bench sees neither inside the lane, so both are inferred from the macro models and the dictionary port, with the hazard records that the model writes for each case. A held read counts once its word pair is read more often than the object's copies and its other context reads can account for. An answer counts as late when the lane's staging ring is read at the word after the one holding the literal's last bit no later than the response's last beat reaches the port, since the bit reader asks for a ring word only when it holds at most the word before it. Both counts are therefore lower bounds.
 
-The order of dictionary requests between lanes (Interface, Dictionary port) is checked only in the order rounds of ``review_cases``. The bench cannot see when a lane makes its request, because it does not reach inside ``dcmp_top``, and the top's flattened mutant netlists keep no lane ports. In the order rounds the bench sets the order itself. Each lane's word gives a request of its own, which names the lane at the port. The three objects differ only in the word, so lane 1's request is made about as long after its object is queued as lane 2's took to reach the port, and the 500 cycles more that lane 0's object waits hold the order. In run order-1 each of the three requests reached the arbiter about 1,150 cycles after its object was queued, lane 2's reached the port after 1,153, and lane 0's was made 1,652 cycles after lane 1's. A request that leaves while an older one waits fails the run with a line that names both lanes and the cycle.
+The order of dictionary requests between lanes (Interface, Dictionary port) is checked only in the order rounds of ``review_cases``. The bench cannot see when a lane makes its request, because it does not reach inside ``dcmp_top``, and the top's flattened mutant netlists keep no lane ports. In the order rounds the bench sets the order itself. Each lane's word gives a request of its own, which names the lane at the port. The three objects differ only in the word, so lane 1's request is made about as long after its object is queued as lane 2's took to reach the port, and the 500 cycles more that lane 0's object waits hold the order. In a simulation of the RTL with the arbiter's inputs traced, outside the bench, each of the three requests reached the arbiter about 1,150 cycles after its object was queued, lane 2's reached the port after 1,153, and lane 0's was made 1,652 cycles after lane 1's. A request that leaves while an older one waits fails the run with a line that names both lanes and the cycle.
 
 The dictionary stand-in can answer with more bytes than the word holds, 48 to 64 in all, which the lane must drop. ``review_cases`` uses such answers only for objects that take no literal context from a dictionary response (Design review, T2).
 

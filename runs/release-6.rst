@@ -107,6 +107,13 @@ Release 1.3 made again: ``make release`` as one command in a clean checkout of c
      - 2.61% and 2.59%
      - 2.63% and 2.59%
 
+The verdict lines of the four sign-off runs::
+
+    SIGNOFF PASS dcmp_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS dcmp_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN dcmp_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
 The project's checks passed as one ``make checks-final`` inside the release. The window latency on the netlists took 1,428 s, 409 s to build, 728 s for ``directed`` and 291 s for ``ecc``, with every lane's reads back in 3 to 4 cycles::
 
     PASS window latency: every lane's window reads are back within 6 cycles in 2 bench runs on the netlists

@@ -776,3 +776,23 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - release-6
+   * - seeds-2
+     - both
+     - the mutant check with seeds 2 and 3 at both levels on the cases added after release 1.3 (commit 6130557), and the top's seed 3 again at 2a1d45b; seed 2 meets both bars at both levels, the seed 3 full draws miss (lane 24, top 25 of 30)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - seeds-2
+   * - bench-3
+     - top
+     - the design and bench checks at commit 2a1d45b on a quiet machine; twelve runs 36.5 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - seeds-2

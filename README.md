@@ -29,9 +29,9 @@ Closed in release 1.3: the survivors of the default draws each have a case, a pr
 Also open in release 1.3, outside sign-off's pending list since no bar of sign-off fails on them:
 
 - Mutants of the default draws: the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), the top's context map start, `head_dry`, block switch slot and packer (full draw) and window bay and dispatch base (control draw). Seven of the twelve are proved not to change an output (`make proofs`, run proofs-2). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was proved equivalent by sign-off's own check in lane-signoff-8 but not within its time in lane-release-6, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
-- The draws with seeds 2 and 3, which no test was first written against (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review.
+- The draws with seeds 2 and 3, which no test was first written against (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review. After release 1.3, main carries cases at the end of `review_cases` for eight of those survivors, and with them sign-off's check gives seed 2 lane 27 of 30 and 19 of 20 and top 27 of 30 and 19 of 20, and seed 3 lane 24 of 30 and 20 of 20 and top 25 of 30 and 17 of 20 (run seeds-2). The seed 3 full draws still miss the bar, and every one of their survivors is traced in the design review.
 - The proofs are not part of CI, because two whole-parser proofs end undecided and the table merge proof gives a counterexample (its mutant is now caught by `switch_deep`).
-- The twelve bench runs took 33.7 s in the top's recorded run (top-signoff-9), against sign-off's 40 s.
+- The twelve bench runs took 33.7 s in the top's recorded run (top-signoff-9), against sign-off's 40 s. With the cases added after release 1.3 they took 36.5 s on a quiet machine (run bench-3) and 41.4 s in the CI check of commit 2a1d45b beside another check, over the 40 s, which sign-off notes but does not fail.
 - Not run: a gate-level simulation with cell delays.
 
 ## Targets and results
