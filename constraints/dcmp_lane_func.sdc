@@ -54,10 +54,12 @@ set_output_delay {*}$boundary -min 0 [get_ports win_rd_*]
 # the SEC-DED corrector and the bay's clock, up to 40 ps after the lane's, leave the pair 866 ps
 # outside on the routed top
 set_input_delay {*}$boundary -max 880 [get_ports win_rsp_*]
-# the pair always comes straight from a window SRAM's output, whose clock-to-output is 218 ps in
-# its only view, so 100 ps is a floor with margin. A floor of 0 made hold repair put buffers on
-# these inputs that then took their setup slack. Flat timing at FF checks the real paths
-set_input_delay {*}$boundary -min 100 [get_ports win_rsp_*]
+# the read data come straight from a window SRAM's output, whose clock-to-output is 218 ps in its
+# only view, so 100 ps is a floor with margin. A floor of 0 made hold repair put buffers on these
+# inputs that then took their setup slack. The valid and error bits leave the bay's read register,
+# so they have no floor. Flat timing at FF checks the real paths
+set_input_delay {*}$boundary -min 100 [get_ports win_rsp_data*]
+set_input_delay {*}$boundary -min 0 [get_ports {win_rsp_valid win_rsp_err}]
 
 # reset
 set_input_delay {*}$boundary -max 500 [get_ports rst]

@@ -29,7 +29,7 @@ set shift_inputs [all_inputs -no_clocks]
 set shift_outputs [all_outputs]
 set_input_delay {*}$boundary -max 2000 $shift_inputs
 set_input_delay {*}$boundary -min 0 $shift_inputs
-# the window pair comes straight from a window SRAM's output in this mode too (see the func SDC)
-set_input_delay {*}$boundary -min 100 [get_ports win_rsp_*]
+# the read data come straight from a window SRAM's output in this mode too (see the func SDC)
+set_input_delay {*}$boundary -min 100 [get_ports win_rsp_data*]
 set_output_delay {*}$boundary -max 2000 $shift_outputs
 set_output_delay {*}$boundary -min 0 $shift_outputs

@@ -20,15 +20,15 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # port budgets (plan, Budgets)
-# the window pair comes straight from a window SRAM's output (218 ps clock-to-output), so its
-# inputs have a 100 ps floor (plan, Lane port budgets)
+# the window read data come straight from a window SRAM's output (218 ps clock-to-output), so
+# they have a 100 ps floor (plan, Lane port budgets); the valid and error bits have none
 [[timing.port]]
-name = "win_rsp_*"
+name = "win_rsp_data*"
 modes = ["func"]
 input_ns = [0.1, 0.85]
 
 [[timing.port]]
-name = "win_rsp_*"
+name = "win_rsp_data*"
 modes = ["shift"]
 input_ns = [0.1, 2.0]
 
