@@ -29,9 +29,9 @@ Clocks and resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``lite_rst_n`` for at least 8 ``lite_clk`` cycles. Both clocks must run during a reset. The derivation of these lengths is in the plan (Clocks, resets and modes).
 
-Each reset passes a two-stage synchronizer in its own clock domain and then acts on the logic as a synchronous reset. From the fourth rising ``clk`` edge after ``rst_n`` falls until the third rising edge after it rises, ``s_axis_tready``, ``m_axis_tvalid`` and ``dict_req_valid`` are low and ``dict_rsp_ready`` is high. Transfers in the three cycles after ``rst_n`` falls may still be accepted, and are lost with the rest. Every object in progress is lost, and the host must send each lost object again from its first beat. The dictionary and transform unit is reset by the same ``rst_n``. After the reset, no dictionary request is sent for 64 ``clk`` cycles, and any response beat that arrives with no request outstanding is dropped.
+Each reset passes a two-stage synchronizer in its own clock domain and then acts on the logic as a synchronous reset. From the fourth rising ``clk`` edge after ``rst_n`` falls until the third rising edge after it rises, ``s_axis_tready``, ``m_axis_tvalid`` and ``dict_req_valid`` are low and ``dict_rsp_ready`` is high. Transfers in the three cycles after ``rst_n`` falls may still be accepted, and are lost with the rest. Every object in progress is lost, and the host must send each lost object again from its first beat. The dictionary and transform unit is reset by the same ``rst_n``. No dictionary request is sent in the 64 ``clk`` cycles after ``rst_n`` rises, and any response beat that arrives with no request outstanding is dropped.
 
-From the fourth rising ``lite_clk`` edge after ``lite_rst_n`` falls until the third rising edge after it rises, every AXI4-Lite ready and valid output is low. An access in progress when ``lite_rst_n`` falls is lost. ``lite_rst_n`` returns the control registers to their reset values and does not stop decoding. Counters are in the ``clk`` domain and are cleared by ``rst_n`` only.
+From the fourth rising ``lite_clk`` edge after ``lite_rst_n`` falls until the third rising edge after it rises, every AXI4-Lite ready and valid output is low. An access in progress when ``lite_rst_n`` falls is lost. ``lite_rst_n`` returns the control registers to their reset values and does not stop decoding. Counters and ``LANE_STATUS`` are in the ``clk`` domain and are reset by ``rst_n`` only.
 
 AXI4-Stream input
 -----------------
@@ -129,12 +129,12 @@ Every beat of an object but the last carries 32 bytes. The last beat carries 0 t
      - The stream is legal but lies outside the accepted bounds (see the plan, Table format and accepted streams). The host decodes the object.
    * - 2
      - CORRUPT
-     - The stream breaks RFC 7932, or ends before its last meta-block.
+     - The stream breaks RFC 7932, or ends before its last meta-block is complete.
    * - 3
      - ECC_ERROR
      - A window word read for the object had an uncorrectable error.
 
-The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. One case is an exception. When a stream ends inside its last input beat before its last meta-block is complete, the object is decoded from the stream followed by the 16 - N zero bytes of that beat. Its bytes are those that a reference decoder gives for that longer stream, up to the first fault or the first bit past the beat, and can include bytes decoded from the zeros. The status is CORRUPT, unless the zeros complete the last meta-block without a fault, in which case it is OK although the stream was cut. A compressed meta-block whose data would start exactly at the end of the object's last beat ends the object with CORRUPT when it is not the last meta-block, and with FALLBACK when it is. The host must discard the output of every object that ends with a status other than OK. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check.
+The status is set by the object's first fault in stream order, so a stream that breaks an accepted bound and is corrupt further on ends with FALLBACK. With a status other than OK, the bytes before the last beat are a prefix of the bytes that a reference decoder gives before the fault, and the host discards them. One case is an exception. When a stream ends inside its last input beat before its last meta-block is complete, the object is decoded from the stream followed by the 16 - N zero bytes of that beat. Its bytes are those that a reference decoder gives for that longer stream, up to the first fault or the first bit past the beat, and can include bytes decoded from the zeros. The status is CORRUPT, unless the zeros complete the last meta-block without a fault, in which case it is OK although the stream was cut. A compressed meta-block whose data would start exactly at the end of the object's last beat ends the object with CORRUPT when it is not the last meta-block, and with FALLBACK when it is. The host must discard the output of every object that ends with a status other than OK. After any status the lane discards the rest of the object's input, up to and including its beat with TLAST, and then starts the next object of its TID. The object's stream ends with its last meta-block, and input bytes after that are discarded without a check. The bytes of a last metadata block are not checked, so the object ends with OK once its header has been read.
 
 Dictionary port
 ---------------
@@ -212,7 +212,7 @@ A write is taken when both its address and its data have been accepted, and it i
      - ``ECC_INJECT``
      - RW
      - 0
-     - Bits 3:0 select lanes, bits 5:4 the error: 0 none, 1 one data bit, 2 two data bits, 3 as 2. See below.
+     - Bits 3:0 select lanes, bits 5:4 the error: 0 none, 1 one data bit, 2 two data bits, 3 as 2. Bits 31:6 are ignored and read 0. See below.
    * - 0x010 + 4n
      - ``LANE_STATUS[n]``
      - RO
@@ -234,11 +234,11 @@ A write is taken when both its address and its data have been accepted, and it i
      - 0
      - Window reads (word pairs) of lane n with an uncorrectable error in either bank
 
-The ECC counters count window reads, and a lane may read one word pair twice (for the context bytes after a copy and for the copy itself), so one faulty pair can count twice. A testbench predicts the counts from the reads that meet a fault, not from the faulty pairs.
+The ECC counters count window reads, and a lane may read one word pair twice (for the context bytes after a copy and for the copy itself), so one faulty pair can count twice. A copy of distance 125 or more reads each word pair of its source once, and can read the one or two pairs that hold its last two source bytes once more for the context of the next literal.
 
 Counters are 32 bits wide, count in the ``clk`` domain and wrap. A read returns the value that the counter held at the ``clk`` edge on which the read data is taken. A clear written through ``CONTROL`` acts in exactly one ``clk`` cycle. An event in that same cycle is not counted.
 
-A write of ``ECC_INJECT`` sets both of its fields. With a nonzero error, each selected lane is armed once. The next word pair that the lane's window bay writes is stored with the error in both of its banks: bit 0 of the data inverted for a single error, bits 0 and 1 for a double error, under the check bits of the true data. The register returns to 0 once every selected lane has written its pair, and at once when no lane is selected. A write with an error of 0 arms no lane, disarms any lane still armed, and keeps its value. A second write while lanes are still armed replaces the selection. ``lite_rst_n`` and ``rst_n`` each disarm every lane.
+A write of ``ECC_INJECT`` sets both of its fields. With a nonzero error, each selected lane is armed once. The next word pair that the lane's window bay writes is stored with the error in both of its banks: bit 0 of the data inverted for a single error, bits 0 and 1 for a double error, under the check bits of the true data. The register returns to 0 once every selected lane has written its pair, and at once when no lane is selected. A write with an error of 0 arms no lane, disarms any lane still armed, and keeps its value. A second write while lanes are still armed replaces the selection. ``lite_rst_n`` and ``rst_n`` each disarm every lane, and the register then reads 0, except that ``rst_n`` keeps a value whose error is 0.
 
 The busy bit of ``LANE_STATUS[n]`` is set from the acceptance of an object's first beat on TID n until the lane has passed the object's last bytes and status to output merge, so it can clear while the object's last beat still waits at ``m_axis_``. It stays set while further objects of the lane are queued.
 

@@ -528,7 +528,7 @@ The parser reads the stream header and each meta-block header of the granted lan
 - When the ring runs dry in mid-header, the parser requeues the lane and later restarts the header from its first bit.
 - The IMTF bit of a context map follows the map's values. The parser writes the map with the inverse move-to-front transform applied, since the stock encoder sets the bit, and when the bit is 0 it reads and writes the map a second time from its first symbol, without the transform. These reads go back to earlier words of the same header, all at or after the word of ``grant_pos``, which the ring still holds.
 - A FALLBACK for a pool overflow in one code wins over a CORRUPT or a requeue met in the next code.
-- An object whose last meta-block is empty (ISLASTEMPTY) or a metadata block is ended by a kind 2 job with status OK, whose ``mb_pos`` is the bit after that meta-block. Any other kind 2 job has the position where parsing stopped as its ``mb_pos``, or ``grant_pos`` for a lane granted to end a corrupt object.
+- An object whose last meta-block is empty (ISLASTEMPTY) or a metadata block is ended by a kind 2 job with status OK, whose ``mb_pos`` is the bit after that meta-block's header. Any other kind 2 job has the position where parsing stopped as its ``mb_pos``, or ``grant_pos`` for a lane granted to end a corrupt object.
 - Metadata bytes are skipped by dispatch, and the parser does not check that they are present.
 
 Header parse time
