@@ -313,13 +313,13 @@ The dictionary port runs on ``clk`` toward the unit in the notch, with the reque
      - at most four, one for each lane
      - the Interface document (Dictionary port)
    * - Latency bound, from a request's acceptance to its last response beat
-     - to be filled at hand-off from the Interface document (Dictionary port)
-     -
+     - 64 ``clk`` cycles at most
+     - the Interface document (Dictionary port)
    * - Reset
      - the same ``rst_n`` as the block
      - the Interface document (Clocks and resets)
    * - After a reset
-     - no request for ``DICT_DRAIN_CYCLES`` = 64 ``clk`` cycles, and a beat with no request outstanding is dropped
+     - no request in the ``DICT_DRAIN_CYCLES`` = 64 ``clk`` cycles after ``rst_n`` rises, and a beat with no request outstanding is dropped
      - ``rtl/dcmp_pkg.sv``, ``rtl/dcmp_dict_arbiter.sv``
    * - Outside share of the period, each direction
      - 430 ps
