@@ -13,5 +13,5 @@ export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 # hold
 # repair aims 10 ps past each hold check at both corners, for the 4 to 6 ps that flat timing at
 # the top finds less inside a block. a wider margin takes the setup slack of the window port's
-# input paths, which lie between a 850 ps input delay and the hold of its registers
+# input paths, which lie between an 880 ps input delay and the hold of its registers
 export HOLD_SLACK_MARGIN = 10
