@@ -19,6 +19,7 @@ module dcmp_out_merge (
 );
 
   logic [3:0]        beat_valid;
+  logic [3:0]        beat_next;
   logic [3:0][255:0] beat_data;
   logic [3:0][31:0]  beat_keep;
   logic [3:0]        beat_last;
@@ -44,6 +45,7 @@ module dcmp_out_merge (
         .in_status   (out_status[lane]),
         .credit      (out_credit[lane]),
         .beat_valid  (beat_valid[lane]),
+        .beat_next   (beat_next[lane]),
         .beat_data   (beat_data[lane]),
         .beat_keep   (beat_keep[lane]),
         .beat_last   (beat_last[lane]),
@@ -79,14 +81,15 @@ module dcmp_out_merge (
     beat_take[current] = m_axis_tvalid && m_axis_tready;
   end
 
-  // round robin over the other lanes with a finished beat
+  // Round robin over the other lanes whose beat is shown in the next cycle. A lane is picked in
+  // the cycle its packer finishes the beat, so the port shows it without a cycle's wait.
   always_comb begin
     logic [1:0] index;
     found = 1'b0;
     pick = current;
     for (int step = 1; step < 4; step++) begin
       index = current + step[1:0];
-      if (!found && beat_valid[index]) begin
+      if (!found && beat_next[index]) begin
         found = 1'b1;
         pick = index;
       end

@@ -12,6 +12,7 @@ module dcmp_out_packer
   output logic         credit,
 
   output logic         beat_valid,
+  output logic         beat_next,
   output logic [255:0] beat_data,
   output logic [31:0]  beat_keep,
   output logic         beat_last,
@@ -42,8 +43,11 @@ module dcmp_out_packer
   logic [2:0]        gathered;
   logic              word_full;
   logic [7:0][31:0]  slot;
-  logic [3:0]        words;
+  logic [31:0]       spare_word;
+  logic              spare_full;
+  logic [2:0]        words;
   logic              beat_done;
+  logic              finishing;
   logic              flush_pending;
   logic [1:0]        flush_status;
   logic              slot_write;
@@ -58,7 +62,10 @@ module dcmp_out_packer
   assign head_data = head_end ? {8'd0, head[23:0]} : head[31:0];
   assign head_status = head[25:24];
 
-  assign pop = head_valid && !beat_done && !flush_pending;
+  // While a finished beat is shown, the first word of the next one is gathered into a spare
+  // register and moved to slot 0 once the beat has left. That keeps the queue moving in the cycle
+  // the port takes the beat, and the pop never waits on m_axis_tready.
+  assign pop = head_valid && !flush_pending && (!beat_done || (words == 3'd0 && !head_end));
   assign credit = pop;
 
   always_ff @(posedge clk) begin
@@ -105,37 +112,56 @@ module dcmp_out_packer
   assign slot_word = flush_pending ? {8'd0, carry} : combined[31:0];
 
   always_ff @(posedge clk) begin
-    if (slot_write) begin
-      slot[words[2:0]] <= slot_word;
+    if (slot_write && beat_done) begin
+      spare_word <= slot_word;
+    end
+    if (slot_write && !beat_done) begin
+      slot[words] <= slot_word;
+    end
+    if (spare_full && !beat_done) begin
+      slot[0] <= spare_word;
     end
   end
+
+  // the beat is shown from the next cycle
+  assign finishing = !beat_done && (flush_pending || (pop && head_end && !(gathered > 3'd4))
+                                    || (pop && word_full && words == 3'd7));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       carry_count <= 2'd0;
-      words <= 4'd0;
+      words <= 3'd0;
       beat_done <= 1'b0;
       flush_pending <= 1'b0;
-    end else if (beat_done) begin
+      spare_full <= 1'b0;
+    end else begin
+      if (flush_pending && !beat_done) begin
+        flush_pending <= 1'b0;
+        carry_count <= 2'd0;
+      end else if (pop) begin
+        if (head_end && !(gathered > 3'd4)) begin
+          carry_count <= 2'd0;
+        end else if (word_full) begin
+          words <= words + 3'd1;
+          carry_count <= 2'(gathered - 3'd4);
+          flush_pending <= head_end;
+        end else begin
+          carry_count <= gathered[1:0];
+        end
+      end
+
+      if (slot_write && beat_done) begin
+        spare_full <= 1'b1;
+      end else if (!beat_done) begin
+        spare_full <= 1'b0;
+      end
+
       if (beat_take) begin
         beat_done <= 1'b0;
-        words <= 4'd0;
       end
-    end else if (flush_pending) begin
-      beat_done <= 1'b1;
-      flush_pending <= 1'b0;
-      carry_count <= 2'd0;
-    end else if (pop) begin
-      if (head_end && !(gathered > 3'd4)) begin
+      if (finishing) begin
         beat_done <= 1'b1;
-        carry_count <= 2'd0;
-      end else if (word_full) begin
-        words <= words + 4'd1;
-        beat_done <= (words == 4'd7);
-        carry_count <= 2'(gathered - 3'd4);
-        flush_pending <= head_end;
-      end else begin
-        carry_count <= gathered[1:0];
+        words <= 3'd0;
       end
     end
   end
@@ -149,14 +175,16 @@ module dcmp_out_packer
 
   // The beat's TKEEP is held as a mask, so the port sees it through the lane select alone.
   always_ff @(posedge clk) begin
-    if (flush_pending && !beat_done) begin
-      beat_keep <= keep_of({words, 2'd0} + {4'd0, carry_count});
-      beat_status <= flush_status;
-    end else if (pop) begin
+    if (pop) begin
       carry <= word_full ? combined[55:32] : combined[23:0];
       flush_status <= head_status;
+    end
+    if (flush_pending && !beat_done) begin
+      beat_keep <= keep_of({1'b0, words, 2'd0} + {4'd0, carry_count});
+      beat_status <= flush_status;
+    end else if (pop && !beat_done) begin
       if (head_end && !(gathered > 3'd4)) begin
-        beat_keep <= keep_of({words, 2'd0} + {3'd0, gathered});
+        beat_keep <= keep_of({1'b0, words, 2'd0} + {3'd0, gathered});
         beat_status <= head_status;
       end else begin
         beat_keep <= 32'hFFFF_FFFF;
@@ -171,12 +199,13 @@ module dcmp_out_packer
       beat_last <= 1'b0;
     end else if (flush_pending && !beat_done) begin
       beat_last <= 1'b1;
-    end else if (pop) begin
+    end else if (pop && !beat_done) begin
       beat_last <= head_end && !(gathered > 3'd4);
     end
   end
 
   assign beat_valid = beat_done;
+  assign beat_next = beat_done || finishing;
   assign beat_data = slot;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |-> (entry_count != (INDEX_BITS+1)'(DEPTH)) || pop);

@@ -17,6 +17,7 @@ module out_packer_gathered (
 
   logic         gold_credit, gate_credit;
   logic         gold_beat_valid, gate_beat_valid;
+  logic         gold_beat_next, gate_beat_next;
   logic [255:0] gold_beat_data, gate_beat_data;
   logic [31:0]  gold_beat_keep, gate_beat_keep;
   logic         gold_beat_last, gate_beat_last;
@@ -26,6 +27,7 @@ module out_packer_gathered (
     .clk, .rst, .in_valid, .in_count, .in_data, .in_end, .in_status,
     .credit      (gold_credit),
     .beat_valid  (gold_beat_valid),
+    .beat_next   (gold_beat_next),
     .beat_data   (gold_beat_data),
     .beat_keep   (gold_beat_keep),
     .beat_last   (gold_beat_last),
@@ -37,6 +39,7 @@ module out_packer_gathered (
     .clk, .rst, .in_valid, .in_count, .in_data, .in_end, .in_status,
     .credit      (gate_credit),
     .beat_valid  (gate_beat_valid),
+    .beat_next   (gate_beat_next),
     .beat_data   (gate_beat_data),
     .beat_keep   (gate_beat_keep),
     .beat_last   (gate_beat_last),
@@ -50,6 +53,7 @@ module out_packer_gathered (
     if (!first) begin
       assert (gold_credit == gate_credit);
       assert (gold_beat_valid == gate_beat_valid);
+      assert (gold_beat_next == gate_beat_next);
       assert (gold_beat_data == gate_beat_data);
       assert (gold_beat_keep == gate_beat_keep);
       assert (gold_beat_last == gate_beat_last);
