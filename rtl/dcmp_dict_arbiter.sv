@@ -26,6 +26,7 @@ module dcmp_dict_arbiter
   logic [3:0]       oldest;
   logic [1:0]       oldest_lane;
   logic             load;
+  logic             request_valid;
   logic [1:0]       sent_lane;
   logic [6:0]       drain_count;
   logic             drained;
@@ -70,12 +71,15 @@ module dcmp_dict_arbiter
     end
   end
 
-  assign load = drained && (|waiting) && (!dict_req_valid || dict_req_ready);
+  assign load = drained && (|waiting) && (!request_valid || dict_req_ready);
+
+  // the reset register quiets the port in the cycle it is asserted, before the request clears
+  assign dict_req_valid = request_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting <= 4'd0;
-      dict_req_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_req_valid[lane]) begin
@@ -85,9 +89,9 @@ module dcmp_dict_arbiter
         end
       end
       if (load) begin
-        dict_req_valid <= 1'b1;
+        request_valid <= 1'b1;
       end else if (dict_req_ready) begin
-        dict_req_valid <= 1'b0;
+        request_valid <= 1'b0;
       end
     end
   end

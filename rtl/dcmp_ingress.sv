@@ -29,9 +29,10 @@ module dcmp_ingress (
 
   assign pop = held && wr_ready[held_tid];
 
-  // tready comes from flops through the ring's write arbitration only, and opens a cycle after
-  // the reset, as a register of its own rather than the reset tree
-  assign s_axis_tready = accepting && (!held || pop);
+  // The ingress has a reset register of its own, so the reset quiets tready in the cycle it is
+  // asserted without a path through the staging rings' reset tree. tready opens a cycle after
+  // the reset ends.
+  assign s_axis_tready = accepting && !rst && (!held || pop);
   assign push = s_axis_tvalid && s_axis_tready;
 
   always_ff @(posedge clk) begin

@@ -71,7 +71,8 @@ module dcmp_out_merge (
     end
   end
 
-  assign m_axis_tvalid = beat_valid[current];
+  // the reset register quiets the port in the cycle it is asserted, before the packers clear
+  assign m_axis_tvalid = beat_valid[current] && !rst;
   assign m_axis_tid = current;
 
   assign advance = !m_axis_tvalid || m_axis_tready;

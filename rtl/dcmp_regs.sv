@@ -40,6 +40,9 @@ module dcmp_regs (
 
   // lite_clk domain
   logic            ready_enable;
+  logic            ready_open;
+  logic            write_response;
+  logic            read_response;
   logic            aw_held;
   logic [11:0]     aw_addr;
   logic            w_held;
@@ -83,9 +86,15 @@ module dcmp_regs (
     end
   end
 
+  // The reset register quiets every ready and valid in the cycle it is asserted, before the
+  // channel registers clear. The readies open a cycle after the reset ends.
+  assign ready_open = ready_enable && !lite_rst;
+  assign s_axil_bvalid = write_response && !lite_rst;
+  assign s_axil_rvalid = read_response && !lite_rst;
+
   // write channel: address and data held until both are in
-  assign s_axil_awready = ready_enable && !aw_held && !s_axil_bvalid;
-  assign s_axil_wready = ready_enable && !w_held && !s_axil_bvalid;
+  assign s_axil_awready = ready_open && !aw_held && !write_response;
+  assign s_axil_wready = ready_open && !w_held && !write_response;
   assign s_axil_bresp = 2'b00;
   assign write_now = aw_held && w_held;
 
@@ -93,7 +102,7 @@ module dcmp_regs (
     if (lite_rst) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
         aw_held <= 1'b1;
@@ -106,9 +115,9 @@ module dcmp_regs (
         w_held <= 1'b0;
       end
       if (write_now) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
@@ -153,21 +162,21 @@ module dcmp_regs (
   end
 
   // read channel: data taken two lite_clk edges after the address, behind any write of the same cycle
-  assign s_axil_arready = ready_enable && !ar_held && !read_wait && !s_axil_rvalid;
+  assign s_axil_arready = ready_open && !ar_held && !read_wait && !read_response;
   assign s_axil_rresp = 2'b00;
 
   always_ff @(posedge lite_clk) begin
     if (lite_rst) begin
       ar_held <= 1'b0;
       read_wait <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
       ar_held <= s_axil_arvalid && s_axil_arready;
       read_wait <= ar_held;
       if (read_wait) begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

@@ -61,7 +61,8 @@ module dcmp_top
   localparam int RST_REGS = 4;
   localparam int RST_BAY = 5;
   localparam int RST_LANE = 9;
-  localparam int RST_COUNT = 13;
+  localparam int RST_INGRESS = 13;
+  localparam int RST_COUNT = 14;
 
   logic [RST_COUNT-1:0] core_rst;
   logic                 lite_rst;
@@ -224,7 +225,7 @@ module dcmp_top
 
   dcmp_ingress u_ingress (
     .clk           (clk),
-    .rst           (core_rst[RST_STAGING]),
+    .rst           (core_rst[RST_INGRESS]),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tid    (s_axis_tid),
