@@ -5,6 +5,12 @@ create_clock -name clk -period 1066.667 [get_ports clk]
 create_clock -name lite_clk -period 2133.333 [get_ports lite_clk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# the chip may leave up to 100 ps of skew between the two clocks at the ports, either way, so the
+# paths between the domains carry it on top of the common margin
+set_clock_uncertainty -setup 132 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -setup 132 -from [get_clocks lite_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 108 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 108 -from [get_clocks lite_clk] -to [get_clocks clk]
 
 # derates
 set_timing_derate -early -cell_delay 0.95
