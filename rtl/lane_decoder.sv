@@ -424,6 +424,16 @@ module lane_decoder
     .position      (reader_position)
   );
 
+  // fill bits up to the next byte boundary (RFC 7932, section 9.3)
+  // the flag is registered, which holds because the symbol stage sits in ST_HOLD for a cycle or more
+  // before the command stage can end the object
+  logic [6:0] fill_mask;
+  logic       fill_set;
+  logic       reader_fill;
+
+  assign fill_mask = 7'((8'd1 << (3'd0 - reader_position[2:0])) - 8'd1);
+  assign fill_set = |(window[6:0] & fill_mask);
+
   // tables 0 to 5 share one read address, table 6 has its own
   logic [7:0]  table_address;
   logic        table_enable;
@@ -552,6 +562,7 @@ module lane_decoder
   logic [24:0] uncompressed_left;
   logic        capture_position;
   logic [14:0] after_copy_position;
+  logic        after_copy_fill;
 
   // the literal tree is registered from the byte just decoded, and the next cycle selects
   // its table entry straight from flops
@@ -1124,7 +1135,9 @@ module lane_decoder
 
     if (capture_position) begin
       after_copy_position <= reader_position;
+      after_copy_fill <= fill_set;
     end
+    reader_fill <= fill_set;
 
     // command
     if (command_done) begin
@@ -1358,6 +1371,8 @@ module lane_decoder
   logic        cancel_now;
   logic [27:0] fetch_position;
   logic [27:0] copy_last;
+  logic        end_ready;
+  logic        end_fill;
 
   assign command_emit = command_pending && (pack_count == 3'd0) && cmd_ready;
   assign ev_accept = ev_valid && (stage == CS_RUN) && (!command_pending || command_emit);
@@ -1369,6 +1384,10 @@ module lane_decoder
   assign insert_fault_now = accept_command && (ev_insert > remaining);
   assign ends_after_copy_now = accept_command ? (ev_copy == remaining_after_insert) : ends_after_copy;
   assign word_length_bad = (copy_pending < 25'd4) || (copy_pending > 25'd24);
+
+  // the fill after a word that ended the meta-block lies behind the symbol read ahead
+  assign end_ready = (state == ST_HOLD) && !ev_valid && !command_pending && (pack_count == 3'd0);
+  assign end_fill = use_after_copy ? after_copy_fill : reader_fill;
 
   lane_distance_decode u_distance (
     .clk           (clk),
@@ -1478,7 +1497,10 @@ module lane_decoder
         if (fault && !use_after_copy) begin
           stage_fault_now = 1'b1;
           stage_next = CS_FAIL;
-        end else if ((state == ST_HOLD) && !ev_valid && !command_pending && (pack_count == 3'd0)) begin
+        end else if (end_ready && stage_last && end_fill) begin
+          stage_fault_now = 1'b1;
+          stage_next = CS_FAIL;
+        end else if (end_ready) begin
           stage_next = stage_last ? CS_END : CS_IDLE;
         end
       end
@@ -1742,6 +1764,8 @@ module lane_decoder
   request_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) dreq_valid |-> !dreq_busy);
   job_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_valid |-> (stage == CS_IDLE));
   tables_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) tbl_valid |-> (stage == CS_IDLE));
+  fill_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((stage == CS_FINISH) && end_ready && stage_last && !use_after_copy) |-> (reader_fill == fill_set));
   literals_before_command: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (cmd_valid && !pack_emit) |-> (pack_count == 3'd0));
 
