@@ -827,13 +827,20 @@ module lane_decoder
   logic literal_done;
   logic command_done;
   logic distance_done;
+  logic [5:0] command_leaf_extra;
+  logic [4:0] distance_leaf_bits;
 
   assign literal_go = literal_can && !literal_entry[15];
   assign command_go = command_can && !command_entry[15];
   assign distance_go = distance_can && !distance_entry[15];
+
+  // a pointer's bits 8:0 are a pool base, so extra bits count for leaves alone
+  assign command_leaf_extra = command_entry[15] ? 6'd0 : command_extra;
+  assign distance_leaf_bits = distance_entry[15] ? 5'd0 : distance_bits;
+
   assign literal_fault = literal_can && (literal_invalid || ({5'd0, literal_length} > avail));
-  assign command_fault = command_can && (command_invalid || ({5'd0, command_length} + {3'd0, command_extra} > avail));
-  assign distance_fault = distance_can && (distance_invalid || ({5'd0, distance_length} + {4'd0, distance_bits} > avail));
+  assign command_fault = command_can && (command_invalid || ({5'd0, command_length} + {3'd0, command_leaf_extra} > avail));
+  assign distance_fault = distance_can && (distance_invalid || ({5'd0, distance_length} + {4'd0, distance_leaf_bits} > avail));
   assign literal_done = literal_go && !literal_fault;
   assign command_done = command_go && !command_fault;
   assign distance_done = distance_go && !distance_fault;
