@@ -424,6 +424,16 @@ module lane_decoder
     .position      (reader_position)
   );
 
+  // fill bits up to the next byte boundary (RFC 7932, section 9.3)
+  // the flag is registered, which holds because the symbol stage sits in ST_HOLD for a cycle or more
+  // before the command stage can end the object
+  logic [6:0] fill_mask;
+  logic       fill_set;
+  logic       reader_fill;
+
+  assign fill_mask = 7'((8'd1 << (3'd0 - reader_position[2:0])) - 8'd1);
+  assign fill_set = |(window[6:0] & fill_mask);
+
   // tables 0 to 5 share one read address, table 6 has its own
   logic [7:0]  table_address;
   logic        table_enable;
@@ -552,6 +562,7 @@ module lane_decoder
   logic [24:0] uncompressed_left;
   logic        capture_position;
   logic [14:0] after_copy_position;
+  logic        after_copy_fill;
 
   // the literal tree is registered from the byte just decoded, and the next cycle selects
   // its table entry straight from flops
@@ -816,13 +827,20 @@ module lane_decoder
   logic literal_done;
   logic command_done;
   logic distance_done;
+  logic [5:0] command_leaf_extra;
+  logic [4:0] distance_leaf_bits;
 
   assign literal_go = literal_can && !literal_entry[15];
   assign command_go = command_can && !command_entry[15];
   assign distance_go = distance_can && !distance_entry[15];
+
+  // a pointer's bits 8:0 are a pool base, so extra bits count for leaves alone
+  assign command_leaf_extra = command_entry[15] ? 6'd0 : command_extra;
+  assign distance_leaf_bits = distance_entry[15] ? 5'd0 : distance_bits;
+
   assign literal_fault = literal_can && (literal_invalid || ({5'd0, literal_length} > avail));
-  assign command_fault = command_can && (command_invalid || ({5'd0, command_length} + {3'd0, command_extra} > avail));
-  assign distance_fault = distance_can && (distance_invalid || ({5'd0, distance_length} + {4'd0, distance_bits} > avail));
+  assign command_fault = command_can && (command_invalid || ({5'd0, command_length} + {3'd0, command_leaf_extra} > avail));
+  assign distance_fault = distance_can && (distance_invalid || ({5'd0, distance_length} + {4'd0, distance_leaf_bits} > avail));
   assign literal_done = literal_go && !literal_fault;
   assign command_done = command_go && !command_fault;
   assign distance_done = distance_go && !distance_fault;
@@ -1124,7 +1142,9 @@ module lane_decoder
 
     if (capture_position) begin
       after_copy_position <= reader_position;
+      after_copy_fill <= fill_set;
     end
+    reader_fill <= fill_set;
 
     // command
     if (command_done) begin
@@ -1358,6 +1378,8 @@ module lane_decoder
   logic        cancel_now;
   logic [27:0] fetch_position;
   logic [27:0] copy_last;
+  logic        end_ready;
+  logic        end_fill;
 
   assign command_emit = command_pending && (pack_count == 3'd0) && cmd_ready;
   assign ev_accept = ev_valid && (stage == CS_RUN) && (!command_pending || command_emit);
@@ -1369,6 +1391,10 @@ module lane_decoder
   assign insert_fault_now = accept_command && (ev_insert > remaining);
   assign ends_after_copy_now = accept_command ? (ev_copy == remaining_after_insert) : ends_after_copy;
   assign word_length_bad = (copy_pending < 25'd4) || (copy_pending > 25'd24);
+
+  // the fill after a word that ended the meta-block lies behind the symbol read ahead
+  assign end_ready = (state == ST_HOLD) && !ev_valid && !command_pending && (pack_count == 3'd0);
+  assign end_fill = use_after_copy ? after_copy_fill : reader_fill;
 
   lane_distance_decode u_distance (
     .clk           (clk),
@@ -1478,7 +1504,10 @@ module lane_decoder
         if (fault && !use_after_copy) begin
           stage_fault_now = 1'b1;
           stage_next = CS_FAIL;
-        end else if ((state == ST_HOLD) && !ev_valid && !command_pending && (pack_count == 3'd0)) begin
+        end else if (end_ready && stage_last && end_fill) begin
+          stage_fault_now = 1'b1;
+          stage_next = CS_FAIL;
+        end else if (end_ready) begin
           stage_next = stage_last ? CS_END : CS_IDLE;
         end
       end
@@ -1742,6 +1771,8 @@ module lane_decoder
   request_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) dreq_valid |-> !dreq_busy);
   job_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_valid |-> (stage == CS_IDLE));
   tables_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) tbl_valid |-> (stage == CS_IDLE));
+  fill_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((stage == CS_FINISH) && end_ready && stage_last && !use_after_copy) |-> (reader_fill == fill_set));
   literals_before_command: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (cmd_valid && !pack_emit) |-> (pack_count == 3'd0));
 
