@@ -283,7 +283,7 @@ The parser gives the lane one job at a time with ``mb_valid``, and the lane answ
 
 ``mb_done_status`` is CORRUPT when the data breaks RFC 7932, and ECC_ERROR when the copy engine has met an uncorrectable window word in the object. With any status other than OK, ``mb_done_end`` is high. After ``mb_done_end`` the top discards the object's remaining input up to its beat with TLAST. The lane starts every object with an output position of 0, the distance ring buffer at 4, 11, 15, 16 (the last distance first, RFC 7932 section 4) and both context bytes at 0.
 
-After an explicit distance the decoder may read the next insert-and-copy symbol, and any block switch ahead of it, before the copy has been checked. When the distance turns out to be a dictionary word that ends the meta-block, that symbol is discarded, a fault met while reading it is ignored, and ``mb_done_pos`` is the position right after the distance. A last meta-block whose final word ends at the last bit of the object therefore ends with OK, even though the discarded read ran past the word flagged last.
+After an explicit distance the decoder may read the next insert-and-copy symbol, and any block switch ahead of it, before the copy has been checked. When the distance turns out to be a dictionary word that ends the meta-block, that symbol is discarded, a fault met while reading it is ignored, and ``mb_done_pos`` is the position right after the distance. A last meta-block whose final word ends at the last bit of the object therefore ends with OK, even though the discarded read ran past the word flagged last. A last compressed meta-block checks the fill bits from its last command's end, or from the position right after a final word, to the next byte boundary, and ends with CORRUPT when one is set (RFC 7932, section 9.3). Those bits lie in the reader's window already, so the check reads nothing more.
 
 Table entries
 ~~~~~~~~~~~~~
@@ -331,7 +331,7 @@ bit 10 set is therefore always a fill. A bench that wants a spoilt entry must se
 Output credits
 ~~~~~~~~~~~~~~
 
-The lane starts with 8 credits (``OUT_CREDITS``), spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 8 transfers for each lane and returns a credit when a transfer leaves that queue for the beat assembly, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing. A credit is back in the lane's counter six cycles after the transfer that spent it: the lane's output register, the top's port register and the queue on the way out, and the top's port register and the lane's input register on the way back. Eight credits therefore let a lane send a transfer in every cycle while its packer waits up to two cycles for the port.
+The lane starts with 8 credits (``OUT_CREDITS``), spends one for each ``out_valid`` and gets one back with each ``out_credit``. It sends only with a credit in hand. Output merge holds 8 transfers for each lane and returns a credit when a transfer leaves that queue for the beat assembly, so a stall at ``m_axis_tready`` stops the lane within the round trip and loses nothing. A credit is back in the lane's counter six cycles after the transfer that spent it: the lane's output register, the top's port register and the queue on the way out, and the top's port register and the lane's input register on the way back. The packer takes a transfer in every cycle, also while its finished beat is shown, because the first word of the next beat waits in a spare register until that beat has left. Eight credits therefore let a lane send a transfer in every cycle when each of its beats is taken in the first cycle that it is shown, and each further cycle that a beat waits for the port holds the queue for a cycle. The two credits beyond the round trip cover two such cycles before the lane waits.
 
 Window reads
 ~~~~~~~~~~~~
@@ -616,7 +616,7 @@ The corrector flips the data bit whose column equals the syndrome and counts a s
 Output merge
 ~~~~~~~~~~~~
 
-Each lane has a transfer queue of 8 entries and a beat assembly. The port shows the finished beat of one lane straight from its packer, and the choice of lane changes only when that beat is accepted or there is none, round robin over the lanes with a finished beat.
+Each lane has a transfer queue of 8 entries and a beat assembly. The port shows the finished beat of one lane straight from its packer, and the choice of lane changes only when that beat is accepted or there is none, round robin over the lanes whose beat is finished or finishes in that cycle, so a beat is shown from the cycle after its last transfer.
 
 Rate
 ----
