@@ -1093,6 +1093,7 @@ module dcmp_tb;
     u_dict.long_percent = 0;
     check_idle_registers_counted();
     run_seed_cases();
+    run_boundary_cases();
     run_decoder_waits();
     run_overrun_cases();
     run_order_cases();
@@ -1259,6 +1260,52 @@ module dcmp_tb;
     add_named(2, "long_then_short");
     add_named(1, "short_then_long");
     add_named(1, "long_then_short");
+    wait_done();
+    check_idle_registers_counted();
+  endtask
+
+  // up to a dozen short headers, parsed one after another for the four lanes
+  localparam int BOUNDARY_LIMIT = 16000;
+
+  // name, and next behind it on the same TID, each to end within BOUNDARY_LIMIT cycles of its last
+  // beat. With +boundary=NAME only the pair led by NAME runs, or NAME alone where it follows another
+  task automatic add_boundary(input int tid, input string name, input string next);
+    string only;
+    if (!$value$plusargs("boundary=%s", only))
+      only = "";
+    if (only == "" || only == name) begin
+      add_watched(tid, name, -1, BOUNDARY_LIMIT);
+      if (next != "")
+        add_watched(tid, next, -1, BOUNDARY_LIMIT);
+    end else if (only == next) begin
+      add_watched(tid, next, -1, BOUNDARY_LIMIT);
+    end
+  endtask
+
+  // Last compressed meta-blocks with nonzero fill bits, each before the same stream with zero fill,
+  // codes whose repeats run past their alphabet, each before an object that must come out exactly,
+  // and codes read through a pointer in an object's last bits. Then objects cut where a meta-block
+  // ends on their last beat's end, each before cut_next, on the four TIDs at once
+  task automatic run_boundary_cases();
+    cycle_limit = cycle_limit + 40000;
+    configure_traffic(0, 100);
+    add_boundary(0, "fill_ones", "fill_ones_zero");
+    add_boundary(0, "command_overrun", "small_q5");
+    add_boundary(1, "fill_literal", "fill_literal_zero");
+    add_boundary(1, "literal_overrun", "dict_words");
+    add_boundary(2, "fill_copy", "fill_copy_zero");
+    add_boundary(2, "distance_overrun", "fill_literal_zero");
+    add_boundary(3, "fill_word", "fill_word_zero");
+    add_boundary(3, "distance_pointer_end", "");
+    add_boundary(3, "distance_pointer_literals", "");
+    add_boundary(3, "command_pointer_end", "");
+    wait_done();
+
+    add_boundary(0, "cut_raw_end", "cut_next");
+    add_boundary(1, "cut_compressed_end", "cut_next");
+    add_boundary(2, "cut_metadata_header", "cut_next");
+    add_boundary(3, "cut_metadata_empty", "cut_next");
+    add_boundary(1, "cut_short", "cut_next");
     wait_done();
     check_idle_registers_counted();
   endtask
@@ -2191,6 +2238,10 @@ module dcmp_tb;
       run_ring_ends();
     else if (test_name == "stream_cuts")
       run_stream_cuts();
+    else if (test_name == "boundary") begin
+      u_dict.configure(1, 40, 0, 50, 70, 20);
+      run_boundary_cases();
+    end
     else if (test_name == "abort_two_ahead") begin
       // fails on the current design: the abort of one object also ends the one two objects later
       u_dict.configure(4, 30, 0, 20, 70, 20);
