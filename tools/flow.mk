@@ -171,7 +171,7 @@ LANE_ORFS_LATE = $(LANE_ORFS) -o $(LANE_RESULTS)/3_place.odb -o $(LANE_RESULTS)/
 lane-cts: lane-place
 	@cmp -s $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb || \
 	  cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
-	$(call stage_inputs,4_1_cts.odb,$(LANE_RESULTS)/3_place.odb flow/lane/cts.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl)
+	$(call stage_inputs,4_1_cts.odb,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc flow/lane/cts.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl)
 	$(LANE_ORFS_LATE) $(LANE_RESULTS)/4_cts.odb
 	$(call stage_def,4_cts,build/lane/cts.def)
 	@cmp -s $(LANE_RESULTS)/4_cts.odb build/lane/cts.odb || cp $(LANE_RESULTS)/4_cts.odb build/lane/cts.odb
