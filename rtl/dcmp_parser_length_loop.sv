@@ -275,8 +275,13 @@ module dcmp_parser_length_loop #(
   logic [3:0]   staged_run_value;
   logic [12:0]  staged_run_count;
   logic         staged_spill;
+  logic         staged_live;
 
   assign assembler_busy = (run_left != 13'd0) | (staged_valid & staged_spill);
+
+  // A group that breaks the code is staged on the edge where error_pending rises, and the flag
+  // drops it there, so a run past the alphabet never reaches the rows or the counts.
+  assign staged_live = staged_valid & ~error_pending;
 
   logic fire;
   logic accept;
@@ -434,7 +439,7 @@ module dcmp_parser_length_loop #(
     new_count = 4'd0;
     run_total = run_left;
     run_value_now = run_value;
-    if (staged_valid) begin
+    if (staged_live) begin
       for (int j = 0; j < LANES; j++) begin
         if (3'(j) < staged_singles) begin
           new_entry[j] = staged_single[j];
@@ -621,7 +626,7 @@ module dcmp_parser_length_loop #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst | abort | loop_start) begin
+    if (rst | abort | loop_start | error_pending) begin
       staged_valid <= 1'b0;
     end else if (!row_wait) begin
       staged_valid <= accept;
@@ -653,7 +658,7 @@ module dcmp_parser_length_loop #(
       for (int l = 1; l < 16; l++) begin
         counts[l] <= 10'd0;
       end
-    end else if (staged_valid && !replaying) begin
+    end else if (staged_live && !replaying) begin
       for (int l = 1; l < 16; l++) begin
         logic [9:0] added;
         added = 10'd0;
