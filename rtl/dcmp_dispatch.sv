@@ -17,6 +17,7 @@ module dcmp_dispatch (
   input  logic [3:0]       ring_full,
   input  logic [3:0]       ring_last_ahead,
   input  logic [3:0]       ring_base_last,
+  input  logic [3:0][7:0]  ring_end_word,
   input  logic [3:0]       ring_written,
   input  logic [3:0][7:0]  ring_base,
   output logic [3:0]       base_step,
@@ -111,6 +112,8 @@ module dcmp_dispatch (
     logic        done_now;
     logic        done_end;
     logic [14:0] done_pos;
+    logic [7:0]  end_offset;
+    logic [7:0]  set_offset;
     for (int lane = 0; lane < 4; lane++) begin
       state_next[lane] = state[lane];
       header_pos_next[lane] = header_pos[lane];
@@ -226,6 +229,16 @@ module dcmp_dispatch (
           base_set[lane] = 1'b1;
           base_word[lane] = done_pos[14:7];
         end
+      end
+
+      // A new base past the object's word flagged last means that the next header would start
+      // after the object. The base then stays, and the object ends with CORRUPT and is discarded
+      // word by word, which keeps the ring's list of those words in step.
+      end_offset = ring_end_word[lane] - ring_base[lane];
+      set_offset = base_word[lane] - ring_base[lane];
+      if (base_set[lane] && ring_last_ahead[lane] && (end_offset < set_offset)) begin
+        state_next[lane] = CORRUPT;
+        base_set[lane] = 1'b0;
       end
     end
   end

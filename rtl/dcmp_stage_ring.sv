@@ -30,6 +30,7 @@ module dcmp_stage_ring (
   output logic         words_available,
   output logic         full,
   output logic         last_ahead,
+  output logic [7:0]   end_word,
   output logic         word_written
 );
 
@@ -89,6 +90,7 @@ module dcmp_stage_ring (
   assign last_full = last_count[3];
   assign head_word = last_word[last_head];
   assign base_last = last_ahead && (head_word == base_pointer[7:0]);
+  assign end_word = head_word;
 
   // A word at the base's own address means base + 256 once the parser has read the whole ring.
   // New bases are built from the word address, which keeps adders out of the base loop.
@@ -174,7 +176,7 @@ module dcmp_stage_ring (
       write_pointer <= write_pointer_next;
       lane_read <= lane_pending_next && (lane_word_next != write_pointer_next);
 
-      // the base passes a last-flagged word only while discarding, one step at a time
+      // the base passes a last-flagged word only by a step, never by a set
       if (push_last && !passed_last) begin
         last_count <= last_count + 4'd1;
       end else if (!push_last && passed_last) begin
@@ -223,6 +225,8 @@ module dcmp_stage_ring (
   // protocol checks
   assert property (@(posedge clk) disable iff (rst !== 1'b0) base_step |-> words_available);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) base_set |-> ((set_base - base_pointer) <= fill));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   base_set && last_ahead |-> ({1'b0, head_word - base_pointer[7:0]} >= (set_base - base_pointer)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_req_valid |-> ((lane_abs - base_pointer) <= fill));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_req_valid |-> !lane_pending || lane_done);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) push_last |-> !last_full);

@@ -138,6 +138,7 @@ module dcmp_top
   logic [3:0]        ring_words;
   logic [3:0]        ring_full;
   logic [3:0]        ring_last_ahead;
+  logic [3:0][7:0]   ring_end_word;
   logic [3:0]        ring_written;
 
   // parser
@@ -265,6 +266,7 @@ module dcmp_top
     .words_available  (ring_words[0]),
     .full             (ring_full[0]),
     .last_ahead       (ring_last_ahead[0]),
+    .end_word         (ring_end_word[0]),
     .word_written     (ring_written[0])
   );
 
@@ -295,6 +297,7 @@ module dcmp_top
     .words_available  (ring_words[1]),
     .full             (ring_full[1]),
     .last_ahead       (ring_last_ahead[1]),
+    .end_word         (ring_end_word[1]),
     .word_written     (ring_written[1])
   );
 
@@ -325,6 +328,7 @@ module dcmp_top
     .words_available  (ring_words[2]),
     .full             (ring_full[2]),
     .last_ahead       (ring_last_ahead[2]),
+    .end_word         (ring_end_word[2]),
     .word_written     (ring_written[2])
   );
 
@@ -355,6 +359,7 @@ module dcmp_top
     .words_available  (ring_words[3]),
     .full             (ring_full[3]),
     .last_ahead       (ring_last_ahead[3]),
+    .end_word         (ring_end_word[3]),
     .word_written     (ring_written[3])
   );
 
@@ -428,6 +433,7 @@ module dcmp_top
     .ring_full           (ring_full),
     .ring_last_ahead     (ring_last_ahead),
     .ring_base_last      (ring_base_last),
+    .ring_end_word      (ring_end_word),
     .ring_written        (ring_written),
     .ring_base           (ring_base),
     .base_step           (base_step),
