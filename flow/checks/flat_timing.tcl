@@ -92,6 +92,16 @@ foreach lane $lanes {
   }
 }
 
+# paths between the two clocks, whose uncertainty holds the skew that the chip may leave at the
+# ports, so each slack is what is left beyond that skew
+foreach {from to} {clk lite_clk lite_clk clk} {
+  foreach {check delay} {setup max hold min} {
+    judge_worst "$check $corner $from to $to" \
+      [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+  }
+}
+
 # every lane pin's timing, for a comparison with the top timed on the lanes' views
 if {[info exists ::env(FLAT_PORTS_DIR)] && $::env(FLAT_PORTS_DIR) ne ""} {
   source [file join [file dirname [info script]] lane_ports.tcl]
