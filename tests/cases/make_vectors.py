@@ -16,6 +16,7 @@ import seed_cases  # noqa: E402,F401
 import seed3_lane_cases  # noqa: E402,F401
 import seed3_top_cases  # noqa: E402,F401
 import order_cases  # noqa: E402,F401
+import rate_cases  # noqa: E402,F401
 from model.brotli_model import OK, KnownTextMismatch, decode  # noqa: E402
 
 BROTLI_VERSION = "1.2.1"
