@@ -494,6 +494,7 @@ module dcmp_tb;
       if (m_axis_tdata[8 * i +: 8] !== out_pool[base + position + i])
         fail($sformatf("mismatch tid %0d object %0d (%s) byte %0d: expected %02h, got %02h",
                        t, sink_object[t], case_name[index], position + i, out_pool[base + position + i], m_axis_tdata[8 * i +: 8]));
+    note_copy_beat(t, position, count);
     sink_offset[t] = position + count;
     output_beats = output_beats + 1;
 
@@ -2054,6 +2055,103 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  // copy rate: the beats of one object a TID that lie wholly inside its long copy
+  localparam int COPY_LENGTH = 24000;
+  localparam int COPY_BEAT_CYCLES = 8;
+  localparam int COPY_PORT_SLACK = 3;
+  int     rate_object [0:3] = '{-1, -1, -1, -1};
+  int     rate_start [0:3];
+  int     rate_end [0:3];
+  int     rate_beats [0:3];
+  int     rate_longest [0:3];
+  int     rate_late [0:3];
+  longint rate_first [0:3];
+  longint rate_previous [0:3];
+
+  // The beat with TLAST and those before the copy's first whole beat are not timed, so the check
+  // leaves out the copy engine's start-up and the packer's flush at the end
+  task automatic note_copy_beat(input int t, input int position, input int count);
+    if (sink_object[t] != rate_object[t] || position < rate_start[t] || position + count > rate_end[t]
+        || count != 32 || m_axis_tlast)
+      return;
+    if (rate_beats[t] == 0) begin
+      rate_first[t] = cycle;
+    end else begin
+      if (cycle - rate_previous[t] > longint'(rate_longest[t]))
+        rate_longest[t] = int'(cycle - rate_previous[t]);
+      if (cycle - rate_previous[t] > COPY_BEAT_CYCLES)
+        rate_late[t] = rate_late[t] + 1;
+    end
+    rate_previous[t] = cycle;
+    rate_beats[t] = rate_beats[t] + 1;
+  endtask
+
+  task automatic watch_copy(input int tid, input string name);
+    int index;
+    find_case(name, index);
+    rate_object[tid] = object_total[tid];
+    rate_end[tid] = case_out_length[index];
+    rate_start[tid] = rate_end[tid] - COPY_LENGTH;
+    rate_beats[tid] = 0;
+    rate_longest[tid] = 0;
+    rate_late[tid] = 0;
+    add_object(tid, index, -1);
+  endtask
+
+  // Alone, every timed beat must follow the one before within 8 cycles. Together, the timed beats of
+  // each lane may span 8 cycles a beat and 3 more, because its first or last beat can wait while the
+  // port serves the other lanes
+  task automatic judge_copy(input int tid, input string name, input bit alone, inout string failures);
+    real rate;
+    longint span;
+    bit slow;
+    string mode;
+    mode = alone ? "alone" : "with the other lanes";
+    span = rate_previous[tid] - rate_first[tid];
+    if (rate_beats[tid] < COPY_LENGTH / 32 - 2 || span <= 0) begin
+      failures = {failures, $sformatf(" %s on tid %0d: %0d beats timed;", name, tid, rate_beats[tid])};
+      return;
+    end
+    rate = 32.0 * real'(rate_beats[tid] - 1) / real'(span);
+    $display("copy rate %s on tid %0d %s: %0d beats in %0d cycles, %0.4f bytes a cycle, longest gap %0d cycles, %0d gaps over %0d",
+             name, tid, mode, rate_beats[tid], span, rate, rate_longest[tid],
+             rate_late[tid], COPY_BEAT_CYCLES);
+    if (alone)
+      slow = rate_late[tid] != 0;
+    else
+      slow = span > longint'(COPY_BEAT_CYCLES * (rate_beats[tid] - 1) + COPY_PORT_SLACK);
+    if (slow)
+      failures = {failures, $sformatf(" %s on tid %0d %s at %0.4f bytes a cycle;", name, tid, mode, rate)};
+  endtask
+
+  // Long copies with m_axis_tready high, from the history and from the window: one alone on each
+  // TID, then four at once at distances up to the history's reach and just past it. A failure is
+  // given after all of them, so that the run prints every rate
+  task automatic run_copy_rate();
+    string alone [0:3];
+    string together [0:3];
+    string failures;
+    alone = '{"copy_rate_16000", "copy_rate_1", "copy_rate_9", "copy_rate_125"};
+    together = '{"copy_rate_1", "copy_rate_9", "copy_rate_124", "copy_rate_125"};
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 100000;
+    failures = "";
+    for (int t = 0; t < 4; t++) begin
+      watch_copy(t, alone[t]);
+      wait_done();
+      judge_copy(t, alone[t], 1, failures);
+    end
+
+    for (int t = 0; t < 4; t++)
+      watch_copy(t, together[t]);
+    wait_done();
+    for (int t = 0; t < 4; t++)
+      judge_copy(t, together[t], 0, failures);
+    rate_object = '{-1, -1, -1, -1};
+    if (failures != "")
+      fail({"copy below 4.0 bytes a cycle:", failures});
+  endtask
+
   // power-on and run selection
   initial begin
     // the design's assertions wait until rst_n has reached every unit, because a random start can
@@ -2169,8 +2267,10 @@ module dcmp_tb;
 
     if (test_name == "workload")
       run_workload();
-    else if (test_name == "directed")
+    else if (test_name == "directed") begin
       run_directed();
+      run_copy_rate();
+    end
     else if (test_name == "backpressure")
       run_backpressure();
     else if (test_name == "reset_core")
