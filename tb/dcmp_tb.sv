@@ -147,6 +147,7 @@ module dcmp_tb;
   bit     core_in_reset;
   int     since_release;
   int     since_fall;
+  bit     keep_offer = 0;
   logic         last_m_valid;
   logic         last_m_ready;
   logic [255:0] last_m_data;
@@ -395,7 +396,8 @@ module dcmp_tb;
 
   // objects not yet ended are lost and sent again
   task automatic core_reset_actions();
-    s_axis_tvalid <= 1'b0;
+    if (!keep_offer)
+      s_axis_tvalid <= 1'b0;
     for (int t = 0; t < 4; t++) begin
       source_object[t] = sink_object[t];
       source_offset[t] = 0;
@@ -407,17 +409,17 @@ module dcmp_tb;
   endtask
 
   task automatic check_core_outputs();
-    // in the first edges after the fall the reset has not yet reached the ports
-    if (!rst_n && since_fall < 5)
+    // the first three edges after the fall may still take transfers
+    if (!rst_n && since_fall < 4)
       return;
     if ($isunknown({s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready}))
       fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
                      s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
-    // quiet from the fourth edge after the fall, seen at the fifth, until the third after the rise
-    if ((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) begin
+    // quiet as sampled on the fourth edge after the fall and on every edge up to the third after the rise
+    if (!rst_n || since_release < 3) begin
       if (s_axis_tready || m_axis_tvalid || dict_req_valid || !dict_rsp_ready)
-        fail($sformatf("port active in core reset or its quiet period (%0d cycles after release): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
-                       since_release, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
+        fail($sformatf("port active in core reset or its quiet period (edge %s%0d): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
+                       rst_n ? "R" : "E", rst_n ? since_release + 1 : since_fall, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
     end else begin
       if (dict_req_valid && since_release < 64)
         fail($sformatf("dictionary request %0d cycles after the core reset", since_release));
@@ -1332,6 +1334,12 @@ module dcmp_tb;
     configure_traffic(10, 90);
     wait_done();
     check_idle_registers_counted();
+
+    arrange_core_ports();
+    probe_reset(2, 5'b0);
+    first_beat_after_reset();
+    wait_done();
+    check_idle_registers_counted();
   endtask
 
   task automatic run_reset_lite();
@@ -1405,6 +1413,13 @@ module dcmp_tb;
     join
     wait_done();
     check_idle_registers_counted();
+
+    // the three readies, then both responses, high when lite_rst_n falls
+    probe_reset(1, 5'b11100);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of the readies");
+    arrange_lite_responses();
+    probe_reset(1, 5'b00011);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of the responses");
   endtask
 
   task automatic reset_event(input int kind, input int phase);
@@ -1573,6 +1588,14 @@ module dcmp_tb;
         end
       end
     end
+    check_idle_registers_counted();
+
+    arrange_lite_responses();
+    arrange_core_ports();
+    probe_reset(0, 5'b00011);
+    first_beat_after_reset();
+    wait_done();
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of both resets");
     check_idle_registers_counted();
   endtask
 
@@ -2150,6 +2173,136 @@ module dcmp_tb;
     rate_object = '{-1, -1, -1, -1};
     if (failures != "")
       fail({"copy below 4.0 bytes a cycle:", failures});
+  endtask
+
+  // Port outputs as sampled on the edges after a fall (E for clk, L for lite_clk) or a rise (R),
+  // read at the falling edge before each, which shows the value that the rising edge takes
+  task automatic show_core_edges(input string label);
+    for (int k = 1; k <= 5; k++) begin
+      @(negedge clk);
+      $display("%s%0d: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b", label, k, s_axis_tready,
+               m_axis_tvalid, dict_req_valid);
+    end
+  endtask
+
+  task automatic show_lite_edges(input string label);
+    for (int k = 1; k <= 5; k++) begin
+      @(negedge lite_clk);
+      $display("%s%0d: s_axil_awready %b wready %b arready %b bvalid %b rvalid %b", label, k, s_axil_awready,
+               s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid);
+    end
+  endtask
+
+  // reset probes: a beat offered on tid 2 while its ring has room, a beat held at m_axis and a
+  // request held at the dictionary port
+  task automatic arrange_core_ports();
+    longint start;
+    configure_traffic(0, 100);
+    u_dict.configure(16, 16, 0, 0, 100, 0);
+    u_dict.hold_requests = 1;
+    add_named(1, "dict_words");
+    add_named(0, "context_wait");
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        fail("reset probe: no dictionary request at the port and no 256 bytes of context_wait within 20,000 cycles");
+    end while (dict_req_valid !== 1'b1 || sink_offset[0] < 256 || source_object[0] < object_total[0]);
+    hold_ready = 1;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 30000)
+        fail("reset probe: no beat of context_wait held at m_axis");
+    end while (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b0);
+    add_named(2, "small_q5");
+    do begin
+      @(negedge clk);
+      if (cycle - start > 40000)
+        fail("reset probe: tid 2's beats were not taken");
+    end while (!(s_axis_tvalid && s_axis_tid == 2 && s_axis_tready === 1'b1 && source_offset[2] > 0));
+  endtask
+
+  // a write response and read data held at the register port
+  task automatic arrange_lite_responses();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    longint start;
+    u_lite.hold_bready = 1000000;
+    u_lite.hold_rready = 1000000;
+    fork
+      begin
+        u_lite.write(ID_ADDRESS, 32'h0, resp, aborted);
+        if (!aborted)
+          fail("reset probe: the write ended before lite_rst_n fell");
+      end
+      begin
+        u_lite.read(ID_ADDRESS, data, resp, aborted);
+        if (!aborted)
+          fail("reset probe: the read ended before lite_rst_n fell");
+      end
+    join_none
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 200)
+        fail("reset probe: no write response and read data at the register port within 200 cycles");
+    end while (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1);
+  endtask
+
+  // Kind 0 pulls both resets, 1 lite_rst_n and 2 rst_n, each 300 ps after a rising edge E0 that both
+  // clocks share, for 16 clk cycles. lite_high names the AXI4-Lite outputs {awready, wready, arready,
+  // bvalid, rvalid} that the probe has made high, and the core outputs must all be high for kinds 0
+  // and 2. The checks on every edge judge the outputs; the probe prints them
+  task automatic probe_reset(input int kind, input logic [4:0] lite_high);
+    logic [4:0] lite_seen;
+    string names [0:2];
+    names = '{"both resets", "lite_rst_n", "rst_n"};
+    do
+      @(negedge clk);
+    while (lite_clk);
+    lite_seen = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    if (kind != 1 && {s_axis_tvalid, s_axis_tready, m_axis_tvalid, dict_req_valid} !== 4'b1111)
+      fail($sformatf("reset probe: core ports not all high at E0 (s_axis_tvalid %b tready %b, m_axis_tvalid %b, dict_req_valid %b)",
+                     s_axis_tvalid, s_axis_tready, m_axis_tvalid, dict_req_valid));
+    if (kind != 2 && (lite_seen & lite_high) !== lite_high)
+      fail($sformatf("reset probe: AXI4-Lite outputs %b at E0, expected %b high", lite_seen, lite_high));
+
+    @(posedge clk);
+    #0.3;
+    keep_offer = kind != 1;
+    if (kind != 1)
+      rst_n = 1'b0;
+    if (kind != 2)
+      lite_rst_n = 1'b0;
+    $display("reset probe: %s falls 300 ps after cycle %0d", names[kind], cycle);
+    fork
+      if (kind != 1)
+        show_core_edges("rst_n fell, E");
+      if (kind != 2)
+        show_lite_edges("lite_rst_n fell, L");
+    join_none
+    repeat (16)
+      @(posedge clk);
+    #0.3;
+
+    // the offered beat goes with the reset, and the bench sends every lost object again
+    if (kind != 1)
+      s_axis_tvalid = 1'b0;
+    keep_offer = 0;
+    hold_ready = 0;
+    u_dict.hold_requests = 0;
+    u_lite.hold_bready = 0;
+    u_lite.hold_rready = 0;
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    $display("reset probe: released 300 ps after cycle %0d", cycle);
+    fork
+      if (kind != 1)
+        show_core_edges("rst_n rose, R");
+      if (kind != 2)
+        show_lite_edges("lite_rst_n rose, R");
+    join_none
   endtask
 
   // power-on and run selection

@@ -138,13 +138,13 @@ module tb_lite_master (
       since_fall = 0;
     end
 
-    // outputs are judged once the reset has reached the register block
-    if (armed && (rst_n || since_fall >= 5)) begin
+    // quiet as sampled on the fourth edge after the fall and on every edge up to the third after the rise
+    if (armed && (rst_n || since_fall >= 4)) begin
       if ($isunknown({awready, wready, bvalid, arready, rvalid}))
         report("a ready or valid output is unknown");
-      if (((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) && {awready, wready, bvalid, arready, rvalid} !== 5'b0)
-        report($sformatf("ready or valid high in reset or its quiet period (aw %b w %b b %b ar %b r %b)",
-                         awready, wready, bvalid, arready, rvalid));
+      if ((!rst_n || since_release < 3) && {awready, wready, bvalid, arready, rvalid} !== 5'b0)
+        report($sformatf("ready or valid high in reset or its quiet period (edge %s%0d): aw %b w %b b %b ar %b r %b",
+                         rst_n ? "R" : "L", rst_n ? since_release + 1 : since_fall, awready, wready, bvalid, arready, rvalid));
     end
 
     if (!rst_n) begin
