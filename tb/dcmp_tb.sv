@@ -147,6 +147,7 @@ module dcmp_tb;
   bit     core_in_reset;
   int     since_release;
   int     since_fall;
+  bit     keep_offer = 0;
   logic         last_m_valid;
   logic         last_m_ready;
   logic [255:0] last_m_data;
@@ -395,7 +396,8 @@ module dcmp_tb;
 
   // objects not yet ended are lost and sent again
   task automatic core_reset_actions();
-    s_axis_tvalid <= 1'b0;
+    if (!keep_offer)
+      s_axis_tvalid <= 1'b0;
     for (int t = 0; t < 4; t++) begin
       source_object[t] = sink_object[t];
       source_offset[t] = 0;
@@ -407,17 +409,17 @@ module dcmp_tb;
   endtask
 
   task automatic check_core_outputs();
-    // in the first edges after the fall the reset has not yet reached the ports
-    if (!rst_n && since_fall < 5)
+    // the first three edges after the fall may still take transfers
+    if (!rst_n && since_fall < 4)
       return;
     if ($isunknown({s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready}))
       fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
                      s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
-    // quiet from the fourth edge after the fall, seen at the fifth, until the third after the rise
-    if ((!rst_n && since_fall >= 5) || (rst_n && since_release < 3)) begin
+    // quiet as sampled on the fourth edge after the fall and on every edge up to the third after the rise
+    if (!rst_n || since_release < 3) begin
       if (s_axis_tready || m_axis_tvalid || dict_req_valid || !dict_rsp_ready)
-        fail($sformatf("port active in core reset or its quiet period (%0d cycles after release): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
-                       since_release, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
+        fail($sformatf("port active in core reset or its quiet period (edge %s%0d): s_axis_tready %b m_axis_tvalid %b dict_req_valid %b dict_rsp_ready %b",
+                       rst_n ? "R" : "E", rst_n ? since_release + 1 : since_fall, s_axis_tready, m_axis_tvalid, dict_req_valid, dict_rsp_ready));
     end else begin
       if (dict_req_valid && since_release < 64)
         fail($sformatf("dictionary request %0d cycles after the core reset", since_release));
@@ -494,6 +496,7 @@ module dcmp_tb;
       if (m_axis_tdata[8 * i +: 8] !== out_pool[base + position + i])
         fail($sformatf("mismatch tid %0d object %0d (%s) byte %0d: expected %02h, got %02h",
                        t, sink_object[t], case_name[index], position + i, out_pool[base + position + i], m_axis_tdata[8 * i +: 8]));
+    note_copy_beat(t, position, count);
     sink_offset[t] = position + count;
     output_beats = output_beats + 1;
 
@@ -1378,6 +1381,12 @@ module dcmp_tb;
     configure_traffic(10, 90);
     wait_done();
     check_idle_registers_counted();
+
+    arrange_core_ports();
+    probe_reset(2, 5'b0);
+    first_beat_after_reset();
+    wait_done();
+    check_idle_registers_counted();
   endtask
 
   task automatic run_reset_lite();
@@ -1451,6 +1460,13 @@ module dcmp_tb;
     join
     wait_done();
     check_idle_registers_counted();
+
+    // the three readies, then both responses, high when lite_rst_n falls
+    probe_reset(1, 5'b11100);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of the readies");
+    arrange_lite_responses();
+    probe_reset(1, 5'b00011);
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of the responses");
   endtask
 
   task automatic reset_event(input int kind, input int phase);
@@ -1619,6 +1635,14 @@ module dcmp_tb;
         end
       end
     end
+    check_idle_registers_counted();
+
+    arrange_lite_responses();
+    arrange_core_ports();
+    probe_reset(0, 5'b00011);
+    first_beat_after_reset();
+    wait_done();
+    reg_expect(ID_ADDRESS, ID_VALUE, '1, "ID after the probe of both resets");
     check_idle_registers_counted();
   endtask
 
@@ -2101,6 +2125,233 @@ module dcmp_tb;
     check_idle_registers_counted();
   endtask
 
+  // copy rate: the beats of one object a TID that lie wholly inside its long copy
+  localparam int COPY_LENGTH = 24000;
+  localparam int COPY_BEAT_CYCLES = 8;
+  localparam int COPY_PORT_SLACK = 3;
+  int     rate_object [0:3] = '{-1, -1, -1, -1};
+  int     rate_start [0:3];
+  int     rate_end [0:3];
+  int     rate_beats [0:3];
+  int     rate_longest [0:3];
+  int     rate_late [0:3];
+  longint rate_first [0:3];
+  longint rate_previous [0:3];
+
+  // The beat with TLAST and those before the copy's first whole beat are not timed, so the check
+  // leaves out the copy engine's start-up and the packer's flush at the end
+  task automatic note_copy_beat(input int t, input int position, input int count);
+    if (sink_object[t] != rate_object[t] || position < rate_start[t] || position + count > rate_end[t]
+        || count != 32 || m_axis_tlast)
+      return;
+    if (rate_beats[t] == 0) begin
+      rate_first[t] = cycle;
+    end else begin
+      if (cycle - rate_previous[t] > longint'(rate_longest[t]))
+        rate_longest[t] = int'(cycle - rate_previous[t]);
+      if (cycle - rate_previous[t] > COPY_BEAT_CYCLES)
+        rate_late[t] = rate_late[t] + 1;
+    end
+    rate_previous[t] = cycle;
+    rate_beats[t] = rate_beats[t] + 1;
+  endtask
+
+  task automatic watch_copy(input int tid, input string name);
+    int index;
+    find_case(name, index);
+    rate_object[tid] = object_total[tid];
+    rate_end[tid] = case_out_length[index];
+    rate_start[tid] = rate_end[tid] - COPY_LENGTH;
+    rate_beats[tid] = 0;
+    rate_longest[tid] = 0;
+    rate_late[tid] = 0;
+    add_object(tid, index, -1);
+  endtask
+
+  // Alone, every timed beat must follow the one before within 8 cycles. Together, the timed beats of
+  // each lane may span 8 cycles a beat and 3 more, because its first or last beat can wait while the
+  // port serves the other lanes
+  task automatic judge_copy(input int tid, input string name, input bit alone, inout string failures);
+    real rate;
+    longint span;
+    bit slow;
+    string mode;
+    mode = alone ? "alone" : "with the other lanes";
+    span = rate_previous[tid] - rate_first[tid];
+    if (rate_beats[tid] < COPY_LENGTH / 32 - 2 || span <= 0) begin
+      failures = {failures, $sformatf(" %s on tid %0d: %0d beats timed;", name, tid, rate_beats[tid])};
+      return;
+    end
+    rate = 32.0 * real'(rate_beats[tid] - 1) / real'(span);
+    $display("copy rate %s on tid %0d %s: %0d beats in %0d cycles, %0.4f bytes a cycle, longest gap %0d cycles, %0d gaps over %0d",
+             name, tid, mode, rate_beats[tid], span, rate, rate_longest[tid],
+             rate_late[tid], COPY_BEAT_CYCLES);
+    if (alone)
+      slow = rate_late[tid] != 0;
+    else
+      slow = span > longint'(COPY_BEAT_CYCLES * (rate_beats[tid] - 1) + COPY_PORT_SLACK);
+    if (slow)
+      failures = {failures, $sformatf(" %s on tid %0d %s at %0.4f bytes a cycle;", name, tid, mode, rate)};
+  endtask
+
+  // Long copies with m_axis_tready high, from the history and from the window: one alone on each
+  // TID, then four at once at distances up to the history's reach and just past it. A failure is
+  // given after all of them, so that the run prints every rate
+  task automatic run_copy_rate();
+    string alone [0:3];
+    string together [0:3];
+    string failures;
+    alone = '{"copy_rate_16000", "copy_rate_1", "copy_rate_9", "copy_rate_125"};
+    together = '{"copy_rate_1", "copy_rate_9", "copy_rate_124", "copy_rate_125"};
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 100000;
+    failures = "";
+    for (int t = 0; t < 4; t++) begin
+      watch_copy(t, alone[t]);
+      wait_done();
+      judge_copy(t, alone[t], 1, failures);
+    end
+
+    for (int t = 0; t < 4; t++)
+      watch_copy(t, together[t]);
+    wait_done();
+    for (int t = 0; t < 4; t++)
+      judge_copy(t, together[t], 0, failures);
+    rate_object = '{-1, -1, -1, -1};
+    if (failures != "")
+      fail({"copy below 4.0 bytes a cycle:", failures});
+  endtask
+
+  // Port outputs as sampled on the edges after a fall (E for clk, L for lite_clk) or a rise (R),
+  // read at the falling edge before each, which shows the value that the rising edge takes
+  task automatic show_core_edges(input string label);
+    for (int k = 1; k <= 5; k++) begin
+      @(negedge clk);
+      $display("%s%0d: s_axis_tready %b m_axis_tvalid %b dict_req_valid %b", label, k, s_axis_tready,
+               m_axis_tvalid, dict_req_valid);
+    end
+  endtask
+
+  task automatic show_lite_edges(input string label);
+    for (int k = 1; k <= 5; k++) begin
+      @(negedge lite_clk);
+      $display("%s%0d: s_axil_awready %b wready %b arready %b bvalid %b rvalid %b", label, k, s_axil_awready,
+               s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid);
+    end
+  endtask
+
+  // reset probes: a beat offered on tid 2 while its ring has room, a beat held at m_axis and a
+  // request held at the dictionary port
+  task automatic arrange_core_ports();
+    longint start;
+    configure_traffic(0, 100);
+    u_dict.configure(16, 16, 0, 0, 100, 0);
+    u_dict.hold_requests = 1;
+    add_named(1, "dict_words");
+    add_named(0, "context_wait");
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 20000)
+        fail("reset probe: no dictionary request at the port and no 256 bytes of context_wait within 20,000 cycles");
+    end while (dict_req_valid !== 1'b1 || sink_offset[0] < 256 || source_object[0] < object_total[0]);
+    hold_ready = 1;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 30000)
+        fail("reset probe: no beat of context_wait held at m_axis");
+    end while (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b0);
+    add_named(2, "small_q5");
+    do begin
+      @(negedge clk);
+      if (cycle - start > 40000)
+        fail("reset probe: tid 2's beats were not taken");
+    end while (!(s_axis_tvalid && s_axis_tid == 2 && s_axis_tready === 1'b1 && source_offset[2] > 0));
+  endtask
+
+  // a write response and read data held at the register port
+  task automatic arrange_lite_responses();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit aborted;
+    longint start;
+    u_lite.hold_bready = 1000000;
+    u_lite.hold_rready = 1000000;
+    fork
+      begin
+        u_lite.write(ID_ADDRESS, 32'h0, resp, aborted);
+        if (!aborted)
+          fail("reset probe: the write ended before lite_rst_n fell");
+      end
+      begin
+        u_lite.read(ID_ADDRESS, data, resp, aborted);
+        if (!aborted)
+          fail("reset probe: the read ended before lite_rst_n fell");
+      end
+    join_none
+    start = cycle;
+    do begin
+      @(negedge clk);
+      if (cycle - start > 200)
+        fail("reset probe: no write response and read data at the register port within 200 cycles");
+    end while (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1);
+  endtask
+
+  // Kind 0 pulls both resets, 1 lite_rst_n and 2 rst_n, each 300 ps after a rising edge E0 that both
+  // clocks share, for 16 clk cycles. lite_high names the AXI4-Lite outputs {awready, wready, arready,
+  // bvalid, rvalid} that the probe has made high, and the core outputs must all be high for kinds 0
+  // and 2. The checks on every edge judge the outputs; the probe prints them
+  task automatic probe_reset(input int kind, input logic [4:0] lite_high);
+    logic [4:0] lite_seen;
+    string names [0:2];
+    names = '{"both resets", "lite_rst_n", "rst_n"};
+    do
+      @(negedge clk);
+    while (lite_clk);
+    lite_seen = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    if (kind != 1 && {s_axis_tvalid, s_axis_tready, m_axis_tvalid, dict_req_valid} !== 4'b1111)
+      fail($sformatf("reset probe: core ports not all high at E0 (s_axis_tvalid %b tready %b, m_axis_tvalid %b, dict_req_valid %b)",
+                     s_axis_tvalid, s_axis_tready, m_axis_tvalid, dict_req_valid));
+    if (kind != 2 && (lite_seen & lite_high) !== lite_high)
+      fail($sformatf("reset probe: AXI4-Lite outputs %b at E0, expected %b high", lite_seen, lite_high));
+
+    @(posedge clk);
+    #0.3;
+    keep_offer = kind != 1;
+    if (kind != 1)
+      rst_n = 1'b0;
+    if (kind != 2)
+      lite_rst_n = 1'b0;
+    $display("reset probe: %s falls 300 ps after cycle %0d", names[kind], cycle);
+    fork
+      if (kind != 1)
+        show_core_edges("rst_n fell, E");
+      if (kind != 2)
+        show_lite_edges("lite_rst_n fell, L");
+    join_none
+    repeat (16)
+      @(posedge clk);
+    #0.3;
+
+    // the offered beat goes with the reset, and the bench sends every lost object again
+    if (kind != 1)
+      s_axis_tvalid = 1'b0;
+    keep_offer = 0;
+    hold_ready = 0;
+    u_dict.hold_requests = 0;
+    u_lite.hold_bready = 0;
+    u_lite.hold_rready = 0;
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    $display("reset probe: released 300 ps after cycle %0d", cycle);
+    fork
+      if (kind != 1)
+        show_core_edges("rst_n rose, R");
+      if (kind != 2)
+        show_lite_edges("lite_rst_n rose, R");
+    join_none
+  endtask
+
   // power-on and run selection
   initial begin
     // the design's assertions wait until rst_n has reached every unit, because a random start can
@@ -2216,8 +2467,10 @@ module dcmp_tb;
 
     if (test_name == "workload")
       run_workload();
-    else if (test_name == "directed")
+    else if (test_name == "directed") begin
       run_directed();
+      run_copy_rate();
+    end
     else if (test_name == "backpressure")
       run_backpressure();
     else if (test_name == "reset_core")
