@@ -57,9 +57,10 @@ set_input_delay {*}$boundary -max 880 [get_ports win_rsp_*]
 # the read data come straight from a window SRAM's output, whose clock-to-output is 218 ps in its
 # only view, so 100 ps is a floor with margin. A floor of 0 made hold repair put buffers on these
 # inputs that then took their setup slack. The valid and error bits leave the bay's read register,
-# so they have no floor. Flat timing at FF checks the real paths
+# whose clock-to-output at FF is 35.1 ps at the least on the routed top, so their floor is 30 ps.
+# Flat timing at FF checks the real paths
 set_input_delay {*}$boundary -min 100 [get_ports win_rsp_data*]
-set_input_delay {*}$boundary -min 0 [get_ports {win_rsp_valid win_rsp_err}]
+set_input_delay {*}$boundary -min 30 [get_ports {win_rsp_valid win_rsp_err}]
 
 # reset
 set_input_delay {*}$boundary -max 500 [get_ports rst]

@@ -31,5 +31,6 @@ set_input_delay {*}$boundary -max 2000 $shift_inputs
 set_input_delay {*}$boundary -min 0 $shift_inputs
 # the read data come straight from a window SRAM's output in this mode too (see the func SDC)
 set_input_delay {*}$boundary -min 100 [get_ports win_rsp_data*]
+set_input_delay {*}$boundary -min 30 [get_ports {win_rsp_valid win_rsp_err}]
 set_output_delay {*}$boundary -max 2000 $shift_outputs
 set_output_delay {*}$boundary -min 0 $shift_outputs

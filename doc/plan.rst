@@ -1298,7 +1298,7 @@ The registered inputs and the window pair took more than their first shares of 7
 
 Flat timing alone does not hold the top to these shares. A lane that uses less than its inside share leaves the top's repair room to spare on the clock, and repair stops there. On the top of release 1.0, ``u_lane1``'s ``mb_done_pos`` outputs met flat timing with 127.7 ps and still used 701.1 ps of their 700 (run checks-3), over a spine of seven BUFx2 repeaters from the lane's north pins to port registers at the elbow. The top's repair therefore reads a second constraint file (``constraints/dcmp_top_budgets.sdc``) that limits each group's paths through the lane pins to the period less a tightening. The tightening is the largest excess of a pin's flat setup slack over its budget margin at SS, plus 20 ps. ``flow/checks/derive_budgets.py`` writes the file from the flat timing that the bus check writes (``bus_timing_slow.txt``), and the file names the run that it was derived from. It was first derived by hand from run checks-3 (175 ps for the registered buses in both directions, 130 ps for ``dict_rsp_`` and ``scan_in``, 70 ps for ``win_rd_``, 95 ps for ``win_rsp_`` and 120 ps for ``rst``), and again by the script from run top-dict-1: 183 ps for the registered inputs, 174 ps for the registered outputs, 139 ps for ``dict_rsp_`` and ``scan_in``, 60 ps for ``win_rd_``, 96 ps for ``win_rsp_`` and 104 ps for ``rst``. Sign-off, flat timing and the budget check read the functional constraints alone. On the top rebuilt with the first file, every group kept its share in every lane with at least 81.7 ps to spare at SS (run budget-2), and on the top rebuilt with the second, with at least 25.5 ps (``u_lane1``'s registered outputs, run top-dict-2).
 
-The minimum outside delay is 0 for every port but ``win_rsp_data``, which comes straight from a window SRAM's output with its 218 ps clock-to-output, so its floor is 100 ps. With a floor of 0, hold repair put buffers on those inputs that took their setup slack, and flat timing at FF checks the real paths. ``win_rsp_valid`` and ``win_rsp_err`` leave the bay's read register, so their floor is 0 and the lane meets hold on them alone. ``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
+The minimum outside delay is 0 for every port but ``win_rsp_data``, which comes straight from a window SRAM's output with its 218 ps clock-to-output, so its floor is 100 ps. With a floor of 0, hold repair put buffers on those inputs that took their setup slack, and flat timing at FF checks the real paths. ``win_rsp_valid`` and ``win_rsp_err`` leave the bay's read register, whose clock-to-output at FF is 35.1 ps at the least on the routed top, so their floor is 30 ps. A floor of 0 on these two made the lane's hold repair take their setup slack down to 1.9 ps. ``scan_in`` is timed like the registered buses, because a false path from it would leave the first register of every chain unconstrained. Only the paths to ``scan_out`` are false in ``func``, since the chain ends carry no data while ``scan_en`` is low. In ``shift`` every port takes 2 ns of the 10 ns period outside the block.
 
 .. list-table:: Top port budgets in ``func`` (ps)
    :header-rows: 1

@@ -21,7 +21,8 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 # port budgets (plan, Budgets)
 # the window read data come straight from a window SRAM's output (218 ps clock-to-output), so
-# they have a 100 ps floor (plan, Lane port budgets); the valid and error bits have none
+# they have a 100 ps floor; the valid and error bits leave the bay's read register, so theirs is
+# 30 ps (plan, Lane port budgets)
 [[timing.port]]
 name = "win_rsp_data*"
 modes = ["func"]
@@ -31,6 +32,26 @@ input_ns = [0.1, 0.85]
 name = "win_rsp_data*"
 modes = ["shift"]
 input_ns = [0.1, 2.0]
+
+[[timing.port]]
+name = "win_rsp_valid"
+modes = ["func"]
+input_ns = [0.03, 0.85]
+
+[[timing.port]]
+name = "win_rsp_err"
+modes = ["func"]
+input_ns = [0.03, 0.85]
+
+[[timing.port]]
+name = "win_rsp_valid"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
+
+[[timing.port]]
+name = "win_rsp_err"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
 
 [[timing.port]]
 name = "win_*"
