@@ -2270,22 +2270,28 @@ module dcmp_tb;
   endtask
 
   // a write response and read data held at the register port
+  // The forked accesses and edge prints use module variables rather than the tasks' own, since a
+  // fork that keeps a task's automatic variables alive makes the simulator's build take minutes.
+  logic [31:0] probe_data;
+  logic [1:0]  probe_write_resp;
+  logic [1:0]  probe_read_resp;
+  bit          probe_write_aborted;
+  bit          probe_read_aborted;
+  int          probe_kind;
+
   task automatic arrange_lite_responses();
-    logic [31:0] data;
-    logic [1:0] resp;
-    bit aborted;
     longint start;
     u_lite.hold_bready = 1000000;
     u_lite.hold_rready = 1000000;
     fork
       begin
-        u_lite.write(ID_ADDRESS, 32'h0, resp, aborted);
-        if (!aborted)
+        u_lite.write(ID_ADDRESS, 32'h0, probe_write_resp, probe_write_aborted);
+        if (!probe_write_aborted)
           fail("reset probe: the write ended before lite_rst_n fell");
       end
       begin
-        u_lite.read(ID_ADDRESS, data, resp, aborted);
-        if (!aborted)
+        u_lite.read(ID_ADDRESS, probe_data, probe_read_resp, probe_read_aborted);
+        if (!probe_read_aborted)
           fail("reset probe: the read ended before lite_rst_n fell");
       end
     join_none
@@ -2323,10 +2329,11 @@ module dcmp_tb;
     if (kind != 2)
       lite_rst_n = 1'b0;
     $display("reset probe: %s falls 300 ps after cycle %0d", names[kind], cycle);
+    probe_kind = kind;
     fork
-      if (kind != 1)
+      if (probe_kind != 1)
         show_core_edges("rst_n fell, E");
-      if (kind != 2)
+      if (probe_kind != 2)
         show_lite_edges("lite_rst_n fell, L");
     join_none
     repeat (16)
@@ -2345,9 +2352,9 @@ module dcmp_tb;
     lite_rst_n = 1'b1;
     $display("reset probe: released 300 ps after cycle %0d", cycle);
     fork
-      if (kind != 1)
+      if (probe_kind != 1)
         show_core_edges("rst_n rose, R");
-      if (kind != 2)
+      if (probe_kind != 2)
         show_lite_edges("lite_rst_n rose, R");
     join_none
   endtask
