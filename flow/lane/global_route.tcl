@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment M6 0.25
 # nothing else on the port's net
 set block [ord::get_db_block]
 set kept 0
+set added 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ni {SIGNAL}} {
     continue
@@ -35,6 +36,25 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
     $inst setDoNotTouch 1
     incr kept
+    continue
   }
+
+  # a placement repair can remove a port's buffer before this stage, so one is put back beside the
+  # load and kept
+  set load [lindex $loads 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "port_buffer_$added"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$added"]
+  $load disconnect
+  $load connect $inner
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added
 }
-utl::info FLW 981 "$kept input port buffers kept through the repairs"
+utl::info FLW 981 "$kept input port buffers kept through the repairs, $added added"
+if {$added} {
+  global_connect
+  detailed_placement
+}
