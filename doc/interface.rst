@@ -29,9 +29,9 @@ Clocks and resets
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``lite_rst_n`` for at least 8 ``lite_clk`` cycles. Both clocks must run during a reset. The derivation of these lengths is in the plan (Clocks, resets and modes).
 
-Each reset passes a two-stage synchronizer in its own clock domain and then acts on the logic as a synchronous reset. From the fourth rising ``clk`` edge after ``rst_n`` falls until the third rising edge after it rises, ``s_axis_tready``, ``m_axis_tvalid`` and ``dict_req_valid`` are low and ``dict_rsp_ready`` is high. Transfers in the three cycles after ``rst_n`` falls may still be accepted, and are lost with the rest. Every object in progress is lost, and the host must send each lost object again from its first beat. The dictionary and transform unit is reset by the same ``rst_n``. No dictionary request is sent in the 64 ``clk`` cycles after ``rst_n`` rises, and any response beat that arrives with no request outstanding is dropped.
+Each reset passes a two-stage synchronizer in its own clock domain and then acts on the logic as a synchronous reset. From the fourth rising ``clk`` edge after ``rst_n`` falls until the third rising edge after it rises, ``s_axis_tready``, ``m_axis_tvalid`` and ``dict_req_valid`` are low as sampled on each of those edges, and ``dict_rsp_ready`` is high. Transfers in the three cycles after ``rst_n`` falls may still be accepted, and are lost with the rest. Every object in progress is lost, and the host must send each lost object again from its first beat. The dictionary and transform unit is reset by the same ``rst_n``. No dictionary request is sent in the 64 ``clk`` cycles after ``rst_n`` rises, and any response beat that arrives with no request outstanding is dropped.
 
-From the fourth rising ``lite_clk`` edge after ``lite_rst_n`` falls until the third rising edge after it rises, every AXI4-Lite ready and valid output is low. An access in progress when ``lite_rst_n`` falls is lost. ``lite_rst_n`` returns the control registers to their reset values and does not stop decoding. Counters and ``LANE_STATUS`` are in the ``clk`` domain and are reset by ``rst_n`` only.
+From the fourth rising ``lite_clk`` edge after ``lite_rst_n`` falls until the third rising edge after it rises, every AXI4-Lite ready and valid output is low as sampled on each of those edges. An access in progress when ``lite_rst_n`` falls is lost. ``lite_rst_n`` returns the control registers to their reset values and does not stop decoding. Counters and ``LANE_STATUS`` are in the ``clk`` domain and are reset by ``rst_n`` only.
 
 AXI4-Stream input
 -----------------

@@ -88,7 +88,7 @@ Clocks, resets and modes
 
 Each of ``rst_n`` and ``lite_rst_n`` passes a two-stage synchronizer (``dcmp_sync_cell``) in its own domain and is then distributed as a registered synchronous reset, one register for each unit, because no ASAP7 scan flop has an asynchronous reset. The lanes get ``rst`` from a register at the top. Synchronous reset acts within four edges of the reset's fall. The minimum lengths of the Interface document (16 ``clk`` cycles for ``rst_n``, 8 ``lite_clk`` cycles for ``lite_rst_n``) cover the synchronizer, the distribution registers, the lane's port registers and at least four cycles of reset at every register, with margin. No memory is cleared: the staging rings and the window are read only where they have been written since the reset, and the tables only after the parser has written them.
 
-The ready and valid outputs at the ports must not be gated by the raw ``rst_n`` or ``lite_rst_n``. Such a gate is an untimed path from an asynchronous input to an output, and it can drop a valid in the middle of a cycle. The ports are quiet from the fourth edge after the reset falls, as the Interface document states, and that edge comes from the synchronized reset.
+The ready and valid outputs at the ports must not be gated by the raw ``rst_n`` or ``lite_rst_n``. Such a gate is an untimed path from an asynchronous input to an output, and it can drop a valid in the middle of a cycle. The ports are quiet from the fourth edge after the reset falls, as the Interface document states, and that edge comes from the synchronized reset. The distribution register is set in the cycle that ends at that edge, before the units' own registers clear, so each ready and valid output is also gated by its unit's reset register.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -1327,7 +1327,7 @@ Verification
 
 The testbench ``dcmp_tb`` is written from the Interface document. It drives every port of ``dcmp_top`` and checks every output byte against the reference model's output for its case, the status of every object, the handshake rules of all four ports, the quiet periods of both resets and the registers. A stand-in for the dictionary and transform unit answers from each case's dictionary file in request order, within 64 cycles. The bench's models of the window macros can invert any bits of the next read of either bank of a bay, which reaches every data and check bit of the SEC-DED code, whereas ``ECC_INJECT`` reaches only data bits 0 and 1.
 
-A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 105,600 cycles while objects are in flight, the time of two of the longest header parses and a fifth of one (Header parse time). Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
+A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. It fails when no stream transfer happens for 105,600 cycles while objects are in flight, the time of two of the longest header parses and a fifth of one (Header parse time). Every run starts with both resets asserted together for their minimum lengths (16 ``clk`` cycles and 8 ``lite_clk`` cycles), except ``reset_both``. In every run the ready and valid outputs are judged low from the fourth edge after a reset falls to the third edge after it rises. ``reset_core`` and ``reset_both`` also run from a random start state, which Verilator gives with ``+verilator+rand+reset+2``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1337,15 +1337,15 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``workload``
      - The four workload objects, sent beat by beat in turn, with the rate figures
    * - ``directed``
-     - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, ``dict_end``, whose first meta-block ends on a dictionary reference, and ``repeat_past_zero``, whose literal code repeats the last nonzero length (code 16) past a zero length that opens a group of the parser's length loop. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1
+     - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, ``dict_end``, whose first meta-block ends on a dictionary reference, and ``repeat_past_zero``, whose literal code repeats the last nonzero length (code 16) past a zero length that opens a group of the parser's length loop. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1. Last, the copy rate: one object on each TID in turn with a copy of 24,000 bytes at distance 16,000, 1, 9 and 125, whose beats must leave at most 8 cycles apart, then four at once at distances 1, 9, 124 and 125, each lane at 8 cycles a beat with 3 cycles more for a first or last beat
    * - ``backpressure``
      - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input, and ``postfix_distances``, a meta-block with NPOSTFIX 2 and explicit distance codes
    * - ``reset_core``
-     - ``rst_n`` alone in mid-object at both ``lite_clk`` phases, and the accesses of the first cycle after it
+     - ``rst_n`` alone in mid-object at both ``lite_clk`` phases, and the accesses of the first cycle after it. Last, a probe that pulls the reset 300 ps after an edge with the probed ports high and prints them on the edges after the fall and the rise
    * - ``reset_lite``
-     - ``lite_rst_n`` alone while a write and then a read wait, and during the quiet period, with traffic on every lane
+     - ``lite_rst_n`` alone while a write and then a read wait, and during the quiet period, with traffic on every lane. Last, a probe that pulls the reset 300 ps after an edge with the probed ports high and prints them on the edges after the fall and the rise
    * - ``reset_both``
-     - The resets apart at power-on, both and each alone in mid-traffic while register accesses wait, and a reset in each cycle of the register transfers between the clocks
+     - The resets apart at power-on, both and each alone in mid-traffic while register accesses wait, and a reset in each cycle of the register transfers between the clocks. Last, a probe that pulls the reset 300 ps after an edge with the probed ports high and prints them on the edges after the fall and the rise
    * - ``ecc``
      - ``ECC_INJECT`` for one lane, a double error on a workload object, every lane at once, then read faults at every bit of both banks of every bay. Last, a double error in the final copy of ``tail_copy`` on lane 0, read only once the decoder has gone on to the object behind it, which must decode
    * - ``registers``
@@ -1357,7 +1357,7 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``ring_ends``
      - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
    * - ``review_cases``
-     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone. Last, ``context_wait`` alone on lane 0, which must end within 5,600 cycles of its last beat, because a lane that leaves its far copies' context answers unused waits for the copy engine's drain and takes 1,100 cycles more. Then ``dict_words`` alone on TIDs 2, 3, 1 and 0 in turn, and on TID 3 ``single_cut``, ``small_q5``, ``header_256``, whose data starts at the ring base's own address, and ``dict_words``, beside ``metadata_across``, ``long_then_short`` and ``short_then_long`` on TIDs 1 and 2. Then ``word_end_wait`` on lane 1, whose first meta-block ends in the last bit of a ring word on a dictionary word that waits for a far copy to go out, and ``corrupt_carry`` on TID 3, whose CORRUPT end carries three literals behind 502 bytes. Then ``switch_stall`` on lane 0, whose input stops for a while after the ring word where a command block count code ends at bit 58. Then ``word_end_wait`` on lane 2 with a double error in a read of its far copy, after which no dictionary request may come before its ECC_ERROR end. Last, on every TID ``metadata_overrun``, whose metadata runs 4 bytes past the object's last ring word and must end with CORRUPT, followed by ``overrun_next``, whose byte 4 would read as an empty last meta-block, and ``header_256_replay`` on TID 2, whose last complex code starts the window again at ring word 255 for its second pass and which must decode. Last, two order rounds of ``order_first``, ``order_second`` and ``order_third``, one dictionary word each, on lanes 2, 1 and 0, while the stand-in holds ``dict_req_ready`` low. Lane 2's request waits at the port. Lane 0's object starts after lane 1's by 500 cycles more than lane 2's took to reach the port, and the stand-in takes requests again as long after that, one cycle later in the second round, so the requests must leave in the order 2, 1, 0
+     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone. Last, ``context_wait`` alone on lane 0, which must end within 5,600 cycles of its last beat, because a lane that leaves its far copies' context answers unused waits for the copy engine's drain and takes 1,100 cycles more. Then ``dict_words`` alone on TIDs 2, 3, 1 and 0 in turn, and on TID 3 ``single_cut``, ``small_q5``, ``header_256``, whose data starts at the ring base's own address, and ``dict_words``, beside ``metadata_across``, ``long_then_short`` and ``short_then_long`` on TIDs 1 and 2. Then ``word_end_wait`` on lane 1, whose first meta-block ends in the last bit of a ring word on a dictionary word that waits for a far copy to go out, and ``corrupt_carry`` on TID 3, whose CORRUPT end carries three literals behind 502 bytes. Then ``switch_stall`` on lane 0, whose input stops for a while after the ring word where a command block count code ends at bit 58. Then ``word_end_wait`` on lane 2 with a double error in a read of its far copy, after which no dictionary request may come before its ECC_ERROR end. Last, on every TID ``metadata_overrun``, whose metadata runs 4 bytes past the object's last ring word and must end with CORRUPT, followed by ``overrun_next``, whose byte 4 would read as an empty last meta-block, and ``header_256_replay`` on TID 2, whose last complex code starts the window again at ring word 255 for its second pass and which must decode. Last, two order rounds of ``order_first``, ``order_second`` and ``order_third``, one dictionary word each, on lanes 2, 1 and 0, while the stand-in holds ``dict_req_ready`` low. Lane 2's request waits at the port. Lane 0's object starts after lane 1's by 500 cycles more than lane 2's took to reach the port, and the stand-in takes requests again as long after that, one cycle later in the second round, so the requests must leave in the order 2, 1, 0. Last, the boundary cases: fill bits after a last compressed meta-block ending on a literal, a copy and a word, with zero-fill controls; code-length repeats past the alphabet in each kind of code; objects cut where a meta-block ends at the end of the last beat, each followed by ``cut_next``; and valid objects that read a distance or insert-and-copy symbol through a pointer near their end
 
 ``review_cases`` prints the number of context reads that the read rule held back and that later went out (``FIGURE review_held_context_reads``) and of dictionary answers that came after the lane had taken the first literal behind their word (``FIGURE review_late_word_answers``), and fails when either is zero. The bench sees neither inside the lane, so both are inferred from the macro models and the dictionary port, with the hazard records that the model writes for each case. A held read counts once its word pair is read more often than the object's copies and its other context reads can account for. An answer counts as late when the lane's staging ring is read at the word after the one holding the literal's last bit no later than the response's last beat reaches the port, since the bit reader asks for a ring word only when it holds at most the word before it. Both counts are therefore lower bounds.
 
