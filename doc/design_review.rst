@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10, and the bench cases written for the mutant survivors of runs lane-signoff-5 and top-signoff-6 added T1 and T2. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 63 cases in ``tests/cases/vectors``).
+The plan was reviewed against the requirements alone, before any design work, by working concrete cases through it. A second review of the plan added the cases S1 to S5, and later work added L1 to L10. A fresh review of the plan after the rate change (early context reads, dictionary words off the decoder's path, table fills) added C1 to C10, and the bench cases written for the mutant survivors of runs lane-signoff-5 and top-signoff-6 added T1 and T2. Faults found at the block's ports after release 1.3 added T3 to T8. Each row gives the failing case, its severity, the fix now in the plan, or the reason for none, and the bench run or check that covers it. Bench runs are named by their ``+test`` argument and test vectors by their case name (the 97 cases in ``tests/cases/vectors``).
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,36 @@ The plan was reviewed against the requirements alone, before any design work, by
      - medium
      - The decoder sends the word's byte count with the request (``dreq_size``), and the dictionary port takes ``drsp_tail`` from the word's last two bytes, found in the response by that count. The extra bytes of a longer response are now dropped from the literal context as they are from the output, and a compliant response gives the same bytes in the same cycle as before.
      - ``long_responses``, a run outside the twelve of sign-off, with ``small_q11`` and every answer longer than its word. Before the fix it made a request that no case holds, and ``workload2`` on its own failed at its byte 63.
+   * - T3
+     - A last compressed meta-block whose last byte has a fill bit set ended with OK, against RFC 7932 section 9.3.
+     - medium
+     - The decoder checks the bits from its last command's end, or from the position after a final word, to the byte boundary, from a flag registered with the reader's window.
+     - ``fill_ones``, ``fill_literal``, ``fill_copy`` and ``fill_word`` in ``review_cases``, with zero-fill controls.
+   * - T4
+     - A code-length repeat past the alphabet of an insert-and-copy code reached the row assembler, whose ``rows_fit`` assertion fired on a corrupt stream.
+     - low
+     - The group that raises the error is dropped before the row assembler and the counts.
+     - ``command_overrun``, ``literal_overrun`` and ``distance_overrun`` in ``review_cases``.
+   * - T5
+     - A long copy left the block at 32 bytes every 9 cycles, and 3.2 bytes a cycle a lane with four lanes, against the copy engine's 4.
+     - medium
+     - The packer gathers the next beat's first word while its beat is shown, and the merge picks a lane whose beat finishes in the same cycle (plan, Output credits and Output merge).
+     - The copy-rate check at the end of ``directed``.
+   * - T6
+     - An object cut where a meta-block ends at the end of its last beat set the ring base past the word flagged last, so the lane parsed the next object as this one's header and hung.
+     - high
+     - Dispatch ends such an object with CORRUPT and lets the ring discard its words by its own step, so the list of TLAST words stays right.
+     - ``cut_raw_end``, ``cut_compressed_end``, ``cut_metadata_empty``, ``cut_metadata_header`` and ``cut_short``, each followed by ``cut_next``, in ``review_cases``.
+   * - T7
+     - The lane's fault checks counted a pointer entry's pool base as extra bits, so a valid distance or insert-and-copy symbol read through a pointer near the end of the object gave CORRUPT.
+     - high
+     - Extra bits are counted for leaves only.
+     - ``distance_pointer_end``, ``distance_pointer_literals`` and ``command_pointer_end`` in ``review_cases``.
+   * - T8
+     - The ports took a transfer on the fourth edge after a reset fell, because their registers clear only on that edge.
+     - medium
+     - Each ready and valid output is gated by its unit's reset register (plan, Clocks, resets and modes).
+     - The port checks of every run from the fourth edge, and the probes at the end of ``reset_core``, ``reset_lite`` and ``reset_both``.
 
 Weaknesses of the tests
 -----------------------
@@ -217,6 +247,10 @@ The following weaknesses were found while the top-level vectors of ``review_case
 - Of the lane's survivors of run lane-signoff-5 that an input sequence might show, the copy engine's ``object_parity`` held at 0 is caught by the abort of ``tail_copy`` at the end of ``ecc``: the next object, of parity 0, then takes the abort as its own. The dictionary port's word address with bit 2 inverted is the spill of byte 5 into word 3, which goes to word 7 and is lost. Only a beat of fewer than 8 bytes before the last spills, which the Interface does not allow, so no legal input shows it. A stand-in whose first beat holds 6 bytes catches it in ``directed``, since the port packs short beats densely, but the Interface does not promise that packing. The longer answers of ``review_cases`` catch the same inversion in the direct writes to words 4 and 5, which a compliant answer of at most 37 bytes never reaches. The other four cannot change an output, by the reasoning below, which no tool has proved. The decoder's ``ev_free`` held at 1 in the capture of ``ev_low`` only lets ``ev_low`` follow the table while a distance event waits. A distance event never waits: it loads only when the event register is free, which needs the command event before it accepted with no command pending, and only an accepted copy makes a command, so it is accepted in the next cycle unless a fault or an abort cancels it. ``direct_issue`` without ``!abort`` needs a context request while the copy engine aborts. In the aborted object the decoder's ``abort_match`` keeps every command back, and in any later object ``ends_pending`` counts the aborted object's End, which goes out in the cycle before the abort falls. Bit 24 of ``read_pair`` feeds only the headroom of the assertion ``window_read_clearance``, since the read address is bits 10:0 and the count carries only upward. ``plan_quiet`` of an End held at 0 outside an abort lets an End go with a window read in flight. Only context reads can be, and one goes out either at its handover, before its copy is taken, or in the first free slot after the read rule allows it, at least 45 bytes before its copy's last byte, so it returns in 3 or 4 cycles while the End is still behind the copy.
 
 - The lane fix of row T1 removed ``object_parity``, so that survivor is gone. On the fixed RTL the lane's draw at the present seed leaves ``fill`` bit 1 and the word address of the dictionary port and ``job_position`` in the full draw (27 of 30 caught), and ``read_pair``, ``plan_quiet`` and ``ev_free`` in the control draw (17 of 20), in a mutant check of commit 4a3b9f0 outside any release run. Release-5 gave the same survivors and counts at both levels' default draws but one: the top's table merge mutant of the control draw falls to ``switch_deep`` (top 26 of 30 and 18 of 20, lane 27 of 30 and 17 of 20). Release-6, made from the same RTL and bench, gave the same, but in lane-signoff-8 sign-off's own equivalence proof settled ``ev_free`` within its time of about a minute and a redrawn mutant was caught (18 of 20). In lane-release-6 that proof did not finish in time (17 of 20).
+
+- The cases of rows T3 to T8 were written from the Interface and RFC 7932 and seen to fail on the RTL before the mends. Some limits remain. The fill flag relies on the symbol stage waiting at least one cycle before an object ends, which the assertion ``fill_settled`` checks in simulation only. Dispatch's check of a new ring base takes a base equal to the old one as no move, so a move of exactly 256 words would pass it; no path moves the base that far, and a ring assertion would fire. The packer takes up one cycle of port wait a beat, so with four lanes and a port ready 60% of the time each lane gets about 3.5 bytes a cycle. The copy-rate check allows a first or last beat 3 cycles more when four lanes copy together, and measures distance 16,000 only with one lane and distance 124 only with four. For a cut object, the bench checks that its bytes are a prefix of the reference decoder's, as the Interface allows, not that all of them come out.
+- The reference model ends a last metadata block whose bytes run past the end of the object with CORRUPT, as the stock decoder does, while the Interface and the RTL end it with OK once its header has been read. No bench case has such an object.
+- On main the top's control draw leaves the packer's ``flush_status`` register written on every cycle (run top-signoff-10). With the mutant, a flush that waits behind a full beat takes the status bits of the next queued transfer, so it should show in the status of the last beat of an object that ends just after a full beat with the port stalled.
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
