@@ -1321,6 +1321,39 @@ module dcmp_tb;
     check_lane_status();
   endtask
 
+  // Two objects on each TID whose last bytes leave in a flush beat behind a full one. The port is
+  // held from the start, so every lane's full beat waits with its end transfer taken while the
+  // next object's transfers queue behind it, and the last beat must still carry the end's status.
+  // The eight headers are parsed in turn, and the last lane's next object first sends about 6,000
+  // cycles into the hold, so the hold is twice that
+  localparam int FLUSH_HOLD = 12000;
+
+  function automatic string flush_shape(input int tid);
+    case (tid)
+      1: return "flush_end_3_2";
+      2: return "flush_end_3_3";
+      default: return "flush_end_2_3";
+    endcase
+  endfunction
+
+  task automatic run_flush_ends();
+    configure_traffic(0, 100);
+    cycle_limit = cycle + 30000;
+    hold_ready = 1;
+    for (int t = 0; t < 4; t++) begin
+      add_named(t, flush_shape(t));
+      add_named(t, flush_shape(t));
+    end
+    cycles(FLUSH_HOLD);
+    for (int t = 0; t < 4; t++)
+      if (source_object[t] != object_total[t])
+        fail($sformatf("tid %0d: input of the flush objects still waiting after %0d cycles", t, FLUSH_HOLD));
+    if (m_axis_tvalid !== 1'b1)
+      fail("no beat waits at m_axis while the flush objects are held");
+    hold_ready = 0;
+    wait_done();
+  endtask
+
   task automatic run_backpressure();
     for (int t = 0; t < 4; t++) begin
       add_named(t, t % 2 == 0 ? "small_q5" : "small_q11");
@@ -1338,6 +1371,7 @@ module dcmp_tb;
     wait_done();
     if (stall_length != 0)
       fail("the m_axis_tready stall never started");
+    run_flush_ends();
     check_idle_registers_counted();
   endtask
 

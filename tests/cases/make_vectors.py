@@ -18,6 +18,7 @@ import seed3_top_cases  # noqa: E402,F401
 import order_cases  # noqa: E402,F401
 import boundary_cases  # noqa: E402,F401
 import rate_cases  # noqa: E402,F401
+import flush_cases  # noqa: E402,F401
 from model.brotli_model import OK, KnownTextMismatch, decode  # noqa: E402
 
 BROTLI_VERSION = "1.2.1"
