@@ -796,3 +796,53 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - seeds-2
+   * - so-lane-t6
+     - lane
+     - whole sign-off run on a trial layout of the new RTL in the working tree, SIGNOFF FAIL (electrical: ``stg_rsp_valid`` without a port buffer; record)
+     - +16.9
+     - 0
+     - +1.7
+     - none
+     - drc pass
+     - 34,313 cells at synthesis
+     - mends-1
+   * - lane-signoff-9
+     - lane
+     - whole sign-off run, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +2.7
+     - none
+     - drc pass
+     - 34,313 cells at synthesis, 38,763 at the end, 5,477.0 um2
+     - mends-1
+   * - top-signoff-10
+     - top
+     - whole sign-off run, SIGNOFF OPEN (goals: workload)
+     - +33.0
+     - 0
+     - +14.6
+     - none
+     - drc pass
+     - 45,461 cells at synthesis, 63,206 placed, 8,489.8 um2
+     - mends-1
+   * - checks-9
+     - both
+     - the project's checks on the layouts of mends-1, all passed
+     - +18.0 (flat)
+     - 0
+     - +10.2 (flat, FF)
+     - 
+     - 
+     - 
+     - mends-1
+   * - handoff-7
+     - both
+     - make handoff from the layouts of mends-1, built and read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mends-1
