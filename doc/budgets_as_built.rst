@@ -1,4 +1,4 @@
-.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run release-6, in run checks-8, and copied here unchanged below this comment.
+.. Written by flow/checks/port_budgets.py (make check-budgets) from the databases of run mends-1, in run checks-9, and copied here unchanged below this comment.
 
 Lane port budgets as used
 =========================
@@ -16,40 +16,40 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 615.4 (+164.6, ``stg_rsp_data[19]``)
-     - 635.1 (+144.9, ``stg_rsp_data[12]``)
-     - 578.1 (+201.9, ``stg_rsp_data[31]``)
-     - 558.4 (+221.6, ``stg_rsp_data[44]``)
+     - 624.6 (+155.4, ``stg_rsp_data[7]``)
+     - 667.3 (+112.7, ``stg_rsp_data[99]``)
+     - 548.3 (+231.7, ``stg_rsp_data[18]``)
+     - 555.1 (+224.9, ``stg_rsp_data[95]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 506.6 (+193.4, ``mb_done_end``)
-     - 609.3 (+90.7, ``mb_done_pos[9]``)
-     - 464.1 (+235.9, ``out_data[19]``)
-     - 564.2 (+135.8, ``dict_req_data[2]``)
+     - 544.5 (+155.5, ``mb_done_pos[5]``)
+     - 588.1 (+111.9, ``mb_done_pos[7]``)
+     - 515.9 (+184.1, ``out_data[27]``)
+     - 545.8 (+154.2, ``out_status[1]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 551.0 (+249.0, ``scan_in[1]``)
-     - 641.5 (+158.5, ``scan_in[0]``)
-     - 490.9 (+309.1, ``scan_in[0]``)
-     - 562.7 (+237.3, ``dict_rsp_last``)
+     - 581.0 (+219.0, ``dict_rsp_data[42]``)
+     - 740.5 (+59.5, ``dict_rsp_data[42]``)
+     - 526.0 (+274.0, ``scan_in[0]``)
+     - 653.1 (+146.9, ``dict_rsp_last``)
    * - ``win_rd_``
      - 850
-     - 535.1 (+314.9, ``win_rd_valid``)
-     - 434.9 (+415.1, ``win_rd_addr[1]``)
-     - 524.1 (+325.9, ``win_rd_valid``)
-     - 592.9 (+257.1, ``win_rd_addr[2]``)
+     - 523.5 (+326.5, ``win_rd_addr[9]``)
+     - 334.9 (+515.1, ``win_rd_addr[4]``)
+     - 579.9 (+270.1, ``win_rd_valid``)
+     - 564.6 (+285.4, ``win_rd_addr[7]``)
    * - ``win_rsp_``
      - 880
-     - 766.4 (+113.6, ``win_rsp_err``)
-     - 746.3 (+133.7, ``win_rsp_err``)
-     - 771.2 (+108.8, ``win_rsp_err``)
-     - 750.0 (+130.0, ``win_rsp_err``)
+     - 755.6 (+124.4, ``win_rsp_err``)
+     - 779.4 (+100.6, ``win_rsp_err``)
+     - 762.7 (+117.3, ``win_rsp_err``)
+     - 725.9 (+154.1, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 193.8 (+306.2, ``rst``)
-     - 170.2 (+329.8, ``rst``)
-     - 137.8 (+362.2, ``rst``)
-     - 232.7 (+267.3, ``rst``)
+     - 239.0 (+261.0, ``rst``)
+     - 226.0 (+274.0, ``rst``)
+     - 179.0 (+321.0, ``rst``)
+     - 251.6 (+248.4, ``rst``)
 
 .. list-table:: Outside shares at FF (ps)
    :header-rows: 1
@@ -62,37 +62,37 @@ Each lane port group's outside share as the routed design uses it, from flat tim
      - ``u_lane3``
    * - ``stg_``, ``tbl_``, ``mb_``, ``out_`` inputs
      - 780
-     - 337.3 (+442.7, ``stg_rsp_data[19]``)
-     - 357.7 (+422.3, ``stg_rsp_data[12]``)
-     - 343.4 (+436.6, ``stg_rsp_data[31]``)
-     - 301.9 (+478.1, ``stg_rsp_data[44]``)
+     - 356.1 (+423.9, ``stg_rsp_data[7]``)
+     - 379.6 (+400.4, ``stg_rsp_data[99]``)
+     - 302.1 (+477.9, ``stg_rsp_data[18]``)
+     - 305.7 (+474.3, ``stg_rsp_data[43]``)
    * - ``stg_``, ``mb_``, ``dict_req_``, ``out_`` outputs
      - 700
-     - 282.1 (+417.9, ``mb_done_end``)
-     - 389.3 (+310.7, ``mb_done_end``)
-     - 246.5 (+453.5, ``out_data[5]``)
-     - 294.2 (+405.8, ``out_status[1]``)
+     - 271.3 (+428.7, ``mb_done_pos[5]``)
+     - 346.3 (+353.7, ``mb_done_pos[7]``)
+     - 235.6 (+464.4, ``out_data[27]``)
+     - 295.9 (+404.1, ``dict_req_data[13]``)
    * - ``dict_rsp_``, ``scan_in``
      - 800
-     - 438.2 (+361.8, ``scan_in[1]``)
-     - 508.4 (+291.6, ``scan_in[0]``)
-     - 409.9 (+390.1, ``scan_in[0]``)
-     - 412.4 (+387.6, ``scan_in[2]``)
+     - 447.6 (+352.4, ``scan_in[3]``)
+     - 547.6 (+252.4, ``scan_in[2]``)
+     - 424.3 (+375.7, ``scan_in[3]``)
+     - 442.0 (+358.0, ``scan_in[2]``)
    * - ``win_rd_``
      - 850
-     - 265.3 (+584.7, ``win_rd_valid``)
-     - 263.3 (+586.7, ``win_rd_addr[6]``)
-     - 269.7 (+580.3, ``win_rd_addr[4]``)
-     - 318.1 (+531.9, ``win_rd_addr[2]``)
+     - 287.3 (+562.7, ``win_rd_addr[2]``)
+     - 220.6 (+629.4, ``win_rd_addr[4]``)
+     - 293.9 (+556.1, ``win_rd_addr[0]``)
+     - 305.1 (+544.9, ``win_rd_addr[0]``)
    * - ``win_rsp_``
      - 880
-     - 555.0 (+325.0, ``win_rsp_err``)
-     - 520.4 (+359.6, ``win_rsp_err``)
-     - 546.5 (+333.5, ``win_rsp_err``)
-     - 538.1 (+341.9, ``win_rsp_err``)
+     - 543.7 (+336.3, ``win_rsp_err``)
+     - 533.8 (+346.2, ``win_rsp_err``)
+     - 553.8 (+326.2, ``win_rsp_err``)
+     - 531.5 (+348.5, ``win_rsp_err``)
    * - ``rst``
      - 500
-     - 89.3 (+410.7, ``rst``)
-     - 67.2 (+432.8, ``rst``)
-     - 67.2 (+432.8, ``rst``)
-     - 102.0 (+398.0, ``rst``)
+     - 122.6 (+377.4, ``rst``)
+     - 94.4 (+405.6, ``rst``)
+     - 106.0 (+394.0, ``rst``)
+     - 133.7 (+366.3, ``rst``)

@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-Release 1.3 is the routed top of run top-signoff-9, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-8), both made by one ``make release`` in run release-6 at commit b5b5f8e. Its layouts equal those of release-5 (commit b7b1cf0, the same RTL and flow), which was made again because its project checks had timed out. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run release-6, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
+The block as described here is the routed top of run top-signoff-10, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-9), both laid out at commit c332e46 in run mends-1. Release 1.3 (commit b5b5f8e, run release-6) has the same outline, pins, power grid and clock scheme, and lacks the mends of run mends-1 to the RTL and constraints. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run mends-1, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
 
 Outline
 -------
@@ -179,21 +179,21 @@ In the final layout of run release-3 the VSS straps on M9 are centred at x = 5.0
      - Limit
      - Run
    * - Power at TT on the workload, with the four lanes
-     - 318.6 mW
+     - 319.1 mW
      -
-     - top-signoff-9
+     - top-signoff-10
    * - Static drop in the top, VDD and VSS
      - 2.20% and 2.18% (15.4 mV on VDD)
      - 2.5%
-     - top-signoff-9
+     - top-signoff-10
    * - Static drop in the lane, VDD and VSS
-     - 0.426% and 0.407%
+     - 0.396% and 0.410%
      - 0.5%
-     - lane-signoff-8
+     - lane-signoff-9
    * - Sum of both levels, VDD and VSS
-     - 2.63% and 2.59%
+     - 2.60% and 2.59%
      - 3% per rail
-     - checks-8
+     - checks-9
 
 The top's sign-off configuration sets no feed points, so the analysis held each net at the supply along the whole length of its M9 straps. The drop in the bumps, the package and the M9 between two bumps is not in these figures and must come from the chip's share. At the typical 0.7 V the workload draws about 0.45 A. The SRAMs are counted at the specification's figures of 3 mW per 256x64, 4 mW per 256x128 and 5 mW per 2048x39, so the power and the drop are estimates.
 
@@ -211,15 +211,15 @@ Clocks
    * - ``clk``
      - 1.066667 ns (937.5 MHz)
      -
-     - 386.4 / 292.7 / 240.1
-     - 12.8 (limit 53.3)
+     - 425.1 / 325.2 / 268.9
+     - 13.4 (limit 53.3)
    * - ``lite_clk``
      - 2.133333 ns (468.75 MHz)
      - ``clk`` divided by two, each rising edge on every second rising edge of ``clk``
-     - 398.7 / 293.4 / 232.1
-     - 0.9 (limit 106.7)
+     - 419.9 / 308.2 / 242.8
+     - 0.4 (limit 106.7)
 
-The arrival and skew figures are from run top-signoff-9. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and edge-aligned with it at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
+The arrival and skew figures are from run top-signoff-10. ``lite_clk`` must come from the chip's divider, synchronous to ``clk`` and with its rising edges within 100 ps of those of ``clk`` at the block's ports. The constraints define both clocks at their ports with a 50% duty cycle and no offset, and paths between the two domains are timed as synchronous paths. Inside the block the ``lite_clk`` tree is balanced to the ``clk`` tree at the registers that cross. Each lane has a separate buffered feed from ``clk``, padded to the mean arrival of the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -233,14 +233,33 @@ The arrival and skew figures are from run top-signoff-9. ``lite_clk`` must come 
    * - Hold uncertainty
      - 8 ps
      - ``constraints/dcmp_top_func.sdc``
-   * - Skew between ``clk`` and ``lite_clk`` at the ports that the crossing paths allow
-     - not yet measured
-     -
+   * - Skew between ``clk`` and ``lite_clk`` at the ports, either way
+     - at most 100 ps, as extra setup and hold uncertainty on the paths between the two clocks
+     - ``constraints/dcmp_top_func.sdc``
    * - Scan shift
      - both clocks at 10 ns, rising edges aligned
      - ``constraints/dcmp_top_shift.sdc``
 
-The constraints take the rising edges of the two clocks as coincident at the ports. Any skew that the chip leaves between them comes out of the margin of the paths between the domains, which lie inside the block and do not appear in its timing models.
+The paths between the two domains lie inside the block and do not appear in its timing models: the ECC counters read by the register block, the counter clear, the injection strobes and the bays' injection registers. The constraints give them 100 ps of uncertainty more than the other paths, for setup and for hold, so sign-off holds them to that skew in either direction. Their least slack beyond it, in flat timing of both levels (run checks-9), is below. A lag of ``lite_clk`` behind ``clk`` at the ports is limited by the hold of the paths into ``lite_clk`` and the setup of those out of it, and a lead by the other two, so the layout allows 140 ps of lag and 141 ps of lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - ``clk`` to ``lite_clk``
+     - +99.3 ps
+     - +456.6 ps
+     - +172.5 ps
+     - +43.0 ps
+   * - ``lite_clk`` to ``clk``
+     - +40.0 ps
+     - +497.1 ps
+     - +240.1 ps
+     - +41.4 ps
 
 Resets
 ------
@@ -380,7 +399,7 @@ Each port's outside share is set in ``constraints/dcmp_top_func.sdc`` and counts
 
 The scan ports carry no data in ``func``. ``scan_in`` keeps a nominal budget, because a false path from it would leave the first register of each chain unconstrained, and only the paths to ``scan_out`` are false. In ``shift`` each data and scan port takes 2,000 ps of the 10 ns period outside the block, in both directions (``constraints/dcmp_top_shift.sdc``).
 
-In the top's run of release 1.3 (run top-signoff-9) every path met these budgets at SS, TT and FF, with a worst setup slack of +34.8 ps at SS, inside the parser's length loop, and a worst hold slack of +14.4 ps at FF, on a scan input of ``u_ring0``. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +23.0 ps of setup at SS, inside ``u_lane1``, and +10.2 ps of hold at FF, inside ``u_lane0`` (run checks-8).
+In the top's run (run top-signoff-10) every path met these budgets at SS, TT and FF, with a worst setup slack of +33.0 ps at SS, inside the parser's length loop, and a worst hold slack of +14.6 ps at FF, on a scan input of ``u_parser.base_word``. Flat timing of both levels with their netlists and SPEF from the two sign-off runs gave +18.0 ps of setup at SS, inside ``u_lane1``, and +10.2 ps of hold at FF, inside ``u_lane0`` (run checks-9).
 
 Scan and test
 -------------
@@ -398,9 +417,9 @@ Scan and test
      - ``clk`` and ``lite_clk`` 10 ns
      - 1
 
-Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,297 at the top (run top-signoff-9) and 6,334 in each lane (run lane-signoff-8). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
+Scan is mux-D, and ``scan_en`` is the only test control. All registers of both levels are on the chains, 9,426 at the top (run top-signoff-10) and 6,336 in each lane (run lane-signoff-9). The SDFH scan cell has only an inverted output, so a bit leaves a chain inverted when the chain has an odd number of stages. No chain mixes clocks or ends on a synchronizer's first stage. Synthesis keeps clock-gating cells out, so the chains shift on the clocks as they enter the block. Capture with ``scan_en`` low is covered by the ``func`` constraints.
 
-.. list-table:: Chains (scan flush of run checks-8)
+.. list-table:: Chains (scan flush of run checks-9)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -411,18 +430,18 @@ Scan is mux-D, and ``scan_en`` is the only test control. All registers of both l
    * - 0
      - top
      - ``clk``
-     - 3,072
-     - true
+     - 3,115
+     - inverted
    * - 1
      - top
      - ``clk``
-     - 3,072
-     - true
+     - 3,115
+     - inverted
    * - 2
      - top
      - ``clk``
-     - 3,072
-     - true
+     - 3,115
+     - inverted
    * - 3
      - top
      - ``lite_clk``
@@ -431,8 +450,8 @@ Scan is mux-D, and ``scan_en`` is the only test control. All registers of both l
    * - 4 + 4n to 7 + 4n
      - lane n, chains 0 to 3
      - ``clk``
-     - 1,583, 1,584, 1,583 and 1,584
-     - inverted, true, inverted and true
+     - 1,584 each
+     - true
 
 The SRAMs are not on the chains and have no built-in self-test. Software can exercise the window's SEC-DED path with the ``ECC_INJECT`` register (the Interface document, AXI4-Lite register block).
 
@@ -442,9 +461,9 @@ Estimates
 The following parts of the hand-off rest on estimates or on incomplete views.
 
 - The SRAMs have typical Liberty views only. All corners use them with a 10% derate, early and late, twice the cells' 5%, so each path through a staging, window or table macro is an estimate at SS and FF.
-- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-9). The chip must merge memories with the same LEF views.
-- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-9). Power and IR drop are therefore estimates.
-- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-8) gave +23.0 ps of setup at SS inside ``u_lane1``, and a worst hold of +10.2 ps at FF inside ``u_lane0``, the lane's own figure. The lane's own run gave +22.4 ps of setup at SS, on an input port, and +10.2 ps of hold at FF. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
+- The kit has no layout for the SRAMs. The GDS holds them as empty cells, and the sign-off layout check traced the metal to the pins of their LEF views, since the kit has no LVS deck (run top-signoff-10). The chip must merge memories with the same LEF views.
+- SRAM power is taken at the specification's figures, and the workload's activity comes from a simulation without cell delays, which leaves glitch power out (run top-signoff-10). Power and IR drop are therefore estimates.
+- The top was placed, routed and signed off with the lane as its abstract and its Liberty models at each corner, extracted from the routed lane. Flat timing across both levels (run checks-9) gave +18.0 ps of setup at SS inside ``u_lane1``, and a worst hold of +10.2 ps at FF inside ``u_lane0``. The lane's own run gave +17.9 ps of setup at SS, inside the decoder, and +2.7 ps of hold at FF, on the input port ``mb_mlen[20]``, whose real path at the top has 38.0 ps or more in flat timing. The top's timing models take the lane from the same models, including the arcs of ``scan_in`` and ``scan_out`` bits 4 to 19.
 - The kit has one RC model for extraction, so the three SPEF files of a level carry the same wires, and the slow corner is not timed with maximum RC or the fast corner with minimum RC.
 - The timing models were written with the functional SDC less its driving cells. The model writer leaves out exceptions given with ``-to`` or ``-through``, so the false path to ``scan_out`` in ``func`` must be set again where the models are used.
 - The netlists instantiate the kit's SRAMs. The kit's simulation models OR a write into the old word, so the testbench's models with the same ports (``tb/macros``) stand in for them in simulation (the plan, Units).
@@ -452,7 +471,7 @@ The following parts of the hand-off rest on estimates or on incomplete views.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run release-6 from the layouts of runs lane-signoff-8 and top-signoff-9 (``make handoff`` at commit b5b5f8e, run handoff-6, 929 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks. Compared pin by pin with flat timing at SS (3,696 lane pin checks), the lane's abstract and Liberty models read up to 13.7 ps more slack (a hold check of ``u_lane2/mb_done``) and up to 54.7 ps less (a setup check of ``u_lane1/rst``), and at FF up to 9.2 ps more and 30.9 ps less.
+``make handoff`` writes the views of both levels to ``build/handoff`` from the built layouts, and stops when an input is missing. Its manifest (``README.txt``) gives each file's SHA-256 and the commit it was made from, marked where a source file differs from that commit. The budgets travel in the SDC files and the plan (Budgets), and the bus plan is the plan's Bus plan section. ``make handoff`` writes no separate file for either. The last column gives the read-back of the hand-off made in run mends-1 from the layouts of runs lane-signoff-9 and top-signoff-10 (``make handoff`` at commit c332e46, run handoff-7, 688 s). The hand-off's own flat timing on the shipped netlists and SPEF gave the same slack as the project's checks. Compared pin by pin with flat timing at SS (3,696 lane pin checks), the lane's abstract and Liberty models read up to 26.8 ps more slack (a hold check of ``u_lane2/dict_req_data[12]``) and up to 52.1 ps less (a setup check of ``u_lane3/rst``), and at FF up to 21.6 ps more and 29.9 ps less.
 
 .. list-table::
    :header-rows: 1
@@ -536,28 +555,28 @@ Hand-off views
    * - Top constraints, functional
      - ``dcmp_top_func.sdc``
      - copied as committed, the file that sign-off's sdc, constrained and exceptions checks read
-     - copied at commit b5b5f8e
+     - copied at commit c332e46
    * - Top constraints, shift
      - ``dcmp_top_shift.sdc``
      - as the functional file
-     - copied at commit b5b5f8e
+     - copied at commit c332e46
    * - Lane constraints, functional
      - ``dcmp_lane_func.sdc``
      - as the top's functional file
-     - copied at commit b5b5f8e
+     - copied at commit c332e46
    * - Lane constraints, shift
      - ``dcmp_lane_shift.sdc``
      - as the top's functional file
-     - copied at commit b5b5f8e
+     - copied at commit c332e46
    * - Budgets
      - the SDC files above, the plan (Budgets)
      - flat timing across both levels (``make checks-final``)
-     - passed: flat timing on the shipped netlists and SPEF met every path (+23.0 ps setup at SS, +10.2 ps hold at FF), and the port budgets of run checks-8 within their shares in every lane, at least 90.7 ps to spare at SS
+     - passed: flat timing on the shipped netlists and SPEF met every path (+18.0 ps setup at SS, +10.2 ps hold at FF), and the port budgets of run checks-9 within their shares in every lane, at least 59.5 ps to spare at SS
    * - Bus plan
      - the plan (Bus plan)
      - flat timing across both levels (``make checks-final``)
-     - written from the release databases in run checks-8, 9 buses, 4 lanes, SS and FF
+     - written from the databases of run mends-1 in run checks-9, 9 buses, 4 lanes, SS and FF
    * - Manifest
      - ``README.txt``
      - SHA-256 and commit of each file above
-     - written, every file at commit b5b5f8e
+     - written, every file at commit c332e46

@@ -1049,7 +1049,7 @@ The lane has 6,140 registers and 4,329 um2 of cells at synthesis, and 5,058 um2 
    * - Total
      - 44,158
 
-The top has 9,248 registers at synthesis. The first synthesis (run top-synth-1) gave 63,656 cells, over sign-off's ceiling of 51,000 (1.5 times the specification's limit of 34,000). Three changes brought it under: the parser reads each complex code twice instead of holding 704 code lengths in flops, output merge keeps 8 transfers per lane and shows the finished beat without a port register, and each staging ring lists up to eight object ends instead of holding a last flag per word. The top's estimate is corrected from 17,000 to about 50,000 placed cells.
+The top has 9,426 registers at synthesis (run top-signoff-10). The first synthesis (run top-synth-1) gave 63,656 cells, over sign-off's ceiling of 51,000 (1.5 times the specification's limit of 34,000). Three changes brought it under: the parser reads each complex code twice instead of holding 704 code lengths in flops, output merge keeps 8 transfers per lane and shows the finished beat without a port register, and each staging ring lists up to eight object ends instead of holding a last flag per word. The top's estimate is corrected from 17,000 to about 50,000 placed cells.
 
 .. list-table:: Header parser against ``CODE_LENGTHS_PER_CYCLE`` (runs repo_c1, repo and repo_c4)
    :header-rows: 1
@@ -1339,7 +1339,7 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``directed``
      - Every status on every lane, each followed by an OK object, with gaps in the input, dictionary responses split and delayed, ``metadata_cut``, whose lane is granted only to end its object, ``raw_data_cut``, checked against ``raw_data_prefix``, ``dict_end``, whose first meta-block ends on a dictionary reference, and ``repeat_past_zero``, whose literal code repeats the last nonzero length (code 16) past a zero length that opens a group of the parser's length loop. Then ``sixteen_long`` on lane 3 while the parser writes ``sixteen_codes`` for lanes 0 and 1. Last, the copy rate: one object on each TID in turn with a copy of 24,000 bytes at distance 16,000, 1, 9 and 125, whose beats must leave at most 8 cycles apart, then four at once at distances 1, 9, 124 and 125, each lane at 8 cycles a beat with 3 cycles more for a first or last beat
    * - ``backpressure``
-     - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input, and ``postfix_distances``, a meta-block with NPOSTFIX 2 and explicit distance codes
+     - ``m_axis_tready`` high 40% of the time and low for 1,000 cycles in mid-object, with 30% gaps in the input, and ``postfix_distances``, a meta-block with NPOSTFIX 2 and explicit distance codes. Last, ``flush_end_2_3``, ``flush_end_3_2`` and ``flush_end_3_3`` twice on every TID with ``m_axis_tready`` held low for 12,000 cycles, so that each end transfer that needs a flush beat waits behind a full beat with the next object queued
    * - ``reset_core``
      - ``rst_n`` alone in mid-object at both ``lite_clk`` phases, and the accesses of the first cycle after it. Last, a probe that pulls the reset 300 ps after an edge with the probed ports high and prints them on the edges after the fall and the rise
    * - ``reset_lite``
