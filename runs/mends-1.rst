@@ -111,4 +111,4 @@ Constraints and flow
      - 90.7 ps
      - 59.5 ps (``u_lane1``'s ``dict_rsp_`` group)
 
-The workload rate did not move: the workload is limited by the decoders, not by the port. The lane's worst setup path at SS is again the decoder's ``word_copy_length`` to ``literal_tree``, 4.5 ps short of release-6's worst, which was an input port. The lane's own hold at FF is +2.7 ps on an input port, because its repair aims at the constraints' floor of 0, while the real path at the top has at least 38.0 ps. The mutant draws with seeds 2 and 3 were not run on the new RTL. Gate-level simulation with cell delays was not run.
+The workload rate did not move: the workload is limited by the decoders, not by the port. The lane's worst setup path at SS is again the decoder's ``word_copy_length`` to ``literal_tree``, 4.5 ps short of release-6's worst, which was an input port. The lane's own hold at FF is +2.7 ps on an input port, because its repair aims at the constraints' floor of 0, while the real path at the top has at least 38.0 ps. The top's control draw left the packer's ``flush_status`` written every cycle, a survivor that is new with the spare word. The flush-end cases added to ``backpressure`` after this run catch it, by hand on each lane and in sign-off's mutant check (19 of 20 in the CI of commit 56410fd, bench 31.7 s there). The mutant draws with seeds 2 and 3 were not run on the new RTL. Gate-level simulation with cell delays was not run.

@@ -30,7 +30,7 @@ Closed in release 1.3: the survivors of the default draws each have a case, a pr
 
 Also open, outside sign-off's pending list since no bar of sign-off fails on them:
 
-- Mutants of the default draws, on main (run mends-1): the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), as in release 1.3, and the top's context map start, `head_dry`, block switch slot and packer `gathered` (full draw) and window bay and packer `flush_status` (control draw). The dispatch base mutant of release 1.3 does not survive this draw, and `flush_status` is new with the packer's spare word. Of release 1.3's survivors, seven are proved not to change an output (`make proofs`, run proofs-2; the packer proof was updated for the spare word and was seen passing again outside a recorded run). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was not settled within the time of sign-off's own proof in lane-signoff-9, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
+- Mutants of the default draws, on main (run mends-1): the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), as in release 1.3, and the top's context map start, `head_dry`, block switch slot and packer `gathered` (full draw) and window bay and packer `flush_status` (control draw). The dispatch base mutant of release 1.3 does not survive this draw, and `flush_status` is new with the packer's spare word. The flush-end cases added to `backpressure` after run mends-1 catch `flush_status`, and the top's control draw then gives 19 of 20 (the CI check of commit 56410fd). Of release 1.3's survivors, seven are proved not to change an output (`make proofs`, run proofs-2; the packer proof was updated for the spare word and was seen passing again outside a recorded run). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was not settled within the time of sign-off's own proof in lane-signoff-9, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
 - The draws with seeds 2 and 3, which no test was first written against, measured on the RTL of release 1.3 and not run again on main's (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review. After release 1.3, main carries cases at the end of `review_cases` for eight of those survivors, and with them sign-off's check gives seed 2 lane 27 of 30 and 19 of 20 and top 27 of 30 and 19 of 20, and seed 3 lane 24 of 30 and 20 of 20 and top 25 of 30 and 17 of 20 (run seeds-2). The seed 3 full draws still miss the bar, and every one of their survivors is traced in the design review.
 - The proofs are not part of CI, because two whole-parser proofs end undecided and the table merge proof gives a counterexample (its mutant is now caught by `switch_deep`).
 - The twelve bench runs took 30.9 s in the top's recorded run (top-signoff-10) and 35.7 s in the lane's, which ran beside the top's layout, against sign-off's 40 s. On a loaded machine they have taken over 40 s (41.4 s in a CI check of commit 2a1d45b), which sign-off notes but does not fail.
