@@ -426,7 +426,7 @@ module lane_decoder
 
   // fill bits up to the next byte boundary (RFC 7932, section 9.3)
   // the flag is registered, which holds because the symbol stage sits in ST_HOLD for a cycle or more
-  // before the command stage can end the object
+  // before the command stage ends the object on it
   logic [6:0] fill_mask;
   logic       fill_set;
   logic       reader_fill;
@@ -1771,8 +1771,10 @@ module lane_decoder
   request_when_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) dreq_valid |-> !dreq_busy);
   job_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) mb_valid |-> (stage == CS_IDLE));
   tables_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) tbl_valid |-> (stage == CS_IDLE));
+  // checked only at an end that the flag decides, since a fault or an abort ends the object first
   fill_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    ((stage == CS_FINISH) && end_ready && stage_last && !use_after_copy) |-> (reader_fill == fill_set));
+    ((stage == CS_FINISH) && end_ready && stage_last && !use_after_copy && !fault && !abort_match)
+    |-> (reader_fill == fill_set));
   literals_before_command: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (cmd_valid && !pack_emit) |-> (pack_count == 3'd0));
 
