@@ -446,7 +446,7 @@ class Decoder:
                 return
             nibbles = reader.read(2)
             if nibbles == 3:
-                self.read_metadata(block)
+                self.read_metadata(block, islast)
                 block.header_bits = reader.pos - start - 8 * block.metadata_bytes
                 if islast:
                     return
@@ -467,7 +467,7 @@ class Decoder:
                 reader.align()
                 return
 
-    def read_metadata(self, block):
+    def read_metadata(self, block, islast):
         reader = self.reader
         block.kind = "metadata"
         if reader.read(1):
@@ -480,6 +480,9 @@ class Decoder:
                 raise Corrupt("MSKIPLEN has a zero last byte")
             length = value + 1
         reader.align()
+        if islast:
+            # the lane ends the object once this header is read, so the bytes may run past the input
+            length = min(length, (reader.size - reader.pos) // 8)
         reader.skip(8 * length)
         block.metadata_bytes = length
 

@@ -6,12 +6,13 @@ import sys
 import brotli
 
 from model import rfc7932
-from model.brotli_model import CORRUPT, KnownTextMismatch, decode
+from model.brotli_model import CORRUPT, OK, KnownTextMismatch, decode
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
 import make_vectors  # noqa: E402
+import streamwriter  # noqa: E402
 
 
 class Checker:
@@ -82,6 +83,18 @@ def check_vector_files(checker, directory):
                        name + ": dictionary entries")
 
 
+def check_cut_metadata(checker):
+    """A last metadata block of 100 bytes with 10 present ends with OK and no bytes."""
+    writer = streamwriter.BitWriter()
+    streamwriter.write_wbits(writer, 10)
+    streamwriter.write_metadata(writer, bytes(100), islast=True)
+    stream = writer.getvalue()[:-90]
+    result = decode(stream)
+    checker.expect(result.status == OK and not result.output,
+                   "last metadata block cut after 10 of 100 bytes: model %s with %d bytes, %s" % (
+                       result.status_name, len(result.output), result.reason or "no reason"))
+
+
 def check_mutations(checker, count, seed=7):
     """Single-bit faults in small streams: the model's CORRUPT must match the stock decoder's refusal."""
     cases = [case for case in make_vectors.build_cases()
@@ -109,8 +122,9 @@ def check_mutations(checker, count, seed=7):
         if result.status == CORRUPT:
             good = reference is None
         elif reference is None:
-            # a FALLBACK met before a later fault stands
-            good = result.status == 1
+            # a FALLBACK met before a later fault stands, and the stock decoder needs the bytes of a last
+            # metadata block that the lane leaves unread
+            good = result.status == 1 or result.meta_blocks[-1].kind == "metadata"
         else:
             good = reference == result.decoded
         agreed += good
@@ -134,6 +148,7 @@ def main():
 
     check_cases(checker, arguments.vectors)
     check_vector_files(checker, arguments.vectors)
+    check_cut_metadata(checker)
     check_mutations(checker, arguments.mutations)
 
     print("%d passed, %d failed" % (checker.passed, checker.failed))
