@@ -297,6 +297,7 @@ class MetaBlockStats:
     mlen: int = 0
     header_bits: int = 0
     metadata_bytes: int = 0
+    metadata_cut: bool = False
     nbltypes: dict = field(default_factory=lambda: {"L": 1, "I": 1, "D": 1})
     ntreesl: int = 0
     ntreesd: int = 0
@@ -482,7 +483,9 @@ class Decoder:
         reader.align()
         if islast:
             # the lane ends the object once this header is read, so the bytes may run past the input
-            length = min(length, (reader.size - reader.pos) // 8)
+            present = (reader.size - reader.pos) // 8
+            block.metadata_cut = length > present
+            length = min(length, present)
         reader.skip(8 * length)
         block.metadata_bytes = length
 

@@ -124,7 +124,7 @@ def check_mutations(checker, count, seed=7):
         elif reference is None:
             # a FALLBACK met before a later fault stands, and the stock decoder needs the bytes of a last
             # metadata block that the lane leaves unread
-            good = result.status == 1 or result.meta_blocks[-1].kind == "metadata"
+            good = result.status == 1 or result.meta_blocks[-1].metadata_cut
         else:
             good = reference == result.decoded
         agreed += good
