@@ -297,6 +297,7 @@ class MetaBlockStats:
     mlen: int = 0
     header_bits: int = 0
     metadata_bytes: int = 0
+    metadata_cut: bool = False
     nbltypes: dict = field(default_factory=lambda: {"L": 1, "I": 1, "D": 1})
     ntreesl: int = 0
     ntreesd: int = 0
@@ -446,7 +447,7 @@ class Decoder:
                 return
             nibbles = reader.read(2)
             if nibbles == 3:
-                self.read_metadata(block)
+                self.read_metadata(block, islast)
                 block.header_bits = reader.pos - start - 8 * block.metadata_bytes
                 if islast:
                     return
@@ -467,7 +468,7 @@ class Decoder:
                 reader.align()
                 return
 
-    def read_metadata(self, block):
+    def read_metadata(self, block, islast):
         reader = self.reader
         block.kind = "metadata"
         if reader.read(1):
@@ -480,6 +481,11 @@ class Decoder:
                 raise Corrupt("MSKIPLEN has a zero last byte")
             length = value + 1
         reader.align()
+        if islast:
+            # the lane ends the object once this header is read, so the bytes may run past the input
+            present = (reader.size - reader.pos) // 8
+            block.metadata_cut = length > present
+            length = min(length, present)
         reader.skip(8 * length)
         block.metadata_bytes = length
 
