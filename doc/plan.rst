@@ -1357,7 +1357,7 @@ A run is chosen by its ``+test`` argument and passes when it prints BENCH PASS. 
    * - ``ring_ends``
      - Nine object ends taken into a ring whose lane is stopped at ``m_axis``
    * - ``review_cases``
-     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone. Last, ``context_wait`` alone on lane 0, which must end within 5,600 cycles of its last beat, because a lane that leaves its far copies' context answers unused waits for the copy engine's drain and takes 1,100 cycles more. Then ``dict_words`` alone on TIDs 2, 3, 1 and 0 in turn, and on TID 3 ``single_cut``, ``small_q5``, ``header_256``, whose data starts at the ring base's own address, and ``dict_words``, beside ``metadata_across``, ``long_then_short`` and ``short_then_long`` on TIDs 1 and 2. Then ``word_end_wait`` on lane 1, whose first meta-block ends in the last bit of a ring word on a dictionary word that waits for a far copy to go out, and ``corrupt_carry`` on TID 3, whose CORRUPT end carries three literals behind 502 bytes. Then ``switch_stall`` on lane 0, whose input stops for a while after the ring word where a command block count code ends at bit 58. Then ``word_end_wait`` on lane 2 with a double error in a read of its far copy, after which no dictionary request may come before its ECC_ERROR end. Last, on every TID ``metadata_overrun``, whose metadata runs 4 bytes past the object's last ring word and must end with CORRUPT, followed by ``overrun_next``, whose byte 4 would read as an empty last meta-block, and ``header_256_replay`` on TID 2, whose last complex code starts the window again at ring word 255 for its second pass and which must decode. Last, two order rounds of ``order_first``, ``order_second`` and ``order_third``, one dictionary word each, on lanes 2, 1 and 0, while the stand-in holds ``dict_req_ready`` low. Lane 2's request waits at the port. Lane 0's object starts after lane 1's by 500 cycles more than lane 2's took to reach the port, and the stand-in takes requests again as long after that, one cycle later in the second round, so the requests must leave in the order 2, 1, 0. Last, the boundary cases: fill bits after a last compressed meta-block ending on a literal, a copy and a word, with zero-fill controls; code-length repeats past the alphabet in each kind of code; objects cut where a meta-block ends at the end of the last beat, each followed by ``cut_next``; and valid objects that read a distance or insert-and-copy symbol through a pointer near their end
+     - First the stream cuts: ``single_cut`` alone on its TID and with an object behind it, ``single_last``, which must end with FALLBACK, and ``tail_cut``, whose bytes before CORRUPT are checked against the decode of ``tail_cut_zeros``. Then ``r1_held`` on lane 0 and ``late_words`` on lane 2 alone, with dictionary answers 48 to 60 cycles after their requests, which measure the hazards of rows C1 and C4 of the design review. Then ``dict_long``, ``r4_copy``, ``r4_raw``, ``r4_dict`` and ``c5_words`` on all four lanes with every dictionary response longer than its word (Design review, C4 and C5), with ``header_256``, which must decode, and ``header_257``, which must end with FALLBACK. The two parts share one run because sign-off takes at most 12 bench runs. The name ``stream_cuts`` still selects the first part alone. Last, ``context_wait`` alone on lane 0, which must end within 5,600 cycles of its last beat, because a lane that leaves its far copies' context answers unused waits for the copy engine's drain and takes 1,100 cycles more. Then ``dict_words`` alone on TIDs 2, 3, 1 and 0 in turn, and on TID 3 ``single_cut``, ``small_q5``, ``header_256``, whose data starts at the ring base's own address, and ``dict_words``, beside ``metadata_across``, ``long_then_short`` and ``short_then_long`` on TIDs 1 and 2. Then ``word_end_wait`` on lane 1, whose first meta-block ends in the last bit of a ring word on a dictionary word that waits for a far copy to go out, and ``corrupt_carry`` on TID 3, whose CORRUPT end carries three literals behind 502 bytes. Then ``switch_stall`` on lane 0, whose input stops for a while after the ring word where a command block count code ends at bit 58. Then ``word_end_wait`` on lane 2 with a double error in a read of its far copy, after which no dictionary request may come before its ECC_ERROR end. Last, on every TID ``metadata_overrun``, whose metadata runs 4 bytes past the object's last ring word and must end with CORRUPT, followed by ``overrun_next``, whose byte 4 would read as an empty last meta-block, and ``header_256_replay`` on TID 2, whose last complex code starts the window again at ring word 255 for its second pass and which must decode. Last, two order rounds of ``order_first``, ``order_second`` and ``order_third``, one dictionary word each, on lanes 2, 1 and 0, while the stand-in holds ``dict_req_ready`` low. Lane 2's request waits at the port. Lane 0's object starts after lane 1's by 500 cycles more than lane 2's took to reach the port, and the stand-in takes requests again as long after that, one cycle later in the second round, so the requests must leave in the order 2, 1, 0. Last, the boundary cases: fill bits after a last compressed meta-block ending on a literal, a copy and a word, with zero-fill controls; code-length repeats past the alphabet in each kind of code; objects cut where a meta-block ends at the end of the last beat, each followed by ``cut_next``; ``cut_insert_end`` on every TID, two TIDs at a time, whose last insert needs literals past the object's end, checked against the decode of ``cut_insert_end_zeros`` and followed by ``cut_next``; and valid objects that read a distance or insert-and-copy symbol through a pointer near their end
 
 ``review_cases`` prints the number of context reads that the read rule held back and that later went out (``FIGURE review_held_context_reads``) and of dictionary answers that came after the lane had taken the first literal behind their word (``FIGURE review_late_word_answers``), and fails when either is zero. The bench sees neither inside the lane, so both are inferred from the macro models and the dictionary port, with the hazard records that the model writes for each case. A held read counts once its word pair is read more often than the object's copies and its other context reads can account for. An answer counts as late when the lane's staging ring is read at the word after the one holding the literal's last bit no later than the response's last beat reaches the port, since the bit reader asks for a ring word only when it holds at most the word before it. Both counts are therefore lower bounds.
 

@@ -1271,13 +1271,20 @@ module dcmp_tb;
   localparam int BOUNDARY_LIMIT = 16000;
 
   // name, and next behind it on the same TID, each to end within BOUNDARY_LIMIT cycles of its last
-  // beat. With +boundary=NAME only the pair led by NAME runs, or NAME alone where it follows another
-  task automatic add_boundary(input int tid, input string name, input string next);
+  // beat. With +boundary=NAME only the pair led by NAME runs, or NAME alone where it follows another.
+  // A reference case gives the bytes and status that name is checked against
+  task automatic add_boundary(input int tid, input string name, input string next, input string reference = "");
     string only;
+    int other;
     if (!$value$plusargs("boundary=%s", only))
       only = "";
     if (only == "" || only == name) begin
       add_watched(tid, name, -1, BOUNDARY_LIMIT);
+      if (reference != "") begin
+        find_case(reference, other);
+        object_reference[tid][object_total[tid] - 1] = other;
+        object_expect[tid][object_total[tid] - 1] = case_status[other];
+      end
       if (next != "")
         add_watched(tid, next, -1, BOUNDARY_LIMIT);
     end else if (only == next) begin
@@ -1288,9 +1295,10 @@ module dcmp_tb;
   // Last compressed meta-blocks with nonzero fill bits, each before the same stream with zero fill,
   // codes whose repeats run past their alphabet, each before an object that must come out exactly,
   // and codes read through a pointer in an object's last bits. Then objects cut where a meta-block
-  // ends on their last beat's end, each before cut_next, on the four TIDs at once
+  // ends on their last beat's end, each before cut_next, on the four TIDs at once, and last
+  // cut_insert_end on every TID, whose final insert needs literals past the object's end
   task automatic run_boundary_cases();
-    cycle_limit = cycle_limit + 40000;
+    cycle_limit = cycle_limit + 60000;
     configure_traffic(0, 100);
     add_boundary(0, "fill_ones", "fill_ones_zero");
     add_boundary(0, "command_overrun", "small_q5");
@@ -1309,6 +1317,16 @@ module dcmp_tb;
     add_boundary(2, "cut_metadata_header", "cut_next");
     add_boundary(3, "cut_metadata_empty", "cut_next");
     add_boundary(1, "cut_short", "cut_next");
+    wait_done();
+
+    // the lane reads the rest of the last beat as zeros, so the bytes before CORRUPT are those of
+    // the padded stream. Each header keeps the parser for about 4,150 cycles, so the four TIDs go in
+    // two pairs to end within the limit
+    add_boundary(2, "cut_insert_end", "cut_next", "cut_insert_end_zeros");
+    add_boundary(3, "cut_insert_end", "cut_next", "cut_insert_end_zeros");
+    wait_done();
+    add_boundary(0, "cut_insert_end", "cut_next", "cut_insert_end_zeros");
+    add_boundary(1, "cut_insert_end", "cut_next", "cut_insert_end_zeros");
     wait_done();
     check_idle_registers_counted();
   endtask

@@ -207,6 +207,26 @@ def cut_short():
     return stream, partial(stream)
 
 
+# a last insert that runs past the object's end
+
+CUT_INSERT_END = bytes.fromhex(
+    "b1 88 00 c8 80 1a 16 55 3e 5a 15 e8 42 09 63 b3 05 0e 10 ac 70 84 b3 fe b4 40 4b 86 e2 f0 96 d8 "
+    "41 9a 81 ca f9 54 6c e7 b7 05 f1 de 3e 52 0c c4 26 f8 ac 88 1f e7 37 70 ad 1e 6f 2c 8f 6d c7 81 "
+    "c3 f9 77 ff 15 eb 17 ff 5e 8d ff f6 3d 9c 7b 5d 88 55 98 58 89 85 45 18 ff b5 8e 6d 80 0e e0 97 "
+    "4b a7 18 15 be 70 23 2c c4 38 00 4e 54 0b b1 10 0b 80 80 a8 fe 12 f1 3f fc f0 1f 3e fc 01 fc")
+
+
+def cut_insert_end():
+    """127 bytes of one last compressed meta-block, whose last insert needs a literal from bit 1,024."""
+    return CUT_INSERT_END, partial(CUT_INSERT_END)
+
+
+def cut_insert_end_zeros():
+    """cut_insert_end with the zero byte that completes its last beat."""
+    stream = CUT_INSERT_END + bytes(-len(CUT_INSERT_END) % 16)
+    return stream, partial(stream)
+
+
 def cut_next():
     """A valid stream of 22 bytes, sent behind the cut objects on their TIDs."""
     stream = bytes.fromhex("c1 40 00 00 36 f1 1f 8e 00 ee 10 cf 64 c7 42 9e 30 fe de fe 8e 12")
@@ -375,6 +395,8 @@ CASES.update({
     "cut_metadata_header": cut_metadata_header,
     "cut_metadata_empty": cut_metadata_empty,
     "cut_short": cut_short,
+    "cut_insert_end": cut_insert_end,
+    "cut_insert_end_zeros": cut_insert_end_zeros,
     "cut_next": cut_next,
     "distance_pointer_end": distance_pointer_end,
     "distance_pointer_literals": distance_pointer_literals,
