@@ -53,7 +53,9 @@ if [ ${#tests[@]} -eq 0 ]; then
 fi
 
 # sources
-options=()
+# the bench and the gates give C++ files of several megabytes that take far longer to compile
+# optimized than the runs take without optimization
+options=(-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
 if [ ${#netlists[@]} -eq 0 ]; then
   source="the RTL"
   if ! python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > "$work/files.f"; then
@@ -85,9 +87,7 @@ PYTHON
     exit 1
   fi
   { echo "$work/cells.v"; ls "$work"/netlists/*.v; cat "$work/bench.f"; } > "$work/files.f"
-  # the gates give C++ files of several megabytes that take far longer to compile optimized than
-  # the two runs take without optimization
-  options=(+define+WINDOW_NETLIST -Wwarn-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+  options+=(+define+WINDOW_NETLIST -Wwarn-PINMISSING)
 fi
 names=$(for run in "${tests[@]}"; do read -r test _ <<< "$run"; printf '%s ' "$test"; done)
 echo "info  window latency: $source, bench runs ${names% }"
