@@ -248,8 +248,8 @@ The following weaknesses were found while the top-level vectors of ``review_case
 
 - The lane fix of row T1 removed ``object_parity``, so that survivor is gone. On the fixed RTL the lane's draw at the present seed leaves ``fill`` bit 1 and the word address of the dictionary port and ``job_position`` in the full draw (27 of 30 caught), and ``read_pair``, ``plan_quiet`` and ``ev_free`` in the control draw (17 of 20), in a mutant check of commit 4a3b9f0 outside any release run. Release-5 gave the same survivors and counts at both levels' default draws but one: the top's table merge mutant of the control draw falls to ``switch_deep`` (top 26 of 30 and 18 of 20, lane 27 of 30 and 17 of 20). Release-6, made from the same RTL and bench, gave the same, but in lane-signoff-8 sign-off's own equivalence proof settled ``ev_free`` within its time of about a minute and a redrawn mutant was caught (18 of 20). In lane-release-6 that proof did not finish in time (17 of 20).
 
-- The cases of rows T3 to T8 were written from the Interface and RFC 7932 and seen to fail on the RTL before the mends. Some limits remain. The fill flag relies on the symbol stage waiting at least one cycle before an object ends, which the assertion ``fill_settled`` checks in simulation only. Dispatch's check of a new ring base takes a base equal to the old one as no move, so a move of exactly 256 words would pass it; no path moves the base that far, and a ring assertion would fire. The packer takes up one cycle of port wait a beat, so with four lanes and a port ready 60% of the time each lane gets about 3.5 bytes a cycle. The copy-rate check allows a first or last beat 3 cycles more when four lanes copy together, and measures distance 16,000 only with one lane and distance 124 only with four. For a cut object, the bench checks that its bytes are a prefix of the reference decoder's, as the Interface allows, not that all of them come out.
-- On main the top's control draw leaves the packer's ``flush_status`` register written on every cycle (run top-signoff-10). With the mutant, a flush that waits behind a full beat takes the status bits of the next queued transfer, so it shows in the status of the last beat of an object that ends just after a full beat with the port stalled. ``flush_end_2_3``, ``flush_end_3_2`` and ``flush_end_3_3`` at the end of ``backpressure`` are such objects, and with the mutant applied by hand to each lane's packer in turn that run failed on the last beat's status. Sign-off's mutant check then caught it (19 of 20 in the top's control draw, CI of commit 56410fd). The case depends on the lane's timing: the copy before the tail must take at least seven transfers, and the port is held for 12,000 cycles because the next object's first transfer was queued about 5,800 cycles into the hold.
+- The cases of rows T3 to T8 were written from the Interface and RFC 7932 and seen to fail on the RTL before the mends. Some limits remain. The fill flag relies on the symbol stage waiting at least one cycle before an object ends on the flag, which the assertion ``fill_settled`` checks in simulation only, at every end that the flag decides (one with no fault and no ECC abort in that cycle). Dispatch's check of a new ring base takes a base equal to the old one as no move, so a move of exactly 256 words would pass it. No path moves the base that far, because a lane's read frees the ring up to the word before it, and a ring assertion would fire if one did. The packer takes up one cycle of port wait a beat, so with four lanes and a port ready 60% of the time each lane gets about 3.5 bytes a cycle. The copy-rate check allows a first or last beat 3 cycles more when four lanes copy together, and measures distance 16,000 only with one lane and distance 124 only with four. For a cut object, the bench checks that its bytes are a prefix of the reference decoder's, as the Interface allows, not that all of them come out.
+- The top's control draw of run top-signoff-10 left the packer's ``flush_status`` register written on every cycle. With the mutant, a flush that waits behind a full beat takes the status bits of the next queued transfer, so it shows in the status of the last beat of an object that ends just after a full beat with the port stalled. ``flush_end_2_3``, ``flush_end_3_2`` and ``flush_end_3_3`` at the end of ``backpressure`` are such objects, and with the mutant applied by hand to each lane's packer in turn that run failed on the last beat's status. Sign-off's mutant check now catches it (19 of 20 in the top's control draw, in the CI of commit 56410fd and in run top-signoff-11). The case depends on the lane's timing: the copy before the tail must take at least seven transfers, and the port is held for 12,000 cycles because the next object's first transfer was queued about 5,800 cycles into the hold.
 
 Proofs of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~

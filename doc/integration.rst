@@ -3,7 +3,7 @@ Integration
 
 ``dcmp_top`` is placed in the chip as one hard block in ASAP7, clocked at 937.5 MHz. Its die is an L, and the notch at the north-east corner is left to the dictionary and transform unit, which meets the block on the notch's two inner edges. The block contains the four lanes, the 40 SRAMs and the top's logic. From the chip it needs its supply on M9, the clocks ``clk`` and ``lite_clk``, the resets ``rst_n`` and ``lite_rst_n``, and the port timing given below.
 
-The block as described here is the routed top of run top-signoff-10, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-9), both laid out at commit c332e46 in run mends-1. Release 1.3 (commit b5b5f8e, run release-6) has the same outline, pins, power grid and clock scheme, and lacks the mends of run mends-1 to the RTL and constraints. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run mends-1, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
+The block as described here is the routed top of run top-signoff-10, whose whole sign-off run ended SIGNOFF OPEN on one listed goal alone, the workload rate, with the lane inside it signed off (run lane-signoff-9), both laid out at commit c332e46 in run mends-1. Both levels were signed off again on the same layouts at commit ef0d0b1 (runs lane-signoff-10 and top-signoff-11, in run mends-2), whose RTL differs only in an assertion, with the same timing, power and drop figures. Release 1.3 (commit b5b5f8e, run release-6) has the same outline, pins, power grid and clock scheme, and lacks the mends of run mends-1 to the RTL and constraints. Its outline and floorplan are those of release 1.1 (run release-3, commit 85c2499), which derived the outline again from the wider lane (plan, Floorplan). Its lane carries the RTL fixes of rows T1 and T2 of the design review, and both levels were placed and routed again (run top-scan-1); the power grid and clock scheme are those of the first routed top (run top-route-1), from the same floorplan scripts. Figures below name the run that measured them. The outline, pin positions and power straps were measured in run release-3 and are unchanged since. Power, IR drop, clock arrivals, chains, port budgets, flat timing and the hand-off were measured in run mends-1, and the reset and clock requirements come from the earlier runs named beside them. Ports and registers are specified in the Interface document.
 
 Outline
 -------

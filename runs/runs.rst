@@ -846,3 +846,53 @@ One row per run that reached a stage. Slack is setup at SS unless the row says o
      - 
      - 
      - mends-1
+   * - lane-signoff-10
+     - lane
+     - whole sign-off run on the layout of mends-1 with the RTL of ef0d0b1, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +2.7
+     - none
+     - drc pass
+     - 34,313 cells at synthesis, 38,763 at the end, 5,477.0 um2
+     - mends-2
+   * - top-signoff-11
+     - top
+     - whole sign-off run on the layout of mends-1 with the RTL of ef0d0b1, SIGNOFF OPEN (goals: workload)
+     - +33.0
+     - 0
+     - +14.6
+     - none
+     - drc pass
+     - 45,461 cells at synthesis, 63,206 placed, 8,489.8 um2
+     - mends-2
+   * - checks-10
+     - both
+     - the project's checks on the layouts of mends-1 at ef0d0b1, failed on the window latency check's time-out, stopped
+     - +18.0 (flat)
+     - 0
+     - +10.2 (flat, FF)
+     - 
+     - 
+     - 
+     - mends-2
+   * - checks-11
+     - both
+     - the project's checks on the layouts of mends-1 at 482f491, all passed
+     - +18.0 (flat)
+     - 0
+     - +10.2 (flat, FF)
+     - 
+     - 
+     - 
+     - mends-2
+   * - handoff-8
+     - both
+     - make handoff at ef0d0b1, views unchanged, manifest written again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mends-2

@@ -8,7 +8,7 @@ The picture is the routed top as a placement-density map: lanes 0 and 1 in the w
 
 ## Status
 
-Main is ahead of release 1.3 by the mends of six faults at the block's ports, each with bench cases that failed before it: fill bits after the last compressed meta-block went unchecked, a corrupt code's repeat past its alphabet fired an assertion, a long copy left at 3.56 bytes a cycle instead of 4, an object cut where a meta-block ends at its last beat's end hung its lane, a valid distance read through a pointer near the object's end gave CORRUPT, and the ports still took a transfer on the fourth edge after a reset fell. The hold floor of the lane's window inputs now covers the read data alone, with 30 ps on the valid and error bits, and the constraints hold the paths between `clk` and `lite_clk` to a skew of 100 ps either way. Both levels were laid out again from commit c332e46 and signed off in one run in a clean checkout (run mends-1): the lane gives SIGNOFF PASS (lane-signoff-9), the top SIGNOFF OPEN on the workload goal alone (top-signoff-10), and the project's checks and the hand-off pass (checks-9, handoff-7). The figures below are from that run. Main is not a release, and the release runs with their bars were not made.
+Main is ahead of release 1.3 by the mends of six faults at the block's ports, each with bench cases that failed before it: fill bits after the last compressed meta-block went unchecked, a corrupt code's repeat past its alphabet fired an assertion, a long copy left at 3.56 bytes a cycle instead of 4, an object cut where a meta-block ends at its last beat's end hung its lane, a valid distance read through a pointer near the object's end gave CORRUPT, and the ports still took a transfer on the fourth edge after a reset fell. The hold floor of the lane's window inputs now covers the read data alone, with 30 ps on the valid and error bits, and the constraints hold the paths between `clk` and `lite_clk` to a skew of 100 ps either way. Both levels were laid out again from commit c332e46 and signed off in one run in a clean checkout (run mends-1): the lane gives SIGNOFF PASS (lane-signoff-9), the top SIGNOFF OPEN on the workload goal alone (top-signoff-10), and the project's checks and the hand-off pass (checks-9, handoff-7). After that run, the lane's assertion `fill_settled`, which fired on a legal cut stream (case `cut_insert_end`), is checked only at an end that its fill flag decides, and the reference model ends a cut last metadata block with OK, as the Interface says. Synthesis does not read the assertion, so the layouts of mends-1 stand: the lane synthesized again gives the same netlist, and its routed netlist is proved equal to the new RTL. Both levels were signed off again on those layouts at commit ef0d0b1 in a clean checkout (run mends-2), with the same verdicts (lane-signoff-10, top-signoff-11), and the hand-off was made again (handoff-8). The project's checks pass at commit 482f491 (checks-11), whose window latency check builds the RTL's bench without optimization, since the optimized build passed the check's time limit with the new case. The figures below are from that run. No ECO script or patch is left over, since the top's routing ECO is a stage of the flow. Main is not a release, and the release runs with their bars were not made.
 
 Release 1.3 is commit b5b5f8e. It is not signed off: the lane gives SIGNOFF PASS, and the top gives SIGNOFF OPEN with every check passed but one listed goal, the workload rate. Both verdicts, both release runs, the project's checks and the hand-off come from one `make release` in a clean checkout with a build folder of its own (run release-6, 10,465 s), in the order that the Makefile gives, and every part but the top's release run, which fails on the workload goal alone, passed. The release was first made at commit b7b1cf0 (run release-5), where the project's checks stopped on the time limit of the window latency on the netlists. That check now has 3,600 s of its own and took 1,428 s. The RTL, bench, constraints and flow of b5b5f8e are those of b7b1cf0, and both layouts came out the same. The release takes up the weaknesses of the tests. Bench cases and proofs take the mutant survivors in turn, and the mutant check ran on two new draws (seeds 2 and 3) at both levels. Two lane faults that the new cases found are fixed in the RTL (design review, rows T1 and T2): an ECC abort could end the next good object two ahead, and a dictionary response longer than its word set the literal context. The fixes cost 40 cells at synthesis. The lane's layout now keeps every input's pin buffer through the repairs after global routing, and the top's scan enable tree is repaired with margin at placement and keeps its sizes (run top-scan-1). The top has +34.8 ps of setup at SS and +14.4 ps of hold at FF, and flat timing +23.0 ps of setup.
 
@@ -30,35 +30,35 @@ Closed in release 1.3: the survivors of the default draws each have a case, a pr
 
 Also open, outside sign-off's pending list since no bar of sign-off fails on them:
 
-- Mutants of the default draws, on main (run mends-1): the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), as in release 1.3, and the top's context map start, `head_dry`, block switch slot and packer `gathered` (full draw) and window bay and packer `flush_status` (control draw). The dispatch base mutant of release 1.3 does not survive this draw, and `flush_status` is new with the packer's spare word. The flush-end cases added to `backpressure` after run mends-1 catch `flush_status`, and the top's control draw then gives 19 of 20 (the CI check of commit 56410fd). Of release 1.3's survivors, seven are proved not to change an output (`make proofs`, run proofs-2; the packer proof was updated for the spare word and was seen passing again outside a recorded run). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was not settled within the time of sign-off's own proof in lane-signoff-9, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
+- Mutants of the default draws, on main (run mends-2): the lane's fill bit 1, word address and `job_position` (full draw) and `read_pair`, `plan_quiet` and `ev_free` (control draw), as in release 1.3, and the top's context map start, `head_dry`, block switch slot and packer `gathered` (full draw) and window bay (control draw). The dispatch base mutant of release 1.3 does not survive this draw, and the packer's `flush_status`, which survived in mends-1, is caught by the flush-end cases of `backpressure`. Of release 1.3's survivors, seven are proved not to change an output (`make proofs`, run proofs-2; the packer proof was updated for the spare word and was seen passing again outside a recorded run). Two of those proofs rest on an assumption that is not proved (J), and the bit window's rests on three proofs whose composition is argued. The word address needs a response beat that the Interface forbids, the lane's `read_pair` and `plan_quiet` are reasoned, not proved, `ev_free` was not settled within the time of sign-off's own proof in lane-signoff-9, and the context map start stays undecided and may be reachable. A proved survivor still counts in sign-off's figures.
 - The draws with seeds 2 and 3, which no test was first written against, measured on the RTL of release 1.3 and not run again on main's (run seeds-1): with the new cases the seed 2 draws meet both bars (lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20), and the seed 3 full draws do not (lane 24 of 30, top 23 of 30). Twelve of their survivors stay open, five of them not traced, listed in the design review. After release 1.3, main carries cases at the end of `review_cases` for eight of those survivors, and with them sign-off's check gives seed 2 lane 27 of 30 and 19 of 20 and top 27 of 30 and 19 of 20, and seed 3 lane 24 of 30 and 20 of 20 and top 25 of 30 and 17 of 20 (run seeds-2). The seed 3 full draws still miss the bar, and every one of their survivors is traced in the design review.
 - The proofs are not part of CI, because two whole-parser proofs end undecided and the table merge proof gives a counterexample (its mutant is now caught by `switch_deep`).
-- The twelve bench runs took 30.9 s in the top's recorded run (top-signoff-10) and 35.7 s in the lane's, which ran beside the top's layout, against sign-off's 40 s. On a loaded machine they have taken over 40 s (41.4 s in a CI check of commit 2a1d45b), which sign-off notes but does not fail.
+- The twelve bench runs took 35.4 s in the top's recorded run (top-signoff-11) against sign-off's 40 s, and 47.9 s in the lane's, which ran while a simulator build used three other cores. Sign-off notes a time over 40 s but does not fail on it.
 - Not run: a gate-level simulation with cell delays.
 
 ## Targets and results
 
-Figures from run mends-1 (commit c332e46).
+Figures from run mends-2 (commit ef0d0b1), on the layouts of run mends-1 (commit c332e46).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +17.9 ps at SS (inside the decoder), hold +2.7 ps at FF (an input port); top setup +33.0 ps at SS (inside the parser's length loop), hold +14.6 ps at FF; flat across both levels setup +18.0 ps at SS (inside `u_lane1`), hold +27.3 ps at SS and +10.2 ps at FF | lane-signoff-9, top-signoff-10, checks-9 |
-| Skew between `clk` and `lite_clk` at the ports | | 100 ps either way held by the constraints; the paths between the clocks have at least +40.0 ps of setup (SS) and +41.4 ps of hold (FF) beyond it, so the layout allows 140 ps of lag of `lite_clk` and 141 ps of lead | top-signoff-10, checks-9 |
-| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-9, top-signoff-10 |
-| Copy rate | 4 bytes a cycle from a copy engine | on copies of 24,000 bytes, 4.0000 bytes a cycle with one lane at distances 1, 9, 125 and 16,000, and 3.9993 to 4.0000 with four lanes at once (the copy-rate check of `directed`) | top-signoff-10 |
-| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 128.5 ps) and at FF (least 33.4 ps); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL, and on the final netlists of both levels in `directed` and `ecc` | checks-9 |
-| Lane size | about 24,000 cells | 34,313 at synthesis, 38,763 at the end | lane-signoff-9 |
-| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 45,461 at synthesis, 63,206 placed without fill | top-signoff-10 |
-| SLVT share | at most 28% | 15.6% over the flat design (top 15.5%, lane 15.7%) | checks-9 |
-| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.8% of the lane's rows at the end (band 50 to 58%) | checks-9 |
-| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-9 |
-| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.20%, sum 2.60% on VDD and 2.59% on VSS | lane-signoff-9, top-signoff-10, checks-9 |
-| Coverage | 90% of lines and branches | lane 95.0% and 92.2%, top 96.3% and 93.9% | lane-signoff-9, top-signoff-10 |
-| Mutants | 85% of the full draw, 70% of the control | lane 27 of 30 and 17 of 20, top 26 of 30 and 18 of 20; with seeds 2 and 3 on the RTL of main at bba515d, lane 27 and 19, 24 and 20, top 27 and 19, 25 and 17 (seed 3 full draws under the bar) | lane-signoff-9, top-signoff-10, seeds-2 |
-| Bench time | 40 s for the twelve runs | 30.9 s in the top's recorded run | top-signoff-10 |
-| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 59.5 ps at SS (`u_lane1`'s `dict_rsp_` group) | checks-9 |
-| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-10 |
-| Power on the workload | | lane 52.44 mW, top with four lanes 319.08 mW at TT (estimates: typical-only SRAM views) | lane-signoff-9, top-signoff-10 |
+| Clock | 937.5 MHz (1.066667 ns) at SS, 0.63 V, 100 C | lane setup +17.9 ps at SS (inside the decoder), hold +2.7 ps at FF (an input port); top setup +33.0 ps at SS (inside the parser's length loop), hold +14.6 ps at FF; flat across both levels setup +18.0 ps at SS (inside `u_lane1`), hold +27.3 ps at SS and +10.2 ps at FF | lane-signoff-10, top-signoff-11, checks-11 |
+| Skew between `clk` and `lite_clk` at the ports | | 100 ps either way held by the constraints; the paths between the clocks have at least +40.0 ps of setup (SS) and +41.4 ps of hold (FF) beyond it, so the layout allows 140 ps of lag of `lite_clk` and 141 ps of lead | top-signoff-11, checks-11 |
+| Workload rate | 6 output bytes a cycle | 4.64 (`FIGURE workload_bytes_per_cycle`), 4.18 over the whole run (open) | lane-signoff-10, top-signoff-11 |
+| Copy rate | 4 bytes a cycle from a copy engine | on copies of 24,000 bytes, 4.0000 bytes a cycle with one lane at distances 1, 9, 125 and 16,000, and 3.9993 to 4.0000 with four lanes at once (the copy-rate check of `directed`) | top-signoff-11 |
+| Window read | at most 6 cycles from every lane | 4 to 5 clock edges from the read decision to its use in flat timing in every lane, each stage met at SS (least 128.5 ps) and at FF (least 33.4 ps); 3 to 4 cycles in simulation in every lane over the 12 bench runs on the RTL, and on the final netlists of both levels in `directed` and `ecc` | checks-11 |
+| Lane size | about 24,000 cells | 34,313 at synthesis, 38,763 at the end | lane-signoff-10 |
+| Top size | about 17,000 cells (limit 34,000 x 1.5 at synthesis) | 45,461 at synthesis, 63,206 placed without fill | top-signoff-11 |
+| SLVT share | at most 28% | 15.6% over the flat design (top 15.5%, lane 15.7%) | checks-11 |
+| Partition utilization | 54% at the start | 54.3% at global placement (floorplan check, CI of commit 85c2499); 53.8% of the lane's rows at the end (band 50 to 58%) | checks-11 |
+| Channels between partitions | at most 12 um | 10.8 um (lanes 0 and 1), 5.06 um (lanes 2 and 3) | checks-11 |
+| Static IR drop | 3% per rail, 2.5% top and 0.5% lane | lane 0.41%, top 2.20%, sum 2.60% on VDD and 2.59% on VSS | lane-signoff-10, top-signoff-11, checks-11 |
+| Coverage | 90% of lines and branches | lane 95.3% and 92.4%, top 96.4% and 94.0% | lane-signoff-10, top-signoff-11 |
+| Mutants | 85% of the full draw, 70% of the control | lane 27 of 30 and 17 of 20, top 26 of 30 and 19 of 20; with seeds 2 and 3 on the RTL of main at bba515d, lane 27 and 19, 24 and 20, top 27 and 19, 25 and 17 (seed 3 full draws under the bar) | lane-signoff-10, top-signoff-11, seeds-2 |
+| Bench time | 40 s for the twelve runs | 35.4 s in the top's recorded run | top-signoff-11 |
+| Port budgets | the plan's outside shares (Budgets) in every lane | every group within its share in every lane, the least by 59.5 ps at SS (`u_lane1`'s `dict_rsp_` group) | checks-11 |
+| Die area (goal) | at most 284,528 um2 | 284,527 um2 | top-signoff-11 |
+| Power on the workload | | lane 52.44 mW, top with four lanes 319.08 mW at TT (estimates: typical-only SRAM views) | lane-signoff-10, top-signoff-11 |
 
 ## Building and testing
 
