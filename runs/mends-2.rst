@@ -41,7 +41,7 @@ The case ``cut_insert_end`` at the end of ``review_cases`` sends the object of t
 
 On 6246c19 it passes (so-bench-30b), and each object ends with CORRUPT and 8 of 8 bytes, 4,279 or 8,423 cycles after its last beat. With the object on all four TIDs at once, the fourth ended more than 16,000 cycles after its last beat, because each header holds the shared parser for about 4,150 cycles, so the case sends the objects in pairs.
 
-The staging ring's assertion on a base set with a word flagged last ahead was checked for the same kind of path. A lane's read frees the ring up to the word before it, so a base set after a job moves the base at most a word past the lane's last read, and dispatch ends the object with CORRUPT where the move would pass the word flagged last. A probe, not committed, sent 144 cut objects on each of the four TIDs, each followed by ``cut_next``, with the RTL of 6246c19 and assertions on: 96 with headers of 255 and 256 ring words, uncompressed, metadata and compressed meta-blocks of 4 to 9 KiB that end on or near the end of the last beat, and stock streams cut around the ring's size, and 48 of the issue's kind on seed 30. No assertion fired and every run passed. A monitor of the four rings found no base set that moved the base more than one word.
+The staging ring's assertion on a base set with a word flagged last ahead was checked for the same kind of path. A lane's read frees the ring up to the word before it, so a base set after a job moves the base at most a word past the lane's last read, and dispatch ends the object with CORRUPT where the move would pass the word flagged last. A probe, not committed, sent 144 cut objects on each of the four TIDs, each followed by ``cut_next``, with the RTL of 6246c19 and assertions on: 96 with headers of 255 and 256 ring words, uncompressed, metadata and compressed meta-blocks of 4 to 9 KiB that end on or near the end of the last beat, and stock streams cut around the ring's size, and 48 last compressed meta-blocks cut inside the literals of their final insert, as in ``cut_insert_end``, on seed 30. No assertion fired and every run passed. A monitor of the four rings found no base set that moved the base more than one word.
 
 Window latency check
 --------------------
@@ -57,7 +57,7 @@ The RTL's bench is now built without optimization, as the netlists' bench alread
 Layout
 ------
 
-Synthesis does not read the assertion. The lane's netlist synthesized from the new RTL is the same file as mends-1's, byte for byte, so no stage after it was built again, and the GDS and DEF of both levels have the same checksums as mends-1's. Equivalence checking (``tools/eqcheck_lane.sh``) proved the routed lane of mends-1 equal to the RTL of commit 6246c19, and sign-off's own ``equiv`` and ``rtl`` checks passed at both levels. The top's RTL did not change.
+Synthesis does not read the assertion. The lane's netlist synthesized from the new RTL is the same file as mends-1's, byte for byte, so no stage after it was built again, and the GDS and DEF of both levels have the same checksums as mends-1's. Equivalence checking, with the script of ``make equivalence-lane`` given the routed database of the lane instead of its placed one, proved the routed lane of mends-1 equal to the RTL of commit 6246c19, and sign-off's own ``equiv`` and ``rtl`` checks passed at both levels. The top's RTL did not change.
 
 .. code-block:: text
 
