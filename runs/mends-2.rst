@@ -1,7 +1,7 @@
 mends-2
 =======
 
-Both levels signed off again on the layouts of run mends-1, after a lane assertion that fired on a legal cut stream was narrowed and the reference model was brought in line with the Interface for a cut last metadata block. Neither change reaches synthesis, so the layouts stand. One command in a clean checkout of commit ef0d0b1 with a copy of mends-1's build folder, from 00:40 UTC: ``make gds-lane lane-views`` and ``make gds-top``, then ``make signoff-lane``, then ``make signoff-top``, then ``make checks-final`` beside ``make handoff``. That is the order of ``make release`` without its two release runs, which were not made. The project's checks failed on the window latency check's time-out alone, and were made again at commit 482f491, which mends that check, in the same checkout and build folder. Every other part passed. A first start of the same command at 00:28 was stopped after 11 minutes: a compile process of the lane's activity run had been ended together with those of a probe build, so sign-off's power and IR checks would have failed on it. CI of commit ef0d0b1, on three cores beside the run, passed 8 of 8 in 2,817 s.
+Both levels signed off again on the layouts of run mends-1, after a lane assertion that fired on a legal cut stream was narrowed and the reference model was brought in line with the Interface for a cut last metadata block. Neither change reaches synthesis, so the layouts stand. One command in a clean checkout of commit ef0d0b1 with a copy of mends-1's build folder, from 00:40 UTC: ``make gds-lane lane-views`` and ``make gds-top``, then ``make signoff-lane``, then ``make signoff-top``, then ``make checks-final`` beside ``make handoff``. That is the order of ``make release`` without its two release runs, which were not made. The project's checks failed on the window latency check's time-out alone, and were made again at commit 482f491, which mends that check, in the same checkout and build folder. Every other part passed. A first start of the same command at 00:28 was stopped after 11 minutes: a compile process of the lane's activity run had been ended together with those of a probe build, so sign-off's power and IR checks would have failed on it. CI of commit ef0d0b1, on three cores beside the run, passed 8 of 8 in 2,817 s, and CI of commit 482f491, on seven cores beside checks-11, in 1,566 s.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +42,17 @@ The case ``cut_insert_end`` at the end of ``review_cases`` sends the object of t
 On 6246c19 it passes (so-bench-30b), and each object ends with CORRUPT and 8 of 8 bytes, 4,279 or 8,423 cycles after its last beat. With the object on all four TIDs at once, the fourth ended more than 16,000 cycles after its last beat, because each header holds the shared parser for about 4,150 cycles, so the case sends the objects in pairs.
 
 The staging ring's assertion on a base set with a word flagged last ahead was checked for the same kind of path. A lane's read frees the ring up to the word before it, so a base set after a job moves the base at most a word past the lane's last read, and dispatch ends the object with CORRUPT where the move would pass the word flagged last. A probe, not committed, sent 144 cut objects on each of the four TIDs, each followed by ``cut_next``, with the RTL of 6246c19 and assertions on: 96 with headers of 255 and 256 ring words, uncompressed, metadata and compressed meta-blocks of 4 to 9 KiB that end on or near the end of the last beat, and stock streams cut around the ring's size, and 48 last compressed meta-blocks cut inside the literals of their final insert, as in ``cut_insert_end``, on seed 30. No assertion fired and every run passed. A monitor of the four rings found no base set that moved the base more than one word.
+
+Reference model
+---------------
+
+The Interface ends an object with OK once the header of a last metadata block has been read, and the design does, but the model ended such an object with CORRUPT when the block's bytes ran past the end of the input, as the stock decoder does. The model now skips only the bytes that are present and marks the block as cut, and its comparison with the stock decoder excuses that decoder's refusal only for a cut last metadata block (commits d4f4441 and 7cd356e). A new case of ``python3 -m model.check``, a stream with WBITS 10 and a last metadata block of 100 bytes of which 10 are present, failed on the old model:
+
+.. code-block:: text
+
+   FAIL last metadata block cut after 10 of 100 bytes: model CORRUPT with 0 bytes, stream needs bits past the end of the input
+
+With the change the check gives 2,836 passed and 0 failed, and 2,856 with ``cut_insert_end``. With the cut flag held false, mutation trial 741 (a bit fault that makes a last metadata block of 24,983 bytes in a 3,077-byte input) failed as it should. No vector changed.
 
 Window latency check
 --------------------
